@@ -1,0 +1,176 @@
+Cornetfish-MMU interface
+========================
+
+This is what the block does at its ports and registers. Every port is
+registered right at the die edge. Cycle n means the clock period that starts
+at ``clk`` edge n, and a request is accepted in the cycle in which its valid
+and ready are both high.
+
+Clocks and resets
+-----------------
+
+============  ====  =========================================================
+Port          Dir   Description
+============  ====  =========================================================
+``clk``       in    main clock, 851 ps
+``rst_n``     in    main reset, asserted low asynchronously, released through
+                    a two-stage synchronizer on ``clk``
+``aclk``      in    AXI clock, ``clk`` divided by two outside the block; each
+                    rising edge is aligned with a rising edge of ``clk``
+``aresetn``   in    AXI reset, asserted low asynchronously, released through
+                    a two-stage synchronizer on ``aclk``
+============  ====  =========================================================
+
+Ingress links (west edge)
+-------------------------
+
+Two links, ``ing0_`` and ``ing1_``, each a request and a response.
+
+=====================  ====  =====  ==========================================
+Port                   Dir   Bits   Description
+=====================  ====  =====  ==========================================
+``ingN_req_valid``     in    1      a cell to enqueue
+``ingN_req_ready``     out   1      the block accepts a cell
+``ingN_req_queue``     in    8      queue; class = queue mod 8
+``ingN_req_start``     in    1      first cell of a packet
+``ingN_req_end``       in    1      last cell of a packet
+``ingN_rsp_valid``     out   1      response, exactly 10 cycles after the
+                                    request was accepted
+``ingN_rsp_admit``     out   1      the cell was linked; 0 when dropped
+``ingN_rsp_cell``      out   13     buffer cell (bank, entry); 0 when dropped
+=====================  ====  =====  ==========================================
+
+A packet is its start cell, any middle cells and its end cell, in order, on
+one link and for one queue. A start cell with end set is a one-cell packet.
+No other cell for that queue may arrive between the start and the end. A cell
+that breaks this rule is dropped and counted and changes no list.
+
+``ingN_req_ready`` is low during a main reset, during the counter clear after
+it, and while a bank holds ingress. A request with a queue number at or above
+``QUEUES`` is dropped.
+
+Egress links (east edge)
+------------------------
+
+==========================  ====  =======  ====================================
+Port                        Dir   Bits     Description
+==========================  ====  =======  ====================================
+``egrN_req_valid``          in    1        a dequeue request
+``egrN_req_ready``          out   1        the block accepts a request
+``egrN_req_queue``          in    8        queue
+``egrN_rsp_valid``          out   1        response, exactly 9 cycles after the
+                                           request was accepted
+``egrN_rsp_empty``          out   1        the queue had no dequeueable cell
+``egrN_rsp_cell``           out   13       head cell of the queue, now free
+``egrN_rsp_start``          out   1        the cell starts a packet
+``egrN_rsp_end``            out   1        the cell ends a packet
+``egrN_rsp_error``          out   1        the cell ends a truncated packet,
+                                           or its link data failed parity
+``egr_nonempty``            out   QUEUES   bit q: queue q is dequeueable
+==========================  ====  =======  ====================================
+
+A dequeued cell is free from that moment and may be handed to an ingress link
+in a later cycle. ``egrN_req_ready`` is low during a main reset, during the
+counter clear, and while a bank holds egress.
+
+Queue q is dequeueable when it holds a cell that may leave (the newest cell
+of an unfinished packet may not) and its bank has that cell's pointer ready.
+``egr_nonempty`` may therefore be low for a short time while a queue holds
+cells. A request to a queue that is not dequeueable, or whose number is at or
+above ``QUEUES``, is answered with ``rsp_empty`` and no cell.
+
+AXI4-Lite slave (north edge)
+----------------------------
+
+AXI4-Lite with a 16-bit address and 32-bit data on ``aclk`` (``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_awaddr``, ``s_axi_awprot``, ``s_axi_wvalid``,
+``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr``, ``s_axi_arprot``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata``, ``s_axi_rresp``). ``awprot`` and ``arprot`` are ignored. One
+write and one read may be outstanding.
+
+The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
+while ``aresetn`` or the main reset is asserted and while the counter clear
+runs. It answers every transfer it accepted. A transfer that a main reset cut
+is answered with SLVERR. A read response comes at most 8 ``aclk`` cycles after
+the read address was accepted, counters included.
+
+Registers
+---------
+
+Configuration registers are clocked by ``clk`` and reset by the main reset
+only. Writes honour ``s_axi_wstrb``. An access to an address not listed, or a
+write to a read-only register, is answered with SLVERR and changes nothing; a
+read then returns 0.
+
+==============  ============  ======  ========  ================================
+Offset          Name          Access  Reset     Content
+==============  ============  ======  ========  ================================
+0x0000          ID            RO      434D4D55  block identifier
+0x0004          CONTROL       RW      1         bit 0: pushout enable
+0x0008          HEADROOM      RW      32        bits 10:0: free entries per bank
+                                                below which pushout runs
+0x000C          ALPHA         RW      66666666  bits 4c+3:4c: k for class c,
+                                                alpha = 2^(k - 6), k from 0 to 9
+0x0010          STATUS        RO      0         bit 0: counter clear running;
+                                                bit 1: a bank write queue
+                                                overflowed since reset
+0x0014          FREE_CELLS    RO      8192      free cells in the buffer
+0x0018          PARITY_ERRS   RO      0         link parity errors seen
+0x001C          INJECT        WO      0         bit b: invert the parity bit of
+                                                bank b's next field write
+0x1000 + 4q     DROPS0[q]     RO      0         cells of queue q dropped on
+                                                ingress link 0
+0x1400 + 4q     DROPS1[q]     RO      0         cells of queue q dropped on
+                                                ingress link 1
+0x1800 + 4q     PUSHOUTS[q]   RO      0         cells of queue q pushed out
+==============  ============  ======  ========  ================================
+
+Counters are 32 bits and wrap. An ALPHA field above 9 is taken as 9.
+
+Scan (south edge)
+-----------------
+
+============  ====  ===============  ==========================================
+Port          Dir   Bits             Description
+============  ====  ===============  ==========================================
+``scan_en``   in    1                shift enable, also the clock gates' test
+                                     enable
+``scan_in``   in    ``SCAN_CHAINS``  chain inputs
+``scan_out``  out   ``SCAN_CHAINS``  chain outputs
+============  ====  ===============  ==========================================
+
+In shift mode both clocks run at 10 ns.
+
+When requests meet
+------------------
+
+=============================================  =================================
+Case                                           Outcome
+=============================================  =================================
+both ingress links carry cells of one queue    link 0's cell is ordered first
+in one cycle
+both egress links dequeue one queue in one     link 0 gets the earlier cell;
+cycle                                          link 1 gets the next one, or
+                                               ``rsp_empty``
+enqueue and dequeue of one queue in one cycle  the dequeue sees the queue
+                                               before the enqueue
+a cell is dequeued from a queue under          only cells ahead of the claimed
+pushout                                        packet can leave; a claim is
+                                               refused if any of its cells was
+                                               issued for dequeue
+a start cell arrives for a queue under         the packet is dropped
+pushout
+a start cell arrives during the queue's        the walk ends, and the queue's
+length walk                                    tail length is unknown until its
+                                               next end cell
+a cell dropped for lack of an entry            its packet ends at the last
+                                               linked cell, with end and
+                                               ``rsp_error``; later cells of
+                                               the packet are dropped
+an AXI read of a counter while an event        the value before or after the
+counts                                         event; the order is free
+an AXI write and read of one register in one   the order is free
+cycle
+=============================================  =================================

@@ -1,0 +1,279 @@
+Cornetfish-MMU specification
+============================
+
+Cornetfish-MMU keeps the cell pointers of one switch pipe. The pipe's buffer
+holds 8,192 cells of 256 bytes, and the cell data lives outside this block.
+The block links buffered cells into 256 output queues (32 ports by 8 classes),
+hands out free cells to two ingress links, returns queue heads to two egress
+links, and pushes out tail packets of lower classes when the buffer fills. It
+runs at 1.175 GHz (851 ps) on ASAP7.
+
+The design has three levels. The top is ``mmu_top``. The link bank
+``link_bank`` is hardened and placed four times (``u_bank0`` to ``u_bank3``).
+The victim selector ``victim_select`` is hardened and placed once
+(``u_select``). Ports, registers and the outcome of colliding requests are
+given in the interface description (Cornetfish-MMU interface, all sections).
+
+Sizes
+-----
+
+======================  ========  =============================================
+Name                    Value     Note
+======================  ========  =============================================
+``QUEUES``              256       localparam in ``mmu_pkg``, 128 to 256
+``CLASSES``             8         queue q has class q mod 8 and port q / 8
+cells                   8,192     cell address = bank (2 bits), entry (11 bits)
+entries per bank        2,048     entry = word (7), half (1), macro (3)
+link macros per bank    8         ``fakeregfile_128x64``, one read and one
+                                  write port, bit write mask
+counter macros          3         at the top, one per event source
+======================  ========  =============================================
+
+Entry e of a bank lies in macro e[2:0], word e[10:4], half e[3]. Consecutive
+entries therefore rotate over the eight macros.
+
+A link entry is 32 bits, two to a macro word. Each field is written alone
+through the write mask, so each carries its own even parity bit.
+
+=========  =====  =========================================================
+Field      Bits   Content
+=========  =====  =========================================================
+next       14:0   next entry of the sub-list (11), flags of that entry (3),
+                  parity (1)
+prev       26:15  previous entry of the sub-list (11), parity (1)
+flags      30:27  own flags: start, end, truncated (3), parity (1)
+(unused)   31     written as 0
+=========  =====  =========================================================
+
+Queues, sub-lists and bank pointers
+-----------------------------------
+
+Queue q is striped over the four banks. The selector keeps an enqueue bank
+pointer for each queue and the top keeps a dequeue bank pointer; both start
+at q mod 4 after reset, so that queues are spread over the banks from the
+first cell. Each linked cell goes to the bank that the enqueue pointer names,
+and the pointer then steps by one. Each dequeue takes the head of the bank that
+the dequeue pointer names, and that pointer steps by one. A pushout unlink
+takes the tail of bank (enqueue pointer - 1) and steps the enqueue pointer
+back. Cell order within a queue is therefore the rotation order, and each bank
+holds a doubly linked sub-list of every queue.
+
+Each bank keeps, for every sub-list, in flip-flops:
+
+* the entry count (0 to 2,048),
+* up to two ready pointers: the head and the entry after it, each with its
+  flags and a parity-error bit,
+* the tail, the entry before the tail, and the tail's own flags,
+* whether a refill read is in flight, and whether that refill must be marked
+  as a truncated end on arrival.
+
+Dequeue credits
+---------------
+
+A dequeue response never waits for a macro. The top's queue table therefore
+keeps, for every queue and bank, a credit count (0 to 2) of ready pointers,
+and it issues a dequeue to a bank only against a credit. Issuing takes one
+credit. A bank returns a credit whenever a pointer enters a ready slot: an
+enqueue into a sub-list with fewer than two entries puts the new entry
+straight into a slot (the enqueue response says so), and a refill read puts
+the next entry into a slot when it lands (a credit message). The top's count
+saturates at 2. A pushout that unlinks a ready pointer returns nothing; the
+top's count may then exceed the bank's by one while the sub-list holds fewer
+than two entries, and the top never issues more dequeues than the queue has
+dequeueable cells, so the excess is never used. The protocol model checks
+this rule.
+
+A queue is dequeueable when its dequeueable count is above zero and its
+dequeue bank holds a credit. Otherwise a dequeue is answered with
+``rsp_empty`` and ``egr_nonempty`` for the queue is low. Refills are serial
+within a sub-list, so a single queue dequeued back to back by both links may
+see ``rsp_empty`` while refills are in flight. Throughput over many queues is
+two dequeues a cycle.
+
+Dequeueable count and held cells
+--------------------------------
+
+The top keeps, for each queue, the count of cells that may be dequeued. The
+newest cell of an unfinished packet is held out of that count until its
+successor is linked or it is marked as the end. So a cell that must later be
+marked as a truncated end has never left. The selector computes each change
+and sends it with its decision:
+
+===================================  ============================
+Decision                             Change of the count
+===================================  ============================
+link a start cell without end        0
+link a start cell with end           +1
+link a middle cell                   +1 (the held cell)
+link an end cell                     +2 (the held cell and itself)
+mark the held cell as truncated end  +1
+===================================  ============================
+
+The count falls by one for each dequeue issued, and by L when a pushout claim
+of L cells is accepted.
+
+Enqueue and admission
+---------------------
+
+The selector decides every cell in one cycle, link 0 before link 1 when both
+carry cells for one queue. It holds, per queue: the enqueue bank pointer, the
+occupancy (linked cells not yet dequeued or pushed out), the open packet
+(link, cells linked so far, whether it was admitted or truncated), and the
+tail packet length with a known bit. Per bank it holds the free count, which
+falls at each link decision and rises by the bank's reports of freed entries,
+so it never exceeds what the bank has.
+
+A start cell opens a packet. The packet is dropped whole when
+
+* a packet is already open on the queue (a protocol violation: only the
+  violating cell is dropped, and the open packet goes on),
+* the queue is under pushout (claimed, being unlinked),
+* the queue's occupancy is at or above its class threshold, or
+* the lowest per-bank free count is at or below the headroom and no queue of
+  a lower class is a victim.
+
+A cell that continues an open packet is dropped when it arrives on the other
+link or when no packet is open (violations), and when its bank's free count is
+zero. In that last case the packet becomes truncated: the selector sends a
+mark operation to the bank of the last linked cell, which sets end and
+truncated on it, and every later cell of the packet is dropped. If no cell of
+the packet was linked, nothing is marked. A violation never changes a list.
+
+The class threshold is alpha times the free cells of the whole buffer, with
+alpha = 2^(k - 6) for the register value k (0 to 9: 1/64 to 8). Thresholds are
+computed from the free count of the previous cycle.
+
+Pushout
+-------
+
+A queue is a victim when its tail packet is complete and its length known,
+its occupancy exceeds its class threshold, and it is not under pushout or
+length walk. The excess tree ranks victims by excess within each class and
+combines classes by prefix, so the best victim of every class below c is
+ready each cycle, a few cycles late.
+
+The pushout class is the highest class of a start cell admitted while the
+lowest bank free count is at or below the headroom. It returns to zero when
+every bank is above the headroom. Pushout runs while the lowest bank free
+count is at or below the headroom and a victim of a class below the pushout
+class exists. So a packet is never pushed out for a class that is not higher
+than its own.
+
+The sequencer claims the victim's tail packet with its length L. The queue
+table accepts the claim only when the queue's dequeueable count is at least L,
+which proves that no cell of the packet was issued for dequeue. Otherwise the
+claim is refused and the queue's tail length becomes unknown until its next
+end cell is linked. After acceptance the sequencer sends one unlink a cycle,
+from the tail back to the start cell, each to bank (enqueue pointer - 1), and
+claims the next victim while it unlinks, so that pushout continues without a
+gap. Each unlinked cell is counted as pushed out.
+
+When the unlinks end, the sequencer asks all four banks to walk the queue's
+sub-list back from its tail, reading prev pointers and own flags, to the first
+start cell. Each bank answers with the depth of that cell, or that it met
+none within its entry count. The new tail length is the nearest start cell in
+queue order. A new start cell on the queue ends the walk early, and a walk
+that finds no start cell leaves the length unknown. One walk runs at a time.
+
+Bank
+----
+
+A bank takes up to five operations a cycle in fixed slots: one pushout slot
+(unlink or walk), two dequeue slots and two enqueue slots (link or mark).
+Operations on one sub-list in one cycle are applied in the order pushout,
+dequeue 0, dequeue 1, enqueue 0, enqueue 1, each seeing the result of the
+earlier ones.
+
+Macro reads, by priority: the read of the new tail's prev after an unlink
+(the next unlink of that sub-list is four cycles later), refill reads,
+walk reads, and free-list pops. Writes wait in a per-macro queue and are
+forwarded to later reads of the same field. A read whose entry is freed while
+it is in flight is discarded (its sub-list count tells), and an entry freed
+while a refill read of it is in flight is kept from reuse until that read
+lands.
+
+Allocation takes at most two entries a cycle, from the recycled entries first,
+then the per-macro free chains' prefetch, then the watermark of never-used
+entries, which hands them out in macro rotation. The free list is eight chains,
+one per macro, each with its own prefetch, so that pops in different macros
+run in parallel.
+
+The bank raises ``hold_ingress`` when the entries ready to hand out run low
+while more are on its chains, or when a write queue passes its ingress level.
+It raises ``hold_egress`` when a read queue passes its backlog limit or a
+write queue passes its egress level. The top lowers the matching ready
+outputs. Reads and writes always drain, so neither hold can deadlock. The
+levels leave room for every operation accepted before the ready falls.
+
+Parity is checked on every field read. A refill with a parity error marks its
+pointer, and the dequeue that returns it asserts ``rsp_error``. The error is
+counted in the register file. The list is not repaired; a main reset
+recovers it.
+
+Dequeue pipeline
+----------------
+
+A request on the east port in cycle 0 is sampled at edge 1, and its response
+is on the port in cycle 9. The pipeline has nine registers for every bank.
+
+======  =========  ==========================================================
+Edge    Place      Step
+======  =========  ==========================================================
+1       east edge  request registered
+2       hub        queue table: bank pointer, dequeueable count, credit, issue
+3       hub        crossbar request register
+4       bank edge  bank input register
+5       bank       head and flags from flip-flops; refill read issued
+6       bank edge  bank output register
+7       hub        crossbar response register
+8       hub east   return register
+9       east edge  output register
+======  =========  ==========================================================
+
+A request that finds its queue not dequeueable is answered from the hub at the
+same latency.
+
+Enqueue pipeline
+----------------
+
+A request on the west port in cycle 0 has its response on the port in
+cycle 10, for admitted and dropped cells alike.
+
+======  ==========  =========================================================
+Edge    Place       Step
+======  ==========  =========================================================
+1       west edge   request registered
+2       selector    selector input register
+3       selector    admission decision and bank choice registered
+4       hub         crossbar request register
+5       bank edge   bank input register
+6       bank        entry allocated and linked
+7       bank edge   bank output register
+8       hub         crossbar response register
+9       hub west    return register
+10      west edge   output register
+======  ==========  =========================================================
+
+Reset
+-----
+
+``rst_n`` (main) and ``aresetn`` (AXI) are asserted asynchronously and
+released through a two-stage synchronizer in their own clock domain. Every
+flip-flop has a synchronous reset or none, because ASAP7 scan flip-flops have
+no asynchronous reset. The partitions receive ``clk`` and a registered copy of
+the synchronized main reset.
+
+A main reset alone empties every queue, resets the configuration registers,
+clears the three counter macros (128 cycles) and then raises the ready
+outputs. An AXI reset alone clears the AXI handshake state and nothing else.
+No port accepts a transfer while the logic behind it is in reset or the
+counter clear runs.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains hold at most 1,000 flip-flops,
+never mix ``clk`` and ``aclk``, and never leave a partition. Each partition
+has its own scan ports, which the top connects to its own. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``.
