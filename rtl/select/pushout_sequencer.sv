@@ -1,0 +1,328 @@
+module pushout_sequencer
+  import mmu_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  input  logic                                  pressure,
+  input  logic [2:0]                            pushout_class,
+  input  logic [CLASSES-1:0]                    victim_valid,
+  input  logic [CLASSES-1:0][QUEUE_BITS-1:0]    victim_queue,
+  input  logic [QUEUES-1:0]                     candidate,
+  input  logic [QUEUES-1:0][CELL_BITS-1:0]      length,
+  input  logic [QUEUES-1:0][1:0]                pointer,
+  input  logic [QUEUES-1:0]                     walking,
+
+  // requests from the input register
+  input  logic                                  req0_valid,
+  input  logic [QUEUE_BITS-1:0]                 req0_queue,
+  input  logic                                  req0_start,
+  input  logic                                  req1_valid,
+  input  logic [QUEUE_BITS-1:0]                 req1_queue,
+  input  logic                                  req1_start,
+
+  // links and marks not yet in the packet rows
+  input  logic                                  change0_valid,
+  input  logic [QUEUE_BITS-1:0]                 change0_queue,
+  input  logic                                  change1_valid,
+  input  logic [QUEUE_BITS-1:0]                 change1_queue,
+
+  // claim
+  output logic                                  claim_valid,
+  output logic [QUEUE_BITS-1:0]                 claim_queue,
+  output logic [CELL_BITS-1:0]                  claim_length,
+  input  logic                                  ack_valid,
+  input  logic                                  ack_accept,
+
+  // walk results
+  input  logic [BANKS-1:0]                      walk_done,
+  input  logic [BANKS-1:0]                      walk_found,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0]      walk_depth,
+
+  // pushout slots
+  output logic [BANKS-1:0]                      push_valid,
+  output logic [BANKS-1:0][1:0]                 push_op,
+  output logic [BANKS-1:0][QUEUE_BITS-1:0]      push_queue,
+  output logic                                  pushout_event_valid,
+  output logic [QUEUE_BITS-1:0]                 pushout_event_queue,
+
+  // row updates
+  output logic                                  claim_write,
+  output logic                                  refuse_write,
+  output logic                                  finish_write,
+  output logic [QUEUE_BITS-1:0]                 finish_queue,
+  output logic                                  unlink_valid,
+  output logic [QUEUES-1:0]                     unlink_select,
+  output logic                                  walk_write,
+  output logic [QUEUE_BITS-1:0]                 walk_queue,
+  output logic [CELL_BITS-1:0]                  walk_length,
+  output logic                                  walk_known
+);
+
+  localparam int WALK_BITS = CELL_BITS + 1;
+
+  // claim
+  logic                  outstanding;
+  logic [QUEUE_BITS-1:0] victim;
+  logic                  blocked;
+  logic                  claim_fire;
+  logic                  pending_valid;
+
+  assign victim = victim_queue[pushout_class];
+  assign blocked = (req0_valid && req0_start && req0_queue == victim) || (req1_valid && req1_start && req1_queue == victim)
+                || (change0_valid && change0_queue == victim) || (change1_valid && change1_queue == victim);
+
+  // the tree is a few cycles old, so the victim is checked against its row
+  // now. only a start cell this cycle, or a link or mark that has not reached
+  // the row yet, can change its tail, and either defers the claim. dropped
+  // cells do not, so a queue that keeps receiving them can still be claimed
+  assign claim_fire = pressure && victim_valid[pushout_class] && candidate[victim] && !blocked
+                   && !outstanding && !pending_valid;
+  assign claim_write = claim_fire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+      claim_valid <= 1'b0;
+      claim_queue <= '0;
+      claim_length <= '0;
+    end else begin
+      claim_valid <= claim_fire;
+      if (claim_fire) begin
+        outstanding <= 1'b1;
+        claim_queue <= victim;
+        claim_length <= length[victim];
+      end else if (ack_valid) begin
+        outstanding <= 1'b0;
+      end
+    end
+  end
+
+  logic accepted;
+
+  assign accepted = ack_valid && outstanding && ack_accept;
+  assign refuse_write = ack_valid && outstanding && !ack_accept;
+
+  // unlink one cell a cycle from the tail
+  logic                  active_valid;
+  logic [QUEUE_BITS-1:0] active_queue;
+  logic [QUEUES-1:0]     active_select;
+  logic [CELL_BITS-1:0]  active_remaining;
+  logic [1:0]            active_pointer;
+  logic [QUEUE_BITS-1:0] pending_queue;
+  logic [CELL_BITS-1:0]  pending_length;
+  logic [1:0]            pending_pointer;
+  logic [1:0]            unlink_bank;
+  logic                  last;
+  logic                  ready;
+
+  assign unlink_valid = active_valid;
+  assign unlink_select = active_select;
+  assign unlink_bank = active_pointer - 2'd1;
+  assign last = active_remaining == CELL_BITS'(1);
+  assign ready = !active_valid || last;
+
+  assign finish_write = active_valid && last;
+  assign finish_queue = active_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_valid <= 1'b0;
+      active_queue <= '0;
+      active_select <= '0;
+      active_remaining <= '0;
+      active_pointer <= 2'd0;
+      pending_valid <= 1'b0;
+      pending_queue <= '0;
+      pending_length <= '0;
+      pending_pointer <= 2'd0;
+    end else if (ready) begin
+      if (pending_valid) begin
+        active_valid <= 1'b1;
+        active_queue <= pending_queue;
+        active_select <= QUEUES'(1) << pending_queue;
+        active_remaining <= pending_length;
+        active_pointer <= pending_pointer;
+        pending_valid <= accepted;
+      end else begin
+        active_valid <= accepted;
+        active_queue <= claim_queue;
+        active_select <= QUEUES'(1) << claim_queue;
+        active_remaining <= claim_length;
+        active_pointer <= pointer[claim_queue];
+      end
+      pending_queue <= claim_queue;
+      pending_length <= claim_length;
+      pending_pointer <= pointer[claim_queue];
+    end else begin
+      active_remaining <= active_remaining - CELL_BITS'(1);
+      active_pointer <= unlink_bank;
+      if (accepted) begin
+        pending_valid <= 1'b1;
+        pending_queue <= claim_queue;
+        pending_length <= claim_length;
+        pending_pointer <= pointer[claim_queue];
+      end
+    end
+  end
+
+  // walk, one at a time, queues taken in turn
+  logic                  walk_busy;
+  logic [QUEUE_BITS-1:0] walk_turn;
+  logic [1:0]            walk_pointer;
+  logic                  walk_cancel;
+  logic [BANKS-1:0]      walk_issue;
+  logic [BANKS-1:0]      walk_seen;
+  logic                  walk_any;
+  logic [WALK_BITS-1:0]  walk_best;
+  logic [QUEUES-1:0]     turn_mask;
+  logic                  start_on_pick;
+  logic                  start_on_walk;
+  logic                  walk_complete;
+  logic [BANKS-1:0]      push_walk;
+  logic [BANKS-1:0]      push_unlink;
+
+  assign turn_mask = {QUEUES{1'b1}} << walk_turn;
+
+  // lowest walking queue at or above the turn, else the lowest of all
+  logic                  upper_valid;
+  logic [QUEUE_BITS-1:0] upper_queue;
+  logic                  lower_valid;
+  logic [QUEUE_BITS-1:0] lower_queue;
+
+  first_set u_upper (
+    .request (walking & turn_mask),
+    .found   (upper_valid),
+    .index   (upper_queue)
+  );
+
+  first_set u_lower (
+    .request (walking),
+    .found   (lower_valid),
+    .index   (lower_queue)
+  );
+
+  // the pick takes two registers and is checked against the row again at
+  // the start, so a queue that stopped walking meanwhile is passed over
+  logic                  found_upper;
+  logic [QUEUE_BITS-1:0] found_upper_queue;
+  logic                  found_lower;
+  logic [QUEUE_BITS-1:0] found_lower_queue;
+  logic                  chosen_valid;
+  logic [QUEUE_BITS-1:0] chosen_queue;
+  logic                  walk_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_upper <= 1'b0;
+      found_upper_queue <= '0;
+      found_lower <= 1'b0;
+      found_lower_queue <= '0;
+      chosen_valid <= 1'b0;
+      chosen_queue <= '0;
+    end else begin
+      found_upper <= upper_valid && !walk_busy;
+      found_upper_queue <= upper_queue;
+      found_lower <= lower_valid && !walk_busy;
+      found_lower_queue <= lower_queue;
+      chosen_valid <= found_lower && !walk_busy;
+      chosen_queue <= found_upper ? found_upper_queue : found_lower_queue;
+    end
+  end
+
+  assign walk_start = !walk_busy && chosen_valid && walking[chosen_queue];
+  assign start_on_pick = (req0_valid && req0_start && req0_queue == chosen_queue)
+                      || (req1_valid && req1_start && req1_queue == chosen_queue);
+  assign start_on_walk = (req0_valid && req0_start && req0_queue == walk_queue)
+                      || (req1_valid && req1_start && req1_queue == walk_queue);
+
+  assign walk_complete = walk_busy && &walk_seen;
+  assign walk_write = walk_complete && !walk_cancel && !start_on_walk;
+  assign walk_length = walk_best[CELL_BITS-1:0];
+  assign walk_known = walk_any && !walk_best[CELL_BITS];
+
+  // length from each bank: 4 * depth + ((pointer - 1 - bank) mod 4) + 1
+  logic [BANKS-1:0][WALK_BITS-1:0] reach;
+  logic [WALK_BITS-1:0]            nearest;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_reach
+    logic [1:0] offset;
+
+    assign offset = walk_pointer - 2'd1 - 2'(b);
+    assign reach[b] = {walk_depth[b], offset} + WALK_BITS'(1);
+  end
+
+  always_comb begin
+    nearest = walk_best;
+    for (int b = 0; b < BANKS; b++) begin
+      if (walk_busy && walk_done[b] && walk_found[b] && reach[b] < nearest) begin
+        nearest = reach[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_busy <= 1'b0;
+      walk_queue <= '0;
+      walk_turn <= '0;
+      walk_pointer <= 2'd0;
+      walk_cancel <= 1'b0;
+      walk_issue <= '0;
+      walk_seen <= '0;
+      walk_any <= 1'b0;
+      walk_best <= '1;
+    end else if (!walk_busy) begin
+      if (walk_start) begin
+        walk_busy <= 1'b1;
+        walk_queue <= chosen_queue;
+        walk_turn <= chosen_queue + QUEUE_BITS'(1);
+        walk_pointer <= pointer[chosen_queue];
+        walk_cancel <= start_on_pick;
+        walk_issue <= '1;
+        walk_seen <= '0;
+        walk_any <= 1'b0;
+        walk_best <= '1;
+      end
+    end else if (walk_complete) begin
+      walk_busy <= 1'b0;
+    end else begin
+      walk_cancel <= walk_cancel || start_on_walk;
+      walk_issue <= walk_issue & ~(push_walk);
+      walk_seen <= walk_seen | walk_done;
+      walk_any <= walk_any || |(walk_done & walk_found);
+      walk_best <= nearest;
+    end
+  end
+
+  // protocol of the claim and walk answers
+  claim_not_empty: assert property (@(posedge clk) disable iff (!rst_n) claim_fire |-> length[victim] != '0);
+  ack_expected: assert property (@(posedge clk) disable iff (!rst_n) ack_valid |-> outstanding);
+  walk_answer_expected: assert property (@(posedge clk) disable iff (!rst_n) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
+  active_not_empty: assert property (@(posedge clk) disable iff (!rst_n) active_valid |-> active_remaining != '0);
+
+  // a slot busy with an unlink sends its walk a cycle later
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot
+    assign push_unlink[b] = active_valid && unlink_bank == 2'(b);
+    assign push_walk[b] = walk_busy && walk_issue[b] && !push_unlink[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= '0;
+      push_op <= '0;
+      push_queue <= '0;
+      pushout_event_valid <= 1'b0;
+      pushout_event_queue <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        push_valid[b] <= push_unlink[b] || push_walk[b];
+        push_op[b] <= push_unlink[b] ? PUSH_OP_UNLINK : (push_walk[b] ? PUSH_OP_WALK : 2'd0);
+        push_queue[b] <= push_unlink[b] ? active_queue : walk_queue;
+      end
+      pushout_event_valid <= active_valid;
+      pushout_event_queue <= active_queue;
+    end
+  end
+
+endmodule
