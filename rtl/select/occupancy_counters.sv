@@ -93,7 +93,7 @@ module occupancy_counters
     assign pointer[q] = bank;
 
     // more removals than cells, or more cells than the buffer holds
-    count_in_range: assert property (@(posedge clk) disable iff (!rst_n) count_next <= COUNT_BITS'(CELLS));
+    count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= COUNT_BITS'(CELLS));
 
     // distance to the class threshold, registered from the next count so that
     // the admission read starts at a flip-flop. it applies the threshold of the
@@ -147,8 +147,8 @@ module occupancy_counters
 
     // a link never takes an entry that the count does not hold, and a bank
     // never frees more entries than it has
-    free_covers_links: assert property (@(posedge clk) disable iff (!rst_n) free_count[b] >= (ENTRY_BITS + 1)'(taken));
-    free_within_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    free_covers_links: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_count[b] >= (ENTRY_BITS + 1)'(taken));
+    free_within_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       free_count[b] - (ENTRY_BITS + 1)'(taken) + (ENTRY_BITS + 1)'(freed_count[b]) <= (ENTRY_BITS + 1)'(ENTRIES));
 
     always_ff @(posedge clk) begin

@@ -163,7 +163,7 @@ module packet_state
       end
     end
 
-    pushout_or_walk: assert property (@(posedge clk) disable iff (!rst_n) !(pushout[q] && walking[q]));
+    pushout_or_walk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pushout[q] && walking[q]));
 
     assign candidate[q] = pushout_enable && row_known && !(row_open && !row_discard) && !pushout[q] && !walking[q];
   end

@@ -296,10 +296,10 @@ module pushout_sequencer
   end
 
   // protocol of the claim and walk answers
-  claim_not_empty: assert property (@(posedge clk) disable iff (!rst_n) claim_fire |-> length[victim] != '0);
-  ack_expected: assert property (@(posedge clk) disable iff (!rst_n) ack_valid |-> outstanding);
-  walk_answer_expected: assert property (@(posedge clk) disable iff (!rst_n) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
-  active_not_empty: assert property (@(posedge clk) disable iff (!rst_n) active_valid |-> active_remaining != '0);
+  claim_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claim_fire |-> length[victim] != '0);
+  ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ack_valid |-> outstanding);
+  walk_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
+  active_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active_valid |-> active_remaining != '0);
 
   // a slot busy with an unlink sends its walk a cycle later
   for (genvar b = 0; b < BANKS; b++) begin : g_slot
