@@ -3,7 +3,8 @@ Cornetfish-MMU specification
 
 Cornetfish-MMU keeps the cell pointers of one switch pipe. The pipe's buffer
 holds 8,192 cells of 256 bytes, and the cell data lives outside this block.
-The block links buffered cells into 256 output queues (32 ports by 8 classes),
+The block links buffered cells into ``QUEUES`` output queues (ports by 8
+classes),
 hands out free cells to two ingress links, returns queue heads to two egress
 links, and pushes out tail packets of lower classes when the buffer fills. It
 runs at 1.175 GHz (851 ps) on ASAP7.
@@ -20,7 +21,7 @@ Sizes
 ======================  ========  =============================================
 Name                    Value     Note
 ======================  ========  =============================================
-``QUEUES``              256       localparam in ``mmu_pkg``, 128 to 256
+``QUEUES``              64        localparam in ``mmu_pkg``; see Sizing
 ``CLASSES``             8         queue q has class q mod 8 and port q / 8
 cells                   8,192     cell address = bank (2 bits), entry (11 bits)
 entries per bank        2,048     entry = word (7), half (1), macro (3)
@@ -45,6 +46,33 @@ flags      30:27  own flags: start, end, truncated (3), parity (1)
 (unused)   31     written as 0
 =========  =====  =========================================================
 
+Sizing
+------
+
+The requirements plan 256 queues and accept 128 to 256 once trial synthesis
+gives the area, with an estimate of 310,000 cells for the whole design. The
+sign-off command fits about 110,000 synthesized cells in one level on this
+machine, and the sizing parameter may go below its range where a level needs
+more. The first synthesis of every level at the slow corner gave these counts
+(standard cells, macros apart; the bank is placed four times):
+
+=======  ===========  ===============  =========  =========
+QUEUES   link_bank    victim_select    mmu_top    all
+=======  ===========  ===============  =========  =========
+256      223,903      76,998           96,912     1,069,522
+128      152,851      39,980           54,367     705,751
+64       115,557      25,247           33,181     520,656
+=======  ===========  ===============  =========  =========
+
+The bank is over the per-level size at every value in the range, and its
+macro scheduler, which does not scale with ``QUEUES``, took 75,094 of its
+cells. ``QUEUES`` is therefore 64 (8 ports by 8 classes) for the trial
+netlist. Even at 64 the bank is slightly over the per-level size, so the
+scheduler is being reduced. Once it is, ``QUEUES`` goes to the largest value
+in 128 to 256 whose bank fits, and stays below 128 only if 128 still does
+not fit. Queue numbers at or above ``QUEUES`` are answered as dropped or
+empty.
+
 Queues, sub-lists and bank pointers
 -----------------------------------
 
@@ -64,8 +92,9 @@ Each bank keeps, for every sub-list, in flip-flops:
 * up to two ready pointers: the head and the entry after it, each with its
   flags and a parity-error bit,
 * the tail, the entry before the tail, and the tail's own flags,
-* whether a refill read is in flight, and whether that refill must be marked
-  as a truncated end on arrival.
+* whether a refill read is in flight, whether that refill must be marked as
+  a truncated end on arrival (patch), and whether it was cancelled by an
+  unlink of the entry it will deliver (cancel).
 
 Dequeue credits
 ---------------
@@ -73,15 +102,15 @@ Dequeue credits
 A dequeue response never waits for a macro. The top's queue table therefore
 keeps, for every queue and bank, a credit count (0 to 2) of ready pointers,
 and it issues a dequeue to a bank only against a credit. Issuing takes one
-credit. A bank returns a credit whenever a pointer enters a ready slot: an
-enqueue into a sub-list with fewer than two entries puts the new entry
-straight into a slot (the enqueue response says so), and a refill read puts
-the next entry into a slot when it lands (a credit message). The top's count
-saturates at 2. A pushout that unlinks a ready pointer returns nothing; the
-top's count may then exceed the bank's by one while the sub-list holds fewer
-than two entries, and the top never issues more dequeues than the queue has
-dequeueable cells, so the excess is never used. The protocol model checks
-this rule.
+credit. A bank returns a credit whenever a pointer enters a ready slot. An
+enqueue puts the new entry straight into a slot only when every entry of the
+sub-list is already in a slot and no live refill is in flight (the enqueue
+response says so); otherwise the entry is reached by the refill chain, so
+cells never overtake one another. A refill puts the next entry into a slot
+when it lands (a credit message). A pushout unlink that removes an entry from
+a ready slot reports it (a reclaim message), and the top takes that credit
+back. Credits are therefore exact, and a count above 2 or below 0 is an
+assertion failure. The protocol model checks this rule.
 
 A queue is dequeueable when its dequeueable count is above zero and its
 dequeue bank holds a credit. Otherwise a dequeue is answered with
@@ -115,8 +144,9 @@ of L cells is accepted.
 Enqueue and admission
 ---------------------
 
-The selector decides every cell in one cycle, link 0 before link 1 when both
-carry cells for one queue. It holds, per queue: the enqueue bank pointer, the
+The selector decides every cell in one cycle, link 0 before link 1. Link 1 is
+decided against the state after link 0's decision, for one queue and for
+the free count of a shared bank alike. It holds, per queue: the enqueue bank pointer, the
 occupancy (linked cells not yet dequeued or pushed out), the open packet
 (link, cells linked so far, whether it was admitted or truncated), and the
 tail packet length with a known bit. Per bank it holds the free count, which
@@ -128,9 +158,10 @@ A start cell opens a packet. The packet is dropped whole when
 * a packet is already open on the queue (a protocol violation: only the
   violating cell is dropped, and the open packet goes on),
 * the queue is under pushout (claimed, being unlinked),
-* the queue's occupancy is at or above its class threshold, or
+* the queue's occupancy is at or above its class threshold,
+* the bank that the enqueue pointer names has no free entry, or
 * the lowest per-bank free count is at or below the headroom and no queue of
-  a lower class is a victim.
+  a lower class is a victim (always so while pushout is disabled).
 
 A cell that continues an open packet is dropped when it arrives on the other
 link or when no packet is open (violations), and when its bank's free count is
@@ -140,40 +171,55 @@ truncated on it, and every later cell of the packet is dropped. If no cell of
 the packet was linked, nothing is marked. A violation never changes a list.
 
 The class threshold is alpha times the free cells of the whole buffer, with
-alpha = 2^(k - 6) for the register value k (0 to 9: 1/64 to 8). Thresholds are
-computed from the free count of the previous cycle.
+alpha = 2^(k - 6) for the register value k (0 to 9: 1/64 to 8). Thresholds
+are computed from free counts three cycles old, so a threshold lags a change
+of the free count by three cycles. The free counts themselves may lag the
+banks by up to three entries per bank, which only makes admission more
+careful.
 
 Pushout
 -------
 
 A queue is a victim when its tail packet is complete and its length known,
-its occupancy exceeds its class threshold, and it is not under pushout or
-length walk. The excess tree ranks victims by excess within each class and
-combines classes by prefix, so the best victim of every class below c is
-ready each cycle, a few cycles late.
+no packet of it is being linked, its occupancy exceeds its class threshold,
+it is not under pushout or length walk, and pushout is enabled. The excess
+tree ranks victims by excess within each class and combines classes by
+prefix, so the best victim of every class below c is ready each cycle,
+three cycles behind the per-queue state. Ties go to the lower port within a
+class and to the lower class across classes.
 
-The pushout class is the highest class of a start cell admitted while the
-lowest bank free count is at or below the headroom. It returns to zero when
-every bank is above the headroom. Pushout runs while the lowest bank free
-count is at or below the headroom and a victim of a class below the pushout
-class exists. So a packet is never pushed out for a class that is not higher
-than its own.
+Each start cell admitted while the lowest bank free count is at or below the
+headroom adds one pushout request of its class. Each claim serves one
+request with a victim of a class below that request's class, and the
+request is removed when the claim is accepted. Requests are cleared when
+every bank is above the headroom, and pushout never runs without one. So a
+packet is pushed out only for an arriving packet of a higher class, and one
+arrival removes at most one victim packet.
 
-The sequencer claims the victim's tail packet with its length L. The queue
-table accepts the claim only when the queue's dequeueable count is at least L,
-which proves that no cell of the packet was issued for dequeue. Otherwise the
-claim is refused and the queue's tail length becomes unknown until its next
-end cell is linked. After acceptance the sequencer sends one unlink a cycle,
-from the tail back to the start cell, each to bank (enqueue pointer - 1), and
-claims the next victim while it unlinks, so that pushout continues without a
-gap. Each unlinked cell is counted as pushed out.
+The sequencer claims the victim's tail packet with its length L. At that
+moment the queue's own state must still qualify (the tree's answer may be
+stale), and the queue is under pushout from that cycle, so a start cell
+decided in the same cycle is dropped. The queue table accepts the claim only
+when the queue's dequeueable count is at least L, which proves that no cell
+of the packet was issued for dequeue. Otherwise the claim is refused and the
+queue's tail length becomes unknown until its next end cell is linked. After
+acceptance the sequencer sends one unlink a cycle, from the tail back to the
+start cell, each to bank (enqueue pointer - 1), and claims the next victim
+while it unlinks. A claim's answer takes a few cycles, so unlinks continue
+without a gap when victim packets are at least that many cells long. Each
+unlinked cell is counted as pushed out.
 
 When the unlinks end, the sequencer asks all four banks to walk the queue's
 sub-list back from its tail, reading prev pointers and own flags, to the first
-start cell. Each bank answers with the depth of that cell, or that it met
-none within its entry count. The new tail length is the nearest start cell in
-queue order. A new start cell on the queue ends the walk early, and a walk
-that finds no start cell leaves the length unknown. One walk runs at a time.
+start cell. A walk request goes to a bank only in a cycle in which that bank
+gets no unlink. Each bank answers with the depth of that cell, or that it met
+none within 16 steps (depths 0 to 15) or within its entry count. The new
+tail length is the nearest start cell in queue order: for bank b at depth d
+it is 4d + ((e - 1 - b) mod 4) + 1, with e the queue's enqueue pointer. A new
+start cell on the queue ends the walk early, a link on the sub-list ends that
+bank's walk, and a walk that finds no start cell leaves the length unknown,
+so a tail packet longer than 64 cells is never a victim again. One walk runs
+at a time, and the next starts only after all four banks have answered.
 
 Bank
 ----
@@ -187,10 +233,17 @@ earlier ones.
 Macro reads, by priority: the read of the new tail's prev after an unlink
 (the next unlink of that sub-list is four cycles later), refill reads,
 walk reads, and free-list pops. Writes wait in a per-macro queue and are
-forwarded to later reads of the same field. A read whose entry is freed while
-it is in flight is discarded (its sub-list count tells), and an entry freed
-while a refill read of it is in flight is kept from reuse until that read
-lands.
+forwarded to later reads of the same field.
+
+A read can be overtaken by the list it reads. The read after an unlink
+carries the tail it was issued for, and its result is used only while that
+entry is still the tail and the sub-list holds two or more entries. An
+unlink of the entry that a pending refill will deliver sets the sub-list's
+cancel bit, and a cancelled refill is dropped when it lands. An entry freed
+while a read of it is in flight is neither reallocated nor put on a chain
+until that read lands. A freed entry can be allocated in the next bank cycle
+at the earliest, so a cell dequeued in one port cycle is handed to an
+ingress link in a later one.
 
 Allocation takes at most two entries a cycle, from the recycled entries first,
 then the per-macro free chains' prefetch, then the watermark of never-used
@@ -205,10 +258,12 @@ write queue passes its egress level. The top lowers the matching ready
 outputs. Reads and writes always drain, so neither hold can deadlock. The
 levels leave room for every operation accepted before the ready falls.
 
-Parity is checked on every field read. A refill with a parity error marks its
-pointer, and the dequeue that returns it asserts ``rsp_error``. The error is
-counted in the register file. The list is not repaired; a main reset
-recovers it.
+Parity is checked on every field read, and every error is counted in the
+register file. A refill with a parity error marks its pointer, and the
+dequeue that returns it asserts ``rsp_error``. A walk read with a parity
+error ends that bank's walk with no start cell. A parity error on the read
+after an unlink or on a free-list pop leaves the bank's lists undefined,
+other queues' included, until a main reset.
 
 Dequeue pipeline
 ----------------
@@ -277,3 +332,14 @@ never mix ``clk`` and ``aclk``, and never leave a partition. Each partition
 has its own scan ports, which the top connects to its own. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``.
+
+Throughput
+----------
+
+Each link accepts one request a cycle. The sustained workload of the
+testbench measures, over a window in which the buffer is full and pushout
+runs: ingress requests accepted per cycle on both links (target 2.0), egress
+requests accepted per cycle on both links (target 2.0), and cells pushed out
+per cycle (target 1.0). Cells are conserved, so while pushout frees one cell a
+cycle and both ingress links are admitted, only about one egress request a
+cycle can return a cell. The run also reports the dequeued cells per cycle.
