@@ -108,9 +108,16 @@ sub-list is already in a slot and no live refill is in flight (the enqueue
 response says so); otherwise the entry is reached by the refill chain, so
 cells never overtake one another. A refill puts the next entry into a slot
 when it lands (a credit message). A pushout unlink that removes an entry from
-a ready slot reports it (a reclaim message), and the top takes that credit
-back. Credits are therefore exact, and a count above 2 or below 0 is an
-assertion failure. The protocol model checks this rule.
+a ready slot leaves the top one credit too many. The bank then records a
+debt for the sub-list and withholds its next credit instead of sending it.
+An unlink empties a ready slot only when every entry of the sub-list is in a
+slot, so the next credit event of that sub-list is the next link, and the
+excess credit can only be spent on that cell. Its dequeueable count reaches
+the queue table at edge 4 of the enqueue pipeline, two cycles before the
+link reaches the bank at edge 6, and a dequeue issued then needs three
+cycles to reach the bank, so it always finds the cell in its slot. The top's
+count saturates at 2 and needs no message back. The protocol model checks
+this rule.
 
 A queue is dequeueable when its dequeueable count is above zero and its
 dequeue bank holds a credit. Otherwise a dequeue is answered with
