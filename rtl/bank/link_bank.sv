@@ -73,4 +73,585 @@ module link_bank
   output logic                    overflow_error
 );
 
+  // bank input register
+  logic                              in_push_valid;
+  logic [1:0]                        in_push_op;
+  logic [QUEUE_BITS-1:0]             in_push_queue;
+  logic [1:0]                        in_deq_valid;
+  logic [1:0][QUEUE_BITS-1:0]        in_deq_queue;
+  logic [1:0]                        in_enq_valid;
+  logic [1:0][1:0]                   in_enq_op;
+  logic [1:0][QUEUE_BITS-1:0]        in_enq_queue;
+  logic [1:0]                        in_enq_start;
+  logic [1:0]                        in_enq_end;
+  logic                              in_inject;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_push_valid <= 1'b0;
+      in_deq_valid <= '0;
+      in_enq_valid <= '0;
+      in_inject <= 1'b0;
+    end else begin
+      in_push_valid <= push_valid;
+      in_deq_valid <= {deq1_valid, deq0_valid};
+      in_enq_valid <= {enq1_valid, enq0_valid};
+      in_inject <= inject_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_push_op <= push_op;
+    in_push_queue <= push_queue;
+    in_deq_queue <= {deq1_queue, deq0_queue};
+    in_enq_op <= {enq1_op, enq0_op};
+    in_enq_queue <= {enq1_queue, enq0_queue};
+    in_enq_start <= {enq1_start, enq0_start};
+    in_enq_end <= {enq1_end, enq0_end};
+  end
+
+  // update stage registers, holding the batch whose rows the table read last cycle
+  logic                              up_push_valid;
+  logic [1:0]                        up_push_op;
+  logic [QUEUE_BITS-1:0]             up_push_queue;
+  logic [1:0]                        up_deq_valid;
+  logic [1:0][QUEUE_BITS-1:0]        up_deq_queue;
+  logic [1:0]                        up_enq_valid;
+  logic [1:0][1:0]                   up_enq_op;
+  logic [1:0][QUEUE_BITS-1:0]        up_enq_queue;
+  logic [1:0]                        up_enq_start;
+  logic [1:0]                        up_enq_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_push_valid <= 1'b0;
+      up_deq_valid <= '0;
+      up_enq_valid <= '0;
+    end else begin
+      up_push_valid <= in_push_valid;
+      up_deq_valid <= in_deq_valid;
+      up_enq_valid <= in_enq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    up_push_op <= in_push_op;
+    up_push_queue <= in_push_queue;
+    up_deq_queue <= in_deq_queue;
+    up_enq_op <= in_enq_op;
+    up_enq_queue <= in_enq_queue;
+    up_enq_start <= in_enq_start;
+    up_enq_end <= in_enq_end;
+  end
+
+  logic [1:0] up_link;
+  logic [1:0] link_count;
+  logic       up_unlink;
+
+  assign up_link[0] = up_enq_valid[0] && up_enq_op[0] == ENQ_OP_LINK;
+  assign up_link[1] = up_enq_valid[1] && up_enq_op[1] == ENQ_OP_LINK;
+  assign link_count = 2'(up_link[0]) + 2'(up_link[1]);
+  assign up_unlink = up_push_valid && up_push_op == PUSH_OP_UNLINK;
+
+  // units
+  logic [1:0]                        alloc_valid;
+  logic [1:0][ENTRY_BITS-1:0]        alloc_entry;
+
+  logic [QUEUE_BITS-1:0]             tail_next_queue;
+  logic [1:0]                        refill_next_valid;
+  logic [1:0][QUEUE_BITS-1:0]        refill_next_queue;
+  logic [1:0]                        arrive_valid;
+  logic [1:0][QUEUE_BITS-1:0]        arrive_queue;
+  logic [1:0][ENTRY_BITS-1:0]        arrive_source;
+  logic [1:0][1:0]                   arrive_epoch;
+  logic [1:0][ENTRY_BITS-1:0]        arrive_next;
+  logic [1:0][2:0]                   arrive_flags;
+  logic [1:0]                        arrive_error;
+  logic [1:0]                        offer_valid;
+  logic [1:0][QUEUE_BITS-1:0]        offer_queue;
+  logic [1:0]                        offer_blocked;
+  logic [1:0][2:0]                   refill_held;
+  logic                              tail_land_valid;
+  logic [QUEUE_BITS-1:0]             tail_land_queue;
+  logic [ENTRY_BITS-1:0]             tail_land_entry;
+  logic [ENTRY_BITS-1:0]             tail_land_prev;
+  logic [2:0]                        tail_land_flags;
+  logic                              tail_land_error;
+  logic [1:0]                        refill_land_valid;
+  logic [1:0][QUEUE_BITS-1:0]        refill_land_queue;
+  logic [1:0][ENTRY_BITS-1:0]        refill_land_source;
+  logic [1:0][1:0]                   refill_land_epoch;
+  logic [1:0][ENTRY_BITS-1:0]        refill_land_next;
+  logic [1:0][2:0]                   refill_land_flags;
+  logic [1:0]                        refill_land_error;
+
+  logic [1:0]                        deq_rsp_valid;
+  logic [1:0][ENTRY_BITS-1:0]        deq_rsp_entry;
+  logic [1:0][2:0]                   deq_rsp_flags;
+  logic [1:0]                        deq_rsp_error;
+  logic [1:0]                        enq_rsp_valid;
+  logic [1:0][ENTRY_BITS-1:0]        enq_rsp_entry;
+  logic [1:0]                        enq_rsp_ready;
+  logic [1:0]                        credit_valid;
+  logic [1:0][QUEUE_BITS-1:0]        credit_queue;
+
+  logic [3:0]                        refill_issue_valid_now;
+  logic [3:0][QUEUE_BITS-1:0]        refill_issue_queue_now;
+  logic [3:0][ENTRY_BITS-1:0]        refill_issue_source_now;
+  logic [3:0][1:0]                   refill_issue_epoch_now;
+  logic [4:0]                        free_valid_now;
+  logic [4:0][ENTRY_BITS-1:0]        free_entry_now;
+  logic                              append_valid;
+  logic [ENTRY_BITS-1:0]             append_entry;
+  logic [ENTRY_BITS-1:0]             append_pointer;
+  logic [3:0]                        write_valid_now;
+  logic [3:0][ENTRY_BITS-1:0]        write_entry_now;
+  logic [3:0][2:0]                   write_fields_now;
+  logic [3:0][ENTRY_BITS-1:0]        write_pointer_now;
+  logic [3:0][2:0]                   write_link_flags_now;
+  logic [3:0][2:0]                   write_own_flags_now;
+  logic [3:0]                        refill_issue_valid;
+  logic [3:0][QUEUE_BITS-1:0]        refill_issue_queue;
+  logic [3:0][ENTRY_BITS-1:0]        refill_issue_source;
+  logic [3:0][1:0]                   refill_issue_epoch;
+  logic                              tail_issue_valid;
+  logic [QUEUE_BITS-1:0]             tail_issue_queue;
+  logic [ENTRY_BITS-1:0]             tail_issue_entry;
+
+  logic [4:0]                        free_valid;
+  logic [4:0][ENTRY_BITS-1:0]        free_entry;
+
+  logic [4:0]                        write_valid;
+  logic [4:0][ENTRY_BITS-1:0]        write_entry;
+  logic [4:0][2:0]                   write_fields;
+  logic [4:0][ENTRY_BITS-1:0]        write_pointer;
+  logic [4:0][2:0]                   write_link_flags;
+  logic [4:0][2:0]                   write_own_flags;
+
+  logic                              walk_start_valid;
+  logic [ENTRY_BITS:0]               walk_start_count;
+  logic [2:0]                        walk_start_flags;
+  logic [ENTRY_BITS-1:0]             walk_start_prev;
+  logic                              walk_start_pending;
+  logic                              tail_update_valid;
+  logic [ENTRY_BITS-1:0]             tail_update_prev;
+  logic [2:0]                        tail_update_flags;
+  logic                              walk_read_valid;
+  logic [ENTRY_BITS-1:0]             walk_read_entry;
+  logic                              walk_land_valid;
+  logic [ENTRY_BITS-1:0]             walk_land_prev;
+  logic [2:0]                        walk_land_flags;
+  logic                              walk_land_error;
+
+  logic [MACROS-1:0]                 pop_request;
+  logic [MACROS-1:0][ENTRY_BITS-1:0] pop_entry;
+  logic [MACROS-1:0]                 pop_grant;
+  logic [MACROS-1:0]                 pop_land_valid;
+  logic [MACROS-1:0][ENTRY_BITS-1:0] pop_land_next;
+  logic [MACROS-1:0]                 pop_land_error;
+
+  logic [MACROS-1:0][4:0]            write_queue_count;
+  logic [MACROS-1:0][4:0]            read_queue_count;
+  logic                              allocation_low;
+  logic [6:0]                        recycle_count;
+
+  logic                              table_parity_error;
+  logic                              table_overflow;
+  logic                              free_parity_error;
+  logic                              free_overflow;
+  logic                              walk_parity_error;
+  logic                              scheduler_overflow;
+
+  sublist_table u_table (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .look_queue          ({in_enq_queue, in_deq_queue, in_push_queue, offer_queue, tail_next_queue}),
+    .push_valid          (up_push_valid),
+    .push_op             (up_push_op),
+    .push_queue          (up_push_queue),
+    .deq_valid           (up_deq_valid),
+    .deq_queue           (up_deq_queue),
+    .enq_valid           (up_enq_valid),
+    .enq_op              (up_enq_op),
+    .enq_queue           (up_enq_queue),
+    .enq_start           (up_enq_start),
+    .enq_end             (up_enq_end),
+    .alloc_valid         (alloc_valid),
+    .alloc_entry         (alloc_entry),
+    .tail_land_valid     (tail_land_valid),
+    .tail_land_queue     (tail_land_queue),
+    .tail_land_entry     (tail_land_entry),
+    .tail_land_prev      (tail_land_prev),
+    .tail_land_flags     (tail_land_flags),
+    .tail_land_error     (tail_land_error),
+    .refill_land_valid   (refill_land_valid),
+    .refill_land_queue   (refill_land_queue),
+    .refill_land_source  (refill_land_source),
+    .refill_land_epoch   (refill_land_epoch),
+    .refill_land_next    (refill_land_next),
+    .refill_land_flags   (refill_land_flags),
+    .refill_land_error   (refill_land_error),
+    .deq_rsp_valid       (deq_rsp_valid),
+    .deq_rsp_entry       (deq_rsp_entry),
+    .deq_rsp_flags       (deq_rsp_flags),
+    .deq_rsp_error       (deq_rsp_error),
+    .enq_rsp_valid       (enq_rsp_valid),
+    .enq_rsp_entry       (enq_rsp_entry),
+    .enq_rsp_ready       (enq_rsp_ready),
+    .credit_valid        (credit_valid),
+    .credit_queue        (credit_queue),
+    .refill_issue_valid  (refill_issue_valid_now),
+    .refill_issue_queue  (refill_issue_queue_now),
+    .refill_issue_source (refill_issue_source_now),
+    .refill_issue_epoch  (refill_issue_epoch_now),
+    .tail_issue_valid    (tail_issue_valid),
+    .tail_issue_queue    (tail_issue_queue),
+    .tail_issue_entry    (tail_issue_entry),
+    .free_valid          (free_valid_now),
+    .free_entry          (free_entry_now),
+    .write_valid         (write_valid_now),
+    .write_entry         (write_entry_now),
+    .write_fields        (write_fields_now),
+    .write_pointer       (write_pointer_now),
+    .write_link_flags    (write_link_flags_now),
+    .write_own_flags     (write_own_flags_now),
+    .walk_start_valid    (walk_start_valid),
+    .walk_start_count    (walk_start_count),
+    .walk_start_flags    (walk_start_flags),
+    .walk_start_prev     (walk_start_prev),
+    .walk_start_pending  (walk_start_pending),
+    .tail_update_valid   (tail_update_valid),
+    .tail_update_prev    (tail_update_prev),
+    .tail_update_flags   (tail_update_flags),
+    .parity_error        (table_parity_error),
+    .overflow            (table_overflow)
+  );
+
+  // Refill reads, frees and field writes leave the table and the free list through a
+  // register, to keep the queue insertion out of the update loop. Reads and writes are
+  // delayed alike, so a read still sees every write queued before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_issue_valid <= '0;
+      free_valid <= '0;
+      write_valid <= '0;
+    end else begin
+      write_valid[4] <= append_valid;
+      refill_issue_valid <= refill_issue_valid_now;
+      free_valid <= free_valid_now;
+      write_valid[3:0] <= write_valid_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_issue_queue <= refill_issue_queue_now;
+    refill_issue_source <= refill_issue_source_now;
+    refill_issue_epoch <= refill_issue_epoch_now;
+    free_entry <= free_entry_now;
+    write_entry[3:0] <= write_entry_now;
+    write_entry[4] <= append_entry;
+    write_pointer[4] <= append_pointer;
+    write_fields[3:0] <= write_fields_now;
+    write_pointer[3:0] <= write_pointer_now;
+    write_link_flags[3:0] <= write_link_flags_now;
+    write_own_flags[3:0] <= write_own_flags_now;
+  end
+
+  // the chain append is the fifth write
+  assign write_fields[4] = 3'b001;
+  assign write_link_flags[4] = 3'b000;
+  assign write_own_flags[4] = 3'b000;
+
+  free_list u_free (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .free_valid        (free_valid),
+    .free_entry        (free_entry),
+    .link_count        (link_count),
+    .alloc_valid       (alloc_valid),
+    .alloc_entry       (alloc_entry),
+    .write_queue_count (write_queue_count),
+    .append_valid      (append_valid),
+    .append_entry      (append_entry),
+    .append_pointer    (append_pointer),
+    .pop_request       (pop_request),
+    .pop_entry         (pop_entry),
+    .pop_grant         (pop_grant),
+    .pop_land_valid    (pop_land_valid),
+    .pop_land_next     (pop_land_next),
+    .pop_land_error    (pop_land_error),
+    .freed_count       (freed_count),
+    .allocation_low    (allocation_low),
+    .recycle_count     (recycle_count),
+    .parity_error      (free_parity_error),
+    .overflow          (free_overflow)
+  );
+
+  link_scheduler u_scheduler (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .inject_parity       (in_inject),
+    .refill_issue_valid  (refill_issue_valid),
+    .refill_issue_queue  (refill_issue_queue),
+    .refill_issue_source (refill_issue_source),
+    .refill_issue_epoch  (refill_issue_epoch),
+    .tail_issue_valid    (tail_issue_valid),
+    .tail_issue_queue    (tail_issue_queue),
+    .tail_issue_entry    (tail_issue_entry),
+    .walk_issue_valid    (walk_read_valid),
+    .walk_issue_entry    (walk_read_entry),
+    .refill_held         (refill_held),
+    .pop_request         (pop_request),
+    .pop_entry           (pop_entry),
+    .pop_grant           (pop_grant),
+    .write_valid         (write_valid),
+    .write_entry         (write_entry),
+    .write_fields        (write_fields),
+    .write_pointer       (write_pointer),
+    .write_link_flags    (write_link_flags),
+    .write_own_flags     (write_own_flags),
+    .tail_next_queue     (tail_next_queue),
+    .refill_next_valid   (refill_next_valid),
+    .refill_next_queue   (refill_next_queue),
+    .tail_land_valid     (tail_land_valid),
+    .tail_land_queue     (tail_land_queue),
+    .tail_land_entry     (tail_land_entry),
+    .tail_land_prev      (tail_land_prev),
+    .tail_land_flags     (tail_land_flags),
+    .tail_land_error     (tail_land_error),
+    .refill_land_valid   (arrive_valid),
+    .refill_land_queue   (arrive_queue),
+    .refill_land_source  (arrive_source),
+    .refill_land_epoch   (arrive_epoch),
+    .refill_land_next    (arrive_next),
+    .refill_land_flags   (arrive_flags),
+    .refill_land_error   (arrive_error),
+    .walk_land_valid     (walk_land_valid),
+    .walk_land_prev      (walk_land_prev),
+    .walk_land_flags     (walk_land_flags),
+    .walk_land_error     (walk_land_error),
+    .pop_land_valid      (pop_land_valid),
+    .pop_land_next       (pop_land_next),
+    .pop_land_error      (pop_land_error),
+    .write_queue_count   (write_queue_count),
+    .read_queue_count    (read_queue_count),
+    .overflow            (scheduler_overflow)
+  );
+
+  // A refill landing that would meet an operation on its queue is held back a cycle, so
+  // landings stay out of the update chain.
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      offer_blocked[t] = (in_push_valid && in_push_queue == offer_queue[t])
+                         || (in_deq_valid[0] && in_deq_queue[0] == offer_queue[t])
+                         || (in_deq_valid[1] && in_deq_queue[1] == offer_queue[t])
+                         || (in_enq_valid[0] && in_enq_queue[0] == offer_queue[t])
+                         || (in_enq_valid[1] && in_enq_queue[1] == offer_queue[t]);
+    end
+    offer_blocked[1] = offer_blocked[1]
+                       || (offer_valid[0] && !offer_blocked[0] && offer_queue[0] == offer_queue[1]);
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_refill
+    refill_buffer u_buffer (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .arrive_valid  (arrive_valid[t]),
+      .arrive_queue  (arrive_queue[t]),
+      .arrive_source (arrive_source[t]),
+      .arrive_epoch  (arrive_epoch[t]),
+      .arrive_next   (arrive_next[t]),
+      .arrive_flags  (arrive_flags[t]),
+      .arrive_error  (arrive_error[t]),
+      .coming_valid  (refill_next_valid[t]),
+      .coming_queue  (refill_next_queue[t]),
+      .offer_valid   (offer_valid[t]),
+      .offer_queue   (offer_queue[t]),
+      .offer_blocked (offer_blocked[t]),
+      .land_valid    (refill_land_valid[t]),
+      .land_queue    (refill_land_queue[t]),
+      .land_source   (refill_land_source[t]),
+      .land_epoch    (refill_land_epoch[t]),
+      .land_next     (refill_land_next[t]),
+      .land_flags    (refill_land_flags[t]),
+      .land_error    (refill_land_error[t]),
+      .held_count    (refill_held[t])
+    );
+  end
+
+  // The walker starts a cycle after the pushout slot. The start count already leaves out the
+  // dequeues of that cycle, and a link in that cycle ends the walk at once.
+  logic                              walk_begin;
+  logic [QUEUE_BITS-1:0]             walk_begin_queue;
+  logic [ENTRY_BITS:0]               walk_begin_count;
+  logic [2:0]                        walk_begin_flags;
+  logic [ENTRY_BITS-1:0]             walk_begin_prev;
+  logic                              walk_begin_pending;
+  logic                              walk_begin_linked;
+  logic                              tail_updated;
+  logic [QUEUE_BITS-1:0]             tail_updated_queue;
+  logic [ENTRY_BITS-1:0]             tail_updated_prev;
+  logic [2:0]                        tail_updated_flags;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_begin <= 1'b0;
+      tail_updated <= 1'b0;
+    end else begin
+      walk_begin <= walk_start_valid;
+      tail_updated <= tail_update_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] dequeued;
+    dequeued = 2'(up_deq_valid[0] && up_deq_queue[0] == up_push_queue)
+               + 2'(up_deq_valid[1] && up_deq_queue[1] == up_push_queue);
+    walk_begin_queue <= up_push_queue;
+    walk_begin_count <= walk_start_count > (ENTRY_BITS + 1)'(dequeued)
+                        ? walk_start_count - (ENTRY_BITS + 1)'(dequeued) : '0;
+    walk_begin_flags <= walk_start_flags;
+    walk_begin_prev <= walk_start_prev;
+    walk_begin_pending <= walk_start_pending;
+    walk_begin_linked <= (up_link[0] && up_enq_queue[0] == up_push_queue)
+                         || (up_link[1] && up_enq_queue[1] == up_push_queue);
+    tail_updated_queue <= tail_land_queue;
+    tail_updated_prev <= tail_update_prev;
+    tail_updated_flags <= tail_update_flags;
+  end
+
+  // walk reads land through one more register, because walks are not in a hurry
+  logic                              walk_landed;
+  logic [ENTRY_BITS-1:0]             walk_landed_prev;
+  logic [2:0]                        walk_landed_flags;
+  logic                              walk_landed_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_landed <= 1'b0;
+    end else begin
+      walk_landed <= walk_land_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_landed_prev <= walk_land_prev;
+    walk_landed_flags <= walk_land_flags;
+    walk_landed_error <= walk_land_error;
+  end
+
+  list_walker u_walker (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start_valid       (walk_begin),
+    .start_queue       (walk_begin_queue),
+    .start_count       (walk_begin_count),
+    .start_flags       (walk_begin_flags),
+    .start_prev        (walk_begin_prev),
+    .start_pending     (walk_begin_pending),
+    .start_linked      (walk_begin_linked),
+    .tail_update_valid (tail_updated),
+    .tail_update_queue (tail_updated_queue),
+    .tail_update_prev  (tail_updated_prev),
+    .tail_update_flags (tail_updated_flags),
+    .deq_valid         (up_deq_valid),
+    .deq_queue         (up_deq_queue),
+    .unlink_valid      (up_unlink),
+    .unlink_queue      (up_push_queue),
+    .link_valid        (up_link),
+    .link_queue        (up_enq_queue),
+    .read_valid        (walk_read_valid),
+    .read_entry        (walk_read_entry),
+    .land_valid        (walk_landed),
+    .land_prev         (walk_landed_prev),
+    .land_flags        (walk_landed_flags),
+    .land_error        (walk_landed_error),
+    .walk_done         (walk_done),
+    .walk_found        (walk_found),
+    .walk_depth        (walk_depth),
+    .parity_error      (walk_parity_error)
+  );
+
+  // bank output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deq0_rsp_valid <= 1'b0;
+      deq1_rsp_valid <= 1'b0;
+      enq0_rsp_valid <= 1'b0;
+      enq1_rsp_valid <= 1'b0;
+    end else begin
+      deq0_rsp_valid <= deq_rsp_valid[0];
+      deq1_rsp_valid <= deq_rsp_valid[1];
+      enq0_rsp_valid <= enq_rsp_valid[0];
+      enq1_rsp_valid <= enq_rsp_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deq0_rsp_entry <= deq_rsp_entry[0];
+    deq0_rsp_start <= deq_rsp_flags[0][FLAG_START];
+    deq0_rsp_end <= deq_rsp_flags[0][FLAG_END];
+    deq0_rsp_trunc <= deq_rsp_flags[0][FLAG_TRUNC];
+    deq0_rsp_error <= deq_rsp_error[0];
+    deq1_rsp_entry <= deq_rsp_entry[1];
+    deq1_rsp_start <= deq_rsp_flags[1][FLAG_START];
+    deq1_rsp_end <= deq_rsp_flags[1][FLAG_END];
+    deq1_rsp_trunc <= deq_rsp_flags[1][FLAG_TRUNC];
+    deq1_rsp_error <= deq_rsp_error[1];
+    enq0_rsp_entry <= enq_rsp_entry[0];
+    enq0_rsp_ready <= enq_rsp_ready[0];
+    enq0_rsp_queue <= up_enq_queue[0];
+    enq1_rsp_entry <= enq_rsp_entry[1];
+    enq1_rsp_ready <= enq_rsp_ready[1];
+    enq1_rsp_queue <= up_enq_queue[1];
+  end
+
+  // credits, holds and errors
+  logic read_backlog;
+  logic write_ingress_level;
+  logic write_egress_level;
+
+  always_comb begin
+    read_backlog = 1'b0;
+    write_ingress_level = 1'b0;
+    write_egress_level = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      read_backlog = read_backlog || read_queue_count[m] >= 5'd4;
+      write_ingress_level = write_ingress_level || write_queue_count[m] >= 5'd4;
+      write_egress_level = write_egress_level || write_queue_count[m] >= 5'd6;
+    end
+  end
+
+  // About eight cycles of operations still arrive after a hold rises. The recycle fifo (64)
+  // then takes 8 x (2 dequeues + 1 unlink) = 24 entries and 4 held sources above its level
+  // of 36. A refill queue (16) takes 8 x 2 dequeue reads less 8 served, and 3 returning
+  // chains, above 4. A write queue (16) takes 8 x 2 old-tail writes less 8 served above 4,
+  // with new entries steered to other macros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit0_valid <= 1'b0;
+      credit1_valid <= 1'b0;
+      hold_ingress <= 1'b0;
+      hold_egress <= 1'b0;
+      parity_error <= 1'b0;
+      overflow_error <= 1'b0;
+    end else begin
+      credit0_valid <= credit_valid[0];
+      credit1_valid <= credit_valid[1];
+      hold_ingress <= allocation_low || write_ingress_level;
+      hold_egress <= read_backlog || write_egress_level || recycle_count >= 7'd36;
+      parity_error <= table_parity_error || free_parity_error || walk_parity_error;
+      overflow_error <= table_overflow || free_overflow || scheduler_overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit0_queue <= credit_queue[0];
+    credit1_queue <= credit_queue[1];
+  end
+
+  // chains are stitched after synthesis
+  assign scan_out = '0;
+
 endmodule

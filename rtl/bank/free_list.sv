@@ -1,0 +1,354 @@
+module free_list
+  import mmu_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // entries freed this cycle
+  input  logic [4:0]                           free_valid,
+  input  logic [4:0][ENTRY_BITS-1:0]           free_entry,
+
+  // allocation
+  input  logic [1:0]                           link_count,
+  output logic [1:0]                           alloc_valid,
+  output logic [1:0][ENTRY_BITS-1:0]           alloc_entry,
+
+  // write queue levels steer appends and prefetch picks
+  input  logic [MACROS-1:0][4:0]               write_queue_count,
+
+  // chain appends write the chain tail's next field
+  output logic                                 append_valid,
+  output logic [ENTRY_BITS-1:0]                append_entry,
+  output logic [ENTRY_BITS-1:0]                append_pointer,
+
+  // chain pops read the chain head's next field
+  output logic [MACROS-1:0]                    pop_request,
+  output logic [MACROS-1:0][ENTRY_BITS-1:0]    pop_entry,
+  input  logic [MACROS-1:0]                    pop_grant,
+  input  logic [MACROS-1:0]                    pop_land_valid,
+  input  logic [MACROS-1:0][ENTRY_BITS-1:0]    pop_land_next,
+  input  logic [MACROS-1:0]                    pop_land_error,
+
+  output logic [1:0]                           freed_count,
+  output logic                                 allocation_low,
+  output logic [6:0]                           recycle_count,
+  output logic                                 parity_error,
+  output logic                                 overflow
+);
+
+  localparam int RECYCLE_DEPTH = 64;
+  localparam int PREFETCH_DEPTH = 4;
+  localparam int WORD_BITS = ENTRY_BITS - 3;
+  localparam int CHAIN_BITS = 9;
+
+  // recycle fifo stays above this level before entries go to the chains
+  localparam int APPEND_LEVEL = 16;
+
+  // ready entries below which ingress is held while the chains still hold entries
+  localparam int READY_LEVEL = 24;
+
+  // recycle fifo
+  logic [ENTRY_BITS-1:0] recycle [RECYCLE_DEPTH];
+  logic [5:0]            recycle_head;
+  logic [6:0]            recycle_fill;
+
+  // chains and their prefetch
+  logic [MACROS-1:0][WORD_BITS-1:0]  chain_head;
+  logic [MACROS-1:0][WORD_BITS-1:0]  chain_tail;
+  logic [MACROS-1:0][CHAIN_BITS-1:0] chain_count;
+  logic [MACROS-1:0]                 chain_popping;
+  logic [MACROS-1:0][WORD_BITS-1:0]  chain_popped;
+  logic [WORD_BITS-1:0]              prefetch [MACROS][PREFETCH_DEPTH];
+  logic [MACROS-1:0][1:0]            prefetch_head;
+  logic [MACROS-1:0][2:0]            prefetch_fill;
+
+  logic [ENTRY_BITS:0]               watermark;
+  logic [5:0]                        freed_backlog;
+
+
+  // write queue levels of the last cycle, good enough to steer by
+  logic [MACROS-1:0][4:0] write_level;
+
+  always_ff @(posedge clk) begin
+    write_level <= write_queue_count;
+  end
+
+  // prefetch picks, preferring macros with short write queues
+  logic [MACROS-1:0] prefetch_ready;
+  logic [MACROS-1:0] write_short;
+  logic [1:0]        pick_valid;
+  logic [1:0][2:0]   pick_macro;
+
+  always_comb begin
+    logic [MACROS-1:0] taken;
+    taken = '0;
+    pick_valid = '0;
+    pick_macro = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      prefetch_ready[m] = prefetch_fill[m] != '0;
+      write_short[m] = write_level[m] < 5'd2;
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int m = MACROS - 1; m >= 0; m--) begin
+        if (prefetch_ready[m] && !taken[m]) begin
+          pick_valid[p] = 1'b1;
+          pick_macro[p] = 3'(m);
+        end
+      end
+      for (int m = MACROS - 1; m >= 0; m--) begin
+        if (prefetch_ready[m] && write_short[m] && !taken[m]) begin
+          pick_macro[p] = 3'(m);
+        end
+      end
+      if (pick_valid[p]) begin
+        taken[pick_macro[p]] = 1'b1;
+      end
+    end
+  end
+
+  // Candidates in order: recycle fifo, prefetch, watermark, then the recycle fifo again. An
+  // entry whose macro has a long write queue is passed over at first, because the new entry and
+  // later its successor's link write both go to that macro.
+  localparam int CANDIDATES = 8;
+  localparam int BUSY_LEVEL = 2;
+  logic [CANDIDATES-1:0]                 candidate_valid;
+  logic [CANDIDATES-1:0][ENTRY_BITS-1:0] candidate_entry;
+  logic [CANDIDATES-1:0]                 candidate_used;
+  logic [1:0]                            recycle_busy;
+
+  // the busy flags are a cycle old, which is safe because they only choose an order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recycle_busy <= '0;
+    end else begin
+      recycle_busy[0] <= recycle_fill >= 7'd1
+                         && write_queue_count[recycle[recycle_head][2:0]] >= 5'(BUSY_LEVEL);
+      recycle_busy[1] <= recycle_fill >= 7'd2
+                         && write_queue_count[recycle[recycle_head + 6'd1][2:0]] >= 5'(BUSY_LEVEL);
+    end
+  end
+
+  always_comb begin
+    int taken;
+    candidate_valid[0] = recycle_fill >= 7'd1 && !recycle_busy[0];
+    candidate_valid[1] = recycle_fill >= 7'd2 && !recycle_busy[0] && !recycle_busy[1];
+    candidate_entry[0] = recycle[recycle_head];
+    candidate_entry[1] = recycle[recycle_head + 6'd1];
+    for (int p = 0; p < 2; p++) begin
+      candidate_valid[2 + p] = pick_valid[p];
+      candidate_entry[2 + p] = {prefetch[pick_macro[p]][prefetch_head[pick_macro[p]]], pick_macro[p]};
+    end
+    candidate_valid[4] = watermark < (ENTRY_BITS + 1)'(ENTRIES);
+    candidate_valid[5] = watermark < (ENTRY_BITS + 1)'(ENTRIES - 1);
+    candidate_entry[4] = watermark[ENTRY_BITS-1:0];
+    candidate_entry[5] = watermark[ENTRY_BITS-1:0] + 1'b1;
+    candidate_valid[6] = recycle_fill >= 7'd1 && recycle_busy[0];
+    candidate_valid[7] = recycle_fill >= 7'd2 && (recycle_busy[0] || recycle_busy[1]);
+    candidate_entry[6] = recycle[recycle_head];
+    candidate_entry[7] = recycle[recycle_head + 6'd1];
+    // the second fifo entry goes out only behind the first
+    if (recycle_fill >= 7'd2 && !recycle_busy[0] && recycle_busy[1]) begin
+      candidate_valid[6] = 1'b0;
+      candidate_entry[7] = recycle[recycle_head + 6'd1];
+    end
+
+    taken = 0;
+    alloc_valid = '0;
+    alloc_entry = '0;
+    candidate_used = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      if (candidate_valid[c] && taken < 2) begin
+        alloc_valid[taken] = 1'b1;
+        alloc_entry[taken] = candidate_entry[c];
+        candidate_used[c] = taken < int'(link_count);
+        taken = taken + 1;
+      end
+    end
+  end
+
+  // Appends take the newest entry at the fifo tail, which the two entries allocated from the
+  // head never reach above the append level, so the choice does not wait for allocation.
+  logic [1:0]            recycle_taken;
+  logic [ENTRY_BITS-1:0] append_candidate;
+  logic [2:0]            append_macro;
+  logic                  append_go;
+
+  assign recycle_taken = 2'(candidate_used[0]) + 2'(candidate_used[1]) + 2'(candidate_used[6])
+                         + 2'(candidate_used[7]);
+  assign append_candidate = recycle[recycle_head + recycle_fill[5:0] - 6'd1];
+  assign append_macro = append_candidate[2:0];
+  assign append_go = recycle_fill > 7'(APPEND_LEVEL) && write_level[append_macro] == '0;
+  assign append_valid = append_go && chain_count[append_macro] != '0;
+  assign append_entry = {chain_tail[append_macro], append_macro};
+  assign append_pointer = append_candidate;
+
+  // freed entries enter the fifo in slot order
+  logic [2:0]                 free_total;
+  logic [4:0][2:0]            free_rank;
+  logic [2:0]                 recycle_out;
+  logic [6:0]                 recycle_space;
+
+  always_comb begin
+    free_total = '0;
+    for (int i = 0; i < 5; i++) begin
+      free_rank[i] = free_total;
+      free_total = free_total + 3'(free_valid[i]);
+    end
+  end
+
+  assign recycle_out = 3'(recycle_taken) + 3'(append_go);
+  // entries allocated this cycle do not make room for this cycle's frees, to keep allocation
+  // off the write path
+  assign recycle_space = 7'(RECYCLE_DEPTH) - 7'(recycle_fill) + 7'(append_go);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      if (free_valid[i] && 7'(free_rank[i]) < recycle_space) begin
+        recycle[recycle_head + recycle_fill[5:0] - 6'(append_go) + 6'(free_rank[i])] <= free_entry[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recycle_head <= '0;
+      recycle_fill <= '0;
+    end else begin
+      recycle_head <= recycle_head + 6'(recycle_taken);
+      if (7'(free_total) > recycle_space) begin
+        recycle_fill <= 7'(RECYCLE_DEPTH) - 7'(recycle_taken);
+      end else begin
+        recycle_fill <= recycle_fill - 7'(recycle_out) + 7'(free_total);
+      end
+    end
+  end
+
+  // report freed entries, at most three a cycle
+  always_ff @(posedge clk) begin
+    logic [5:0] backlog;
+    if (!rst_n) begin
+      freed_backlog <= '0;
+      freed_count <= '0;
+    end else begin
+      backlog = freed_backlog + 6'(free_total);
+      if (backlog > 6'd3) begin
+        freed_count <= 2'd3;
+        freed_backlog <= backlog - 6'd3;
+      end else begin
+        freed_count <= backlog[1:0];
+        freed_backlog <= '0;
+      end
+    end
+  end
+
+  // watermark of never-used entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watermark <= '0;
+    end else begin
+      watermark <= watermark + (ENTRY_BITS + 1)'(candidate_used[4]) + (ENTRY_BITS + 1)'(candidate_used[5]);
+    end
+  end
+
+  // chains and prefetch
+  for (genvar m = 0; m < MACROS; m++) begin : g_chain
+    logic pop_taken;
+    logic append_here;
+    logic move_last;
+    logic push_prefetch;
+    logic [WORD_BITS-1:0] push_word;
+
+    assign pop_taken = (candidate_used[2] && pick_macro[0] == 3'(m))
+                       || (candidate_used[3] && pick_macro[1] == 3'(m));
+    assign append_here = append_go && append_macro == 3'(m);
+    assign pop_request[m] = !chain_popping[m] && chain_count[m] >= CHAIN_BITS'(2)
+                            && prefetch_fill[m] < 3'(PREFETCH_DEPTH);
+    assign pop_entry[m] = {chain_head[m], 3'(m)};
+
+    // the last entry of a chain needs no read
+    assign move_last = !chain_popping[m] && chain_count[m] == CHAIN_BITS'(1) && !append_here
+                       && prefetch_fill[m] < 3'(PREFETCH_DEPTH);
+    assign push_prefetch = pop_land_valid[m] || move_last;
+    assign push_word = pop_land_valid[m] ? chain_popped[m] : chain_head[m];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chain_count[m] <= '0;
+        chain_popping[m] <= 1'b0;
+        prefetch_head[m] <= '0;
+        prefetch_fill[m] <= '0;
+      end else begin
+        chain_count[m] <= chain_count[m] + CHAIN_BITS'(append_here)
+                          - CHAIN_BITS'(pop_grant[m]) - CHAIN_BITS'(move_last);
+        if (pop_grant[m]) begin
+          chain_popping[m] <= 1'b1;
+        end else if (pop_land_valid[m]) begin
+          chain_popping[m] <= 1'b0;
+        end
+        prefetch_head[m] <= prefetch_head[m] + 2'(pop_taken);
+        prefetch_fill[m] <= prefetch_fill[m] + 3'(push_prefetch) - 3'(pop_taken);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop_grant[m]) begin
+        chain_popped[m] <= chain_head[m];
+      end
+      if (pop_land_valid[m]) begin
+        chain_head[m] <= pop_land_next[m][ENTRY_BITS-1:3];
+      end
+      if (append_here && chain_count[m] == '0) begin
+        chain_head[m] <= append_candidate[ENTRY_BITS-1:3];
+      end
+      if (append_here) begin
+        chain_tail[m] <= append_candidate[ENTRY_BITS-1:3];
+      end
+      if (push_prefetch) begin
+        prefetch[m][prefetch_head[m] + prefetch_fill[m][1:0]] <= push_word;
+      end
+    end
+  end
+
+  // ready entries for the ingress hold, summed into a register first
+  logic [7:0] ready_total;
+  logic       chains_behind;
+
+  always_ff @(posedge clk) begin
+    logic [7:0] ready;
+    logic       behind;
+    ready = 8'(recycle_fill);
+    behind = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      ready = ready + 8'(prefetch_fill[m]);
+      behind = behind || chain_count[m] != '0 || chain_popping[m];
+    end
+    if (watermark <= (ENTRY_BITS + 1)'(ENTRIES - READY_LEVEL)) begin
+      ready = ready + 8'(READY_LEVEL);
+    end else begin
+      ready = ready + 8'((ENTRY_BITS + 1)'(ENTRIES) - watermark);
+    end
+    ready_total <= ready;
+    chains_behind <= behind;
+  end
+
+  assign allocation_low = rst_n && chains_behind && ready_total < 8'(READY_LEVEL);
+
+  assign recycle_count = recycle_fill;
+
+  always_comb begin
+    parity_error = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      parity_error = parity_error || (pop_land_valid[m] && pop_land_error[m]);
+    end
+  end
+
+  assign overflow = 7'(free_total) > recycle_space;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 7'(free_total) <= recycle_space)
+    else $error("recycle fifo overflow");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) int'(link_count) <= int'(alloc_valid[0]) + int'(alloc_valid[1]))
+    else $error("no entry to allocate");
+`endif
+
+endmodule

@@ -1,0 +1,111 @@
+module refill_buffer
+  import mmu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // landing in the read data register, and the one behind it
+  input  logic                    arrive_valid,
+  input  logic [QUEUE_BITS-1:0]   arrive_queue,
+  input  logic [ENTRY_BITS-1:0]   arrive_source,
+  input  logic [1:0]              arrive_epoch,
+  input  logic [ENTRY_BITS-1:0]   arrive_next,
+  input  logic [2:0]              arrive_flags,
+  input  logic                    arrive_error,
+  input  logic                    coming_valid,
+  input  logic [QUEUE_BITS-1:0]   coming_queue,
+
+  // landing offered for the next cycle; blocked when an operation of that cycle has its queue
+  output logic                    offer_valid,
+  output logic [QUEUE_BITS-1:0]   offer_queue,
+  input  logic                    offer_blocked,
+
+  // landing applied this cycle
+  output logic                    land_valid,
+  output logic [QUEUE_BITS-1:0]   land_queue,
+  output logic [ENTRY_BITS-1:0]   land_source,
+  output logic [1:0]              land_epoch,
+  output logic [ENTRY_BITS-1:0]   land_next,
+  output logic [2:0]              land_flags,
+  output logic                    land_error,
+
+  output logic [2:0]              held_count
+);
+
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic [QUEUE_BITS-1:0]  queue;
+    logic [ENTRY_BITS-1:0]  source;
+    logic [1:0]             epoch;
+    logic [ENTRY_BITS-1:0]  next;
+    logic [2:0]             flags;
+    logic                   error;
+  } landing_t;
+
+  landing_t   held [DEPTH];
+  logic [1:0] held_head;
+  logic [2:0] held_fill;
+  logic       taken;
+  logic       taken_direct;
+  landing_t   taken_entry;
+  landing_t   arrival;
+
+  assign arrival = '{
+    queue: arrive_queue,
+    source: arrive_source,
+    epoch: arrive_epoch,
+    next: arrive_next,
+    flags: arrive_flags,
+    error: arrive_error
+  };
+
+  // held landings go first; with none held the next arrival is offered directly
+  assign offer_valid = held_fill != '0 || coming_valid;
+  assign offer_queue = held_fill != '0 ? held[held_head].queue : coming_queue;
+
+  logic pop;
+  logic push;
+
+  assign pop = offer_valid && !offer_blocked && held_fill != '0;
+  assign push = arrive_valid && !(taken && taken_direct);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      held_head <= '0;
+      held_fill <= '0;
+    end else begin
+      taken <= offer_valid && !offer_blocked;
+      held_head <= held_head + 2'(pop);
+      held_fill <= held_fill + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_direct <= held_fill == '0;
+    if (pop) begin
+      taken_entry <= held[held_head];
+    end
+    if (push) begin
+      held[held_head + held_fill[1:0]] <= arrival;
+    end
+  end
+
+  assign land_valid = taken;
+  assign land_queue = taken_direct ? arrival.queue : taken_entry.queue;
+  assign land_source = taken_direct ? arrival.source : taken_entry.source;
+  assign land_epoch = taken_direct ? arrival.epoch : taken_entry.epoch;
+  assign land_next = taken_direct ? arrival.next : taken_entry.next;
+  assign land_flags = taken_direct ? arrival.flags : taken_entry.flags;
+  assign land_error = taken_direct ? arrival.error : taken_entry.error;
+  assign held_count = held_fill;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && held_fill == 3'(DEPTH) && !pop))
+    else $error("refill landing buffer overflow");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (taken && taken_direct) |-> arrive_valid)
+    else $error("direct landing missing");
+`endif
+
+endmodule
