@@ -1,0 +1,281 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. Each finding below is
+a concrete case that fails under the plan as first written, with the fix now
+in the specification and the test or run that covers it. A second set of
+cases came from a later reading of the plan; the cases that held are listed
+after the first set.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A queue whose tail packet is still arriving is chosen as victim, its
+       first cells are unlinked, and the later cells are linked behind the
+       previous packet's end without a start cell.
+     - high
+     - A queue is a victim only while its tail packet is complete (end
+       linked) and its length known.
+     - testbench run ``test=pushout``: pushout of a queue whose tail packet
+       is still arriving, on each link
+   * - R2
+     - After one pushout a queue stays ineligible until its next start cell;
+       a class-0 queue far over threshold whose senders stopped is never a
+       victim again, and class-7 arrivals at a full buffer are dropped.
+     - high
+     - After the unlinks, the banks walk prev pointers back to the previous
+       start cell and the queue rejoins the tree with its new tail length.
+     - ``test=pushout``: repeated pushout of one queue whose senders
+       stopped
+   * - R3
+     - Headroom drains with long arrivals and short victims, a bank's free
+       list empties, and the hold lowers every ready, egress included, so
+       nothing is freed again.
+     - high
+     - Headroom is tested against the lowest per-bank free count; pushout
+       runs whenever a bank is at or below headroom and a victim of a lower
+       class exists; a cell that finds no entry is dropped and its packet
+       closed as truncated; allocation holds lower only the ingress ready.
+     - ``test=fill``: long packets into a full buffer with short victim
+       packets, and a skewed fill that empties one bank first
+   * - R4
+     - With entry numbering macro first, a bank's working set sits in one
+       macro and its write port takes every write.
+     - high
+     - Entry = word, half, macro; never-used entries are handed out in macro
+       rotation.
+     - ``test=workload``: ready stays high in the sustained workload
+   * - R5
+     - Four queues with heads in one macro are dequeued back to back and a
+       queue is dequeued again before its head read returns, so a cell is
+       returned twice.
+     - high
+     - Each sub-list keeps two ready pointers in flip-flops, and the hub
+       issues only against credits for them (see also case S1).
+     - ``test=collide``: both links dequeue one queue every cycle while
+       other heads collide on one macro
+   * - R6
+     - In a drop storm every counter increment is a read-modify-write on a
+       new word, so the counter macro's read port is busy every cycle and an
+       AXI read stalls or displaces an increment.
+     - high
+     - Low counter bits are kept in flip-flops and the macro is updated on
+       a carry; an AXI read response comes within 8 ``aclk`` cycles.
+     - ``test=registers``: AXI reads of drop counters during a drop storm,
+       exact totals
+   * - R7
+     - An AXI write during a main reset is answered but lost, and a read in
+       the first cycle after the reset returns a count from before it.
+     - high
+     - The AXI slave holds its readies low during a main reset and the
+       counter clear, and answers every accepted transfer, with SLVERR if a
+       reset cut it.
+     - ``test=reset_main``: main reset alone with AXI traffic in flight, and
+       an access in the first cycle after the reset and the clear
+   * - R8
+     - The plan counted ten registers, so a response came in cycle 10.
+     - high
+     - Nine register stages; the response is on the port in cycle 9.
+     - every dequeuing run prints ``dequeue_latency_cycles``; routed timing
+       reports each stage's slack to ``u_bank0``
+   * - R9
+     - The macro Liberty's placeholder internal power plus the added 2.5 mW
+       gives 8.8 mW per macro.
+     - medium
+     - Power runs read a copy of the macro Liberty without its internal
+       power; power and IR figures are marked as estimates.
+     - first power run at each level
+   * - R10
+     - Partition port budgets were left to the project's own scripts,
+       though the sign-off command judges them at each level.
+     - medium
+     - Budgets stand in each partition's sign-off configuration; the
+       project's own script checks only that both sides of each boundary
+       fit in one cycle.
+     - each partition's sign-off run and the boundary budget check
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Refills of eight queues queue on one macro's read port, and a queue
+       dequeued again by both links needs its refill before it lands; three
+       cycles are not enough even without conflicts, because each refill
+       needs the previous one.
+     - high
+     - The hub keeps a credit for each ready pointer of each sub-list and
+       issues only against it; a queue without a credit answers
+       ``rsp_empty`` and its ``egr_nonempty`` bit is low.
+     - ``test=collide``: late refill case
+   * - S2
+     - A start cell is dequeued at once, the second cell of its packet finds
+       no entry, and the cell to be marked as truncated end has already left.
+     - high
+     - The newest cell of an unfinished packet is held out of the
+       dequeueable count until its successor is linked or it is marked.
+     - ``test=fill``: truncation after a one-bank fill
+   * - S3
+     - Dequeues free entries faster than one macro's write port can append
+       them to the free list, and the hold stops only the idle ingress.
+     - high
+     - Freed entries go to a recycle buffer that allocation uses first;
+       appends wait for a nearly empty write queue; a write queue or the
+       recycle buffer above its level lowers the egress ready too.
+     - ``test=collide``: write-queue overflow case (STATUS bit 1 stays 0)
+   * - S4
+     - Pushout without an arriving packet deletes class-7 packets though no
+       higher class needs the room.
+     - high
+     - Pushout carries the highest class admitted while a bank is at or
+       below headroom, and claims only lower classes.
+     - ``test=pushout``: class-7 traffic only with a bank below headroom
+   * - S5
+     - Once the never-used entries are spent, a threaded free list yields
+       one entry every two cycles, and ingress falls to half rate.
+     - high
+     - Eight free chains per bank, one per macro, each with a prefetch; the
+       queues' bank pointers start spread over the banks.
+     - ``test=free_list``: single-cell packets over 256 queues beyond the
+       first 8,192 enqueues
+
+Review of the changed plan
+--------------------------
+
+The fixes above changed the architecture, so the specification was reviewed
+again by a reviewer who had no part in it and who read only the requirements
+and the specification. The cases below were worked by hand and, for C1 and
+C2, replayed on a small model of one sub-list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Sub-list [A,B,C]: A and B leave before C's refill lands, then D is
+       linked while the count is 1 and goes straight into a slot, so D
+       leaves before C.
+     - high
+     - An entry goes straight into a slot only when every entry of the
+       sub-list is in a slot and no live refill is in flight.
+     - bank unit testbench; ``make model``
+   * - C2
+     - An unlink of a ready pointer leaves the top a credit too many, and
+       after unlink, link, link the top dequeues a slot that does not exist
+       yet.
+     - high
+     - The bank withholds the sub-list's next credit (debt). A reclaim
+       message to the top was tried and dropped, because it lands after the
+       next link's count.
+     - bank unit testbench (fails with the debt removed); ``make model``
+   * - C3
+     - The read after the last unlink lands after a new start cell was
+       linked and overwrites the entry before the tail.
+     - high
+     - The read carries the tail it was issued for and is used only while
+       that entry is still the tail.
+     - bank unit testbench, directed case
+   * - C4
+     - The tree's answer is a few cycles old, so one queue is claimed twice
+       or after a new start cell.
+     - high
+     - The claim rechecks the queue's own state, and the queue is under
+       pushout from the claim's cycle.
+     - selector unit testbench, directed case
+   * - C5
+     - A sticky pushout class lets class-1 arrivals push out class-6
+       packets.
+     - high
+     - One pushout request per admitted start cell, served by a victim of a
+       lower class.
+     - selector unit testbench; ``test=pushout``
+   * - C6
+     - A start cell is admitted into a bank with no free entry, and its
+       queue stalls.
+     - high
+     - Such a packet is dropped whole; link 1 sees link 0's free count.
+     - selector unit testbench; ``test=fill``
+   * - C7
+     - With four-cell packets every start cell lies in one bank, and the
+       other banks walk their whole sub-lists.
+     - high
+     - A walk stops after 16 steps in each bank; a longer tail packet stays
+       unknown.
+     - bank unit testbench, directed case
+   * - C8
+     - A walk ended early at the selector goes on in the banks, and its
+       answers carry no queue.
+     - medium
+     - A link ends the bank's walk; the next walk waits for all four
+       answers of the last.
+     - selector and bank unit testbenches
+   * - C9
+     - Read literally, a refill whose source entry was dequeued is dropped,
+       and the queue stalls.
+     - medium
+     - Only a refill whose delivered entry was unlinked is dropped (epoch
+       per sub-list); a dequeued source is held from reuse until the read
+       lands.
+     - bank unit testbench
+   * - C10
+     - The walk request takes an unlink slot and each claim needs a round
+       trip, so pushout falls below one cell a cycle.
+     - medium
+     - A walk request uses a bank's slot only in a cycle without an unlink
+       to it; claims are made ahead; the rate target holds for victim
+       packets at least as long as a claim's round trip.
+     - ``test=workload`` (``pushout_rate``)
+   * - C11
+     - QUEUES = 64 was chosen from a bank whose scheduler was still to be
+       reduced.
+     - medium
+     - The scheduler is being reduced, and QUEUES is then set to the
+       largest value in 128 to 256 that fits.
+     - trial synthesis counts in the specification (open)
+   * - C12
+     - No hold level or hold latency is given, so the room left for
+       accepted operations cannot be checked.
+     - low
+     - Levels and their derivation are stated in the bank.
+     - bank unit testbench (write-queue overflow assertion)
+   * - C13
+     - A dequeued entry is relinked in the same bank cycle, and both
+       responses show one cell in one port cycle.
+     - low
+     - A freed entry is allocatable in the next bank cycle at the earliest.
+     - bank unit testbench, directed case
+   * - C14
+     - Parity errors on walk and unlink reads have no stated outcome.
+     - low
+     - A walk read with an error ends the walk with no start cell; any
+       other link read error leaves the lists undefined until a main reset.
+     - ``test=registers`` (injection)
+   * - C15
+     - CONTROL bit 0 has no stated effect on admission.
+     - low
+     - With pushout disabled, no victim exists for admission.
+     - selector unit testbench

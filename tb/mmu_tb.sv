@@ -1,0 +1,2214 @@
+`timescale 1ns/1ps
+
+module mmu_tb;
+  import mmu_pkg::*;
+  import mmu_tb_pkg::*;
+
+  localparam int INGRESS_LATENCY = 10;
+  localparam int EGRESS_LATENCY = 9;
+  localparam int READ_BOUND = 8;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int NONEMPTY_DELAY = 6;
+  localparam int STUCK_LIMIT = 400;
+  localparam int HEADROOM_RESET = 32;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDR_HEADROOM = 16'h0008;
+  localparam logic [15:0] ADDR_ALPHA = 16'h000C;
+  localparam logic [15:0] ADDR_STATUS = 16'h0010;
+  localparam logic [15:0] ADDR_FREE_CELLS = 16'h0014;
+  localparam logic [15:0] ADDR_PARITY_ERRS = 16'h0018;
+  localparam logic [15:0] ADDR_INJECT = 16'h001C;
+  localparam logic [15:0] ADDR_DROPS0 = 16'h1000;
+  localparam logic [15:0] ADDR_DROPS1 = 16'h1400;
+  localparam logic [15:0] ADDR_PUSHOUTS = 16'h1800;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic                    clk;
+  logic                    rst_n;
+  logic                    aclk;
+  logic                    aresetn;
+  logic                    scan_en;
+  logic [SCAN_CHAINS-1:0]  scan_in;
+  logic [SCAN_CHAINS-1:0]  scan_out;
+  logic                    ing0_req_valid;
+  logic                    ing0_req_ready;
+  logic [7:0]              ing0_req_queue;
+  logic                    ing0_req_start;
+  logic                    ing0_req_end;
+  logic                    ing0_rsp_valid;
+  logic                    ing0_rsp_admit;
+  logic [CELL_BITS-1:0]    ing0_rsp_cell;
+  logic                    ing1_req_valid;
+  logic                    ing1_req_ready;
+  logic [7:0]              ing1_req_queue;
+  logic                    ing1_req_start;
+  logic                    ing1_req_end;
+  logic                    ing1_rsp_valid;
+  logic                    ing1_rsp_admit;
+  logic [CELL_BITS-1:0]    ing1_rsp_cell;
+  logic                    egr0_req_valid;
+  logic                    egr0_req_ready;
+  logic [7:0]              egr0_req_queue;
+  logic                    egr0_rsp_valid;
+  logic                    egr0_rsp_empty;
+  logic [CELL_BITS-1:0]    egr0_rsp_cell;
+  logic                    egr0_rsp_start;
+  logic                    egr0_rsp_end;
+  logic                    egr0_rsp_error;
+  logic                    egr1_req_valid;
+  logic                    egr1_req_ready;
+  logic [7:0]              egr1_req_queue;
+  logic                    egr1_rsp_valid;
+  logic                    egr1_rsp_empty;
+  logic [CELL_BITS-1:0]    egr1_rsp_cell;
+  logic                    egr1_rsp_start;
+  logic                    egr1_rsp_end;
+  logic                    egr1_rsp_error;
+  logic [QUEUES-1:0]       egr_nonempty;
+  logic                    s_axi_awvalid;
+  logic                    s_axi_awready;
+  logic [15:0]             s_axi_awaddr;
+  logic [2:0]              s_axi_awprot;
+  logic                    s_axi_wvalid;
+  logic                    s_axi_wready;
+  logic [31:0]             s_axi_wdata;
+  logic [3:0]              s_axi_wstrb;
+  logic                    s_axi_bvalid;
+  logic                    s_axi_bready;
+  logic [1:0]              s_axi_bresp;
+  logic                    s_axi_arvalid;
+  logic                    s_axi_arready;
+  logic [15:0]             s_axi_araddr;
+  logic [2:0]              s_axi_arprot;
+  logic                    s_axi_rvalid;
+  logic                    s_axi_rready;
+  logic [31:0]             s_axi_rdata;
+  logic [1:0]              s_axi_rresp;
+
+  mmu_top dut (.*);
+
+  mmu_model model;
+  string test_name;
+  int seed;
+  int max_errors;
+  int cycle_limit;
+  int now;
+
+  // clocks
+  real period_ns;
+  real high_ns;
+
+  initial begin
+    period_ns = 0.851;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk = 0;
+    aclk = 0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1;
+      aclk = ~aclk;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  // random numbers, the same in every simulator
+  int unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit is_class7(int queue);
+    return queue % CLASSES == CLASSES - 1;
+  endfunction
+
+  // highest-class queue k of a link: link 0 takes even ports, link 1 odd ones
+  function automatic int top_queue(int link, int k);
+    int ports = QUEUES / CLASSES / 2;
+    return CLASSES * (2 * (k % ports) + link) + CLASSES - 1;
+  endfunction
+
+  // ingress links
+  typedef struct packed {
+    logic       gap;
+    logic [7:0] queue;
+    logic       start;
+    logic       last;
+  } ingress_item_t;
+
+  typedef struct packed {
+    int            cycle;
+    ingress_item_t item;
+  } ingress_pending_t;
+
+  ingress_item_t    ingress_fifo0[$];
+  ingress_item_t    ingress_fifo1[$];
+  ingress_pending_t ingress_pending0[$];
+  ingress_pending_t ingress_pending1[$];
+  int ingress_stall[2];
+  int ingress_accepted[2];
+
+  // egress links
+  localparam int EGRESS_LIST = 0;
+  localparam int EGRESS_NONEMPTY = 1;
+  localparam int EGRESS_DRAIN = 2;
+  localparam int EGRESS_SWEEP = 3;
+  localparam int EGRESS_FIXED = 4;
+
+  typedef struct packed {
+    logic       gap;
+    logic [7:0] queue;
+  } egress_item_t;
+
+  typedef struct packed {
+    int         cycle;
+    logic [7:0] queue;
+  } egress_pending_t;
+
+  egress_item_t    egress_fifo0[$];
+  egress_item_t    egress_fifo1[$];
+  egress_pending_t egress_pending0[$];
+  egress_pending_t egress_pending1[$];
+  int              egress_mode[2];
+  logic [QUEUES-1:0] egress_mask[2];
+  int              egress_pointer[2];
+  int              egress_fixed[2];
+  bit              egress_holding[2];
+  logic [7:0]      egress_held[2];
+  int              egress_stall[2];
+  int              egress_accepted[2];
+  int              egress_cells;
+  int              last_cell_cycle;
+  int              latency_max;
+  int              latency_bank_max[BANKS];
+  bit              latency_bank_seen[BANKS];
+
+  // measurement window
+  bit window_open;
+  int window_start;
+  int window_ingress;
+  int window_egress;
+  int window_cells;
+  int window_ready_low;
+
+  // reset tracking
+  bit last_rst_n;
+  bit last_aresetn;
+  int reset_fall;
+  int reset_rise;
+  int axi_reset_fall;
+  int axi_reset_rise;
+  int ignore_until;
+
+  // egr_nonempty history, indexed by cycle
+  logic [QUEUES-1:0] nonempty_history[32];
+
+  // AXI master
+  int          acycle;
+  bit          aw_pending;
+  bit          w_pending;
+  int          aw_delay;
+  int          w_delay;
+  logic [15:0] aw_address;
+  logic [31:0] w_data;
+  logic [3:0]  w_strobe;
+  bit          write_busy;
+  bit          write_outstanding;
+  bit          write_done;
+  logic [1:0]  write_response;
+  int          write_start;
+  bit          ar_pending;
+  logic [15:0] ar_address;
+  bit          read_busy;
+  bit          read_outstanding;
+  bit          read_done;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+  int          read_accept;
+  int          read_accept_cycle;
+  int          read_accepts;
+  bit          read_valid_seen;
+  int          write_accepts;
+  bit          axi_random_ready;
+  int          stray_until;
+
+  // drop counter bounds taken around a counter read
+  int          bound_link;
+  int          bound_queue;
+  int          bound_low;
+  int          bound_high;
+
+  function automatic void fail(string text);
+    model.now = now;
+    model.fail(text);
+  endfunction
+
+  function automatic int pending_to(int link, int queue);
+    int count = 0;
+    if (link == 0) begin
+      foreach (ingress_pending0[k]) count += (ingress_pending0[k].item.queue == queue);
+    end else begin
+      foreach (ingress_pending1[k]) count += (ingress_pending1[k].item.queue == queue);
+    end
+    return count;
+  endfunction
+
+  function automatic bit in_main_reset(int margin);
+    if (!rst_n) begin
+      return now >= reset_fall + margin;
+    end
+    return now < reset_rise + CLEAR_CYCLES;
+  endfunction
+
+  // ingress monitor
+  function automatic void ingress_monitor(int link);
+    logic valid = link == 0 ? ing0_rsp_valid : ing1_rsp_valid;
+    logic admit = link == 0 ? ing0_rsp_admit : ing1_rsp_admit;
+    int buffer_cell = link == 0 ? int'(ing0_rsp_cell) : int'(ing1_rsp_cell);
+    int size = link == 0 ? ingress_pending0.size() : ingress_pending1.size();
+    ingress_pending_t oldest;
+
+    if (size > 0) begin
+      oldest = link == 0 ? ingress_pending0[0] : ingress_pending1[0];
+    end
+    if (valid !== 1'b1) begin
+      if (size > 0 && now - oldest.cycle >= INGRESS_LATENCY) begin
+        fail($sformatf("ingress %0d: no response %0d cycles after the request of cycle %0d (queue %0d)",
+                       link, now - oldest.cycle, oldest.cycle, oldest.item.queue));
+        if (link == 0) void'(ingress_pending0.pop_front());
+        else void'(ingress_pending1.pop_front());
+      end
+      return;
+    end
+    if (now < ignore_until) begin
+      return;
+    end
+    if (size == 0) begin
+      fail($sformatf("ingress %0d: response without a request", link));
+      return;
+    end
+    if (link == 0) void'(ingress_pending0.pop_front());
+    else void'(ingress_pending1.pop_front());
+    if (now - oldest.cycle != INGRESS_LATENCY) begin
+      fail($sformatf("ingress %0d: response %0d cycles after the request of cycle %0d",
+                     link, now - oldest.cycle, oldest.cycle));
+    end
+    if ($isunknown({admit, buffer_cell})) begin
+      fail($sformatf("ingress %0d: unknown response fields", link));
+      return;
+    end
+    model.now = now;
+    if (oldest.item.queue >= QUEUES) begin
+      if (admit || buffer_cell != 0) begin
+        fail($sformatf("ingress %0d: cell for queue %0d, which does not exist, was linked", link, oldest.item.queue));
+      end
+      return;
+    end
+    model.ingress(link, oldest.item.queue, oldest.item.start, oldest.item.last, admit, buffer_cell, oldest.cycle);
+  endfunction
+
+  // egress monitor
+  function automatic void egress_monitor(int link);
+    logic valid = link == 0 ? egr0_rsp_valid : egr1_rsp_valid;
+    logic empty = link == 0 ? egr0_rsp_empty : egr1_rsp_empty;
+    int buffer_cell = link == 0 ? int'(egr0_rsp_cell) : int'(egr1_rsp_cell);
+    logic start = link == 0 ? egr0_rsp_start : egr1_rsp_start;
+    logic last = link == 0 ? egr0_rsp_end : egr1_rsp_end;
+    logic error = link == 0 ? egr0_rsp_error : egr1_rsp_error;
+    int size = link == 0 ? egress_pending0.size() : egress_pending1.size();
+    egress_pending_t oldest;
+    int latency;
+    int bank;
+
+    if (size > 0) begin
+      oldest = link == 0 ? egress_pending0[0] : egress_pending1[0];
+    end
+    if (valid !== 1'b1) begin
+      if (size > 0 && now - oldest.cycle >= EGRESS_LATENCY) begin
+        fail($sformatf("egress %0d: no response %0d cycles after the request of cycle %0d (queue %0d)",
+                       link, now - oldest.cycle, oldest.cycle, oldest.queue));
+        if (link == 0) void'(egress_pending0.pop_front());
+        else void'(egress_pending1.pop_front());
+      end
+      return;
+    end
+    if (now < ignore_until) begin
+      return;
+    end
+    if (size == 0) begin
+      fail($sformatf("egress %0d: response without a request", link));
+      return;
+    end
+    if (link == 0) void'(egress_pending0.pop_front());
+    else void'(egress_pending1.pop_front());
+    latency = now - oldest.cycle;
+    if (latency != EGRESS_LATENCY) begin
+      fail($sformatf("egress %0d: response %0d cycles after the request of cycle %0d", link, latency, oldest.cycle));
+    end
+    if ($isunknown(empty) || (!empty && $isunknown({buffer_cell, start, last, error}))) begin
+      fail($sformatf("egress %0d: unknown response fields", link));
+      return;
+    end
+    if (!empty) begin
+      bank = buffer_cell >> ENTRY_BITS;
+      latency_bank_seen[bank] = 1;
+      if (latency > latency_bank_max[bank]) latency_bank_max[bank] = latency;
+      if (latency > latency_max) latency_max = latency;
+      egress_cells++;
+      last_cell_cycle = now;
+      if (window_open) window_cells++;
+    end
+    model.now = now;
+    if (oldest.queue >= QUEUES) begin
+      if (!empty) begin
+        fail($sformatf("egress %0d: cell returned for queue %0d, which does not exist", link, oldest.queue));
+      end
+      return;
+    end
+    model.egress(link, oldest.queue, empty, buffer_cell, start, last, error, oldest.cycle);
+  endfunction
+
+  // a queue that the model has held empty long enough must not show as dequeueable
+  function automatic void nonempty_check();
+    int sampled = now - INGRESS_LATENCY;
+    logic [QUEUES-1:0] sample;
+    nonempty_history[now % 32] = egr_nonempty;
+    if (sampled < 0 || rst_n !== 1'b1 || in_main_reset(0)) begin
+      return;
+    end
+    if (sampled < reset_rise + CLEAR_CYCLES) begin
+      return;
+    end
+    sample = nonempty_history[sampled % 32];
+    for (int q = 0; q < QUEUES; q++) begin
+      if (sample[q] === 1'b1 && model.queues[q].dequeueable == 0 &&
+          model.queues[q].empty_since <= sampled - NONEMPTY_DELAY) begin
+        fail($sformatf("egr_nonempty[%0d] high in cycle %0d, queue empty since cycle %0d",
+                       q, sampled, model.queues[q].empty_since));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void ingress_drive(int link);
+    int size = link == 0 ? ingress_fifo0.size() : ingress_fifo1.size();
+    logic ready = link == 0 ? ing0_req_ready : ing1_req_ready;
+    ingress_item_t item;
+    ingress_pending_t entry;
+    bit drive = 0;
+
+    if (size > 0) begin
+      item = link == 0 ? ingress_fifo0[0] : ingress_fifo1[0];
+      if (item.gap) begin
+        if (link == 0) void'(ingress_fifo0.pop_front());
+        else void'(ingress_fifo1.pop_front());
+      end else begin
+        drive = 1;
+      end
+    end
+    if (link == 0) begin
+      ing0_req_valid = drive;
+      ing0_req_queue = item.queue;
+      ing0_req_start = item.start;
+      ing0_req_end = item.last;
+    end else begin
+      ing1_req_valid = drive;
+      ing1_req_queue = item.queue;
+      ing1_req_start = item.start;
+      ing1_req_end = item.last;
+    end
+    if (!drive) begin
+      ingress_stall[link] = 0;
+      return;
+    end
+    if (ready === 1'b1) begin
+      entry.cycle = now;
+      entry.item = item;
+      if (link == 0) begin
+        void'(ingress_fifo0.pop_front());
+        if (rst_n) ingress_pending0.push_back(entry);
+      end else begin
+        void'(ingress_fifo1.pop_front());
+        if (rst_n) ingress_pending1.push_back(entry);
+      end
+      ingress_accepted[link]++;
+      ingress_stall[link] = 0;
+      if (window_open) window_ingress++;
+    end else if (rst_n === 1'b1 && !in_main_reset(0)) begin
+      ingress_stall[link]++;
+      if (ingress_stall[link] == STUCK_LIMIT) begin
+        fail($sformatf("ingress %0d: request held %0d cycles without ready", link, STUCK_LIMIT));
+      end
+    end
+  endfunction
+
+  function automatic bit egress_candidate(int link, int queue);
+    if (!egress_mask[link][queue]) return 0;
+    case (egress_mode[link])
+      EGRESS_NONEMPTY: return egr_nonempty[queue] === 1'b1;
+      EGRESS_DRAIN: return egr_nonempty[queue] === 1'b1 || model.queues[queue].dequeueable > 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic void egress_drive(int link, int other_choice, output int choice);
+    logic ready = link == 0 ? egr0_req_ready : egr1_req_ready;
+    bit drive = 0;
+    logic [7:0] queue = 0;
+    egress_pending_t entry;
+
+    choice = -1;
+    if (egress_holding[link]) begin
+      drive = 1;
+      queue = egress_held[link];
+    end else if (egress_mode[link] == EGRESS_LIST) begin
+      int size = link == 0 ? egress_fifo0.size() : egress_fifo1.size();
+      if (size > 0) begin
+        egress_item_t item = link == 0 ? egress_fifo0[0] : egress_fifo1[0];
+        if (link == 0) void'(egress_fifo0.pop_front());
+        else void'(egress_fifo1.pop_front());
+        drive = !item.gap;
+        queue = item.queue;
+      end
+    end else if (egress_mode[link] == EGRESS_FIXED) begin
+      drive = 1;
+      queue = egress_fixed[link];
+    end else begin
+      int fallback = -1;
+      for (int k = 0; k < QUEUES; k++) begin
+        int q = (egress_pointer[link] + k) % QUEUES;
+        if (egress_candidate(link, q)) begin
+          if (q != other_choice) begin
+            choice = q;
+            break;
+          end else if (fallback < 0) begin
+            fallback = q;
+          end
+        end
+      end
+      if (choice < 0) choice = fallback;
+      if (choice >= 0) begin
+        drive = 1;
+        queue = choice;
+        egress_pointer[link] = (choice + 1) % QUEUES;
+      end
+    end
+
+    if (link == 0) begin
+      egr0_req_valid = drive;
+      egr0_req_queue = queue;
+    end else begin
+      egr1_req_valid = drive;
+      egr1_req_queue = queue;
+    end
+    if (!drive) begin
+      egress_stall[link] = 0;
+      return;
+    end
+    if (ready === 1'b1) begin
+      entry.cycle = now;
+      entry.queue = queue;
+      if (rst_n && link == 0) egress_pending0.push_back(entry);
+      if (rst_n && link == 1) egress_pending1.push_back(entry);
+      egress_holding[link] = 0;
+      egress_accepted[link]++;
+      egress_stall[link] = 0;
+      if (window_open) window_egress++;
+    end else begin
+      egress_holding[link] = 1;
+      egress_held[link] = queue;
+      if (rst_n === 1'b1 && !in_main_reset(0)) begin
+        egress_stall[link]++;
+        if (egress_stall[link] == STUCK_LIMIT) begin
+          fail($sformatf("egress %0d: request held %0d cycles without ready", link, STUCK_LIMIT));
+        end
+      end
+    end
+  endfunction
+
+  // AXI master, one step per aclk cycle
+  function automatic void axi_step();
+    acycle++;
+
+    if (aresetn !== last_aresetn) begin
+      last_aresetn = aresetn;
+      if (!aresetn) begin
+        axi_reset_fall = acycle;
+        stray_until = acycle + 3;
+        aw_pending = 0;
+        w_pending = 0;
+        ar_pending = 0;
+        if (write_outstanding) begin
+          write_outstanding = 0;
+          write_response = 2'bxx;
+          write_done = 1;
+        end
+        if (read_outstanding) begin
+          read_outstanding = 0;
+          read_response = 2'bxx;
+          read_done = 1;
+        end
+      end else begin
+        axi_reset_rise = acycle;
+      end
+    end
+
+    // readies fenced by either reset and the counter clear
+    if ((!aresetn && acycle >= axi_reset_fall + 3) || (aresetn && acycle <= axi_reset_rise) ||
+        in_main_reset(6)) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+        fail($sformatf("AXI readies %b during a reset or the counter clear",
+                       {s_axi_awready, s_axi_wready, s_axi_arready}));
+      end
+    end
+
+    // response readies for this cycle, then the handshakes they make
+    if (axi_random_ready) begin
+      s_axi_bready = random_below(4) != 0;
+      s_axi_rready = random_below(4) != 0;
+    end else begin
+      s_axi_bready = 1;
+      s_axi_rready = 1;
+    end
+
+    // write response
+    if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      if (write_outstanding && !aw_pending && !w_pending) begin
+        write_outstanding = 0;
+        write_response = s_axi_bresp;
+        write_done = 1;
+      end else if (acycle > stray_until) begin
+        fail("BVALID without an accepted write");
+      end
+    end
+    if (write_outstanding && !aw_pending && !w_pending && acycle - write_start > 200) begin
+      fail("write never answered");
+      write_outstanding = 0;
+      write_response = 2'bxx;
+      write_done = 1;
+    end
+
+    // read response, bounded from the address handshake to the first RVALID
+    if (s_axi_rvalid === 1'b1 && read_outstanding && !ar_pending && !read_valid_seen) begin
+      read_valid_seen = 1;
+      if (acycle - read_accept > READ_BOUND) begin
+        fail($sformatf("RVALID %0d aclk cycles after the read address of 0x%04h", acycle - read_accept, ar_address));
+      end
+    end
+    if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      if (read_outstanding && !ar_pending) begin
+        read_outstanding = 0;
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+        read_done = 1;
+        if (bound_queue >= 0) begin
+          bound_high = model.queues[bound_queue].drops[bound_link] + pending_to(bound_link, bound_queue);
+        end
+      end else if (acycle > stray_until) begin
+        fail("RVALID without an accepted read");
+      end
+    end
+    if (read_outstanding && !ar_pending && !read_valid_seen && acycle - read_accept > READ_BOUND) begin
+      fail($sformatf("no RVALID %0d aclk cycles after the read address of 0x%04h", acycle - read_accept, ar_address));
+      read_outstanding = 0;
+      read_response = 2'bxx;
+      read_done = 1;
+    end
+
+    // request channels, each after its own delay; valids stay low in the AXI reset
+    if (aw_pending && aw_delay > 0) aw_delay--;
+    if (w_pending && w_delay > 0) w_delay--;
+    s_axi_awvalid = aresetn && aw_pending && aw_delay == 0;
+    s_axi_awaddr = aw_address;
+    s_axi_wvalid = aresetn && w_pending && w_delay == 0;
+    s_axi_wdata = w_data;
+    s_axi_wstrb = w_strobe;
+    s_axi_arvalid = aresetn && ar_pending;
+    s_axi_araddr = ar_address;
+    if (s_axi_awvalid && s_axi_awready === 1'b1) aw_pending = 0;
+    if (s_axi_wvalid && s_axi_wready === 1'b1) w_pending = 0;
+    if ((s_axi_awvalid || s_axi_wvalid) && !aw_pending && !w_pending && write_outstanding) write_accepts++;
+    if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      ar_pending = 0;
+      read_valid_seen = 0;
+      read_accepts++;
+      read_accept = acycle;
+      read_accept_cycle = now;
+      if (bound_queue >= 0) begin
+        bound_low = model.queues[bound_queue].drops[bound_link];
+      end
+    end
+  endfunction
+
+  function automatic void check_unknown();
+    if (now < 12) return;
+    if ($isunknown({ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready,
+                    ing0_rsp_valid, ing1_rsp_valid, egr0_rsp_valid, egr1_rsp_valid}) ||
+        $isunknown(egr_nonempty) ||
+        $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+      fail("unknown value on a control output");
+    end
+  endfunction
+
+  function automatic void finish_run();
+    // round trip, to every bank
+    if (latency_max > 0) begin
+      $display("FIGURE dequeue_latency_cycles %0d", latency_max);
+      for (int b = 0; b < BANKS; b++) begin
+        if (!latency_bank_seen[b]) begin
+          fail($sformatf("no cell returned from bank %0d, round trip unmeasured there", b));
+        end else begin
+          $display("round trip to bank %0d: %0d cycles", b, latency_bank_max[b]);
+        end
+      end
+    end
+    $display("cycles %0d, ingress accepted %0d %0d, egress accepted %0d %0d, cells returned %0d",
+             now, ingress_accepted[0], ingress_accepted[1], egress_accepted[0], egress_accepted[1], egress_cells);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    end
+    $finish;
+  endfunction
+
+  // per-cycle step at the falling edge, where every output is settled
+  always @(negedge clk) begin
+    int choice0;
+    int choice1;
+    now++;
+    model.now = now;
+
+    if (rst_n !== last_rst_n) begin
+      last_rst_n = rst_n;
+      if (!rst_n) begin
+        reset_fall = now;
+        ignore_until = now + 6;
+        model.reset(now);
+        ingress_pending0.delete();
+        ingress_pending1.delete();
+        egress_pending0.delete();
+        egress_pending1.delete();
+      end else begin
+        reset_rise = now;
+      end
+    end
+
+    if (in_main_reset(6)) begin
+      if ({ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready} !== 4'b0000) begin
+        fail($sformatf("link readies %b during the main reset or the counter clear",
+                       {ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready}));
+      end
+    end
+    check_unknown();
+
+    // a cell handed out again must have been freed by a dequeue requested no later than its own request
+    ingress_monitor(0);
+    ingress_monitor(1);
+    model.resolve_conflicts(now - INGRESS_LATENCY);
+    egress_monitor(0);
+    egress_monitor(1);
+    nonempty_check();
+
+    ingress_drive(0);
+    ingress_drive(1);
+    egress_drive(0, -1, choice0);
+    egress_drive(1, choice0, choice1);
+    if (aclk) axi_step();
+
+    if (window_open && {ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready} !== 4'b1111) begin
+      if (window_ready_low == 0) begin
+        $display("cycle %0d: readies ing0 ing1 egr0 egr1 = %b inside the window", now,
+                 {ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready});
+      end
+      window_ready_low++;
+    end
+
+    if (now >= cycle_limit) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", cycle_limit));
+    end
+    if (model.errors >= max_errors) begin
+      finish_run();
+    end
+  end
+
+  // runs and the tasks they share, kept as class methods so that each compiles as its own function
+  class bench_runs;
+
+    // stimulus and waiting
+    task idle(int cycles);
+      repeat (cycles) @(posedge clk);
+    endtask
+
+    task send_cell(int link, int queue, bit start, bit last);
+      ingress_item_t item;
+      item.gap = 0;
+      item.queue = queue;
+      item.start = start;
+      item.last = last;
+      if (link == 0) ingress_fifo0.push_back(item);
+      else ingress_fifo1.push_back(item);
+    endtask
+
+    task send_packet(int link, int queue, int length);
+      for (int k = 0; k < length; k++) begin
+        send_cell(link, queue, k == 0, k == length - 1);
+      end
+    endtask
+
+    task send_gap(int link, int cycles);
+      ingress_item_t item;
+      item = '0;
+      item.gap = 1;
+      repeat (cycles) begin
+        if (link == 0) ingress_fifo0.push_back(item);
+        else ingress_fifo1.push_back(item);
+      end
+    endtask
+
+    task dequeue(int link, int queue);
+      egress_item_t item;
+      item.gap = 0;
+      item.queue = queue;
+      if (link == 0) egress_fifo0.push_back(item);
+      else egress_fifo1.push_back(item);
+    endtask
+
+    task dequeue_gap(int link, int cycles);
+      egress_item_t item;
+      item.gap = 1;
+      item.queue = 0;
+      repeat (cycles) begin
+        if (link == 0) egress_fifo0.push_back(item);
+        else egress_fifo1.push_back(item);
+      end
+    endtask
+
+    task wait_ingress();
+      while (ingress_fifo0.size() > 0 || ingress_fifo1.size() > 0 ||
+             ingress_pending0.size() > 0 || ingress_pending1.size() > 0) begin
+        @(posedge clk);
+      end
+    endtask
+
+    task wait_ingress_room(int link, int items);
+      while ((link == 0 ? ingress_fifo0.size() : ingress_fifo1.size()) > items) begin
+        @(posedge clk);
+      end
+    endtask
+
+    task wait_egress();
+      while (egress_fifo0.size() > 0 || egress_fifo1.size() > 0 || egress_holding[0] || egress_holding[1] ||
+             egress_pending0.size() > 0 || egress_pending1.size() > 0) begin
+        @(posedge clk);
+      end
+    endtask
+
+    task wait_quiet();
+      wait_ingress();
+      wait_egress();
+      idle(16);
+    endtask
+
+    task egress_list();
+      egress_mode[0] = EGRESS_LIST;
+      egress_mode[1] = EGRESS_LIST;
+    endtask
+
+    task egress_auto(int mode, logic [QUEUES-1:0] mask);
+      egress_mask[0] = mask;
+      egress_mask[1] = mask;
+      egress_mode[0] = mode;
+      egress_mode[1] = mode;
+    endtask
+
+    // dequeue until nothing more comes back; what the model still holds was pushed out
+    task drain(logic [QUEUES-1:0] mask);
+      wait_ingress();
+      egress_auto(EGRESS_DRAIN, mask);
+      last_cell_cycle = now;
+      idle(EGRESS_LATENCY + 2);
+      while (now - last_cell_cycle < 64 || (egr_nonempty & mask) != 0) begin
+        @(posedge clk);
+      end
+      egress_list();
+      wait_egress();
+      idle(4);
+      model.now = now;
+      model.finish_drain(mask, now);
+    endtask
+
+    // AXI tasks
+    task axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+      while (write_busy) @(posedge clk);
+      write_busy = 1;
+      write_done = 0;
+      aw_address = address;
+      w_data = data;
+      w_strobe = strobe;
+      write_start = acycle;
+      write_outstanding = 1;
+      aw_delay = axi_random_ready ? random_below(3) : 0;
+      w_delay = axi_random_ready ? random_below(3) : 0;
+      aw_pending = 1;
+      w_pending = 1;
+      while (!write_done) @(posedge clk);
+      response = write_response;
+      write_busy = 0;
+    endtask
+
+    task axi_read(logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+      while (read_busy) @(posedge clk);
+      read_busy = 1;
+      read_done = 0;
+      ar_address = address;
+      read_outstanding = 1;
+      ar_pending = 1;
+      while (!read_done) @(posedge clk);
+      data = read_data;
+      response = read_response;
+      read_busy = 0;
+    endtask
+
+    task reg_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+      logic [1:0] response;
+      axi_write(address, data, strobe, response);
+      if (response !== OKAY) begin
+        fail($sformatf("write of 0x%08h to 0x%04h answered %b", data, address, response));
+      end
+    endtask
+
+    task reg_check(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== OKAY) begin
+        fail($sformatf("read of 0x%04h answered %b", address, response));
+      end else if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+      end
+    endtask
+
+    task reg_read(logic [15:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== OKAY) begin
+        fail($sformatf("read of 0x%04h answered %b", address, response));
+      end
+    endtask
+
+    task check_write_error(logic [15:0] address, logic [31:0] data);
+      logic [1:0] response;
+      axi_write(address, data, 4'hF, response);
+      if (response !== SLVERR) begin
+        fail($sformatf("write to 0x%04h answered %b, expected SLVERR", address, response));
+      end
+    endtask
+
+    task check_read_error(logic [15:0] address);
+      logic [31:0] data;
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response !== SLVERR || data !== 32'd0) begin
+        fail($sformatf("read of 0x%04h answered %b with 0x%08h, expected SLVERR and 0", address, response, data));
+      end
+    endtask
+
+    function logic [15:0] counter_address(logic [15:0] base, int queue);
+      return base + 16'(4 * queue);
+    endfunction
+
+    task check_counters(logic [QUEUES-1:0] mask);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (mask[q]) begin
+          reg_check(counter_address(ADDR_DROPS0, q), model.queues[q].drops[0]);
+          reg_check(counter_address(ADDR_DROPS1, q), model.queues[q].drops[1]);
+          reg_check(counter_address(ADDR_PUSHOUTS, q), model.queues[q].pushed);
+        end
+      end
+    endtask
+
+    task check_free_cells();
+      reg_check(ADDR_FREE_CELLS, CELLS - model.cells_used());
+    endtask
+
+    function logic [31:0] alpha_word(int low, int high, int split);
+      logic [31:0] word;
+      for (int c = 0; c < CLASSES; c++) begin
+        word[4 * c +: 4] = c < split ? 4'(low) : 4'(high);
+      end
+      return word;
+    endfunction
+
+    task main_reset(int cycles);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 0;
+      repeat (cycles) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1;
+    endtask
+
+    task wait_ready();
+      int waited = 0;
+      while (ing0_req_ready !== 1'b1 || ing1_req_ready !== 1'b1 || egr0_req_ready !== 1'b1 ||
+             egr1_req_ready !== 1'b1 || s_axi_arready !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited == 2 * CLEAR_CYCLES) begin
+          fail("readies still low long after the reset and the counter clear");
+        end
+      end
+    endtask
+
+    task start_bench(int limit);
+      cycle_limit = limit;
+      rst_n = 0;
+      aresetn = 0;
+      idle(20);
+      #(period_ns / 4.0);
+      rst_n = 1;
+      aresetn = 1;
+      idle(CLEAR_CYCLES + 2);
+      wait_ready();
+      idle(2);
+    endtask
+
+    task open_window();
+      window_open = 1;
+      window_start = now;
+      window_ingress = 0;
+      window_egress = 0;
+      window_cells = 0;
+      window_ready_low = 0;
+    endtask
+
+    task close_window(output int cycles);
+      window_open = 0;
+      cycles = now - window_start;
+    endtask
+
+    // bring both bank pointers of every queue in the mask to one bank
+    task align_queues(logic [QUEUES-1:0] mask, int bank);
+      int link = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (mask[q]) begin
+          int steps = (bank - model.queues[q].enqueue_bank + BANKS) % BANKS;
+          for (int k = 0; k < steps; k++) begin
+            send_packet(link, q, 1);
+            link ^= 1;
+          end
+        end
+      end
+      wait_ingress();
+      idle(16);
+      drain(mask);
+    endtask
+
+    task stop_ingress();
+      int keep;
+      keep = 0;
+      while (keep < ingress_fifo0.size() && !(ingress_fifo0[keep].start && !ingress_fifo0[keep].gap)) keep++;
+      while (ingress_fifo0.size() > keep) void'(ingress_fifo0.pop_back());
+      keep = 0;
+      while (keep < ingress_fifo1.size() && !(ingress_fifo1[keep].start && !ingress_fifo1[keep].gap)) keep++;
+      while (ingress_fifo1.size() > keep) void'(ingress_fifo1.pop_back());
+    endtask
+
+    function logic [QUEUES-1:0] class_mask(int low, int high);
+      logic [QUEUES-1:0] mask = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        mask[q] = q % CLASSES >= low && q % CLASSES <= high;
+      end
+      return mask;
+    endfunction
+
+    function real rate(int count, int cycles);
+      return real'(count) / real'(cycles);
+    endfunction
+
+    // sum of the counters, and the mean cycle at which they were sampled; the order is shuffled so
+    // that it does not follow the order in which victims are chosen
+    task sum_pushouts(int order[$], output longint total, output real sampled);
+      logic [31:0] data;
+      total = 0;
+      sampled = 0.0;
+      foreach (order[k]) begin
+        reg_read(counter_address(ADDR_PUSHOUTS, order[k]), data);
+        total += data;
+        sampled += read_accept_cycle;
+      end
+      sampled = sampled / order.size();
+    endtask
+
+    task run_workload();
+      logic [QUEUES-1:0] class7 = class_mask(CLASSES - 1, CLASSES - 1);
+      logic [QUEUES-1:0] checked = '0;
+      int victim_list[$];
+      int order[$];
+      int top_packets;
+      logic [31:0] free_cells;
+      int cycles;
+      longint pushed_before;
+      longint pushed_after;
+      real sampled_before;
+      real sampled_after;
+      real pushout_rate;
+
+      start_bench(16000);
+      model.allow_pushout = 1;
+
+      // victims: classes 0 to 6 of ports 0 to 7, queue 6 left empty for the idle egress link
+      for (int q = 0; q < 64; q++) begin
+        if (!is_class7(q) && q != 6) begin
+          victim_list.push_back(q);
+        end
+      end
+
+      // fill to a little above the headroom, victims with long complete packets, while every threshold is high
+      top_packets = (CELLS - BANKS * (HEADROOM_RESET + 16) - 4 * 32 * victim_list.size()) / (QUEUES / CLASSES) / 4;
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      model.expect_admit = 1;
+      for (int round = 0; round < 4 || round < top_packets; round++) begin
+        foreach (victim_list[k]) begin
+          if (round < 4) send_packet(k % 2, victim_list[k], 32);
+        end
+        for (int q = CLASSES - 1; q < QUEUES; q += CLASSES) begin
+          if (round < top_packets) send_packet((q / CLASSES) % 2, q, 4);
+        end
+      end
+      wait_ingress();
+      idle(20);
+      model.expect_admit = 0;
+
+      // low classes become victims, high-class packets keep arriving
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      egress_mask[0] = class7;
+      egress_mode[0] = EGRESS_NONEMPTY;
+      egress_fixed[1] = 6;
+      egress_mode[1] = EGRESS_FIXED;
+      for (int k = 0; k < 2200; k++) begin
+        send_packet(0, top_queue(0, k), 2);
+        send_packet(1, top_queue(1, k), 2);
+      end
+
+      // the window opens once the buffer is down to the headroom
+      for (int k = 0; k < 100; k++) begin
+        reg_read(ADDR_FREE_CELLS, free_cells);
+        if (free_cells <= BANKS * (HEADROOM_RESET + 8)) break;
+        idle(10);
+      end
+      if (free_cells > BANKS * (HEADROOM_RESET + 8)) begin
+        fail($sformatf("the workload never filled the buffer, %0d cells free", free_cells));
+      end
+      idle(100);
+
+      // measured window, pushout counters read at its start and its end; entry numbering keeps every ready high
+      open_window();
+      order = victim_list;
+      for (int k = order.size() - 1; k > 0; k--) begin
+        int other = random_below(k + 1);
+        int swap = order[k];
+        order[k] = order[other];
+        order[other] = swap;
+      end
+      sum_pushouts(order, pushed_before, sampled_before);
+      while (now - window_start < 2500) @(posedge clk);
+      close_window(cycles);
+      sum_pushouts(order, pushed_after, sampled_after);
+      pushout_rate = real'(pushed_after - pushed_before) / (sampled_after - sampled_before);
+      $display("window of %0d cycles from cycle %0d", cycles, window_start);
+      $display("FIGURE enqueue_rate %.3f", rate(window_ingress, cycles));
+      $display("FIGURE dequeue_rate %.3f", rate(window_egress, cycles));
+      $display("FIGURE pushout_rate %.3f", pushout_rate);
+      $display("FIGURE dequeued_cell_rate %.3f", rate(window_cells, cycles));
+      if (ingress_fifo0.size() == 0 || ingress_fifo1.size() == 0) begin
+        fail("the workload ran out of ingress traffic inside the window");
+      end
+
+      stop_ingress();
+      wait_ingress();
+      egress_list();
+      wait_egress();
+      for (int k = 0; k < 8; k++) begin
+        checked[victim_list[7 * k]] = 1;
+      end
+      drain(checked);
+      check_counters(checked);
+      reg_check(ADDR_STATUS, 0, 32'h3);
+      if (window_ready_low != 0) begin
+        fail($sformatf("a link ready was low in %0d cycles of the workload window", window_ready_low));
+      end
+    endtask
+
+    // heads of many queues in one bank macro, then one of them hammered by both links
+    task macro_round(int bank);
+      int count[MACROS];
+      int best = 0;
+      int chosen[$];
+      for (int m = 0; m < MACROS; m++) count[m] = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        int head = model.next_cell(q);
+        int later = model.cell_at(q, BANKS);
+        if (head >= 0 && later >= 0 && head >> ENTRY_BITS == bank && later >> ENTRY_BITS == bank) begin
+          count[later % MACROS]++;
+        end
+      end
+      for (int m = 1; m < MACROS; m++) begin
+        if (count[m] > count[best]) best = m;
+      end
+      for (int q = 0; q < QUEUES && chosen.size() < 8; q++) begin
+        int head = model.next_cell(q);
+        int later = model.cell_at(q, BANKS);
+        if (head >= 0 && later >= 0 && head >> ENTRY_BITS == bank && later >> ENTRY_BITS == bank &&
+            later % MACROS == best) begin
+          chosen.push_back(q);
+        end
+      end
+      if (chosen.size() < 2) begin
+        fail($sformatf("no queues share a macro in bank %0d", bank));
+        return;
+      end
+      foreach (chosen[k]) begin
+        dequeue(k % 2, chosen[k]);
+      end
+      for (int k = 0; k < 12; k++) begin
+        dequeue(0, chosen[1]);
+        dequeue(1, chosen[1]);
+      end
+      wait_egress();
+      idle(6);
+    endtask
+
+    task run_collide();
+      logic [QUEUES-1:0] all = '1;
+      logic [QUEUES-1:0] checked = '0;
+
+      start_bench(9000);
+      model.expect_admit = 1;
+      model.strict_bank = 1;
+      reg_write(ADDR_CONTROL, 0);
+
+      // twelve one-cell packets in every queue, in queue order
+      for (int round = 0; round < 12; round++) begin
+        for (int q = 0; q < QUEUES; q += 2) begin
+          send_packet(0, q, 1);
+          send_packet(1, q + 1, 1);
+        end
+      end
+      wait_ingress();
+      idle(20);
+
+      // late refill and stale head
+      for (int round = 0; round < 8; round++) begin
+        macro_round(round % BANKS);
+      end
+
+      // both ingress links on one queue, dequeued by both egress links in the same cycles
+      for (int k = 0; k < 40; k++) begin
+        send_packet(0, 5, 1);
+        send_packet(1, 5, 1);
+      end
+      for (int k = 0; k < 50; k++) begin
+        dequeue(0, 5);
+        dequeue(1, 5);
+      end
+      wait_ingress();
+      wait_egress();
+
+      // cells of link 1 inside a packet of link 0 break the rule and are dropped
+      send_packet(0, 9, 4);
+      send_packet(1, 9, 1);
+      send_packet(1, 9, 1);
+      send_packet(1, 9, 1);
+      send_packet(1, 9, 1);
+      wait_ingress();
+
+      // a packet arriving slowly while both links dequeue its queue every cycle
+      for (int k = 0; k < 8; k++) begin
+        send_cell(1, 13, k == 0, k == 7);
+        send_gap(1, 6);
+      end
+      for (int k = 0; k < 70; k++) begin
+        dequeue(0, 13);
+        dequeue(1, 13);
+      end
+      wait_ingress();
+      wait_egress();
+
+      drain(all);
+      checked[0] = 1;
+      checked[5] = 1;
+      checked[9] = 1;
+      checked[13] = 1;
+      checked[QUEUES - 1] = 1;
+      check_counters(checked);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    task run_pushout();
+      logic [QUEUES-1:0] touched = '0;
+      logic [QUEUES-1:0] class7 = class_mask(CLASSES - 1, CLASSES - 1);
+      int drops_seen;
+      int drops_before;
+
+      start_bench(14000);
+      model.allow_pushout = 1;
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      reg_write(ADDR_HEADROOM, 1536);
+
+      // victims filled while thresholds are high
+      for (int k = 0; k < 60; k++) send_packet(0, 8, 6);
+      for (int k = 0; k < 40; k++) send_packet(1, 17, 5);
+      send_packet(1, 2, 160);
+      send_packet(0, 40, 120);
+      send_packet(1, 48, 120);
+      for (int k = 0; k < 6; k++) begin
+        send_packet(0, 7, 10);
+        send_packet(1, 15, 10);
+        send_packet(0, 23, 10);
+        send_packet(1, 31, 10);
+      end
+      wait_ingress();
+
+      // open tail packet chosen as victim, on each link
+      send_cell(1, 40, 1, 0);
+      send_cell(1, 40, 0, 0);
+      send_cell(0, 48, 1, 0);
+      send_cell(0, 48, 0, 0);
+      wait_ingress();
+      touched[2] = 1;
+      touched[8] = 1;
+      touched[17] = 1;
+      touched[40] = 1;
+      touched[48] = 1;
+      touched[7] = 1;
+      touched[15] = 1;
+      touched[23] = 1;
+      touched[31] = 1;
+
+      // in-transmission skip: queue 2 is being dequeued before it can be chosen
+      for (int k = 0; k < 200; k++) begin
+        dequeue(0, 2);
+        dequeue_gap(0, 4);
+      end
+      idle(20);
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+
+      // high-class arrivals, with the open packets creeping along between them; new packets for
+      // queue 17 meet its pushouts and length walks
+      for (int k = 0; k < 260; k++) begin
+        send_packet(0, top_queue(0, k), 4);
+        send_packet(1, top_queue(1, k), 4);
+        if (k % 6 == 5 && k < 240) begin
+          send_cell(1, 40, 0, k >= 234);
+          send_cell(0, 48, 0, k >= 234);
+        end
+        if (k % 10 == 3) begin
+          send_packet(1, 17, 3);
+        end
+      end
+      touched |= class7;
+      wait_ingress();
+      wait_egress();
+      idle(50);
+
+      drain(touched | class7);
+      check_counters(touched);
+      check_free_cells();
+
+      // pushout without an arriving packet: only the highest class arrives at headroom
+      drops_before = 0;
+      for (int q = CLASSES - 1; q < QUEUES; q += CLASSES) begin
+        drops_before += model.queues[q].drops[0] + model.queues[q].drops[1];
+      end
+      reg_write(ADDR_HEADROOM, 1900);
+      for (int k = 0; k < 340; k++) begin
+        send_packet(0, top_queue(0, k), 4);
+        send_packet(1, top_queue(1, k), 4);
+      end
+      wait_ingress();
+      drops_seen = 0;
+      for (int q = CLASSES - 1; q < QUEUES; q += CLASSES) begin
+        drops_seen += model.queues[q].drops[0] + model.queues[q].drops[1];
+      end
+      if (drops_seen == drops_before) begin
+        fail("the highest class never reached the headroom");
+      end
+      idle(50);
+      drain(class7);
+      check_counters(class7);
+      check_free_cells();
+
+      // queue never a victim again
+      if (model.queues[8].pushed < 60) begin
+        fail($sformatf("queue 8 lost only %0d cells to pushout, it stopped being a victim", model.queues[8].pushed));
+      end
+      if (model.queues[2].pushed != 0) begin
+        fail("a packet in transmission was pushed out");
+      end
+      $display("pushed out: queue 8 %0d, 17 %0d, 40 %0d, 48 %0d", model.queues[8].pushed, model.queues[17].pushed,
+               model.queues[40].pushed, model.queues[48].pushed);
+    endtask
+
+    task run_headroom();
+      localparam int FULL_BANK = 2;
+      localparam int TARGET = CLASSES - 1;
+      localparam int GRABBER = QUEUES - 1;
+      logic [QUEUES-1:0] all = '1;
+      logic [QUEUES-1:0] class7 = class_mask(CLASSES - 1, CLASSES - 1);
+      logic [QUEUES-1:0] checked = '0;
+      logic [QUEUES-1:0] target_mask = '0;
+      int quota[QUEUES];
+      int per_queue;
+      int extra_queues;
+      int extra;
+      int cells_before;
+      int linked_before;
+      int delivered_before;
+
+      start_bench(16000);
+      model.expect_admit = 1;
+      model.strict_bank = 1;
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+
+      // skewed fill: every queue starts in one bank, which fills to one free entry
+      target_mask[TARGET] = 1;
+      align_queues(all & ~target_mask, FULL_BANK);
+      align_queues(target_mask, (FULL_BANK + BANKS - 1) % BANKS);
+      per_queue = (ENTRIES - 1) / (QUEUES - 1);
+      extra_queues = ENTRIES - 1 - per_queue * (QUEUES - 1);
+      extra = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        quota[q] = BANKS * per_queue - 3;
+        if (q == TARGET) begin
+          quota[q] = 0;
+        end else if (q == GRABBER) begin
+          quota[q] = BANKS * per_queue;
+        end else if (extra < extra_queues) begin
+          quota[q] = BANKS * per_queue + 1;
+          extra++;
+        end
+      end
+      for (int round = 0; round < BANKS * per_queue + 1; round++) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          if (round < quota[q]) send_packet(q % 2, q, 1);
+        end
+      end
+      wait_ingress();
+      idle(20);
+      if (model.bank_used[FULL_BANK] != ENTRIES - 1) begin
+        fail($sformatf("skewed fill left %0d cells in bank %0d", model.bank_used[FULL_BANK], FULL_BANK));
+      end
+
+      // truncation after the last linked cell left: both egress links poll the queue every cycle, so the start
+      // cell would leave at once if it were not held, and link 1 takes the entry that the second cell needs
+      for (int k = 0; k < 40; k++) begin
+        dequeue(0, TARGET);
+        dequeue(1, TARGET);
+      end
+      idle(4);
+      model.expect_admit = 0;
+      linked_before = model.queues[TARGET].admitted;
+      delivered_before = model.queues[TARGET].delivered;
+      send_packet(0, TARGET, 3);
+      send_packet(1, GRABBER, 1);
+      wait_ingress();
+      wait_egress();
+      if (model.queues[TARGET].drops[0] != 2 || model.queues[TARGET].admitted != linked_before + 1 ||
+          model.truncations != 1) begin
+        fail($sformatf("truncation case: queue %0d dropped %0d cells and linked %0d, %0d truncations",
+                       TARGET, model.queues[TARGET].drops[0], model.queues[TARGET].admitted - linked_before,
+                       model.truncations));
+      end
+      if (model.queues[GRABBER].drops[1] != 0) begin
+        fail("the cell taking the last entry was dropped");
+      end
+      if (model.queues[TARGET].delivered != delivered_before + 1) begin
+        fail("the truncated packet never reached the egress");
+      end
+
+      // headroom drain: the full bank takes no start cell, and ingress keeps flowing
+      for (int k = 0; k < 100; k++) begin
+        send_packet(0, (2 * k) % QUEUES, 1);
+        send_packet(1, (2 * k + 1) % QUEUES, 1);
+      end
+      wait_ingress();
+      for (int q = QUEUES / 4; q < QUEUES / 2; q++) begin
+        dequeue(q % 2, q);
+        dequeue(q % 2, q);
+      end
+      wait_egress();
+
+      // headroom drain: long high-class packets into the full buffer, victims of one cell each
+      model.strict_bank = 0;
+      model.allow_pushout = 1;
+      reg_write(ADDR_HEADROOM, 32);
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      egress_mask[0] = class7;
+      egress_mode[0] = EGRESS_NONEMPTY;
+      cells_before = egress_cells;
+      for (int k = 0; k < 24; k++) begin
+        send_packet(0, top_queue(0, k), 36);
+        send_packet(1, top_queue(1, k), 36);
+      end
+      wait_ingress();
+      egress_list();
+      wait_egress();
+      if (egress_cells - cells_before < 200) begin
+        fail($sformatf("egress returned only %0d cells while the buffer was full", egress_cells - cells_before));
+      end
+      $display("headroom: %0d truncated packets, %0d cells returned while full", model.truncations,
+               egress_cells - cells_before);
+
+      for (int q = 0; q < 16; q++) begin
+        checked[q * 13 % QUEUES] = 1;
+      end
+      checked[TARGET] = 1;
+      checked[GRABBER] = 1;
+      drain(checked | class7);
+      check_counters(checked);
+    endtask
+
+    task run_free_list();
+      localparam int ONE_BANK = 1;
+      logic [QUEUES-1:0] all = '1;
+      int cycles;
+      int sent;
+
+      start_bench(12000);
+      model.expect_admit = 1;
+      model.strict_bank = 1;
+
+      // write-queue overflow: one cell per queue, all in one bank, then class 7 drained fast
+      align_queues(all, ONE_BANK);
+      for (int q = 0; q < QUEUES; q += 2) begin
+        send_packet(0, q, 1);
+        send_packet(1, q + 1, 1);
+      end
+      wait_ingress();
+      for (int q = CLASSES - 1; q < QUEUES; q += 2 * CLASSES) begin
+        dequeue(0, q);
+        dequeue(1, q + CLASSES);
+      end
+      wait_egress();
+      idle(30);
+      reg_check(ADDR_STATUS, 0, 32'h2);
+      drain(all);
+      reg_check(ADDR_STATUS, 0, 32'h2);
+
+      // free list rate: single cells over every queue, two a cycle, past the never-used entries
+      sent = ingress_accepted[0] + ingress_accepted[1];
+      for (int k = 0; sent + 2 * k < CELLS + 2048 + 256; k++) begin
+        send_packet(0, (2 * k) % QUEUES, 1);
+        send_packet(1, (2 * k + 1) % QUEUES, 1);
+      end
+      egress_mask[0] = '0;
+      egress_mask[1] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        egress_mask[q % 2][q] = 1;
+      end
+      egress_pointer[0] = 0;
+      egress_pointer[1] = 0;
+      idle(QUEUES / 4);
+      egress_mode[0] = EGRESS_SWEEP;
+      egress_mode[1] = EGRESS_SWEEP;
+      while (ingress_accepted[0] + ingress_accepted[1] < CELLS) @(posedge clk);
+      open_window();
+      while (ingress_accepted[0] + ingress_accepted[1] < CELLS + 2048) @(posedge clk);
+      close_window(cycles);
+      $display("FIGURE free_list_enqueue_rate %.3f", rate(window_ingress, cycles));
+      if (rate(window_ingress, cycles) < 1.9) begin
+        fail($sformatf("ingress rate %.3f past the first %0d enqueues", rate(window_ingress, cycles), CELLS));
+      end
+      stop_ingress();
+      wait_ingress();
+      egress_list();
+      wait_egress();
+      drain(all);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    // drop counter read during traffic, between the drops seen before it and those possibly decided after
+    task bounded_drop_read(int link, int queue);
+      logic [31:0] data;
+      logic [1:0] response;
+      bound_link = link;
+      bound_queue = queue;
+      axi_read(counter_address(link == 0 ? ADDR_DROPS0 : ADDR_DROPS1, queue), data, response);
+      bound_queue = -1;
+      if (response !== OKAY) begin
+        fail($sformatf("drop counter read of queue %0d answered %b", queue, response));
+      end else if (data < bound_low || data > bound_high) begin
+        fail($sformatf("DROPS%0d[%0d] read %0d, outside %0d to %0d", link, queue, data, bound_low, bound_high));
+      end
+    endtask
+
+    task run_registers();
+      localparam int VICTIM = CLASSES + 1;
+      logic [QUEUES-1:0] checked = '0;
+      logic [QUEUES-1:0] storm = class_mask(0, 0);
+      bit storm_running;
+      int reads;
+
+      start_bench(9000);
+
+      // reset values
+      reg_check(ADDR_ID, 32'h434D_4D55);
+      reg_check(ADDR_CONTROL, 1, 32'h1);
+      reg_check(ADDR_HEADROOM, 32, 32'h7FF);
+      reg_check(ADDR_ALPHA, 32'h6666_6666);
+      reg_check(ADDR_STATUS, 0, 32'h3);
+      reg_check(ADDR_FREE_CELLS, CELLS);
+      reg_check(ADDR_PARITY_ERRS, 0);
+      checked[0] = 1;
+      checked[1] = 1;
+      checked[QUEUES / 2] = 1;
+      checked[QUEUES - 1] = 1;
+      check_counters(checked);
+
+      // read and write, byte strobes
+      reg_write(ADDR_CONTROL, 0);
+      reg_check(ADDR_CONTROL, 0, 32'h1);
+      reg_write(ADDR_CONTROL, 1);
+      reg_check(ADDR_CONTROL, 1, 32'h1);
+      reg_write(ADDR_HEADROOM, 32'h7FF);
+      reg_check(ADDR_HEADROOM, 32'h7FF, 32'h7FF);
+      reg_write(ADDR_HEADROOM, 32'h0000_0155, 4'b0001);
+      reg_check(ADDR_HEADROOM, 32'h755, 32'h7FF);
+      reg_write(ADDR_HEADROOM, 32'h0000_0200, 4'b0010);
+      reg_check(ADDR_HEADROOM, 32'h255, 32'h7FF);
+      reg_write(ADDR_HEADROOM, 32);
+      reg_write(ADDR_ALPHA, 32'h1234_5678, 4'b0101);
+      reg_check(ADDR_ALPHA, 32'h6634_6678);
+      reg_write(ADDR_ALPHA, 32'h9876_5432);
+      reg_check(ADDR_ALPHA, 32'h9876_5432);
+      reg_write(ADDR_ALPHA, 32'h0000_0000, 4'b0000);
+      reg_check(ADDR_ALPHA, 32'h9876_5432);
+      reg_write(ADDR_ALPHA, 32'h6666_6666, 4'b1010);
+      reg_check(ADDR_ALPHA, 32'h6676_6632);
+      reg_write(ADDR_ALPHA, 32'h6666_6666);
+
+      // a write and a read of one register in one cycle, either order
+      fork
+        reg_write(ADDR_HEADROOM, 100);
+        begin
+          logic [31:0] headroom;
+          reg_read(ADDR_HEADROOM, headroom);
+          if (headroom[10:0] != 32 && headroom[10:0] != 100) begin
+            fail($sformatf("HEADROOM read %0d while 100 was written over 32", headroom[10:0]));
+          end
+        end
+      join
+      reg_check(ADDR_HEADROOM, 100, 32'h7FF);
+      reg_write(ADDR_HEADROOM, 32);
+
+      // read-only registers and unlisted addresses
+      check_write_error(ADDR_ID, 0);
+      check_write_error(ADDR_STATUS, 32'hFFFF_FFFF);
+      check_write_error(ADDR_FREE_CELLS, 5);
+      check_write_error(ADDR_PARITY_ERRS, 5);
+      check_write_error(counter_address(ADDR_DROPS0, 3), 7);
+      check_write_error(counter_address(ADDR_DROPS1, QUEUES - 3), 7);
+      check_write_error(counter_address(ADDR_PUSHOUTS, QUEUES - 1), 7);
+      check_write_error(16'h0020, 1);
+      check_write_error(16'h0FFC, 1);
+      check_read_error(16'h0020);
+      check_read_error(16'h0FFC);
+      check_read_error(16'h0800);
+      check_read_error(counter_address(ADDR_PUSHOUTS, QUEUES));
+      check_read_error(16'hFFFC);
+      reg_check(ADDR_ID, 32'h434D_4D55);
+      reg_check(ADDR_FREE_CELLS, CELLS);
+      reg_check(ADDR_PARITY_ERRS, 0);
+      reg_check(ADDR_CONTROL, 1, 32'h1);
+      reg_check(ADDR_HEADROOM, 32, 32'h7FF);
+      checked[3] = 1;
+      checked[QUEUES - 3] = 1;
+      check_counters(checked);
+
+      // cells breaking the packet rule are dropped and counted
+      model.expect_admit = 1;
+      send_cell(1, 20, 0, 0);
+      send_cell(1, 20, 0, 1);
+      send_cell(0, 21, 1, 0);
+      send_cell(0, 21, 0, 0);
+      send_cell(0, 21, 1, 1);
+      send_cell(0, 21, 0, 0);
+      send_gap(0, 2);
+      send_cell(0, 21, 0, 1);
+      send_gap(1, 2);
+      send_cell(1, 21, 1, 0);
+      send_cell(1, 21, 0, 0);
+      send_cell(1, 21, 0, 1);
+      wait_ingress();
+      checked[20] = 1;
+      checked[21] = 1;
+      check_counters(checked);
+      drain(checked);
+
+      // queue numbers past the last queue are dropped and answered empty
+      if (QUEUES < 256) begin
+        send_packet(0, QUEUES, 1);
+        send_packet(1, 255, 3);
+        dequeue(0, QUEUES);
+        dequeue(1, 255);
+        wait_ingress();
+        wait_egress();
+        check_read_error(counter_address(ADDR_DROPS0, QUEUES));
+        check_read_error(counter_address(ADDR_DROPS1, QUEUES));
+      end
+
+      // pushout enable: at headroom a high-class packet is dropped while pushout is off, and takes exactly
+      // one victim packet once it is on
+      model.allow_pushout = 1;
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      for (int k = 0; k < 14; k++) send_packet(1, VICTIM, 10);
+      wait_ingress();
+      model.expect_admit = 0;
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, 2));
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      reg_write(ADDR_CONTROL, 0);
+      idle(10);
+      send_packet(0, CLASSES - 1, 2);
+      wait_ingress();
+      if (model.queues[CLASSES - 1].admitted != 0) begin
+        fail("a packet was admitted at headroom with pushout disabled");
+      end
+      reg_write(ADDR_CONTROL, 1);
+      idle(10);
+      send_packet(1, 2 * CLASSES - 1, 2);
+      wait_ingress();
+      idle(100);
+      if (model.queues[2 * CLASSES - 1].admitted != 2) begin
+        fail("a high-class packet was dropped at headroom with a victim below it");
+      end
+      reg_check(counter_address(ADDR_PUSHOUTS, VICTIM), 10);
+      checked[CLASSES - 1] = 1;
+      checked[2 * CLASSES - 1] = 1;
+      checked[VICTIM] = 1;
+
+      // counter storm: one-cell packets to every class-0 queue, all dropped at headroom
+      for (int round = 0; round < 24; round++) begin
+        for (int q = 0; q < QUEUES; q += CLASSES) begin
+          send_packet(0, q, 1);
+          send_packet(1, (q + QUEUES / 2) % QUEUES, 1);
+        end
+      end
+      storm_running = 1;
+      reads = 0;
+      fork
+        begin
+          wait_ingress();
+          storm_running = 0;
+        end
+        begin
+          while (storm_running) begin
+            bounded_drop_read(reads % 2, (reads * 8 * 5) % QUEUES);
+            reads++;
+          end
+        end
+      join
+      $display("storm: %0d counter reads during %0d dropped cells", reads, 2 * 24 * QUEUES / CLASSES);
+      for (int q = 0; q < QUEUES; q += CLASSES) begin
+        if (model.queues[q].admitted != 0) begin
+          fail($sformatf("queue %0d linked a cell in the storm", q));
+        end
+      end
+      check_counters(storm);
+
+      // below the headroom again, class 0 is admitted
+      reg_write(ADDR_HEADROOM, 32);
+      send_packet(0, 0, 2);
+      wait_ingress();
+      if (model.queues[0].admitted != 2) begin
+        fail("class 0 still dropped after the headroom was lowered");
+      end
+      drain(checked | storm);
+      check_counters(checked);
+      check_free_cells();
+    endtask
+
+    // packets of one to four cells, link 0 on even queues and link 1 on odd ones
+    task light_traffic(int queues, int packets);
+      for (int k = 0; k < packets; k++) begin
+        for (int link = 0; link < 2; link++) begin
+          send_packet(link, 2 * random_below(queues / 2) + link, 1 + random_below(4));
+          if (random_below(3) == 0) send_gap(link, 1 + random_below(3));
+        end
+      end
+    endtask
+
+    task run_main_reset();
+      logic [QUEUES-1:0] used = '0;
+      logic [1:0] write_result;
+      logic [1:0] read_result;
+      logic [31:0] read_value;
+      bit in_flight;
+      int finished;
+      int accepts;
+
+      start_bench(7000);
+      for (int q = 0; q < 32; q++) used[q] = 1;
+      used[40] = 1;
+      used[41] = 1;
+      reg_write(ADDR_HEADROOM, 300);
+      reg_write(ADDR_ALPHA, 32'h5555_5555);
+      reg_write(ADDR_CONTROL, 0);
+
+      // traffic with counted drops on two queues
+      light_traffic(32, 150);
+      for (int k = 0; k < 3; k++) send_cell(1, 40, 0, 0);
+      for (int k = 0; k < 2; k++) send_cell(0, 41, 0, 1);
+      light_traffic(32, 150);
+      egress_auto(EGRESS_NONEMPTY, used);
+      while (model.queues[41].drops[0] < 2 || model.queues[40].drops[1] < 3) @(posedge clk);
+      reg_check(counter_address(ADDR_DROPS1, 40), 3);
+
+      // AXI fenced from main reset: a write and a read in flight when it arrives
+      in_flight = 0;
+      finished = 0;
+      accepts = read_accepts + write_accepts;
+      fork
+        begin
+          axi_write(ADDR_HEADROOM, 500, 4'hF, write_result);
+          finished++;
+        end
+        begin
+          axi_read(counter_address(ADDR_DROPS1, 40), read_value, read_result);
+          finished++;
+        end
+        begin
+          while (read_accepts + write_accepts < accepts + 2) @(posedge clk);
+          in_flight = 1;
+          main_reset(12);
+        end
+      join_none
+      while (!in_flight || rst_n) @(posedge clk);
+      ingress_fifo0.delete();
+      ingress_fifo1.delete();
+      egress_list();
+      egress_fifo0.delete();
+      egress_fifo1.delete();
+      egress_holding[0] = 0;
+      egress_holding[1] = 0;
+
+      // requests held through the reset are taken in the first cycle after the clear
+      idle(8);
+      send_packet(0, 3, 1);
+      send_packet(1, 4, 1);
+      for (int k = 0; k < 12; k++) begin
+        dequeue(0, 3);
+        dequeue(1, 4);
+      end
+      fork
+        begin
+          reg_check(counter_address(ADDR_DROPS0, 41), 0);
+          finished++;
+        end
+      join_none
+      while (finished < 3) @(posedge clk);
+      if (write_result !== OKAY && write_result !== SLVERR) begin
+        fail($sformatf("write cut by the main reset answered %b", write_result));
+      end
+      if (read_result !== OKAY && read_result !== SLVERR) begin
+        fail($sformatf("read cut by the main reset answered %b", read_result));
+      end
+      $display("main reset: cut write answered %b, cut read answered %b", write_result, read_result);
+      wait_ingress();
+      wait_egress();
+
+      // everything back at reset values
+      reg_check(ADDR_HEADROOM, 32, 32'h7FF);
+      reg_check(ADDR_ALPHA, 32'h6666_6666);
+      reg_check(ADDR_CONTROL, 1, 32'h1);
+      reg_check(ADDR_STATUS, 0, 32'h3);
+      reg_check(ADDR_PARITY_ERRS, 0);
+      reg_check(counter_address(ADDR_DROPS1, 40), 0);
+      reg_check(counter_address(ADDR_PUSHOUTS, 8), 0);
+
+      // traffic again after the reset
+      light_traffic(32, 150);
+      egress_auto(EGRESS_NONEMPTY, used);
+      wait_ingress();
+      drain(used);
+      check_counters(used);
+      check_free_cells();
+    endtask
+
+    task run_axi_reset();
+      logic [QUEUES-1:0] used = '0;
+      logic [1:0] write_result;
+      logic [1:0] read_result;
+      logic [31:0] read_value;
+      logic [31:0] alpha;
+      bit in_flight;
+      int accepts;
+
+      start_bench(6000);
+      for (int q = 0; q < 32; q++) used[q] = 1;
+      used[40] = 1;
+      reg_write(ADDR_HEADROOM, 700);
+      reg_write(ADDR_ALPHA, 32'h7777_7777);
+
+      light_traffic(32, 250);
+      for (int k = 0; k < 3; k++) send_cell(1, 40, 0, 0);
+      light_traffic(32, 100);
+      egress_auto(EGRESS_NONEMPTY, used);
+      while (model.queues[40].drops[1] < 3) @(posedge clk);
+
+      // AXI reset alone, with a read in flight
+      in_flight = 0;
+      accepts = read_accepts;
+      fork
+        axi_read(counter_address(ADDR_DROPS1, 40), read_value, read_result);
+        axi_write(ADDR_ALPHA, 32'h1212_1212, 4'hF, write_result);
+        begin
+          while (read_accepts == accepts) @(posedge clk);
+          in_flight = 1;
+          @(posedge aclk);
+          #(period_ns / 4.0);
+          aresetn = 0;
+          repeat (6) @(posedge aclk);
+          #(period_ns / 4.0);
+          aresetn = 1;
+        end
+      join
+
+      // first cycle after: a read and a write together
+      fork
+        reg_check(ADDR_HEADROOM, 700, 32'h7FF);
+        reg_write(ADDR_CONTROL, 0);
+      join
+      reg_check(ADDR_CONTROL, 0, 32'h1);
+      reg_read(ADDR_ALPHA, alpha);
+      if (alpha !== 32'h7777_7777 && alpha !== 32'h1212_1212) begin
+        fail($sformatf("ALPHA reads 0x%08h after a write cut by the AXI reset", alpha));
+      end
+      reg_check(counter_address(ADDR_DROPS1, 40), 3);
+      reg_write(ADDR_CONTROL, 1);
+
+      wait_ingress();
+      drain(used);
+      check_counters(used);
+      check_free_cells();
+    endtask
+
+    task run_parity();
+      logic [QUEUES-1:0] mask;
+      logic [31:0] count;
+
+      start_bench(6000);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank > 0) begin
+          main_reset(10);
+          idle(CLEAR_CYCLES + 4);
+          wait_ready();
+        end
+        model.expect_admit = 1;
+        model.strict_bank = 1;
+
+        // three entries in the sub-list, then the next link write of that bank carries bad parity
+        for (int k = 0; k < 12; k++) send_packet(k % 2, bank, 1);
+        wait_ingress();
+        idle(30);
+        reg_write(ADDR_INJECT, 1 << bank);
+        idle(10);
+        for (int k = 0; k < 4; k++) send_packet(k % 2, bank, 1);
+        wait_ingress();
+        idle(30);
+
+        model.parity_allowance = 1;
+        mask = '0;
+        mask[bank] = 1;
+        drain(mask);
+        if (model.parity_seen != 1) begin
+          fail($sformatf("bank %0d: %0d cells returned with a parity error, expected 1", bank, model.parity_seen));
+        end
+        reg_read(ADDR_PARITY_ERRS, count);
+        if (count != 1) begin
+          fail($sformatf("bank %0d: PARITY_ERRS reads %0d after one injected error", bank, count));
+        end
+      end
+
+      // a main reset recovers the lists and clears the count
+      main_reset(10);
+      idle(CLEAR_CYCLES + 4);
+      wait_ready();
+      reg_check(ADDR_PARITY_ERRS, 0);
+      for (int k = 0; k < 20; k++) send_packet(k % 2, k % 8, 1 + k % 3);
+      wait_ingress();
+      mask = '0;
+      for (int q = 0; q < 8; q++) mask[q] = 1;
+      drain(mask);
+      check_counters(mask);
+      reg_check(ADDR_PARITY_ERRS, 0);
+    endtask
+
+    task random_source(int link, int cycles, int queue_list[$]);
+      int stop = now + cycles;
+      while (now < stop) begin
+        int pick = random_below(queue_list.size() / 2) * 2 + link;
+        wait_ingress_room(link, 8);
+        if (random_below(50) == 0) begin
+          send_cell(link, queue_list[(pick + 1) % queue_list.size()], 0, random_below(2));
+        end else begin
+          send_packet(link, queue_list[pick], random_below(10) == 0 ? 1 + random_below(20) : 1 + random_below(6));
+        end
+        if (random_below(4) == 0) send_gap(link, 1 + random_below(4));
+      end
+    endtask
+
+    task random_sink(int cycles, int queue_list[$], logic [QUEUES-1:0] served);
+      int stop = now + cycles;
+      while (now < stop) begin
+        int choice = random_below(3);
+        if (choice == 0) begin
+          egress_auto(EGRESS_NONEMPTY, served);
+          idle(50 + random_below(100));
+        end else begin
+          egress_list();
+          for (int k = 0; k < 100; k++) begin
+            for (int link = 0; link < 2; link++) begin
+              if (random_below(4) == 0) dequeue_gap(link, 1);
+              else if (random_below(8) == 0) dequeue(link, random_below(256));
+              else dequeue(link, queue_list[random_below(queue_list.size() / 2)]);
+            end
+          end
+          while (egress_fifo0.size() > 0 || egress_fifo1.size() > 0) @(posedge clk);
+          if (choice == 2) idle(random_below(100));
+        end
+      end
+      egress_list();
+    endtask
+
+    // low classes get small thresholds, so that they become victims of the high ones
+    function logic [31:0] random_alpha();
+      logic [31:0] alpha;
+      for (int c = 0; c < CLASSES; c++) begin
+        alpha[4 * c +: 4] = c < CLASSES / 2 ? 4'(random_below(2)) : 4'(4 + random_below(6));
+      end
+      return alpha;
+    endfunction
+
+    task random_registers(int cycles, int queue_list[$]);
+      int stop = now + cycles;
+      logic [31:0] alpha;
+      while (now < stop) begin
+        case (random_below(6))
+          0: begin
+            alpha = random_alpha();
+            reg_write(ADDR_ALPHA, alpha);
+            reg_check(ADDR_ALPHA, alpha);
+          end
+          1: begin
+            int headroom = 1500 + random_below(300);
+            reg_write(ADDR_HEADROOM, headroom);
+            reg_check(ADDR_HEADROOM, headroom, 32'h7FF);
+          end
+          2: reg_check(ADDR_ID, 32'h434D_4D55);
+          default: begin
+            int q = queue_list[random_below(queue_list.size())];
+            bounded_drop_read(random_below(2), q);
+          end
+        endcase
+        idle(random_below(20));
+      end
+    endtask
+
+    task run_random();
+      int queue_list[$];
+      logic [QUEUES-1:0] used = '0;
+      logic [31:0] alpha;
+      int linked;
+      int dropped;
+      int pushed;
+      logic [QUEUES-1:0] served;
+
+      start_bench(12000);
+      model.allow_pushout = 1;
+      axi_random_ready = 1;
+      while (queue_list.size() < 40) begin
+        int q = random_below(QUEUES);
+        if (!used[q]) begin
+          used[q] = 1;
+          queue_list.push_back(q);
+        end
+      end
+      alpha = random_alpha();
+      reg_write(ADDR_ALPHA, alpha);
+      served = used;
+      reg_write(ADDR_HEADROOM, 1500 + random_below(300));
+      for (int k = queue_list.size() / 2; k < queue_list.size(); k++) begin
+        served[queue_list[k]] = 0;
+      end
+
+      fork
+        random_source(0, 3000, queue_list);
+        random_source(1, 3000, queue_list);
+        random_sink(3000, queue_list, served);
+        random_registers(3000, queue_list);
+      join
+      stop_ingress();
+      wait_ingress();
+      wait_egress();
+      reg_write(ADDR_HEADROOM, 32);
+      drain(used);
+      check_counters(used);
+      check_free_cells();
+      linked = 0;
+      dropped = 0;
+      pushed = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        linked += model.queues[q].admitted;
+        dropped += model.queues[q].drops[0] + model.queues[q].drops[1];
+        pushed += model.queues[q].pushed;
+      end
+      $display("random: %0d cells linked, %0d dropped, %0d pushed out, %0d packets truncated", linked, dropped, pushed,
+               model.truncations);
+    endtask
+
+  endclass
+
+  bench_runs runs;
+
+  initial begin
+    model = new;
+    max_errors = 1;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    cycle_limit = 1000;
+    now = 0;
+    last_rst_n = 0;
+    last_aresetn = 0;
+    reset_fall = 8;
+    reset_rise = 0;
+    axi_reset_fall = 4;
+    axi_reset_rise = 0;
+    ignore_until = 0;
+    stray_until = 0;
+    bound_queue = -1;
+    scan_en = 0;
+    scan_in = '0;
+    rst_n = 0;
+    aresetn = 0;
+    ing0_req_valid = 0;
+    ing1_req_valid = 0;
+    egr0_req_valid = 0;
+    egr1_req_valid = 0;
+    ing0_req_queue = 0;
+    ing1_req_queue = 0;
+    ing0_req_start = 0;
+    ing1_req_start = 0;
+    ing0_req_end = 0;
+    ing1_req_end = 0;
+    egr0_req_queue = 0;
+    egr1_req_queue = 0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = 0;
+    s_axi_awprot = 0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_bready = 1;
+    s_axi_arvalid = 0;
+    s_axi_araddr = 0;
+    s_axi_arprot = 0;
+    s_axi_rready = 1;
+    // every bench variable is set here, since gate runs start them at random
+    for (int link = 0; link < 2; link++) begin
+      ingress_stall[link] = 0;
+      ingress_accepted[link] = 0;
+      egress_mode[link] = EGRESS_LIST;
+      egress_mask[link] = '0;
+      egress_pointer[link] = 0;
+      egress_fixed[link] = 0;
+      egress_holding[link] = 0;
+      egress_held[link] = 0;
+      egress_stall[link] = 0;
+      egress_accepted[link] = 0;
+    end
+    egress_cells = 0;
+    last_cell_cycle = 0;
+    window_open = 0;
+    window_start = 0;
+    window_ingress = 0;
+    window_egress = 0;
+    window_cells = 0;
+    window_ready_low = 0;
+    foreach (nonempty_history[k]) nonempty_history[k] = '0;
+    acycle = 0;
+    aw_pending = 0;
+    w_pending = 0;
+    aw_delay = 0;
+    w_delay = 0;
+    aw_address = 0;
+    w_data = 0;
+    w_strobe = 0;
+    write_busy = 0;
+    write_outstanding = 0;
+    write_done = 0;
+    write_response = 0;
+    write_start = 0;
+    ar_pending = 0;
+    ar_address = 0;
+    read_busy = 0;
+    read_outstanding = 0;
+    read_done = 0;
+    read_data = 0;
+    read_response = 0;
+    read_accept = 0;
+    read_accept_cycle = 0;
+    read_accepts = 0;
+    read_valid_seen = 0;
+    write_accepts = 0;
+    axi_random_ready = 0;
+    bound_link = 0;
+    bound_low = 0;
+    bound_high = 0;
+    latency_max = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      latency_bank_max[b] = 0;
+      latency_bank_seen[b] = 0;
+    end
+
+    runs = new;
+    case (test_name)
+      "workload": runs.run_workload();
+      "collide": runs.run_collide();
+      "pushout": runs.run_pushout();
+      "headroom": runs.run_headroom();
+      "free_list": runs.run_free_list();
+      "registers": runs.run_registers();
+      "main_reset": runs.run_main_reset();
+      "axi_reset": runs.run_axi_reset();
+      "parity": runs.run_parity();
+      "random": runs.run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    runs.wait_quiet();
+    finish_run();
+  end
+
+endmodule
