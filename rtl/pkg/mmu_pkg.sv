@@ -1,7 +1,7 @@
 package mmu_pkg;
 
   // sizing
-  localparam int QUEUES = 256;
+  localparam int QUEUES = 64;
   localparam int CLASSES = 8;
   localparam int QUEUE_BITS = $clog2(QUEUES);
   localparam int BANKS = 4;
@@ -26,9 +26,9 @@ package mmu_pkg;
   localparam int FLAG_TRUNC = 2;
 
   // scan chains per level
-  localparam int BANK_CHAINS = 32;
-  localparam int SELECT_CHAINS = 16;
-  localparam int TOP_CHAINS = 16;
+  localparam int BANK_CHAINS = 16;
+  localparam int SELECT_CHAINS = 8;
+  localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + SELECT_CHAINS + TOP_CHAINS;
 
   // bank operation codes in the enqueue slots
