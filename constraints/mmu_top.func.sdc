@@ -1,0 +1,73 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 851 [get_ports clk]
+
+# aclk is clk divided by two outside the block, with its rising edges on every
+# other clk edge, so it is declared as generated from clk and every path
+# between the two is timed as synchronous
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports aclk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the register file macro has a typical view only, so it is derated by 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# functional mode holds scan_en low
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets count from the mean clock arrival at the registers
+set main_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival aclk]
+
+# west edge, ingress links
+set west_inputs [get_ports {ing*_req_valid ing*_req_queue* ing*_req_start ing*_req_end}]
+set west_outputs [get_ports {ing*_req_ready ing*_rsp_*}]
+set_input_delay {*}$main_clock -max 340 $west_inputs
+set_input_delay {*}$main_clock -min 0 $west_inputs
+set_output_delay {*}$main_clock -max 340 $west_outputs
+set_output_delay {*}$main_clock -min 0 $west_outputs
+
+# east edge, egress links
+set east_inputs [get_ports {egr*_req_valid egr*_req_queue*}]
+set east_outputs [get_ports {egr*_req_ready egr*_rsp_* egr_nonempty*}]
+set_input_delay {*}$main_clock -max 425 $east_inputs
+set_input_delay {*}$main_clock -min 0 $east_inputs
+set_output_delay {*}$main_clock -max 425 $east_outputs
+set_output_delay {*}$main_clock -min 0 $east_outputs
+
+# north edge, AXI4-Lite slave
+set north_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
+set north_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$axi_clock -max 765 $north_inputs
+set_input_delay {*}$axi_clock -min 0 $north_inputs
+set_output_delay {*}$axi_clock -max 765 $north_outputs
+set_output_delay {*}$axi_clock -min 0 $north_outputs
+
+# south edge, scan chains
+# with scan_en low the chain ports carry no data, so they get a nominal
+# 200 ps that leaves the partitions their own budget behind the top's wiring
+set south_inputs [get_ports {scan_in*}]
+set south_outputs [get_ports {scan_out*}]
+set_input_delay {*}$main_clock -max 200 $south_inputs
+set_input_delay {*}$main_clock -min 0 $south_inputs
+set_output_delay {*}$main_clock -max 200 $south_outputs
+set_output_delay {*}$main_clock -min 0 $south_outputs
+
+# resets
+# rst_n and aresetn are asynchronous and only reach the first stage of their
+# reset_sync, so they get a one-cycle bound and no hold check
+set_max_delay 851 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]
