@@ -1,0 +1,68 @@
+{
+  "top": "link_bank",
+  "files": [
+    "rtl/pkg/mmu_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/link_ram.sv",
+    "rtl/bank/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mmu_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/select/*.sv",
+      "rtl/top/*.sv",
+      "tb/mmu_tb_pkg.sv",
+      "tb/mmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=collide",
+      "+test=pushout",
+      "+test=headroom",
+      "+test=free_list",
+      "+test=registers",
+      "+test=main_reset",
+      "+test=axi_reset",
+      "+test=parity",
+      "+test=random +seed=1"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/link_bank/config.mk",
+    "sdc": [
+      "constraints/link_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
