@@ -1,0 +1,34 @@
+source $::env(FLOW_COMMON)/load.tcl
+
+read_libraries slow
+read_db $::env(OUT)/floorplan.odb
+read_constraints $::env(SDC_FILE)
+set_layers
+
+# first placement, for the scan order
+global_placement -density $::env(PLACE_DENSITY)
+
+# scan chains by location
+source $::env(SCAN_DIR)/stitch.tcl
+
+# timing-driven placement
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+
+# the functional constraints hold scan_en at 0, and port buffering and repair
+# pass over a net under case analysis, so the case is lifted while the enable
+# gets its port buffer and tree
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+source $::env(SCAN_DIR)/enable_tree.tcl
+detailed_placement
+
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,23 @@
+# floorplan
+CORE_UTILIZATION = 62
+CORE_ASPECT_RATIO = 0.8
+CORE_MARGIN = 1.08
+MACRO_HALO = 1.5
+MACRO_CHANNEL = 14
+PIN_SIDE = north
+PIN_LAYER = M5
+FLOORPLAN_PLAN = flow/link_bank/floorplan.py
+
+# power grid
+PDN_TCL = flow/common/pdn_partition.tcl
+
+# routing layers
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+
+# placement
+PLACE_DENSITY = 0.70
+
+# scan
+SCAN_MAX_LENGTH = 1000
+SCAN_SYNC_PATTERN = *reset_sync*stage_n*
