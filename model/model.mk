@@ -1,0 +1,49 @@
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+MODEL_CC ?= cc
+MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
+
+MODEL_NAMES := queue_protocol bank_pipeline
+
+# each proposed rule, switched off, must give a counterexample
+MODEL_FAULTS := \
+	queue_protocol:CLAIM_RECHECK \
+	queue_protocol:SLOTS_IN_ORDER \
+	queue_protocol:REFILL_CANCEL \
+	queue_protocol:CREDIT_DEBT \
+	bank_pipeline:SLOTS_IN_ORDER \
+	bank_pipeline:HELD_REPORT_LATE
+
+.PHONY: model model-faults
+
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
+
+$(MODEL_BUILD)/%.c: model/%.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --colour off --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# the checker exits non-zero on an error; a timeout is a failure too
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
+	timeout $(MODEL_TIMEOUT) ./$< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
+	grep -q "No error found" $@.tmp
+	mv $@.tmp $@
+	grep -A 3 "State Space Explored" $@
+
+model-faults:
+	mkdir -p $(MODEL_BUILD)/faults
+	@for fault in $(MODEL_FAULTS); do \
+	  name=$${fault%%:*}; rule=$${fault##*:}; \
+	  base=$(MODEL_BUILD)/faults/$$name.$$rule; \
+	  sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$base.m; \
+	  rumur --threads $(MODEL_THREADS) --colour off --output $$base.c $$base.m || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIMEOUT) ./$$base.bin > $$base.log 2>&1; \
+	  if ! grep -q "error(s) found" $$base.log; then \
+	    echo "$$name $$rule: no counterexample"; exit 1; \
+	  fi; \
+	  echo "$$name $$rule: $$(grep -m1 -A2 'error trace for' $$base.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	done
