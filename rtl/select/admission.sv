@@ -3,6 +3,7 @@ module admission
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  pushout_enable,
   input  logic [ENTRY_BITS-1:0]                 headroom,
 
   // requests from the input register
@@ -27,6 +28,12 @@ module admission
   input  logic [BANKS-1:0][ENTRY_BITS:0]        free_count,
   input  logic [CLASSES-1:0]                    victim_valid,
 
+  // claim decided this cycle, and the answer to the one outstanding
+  input  logic                                  claim_fire,
+  input  logic [QUEUE_BITS-1:0]                 claim_target,
+  input  logic                                  ack_valid,
+  input  logic                                  ack_accept,
+
   // write-back register to the packet state
   output logic                                  back0_valid,
   output logic [QUEUE_BITS-1:0]                 back0_queue,
@@ -46,7 +53,8 @@ module admission
   output logic                                  back1_known,
 
   output logic                                  pressure,
-  output logic [2:0]                            pushout_class,
+  output logic                                  request_valid,
+  output logic [2:0]                            request_class,
 
   // queue of each decision, one-hot, for the count rows
   output logic [QUEUES-1:0]                     dec0_select,
@@ -194,6 +202,16 @@ module admission
     .view_known    (row1_known)
   );
 
+  // with pushout off no victim counts, and a start cell on the queue being
+  // claimed is ordered after the claim
+  logic [CLASSES-1:0] victim_usable;
+  logic               claimed0;
+  logic               claimed1;
+
+  assign victim_usable = pushout_enable ? victim_valid : '0;
+  assign claimed0 = claim_fire && req0_queue == claim_target;
+  assign claimed1 = claim_fire && req1_queue == claim_target;
+
   // lane 0
   logic [1:0]   bank0;
   logic         over0;
@@ -223,12 +241,12 @@ module admission
     .length         (row0_length),
     .grown          (row0_length + CELL_BITS'(1)),
     .known          (row0_known),
-    .pushout        (pushout[req0_queue]),
+    .pushout        (pushout[req0_queue] || claimed0),
     .over_threshold (over0),
     .bank           (bank0),
     .bank_empty     (empty[bank0]),
     .pressure       (pressure),
-    .victim_below   (victim_valid[class0]),
+    .victim_below   (victim_usable[class0]),
     .linked         (linked0),
     .marked         (marked0),
     .op             (op0),
@@ -343,12 +361,12 @@ module admission
       .length         (view_length),
       .grown          (view_grown),
       .known          (view_known),
-      .pushout        (pushout[req1_queue]),
+      .pushout        (pushout[req1_queue] || claimed1),
       .over_threshold (over),
       .bank           (bank),
       .bank_empty     (bank_empty),
       .pressure       (guess_pressure[h]),
-      .victim_below   (victim_valid[class1]),
+      .victim_below   (victim_usable[class1]),
       .linked         (guess_linked[h]),
       .marked         (),
       .op             (guess_op[h]),
@@ -409,26 +427,6 @@ module admission
     end
   end
 
-  // pushout class
-  logic [2:0] class_kept;
-  logic [2:0] class_lane0;
-  logic [2:0] class_lane1;
-  logic [2:0] class_next;
-
-  assign class_kept = pressure ? pushout_class : 3'd0;
-  assign class_lane0 = (linked0 && req0_start && pressure) ? class0 : 3'd0;
-  assign class_lane1 = (linked1 && req1_start && pressure1) ? class1 : 3'd0;
-
-  always_comb begin
-    class_next = class_kept;
-    if (class_lane0 > class_next) begin
-      class_next = class_lane0;
-    end
-    if (class_lane1 > class_next) begin
-      class_next = class_lane1;
-    end
-  end
-
   // write-back register, which shares valid and queue with the decision. the
   // tail goes to the row only when the cell changed it, so a walk result that
   // lands meanwhile is kept
@@ -455,9 +453,13 @@ module admission
   end
 
   // decision register
+  logic dec0_pressure;
+  logic dec1_pressure;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pushout_class <= 3'd0;
+      dec0_pressure <= 1'b0;
+      dec1_pressure <= 1'b0;
       dec0_valid <= 1'b0;
       dec0_op <= 2'd0;
       dec0_bank <= 2'd0;
@@ -477,7 +479,8 @@ module admission
       dec1_drop <= 1'b0;
       dec1_count_inc <= 2'd0;
     end else begin
-      pushout_class <= class_next;
+      dec0_pressure <= pressure;
+      dec1_pressure <= pressure1;
       dec0_valid <= req0_valid;
       dec0_op <= op0;
       dec0_bank <= target0;
@@ -496,6 +499,72 @@ module admission
       dec1_admit <= linked1;
       dec1_drop <= req1_valid && !linked1;
       dec1_count_inc <= inc1;
+    end
+  end
+
+  // pushout requests, counted per class from the decision register. an
+  // accepted claim removes the request it serves. the next claim may be
+  // decided in the cycle of the answer, so the request of the claim still
+  // outstanding is not offered to it
+  localparam int REQUEST_BITS = 4;
+  localparam int REQUEST_LIMIT = 2 ** REQUEST_BITS - 1;
+
+  logic                                 held;
+  logic [2:0]                           held_class;
+  logic [CLASSES-1:0][REQUEST_BITS-1:0] requests;
+  logic [CLASSES-1:0]                   offered;
+
+  assign requests[0] = '0;
+  assign offered[0] = 1'b0;
+
+  for (genvar c = 1; c < CLASSES; c++) begin : g_request
+    logic                    mine;
+    logic [1:0]              added;
+    logic                    served;
+    logic [REQUEST_BITS+1:0] sum;
+
+    assign mine = held && held_class == 3'(c);
+    assign added = 2'(dec0_valid && dec0_admit && dec0_start && dec0_pressure && dec0_queue[2:0] == 3'(c))
+                 + 2'(dec1_valid && dec1_admit && dec1_start && dec1_pressure && dec1_queue[2:0] == 3'(c));
+    assign served = mine && ack_valid && ack_accept;
+    assign sum = (REQUEST_BITS + 2)'(requests[c]) + (REQUEST_BITS + 2)'(added) - (REQUEST_BITS + 2)'(served);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !pressure) begin
+        requests[c] <= '0;
+      end else if (sum > (REQUEST_BITS + 2)'(REQUEST_LIMIT)) begin
+        requests[c] <= REQUEST_BITS'(REQUEST_LIMIT);
+      end else begin
+        requests[c] <= sum[REQUEST_BITS-1:0];
+      end
+    end
+
+    assign offered[c] = mine ? requests[c] > REQUEST_BITS'(1) : requests[c] != '0;
+
+    held_request_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) mine |-> requests[c] != '0);
+  end
+
+  // the highest class with a request is served first
+  always_comb begin
+    request_class = 3'd0;
+    for (int c = 1; c < CLASSES; c++) begin
+      if (offered[c]) begin
+        request_class = 3'(c);
+      end
+    end
+  end
+
+  assign request_valid = |offered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      held_class <= 3'd0;
+    end else if (claim_fire) begin
+      held <= 1'b1;
+      held_class <= request_class;
+    end else if (ack_valid || !pressure) begin
+      held <= 1'b0;
     end
   end
 

@@ -5,7 +5,8 @@ module pushout_sequencer
   input  logic                                  rst_n,
 
   input  logic                                  pressure,
-  input  logic [2:0]                            pushout_class,
+  input  logic                                  request_valid,
+  input  logic [2:0]                            request_class,
   input  logic [CLASSES-1:0]                    victim_valid,
   input  logic [CLASSES-1:0][QUEUE_BITS-1:0]    victim_queue,
   input  logic [QUEUES-1:0]                     candidate,
@@ -13,7 +14,7 @@ module pushout_sequencer
   input  logic [QUEUES-1:0][1:0]                pointer,
   input  logic [QUEUES-1:0]                     walking,
 
-  // requests from the input register
+  // start cells in the input register
   input  logic                                  req0_valid,
   input  logic [QUEUE_BITS-1:0]                 req0_queue,
   input  logic                                  req0_start,
@@ -28,6 +29,8 @@ module pushout_sequencer
   input  logic [QUEUE_BITS-1:0]                 change1_queue,
 
   // claim
+  output logic                                  claim_fire,
+  output logic [QUEUE_BITS-1:0]                 claim_target,
   output logic                                  claim_valid,
   output logic [QUEUE_BITS-1:0]                 claim_queue,
   output logic [CELL_BITS-1:0]                  claim_length,
@@ -59,25 +62,35 @@ module pushout_sequencer
   output logic                                  walk_known
 );
 
-  localparam int WALK_BITS = CELL_BITS + 1;
+  // the banks give up a walk after 16 steps, so a walk length is at most 64
+  localparam int WALK_STEPS = 16;
+  localparam int DEPTH_BITS = $clog2(WALK_STEPS);
+  localparam int WALK_BITS = DEPTH_BITS + 3;
 
   // claim
   logic                  outstanding;
   logic [QUEUE_BITS-1:0] victim;
   logic                  blocked;
-  logic                  claim_fire;
+  logic                  room;
   logic                  pending_valid;
+  logic                  pending_next;
+  logic                  accepted;
+  logic                  ready;
 
-  assign victim = victim_queue[pushout_class];
-  assign blocked = (req0_valid && req0_start && req0_queue == victim) || (req1_valid && req1_start && req1_queue == victim)
-                || (change0_valid && change0_queue == victim) || (change1_valid && change1_queue == victim);
+  assign victim = victim_queue[request_class];
+  assign blocked = (change0_valid && change0_queue == victim) || (change1_valid && change1_queue == victim);
+
+  // a claim may be decided in the cycle its predecessor is answered, as long
+  // as the pending slot will be free, so that unlinks go on without a gap for
+  // packets as long as the round trip
+  assign pending_next = ready ? pending_valid && accepted : pending_valid || accepted;
+  assign room = (!outstanding || ack_valid) && !pending_next;
 
   // the tree is a few cycles old, so the victim is checked against its row
-  // now. only a start cell this cycle, or a link or mark that has not reached
-  // the row yet, can change its tail, and either defers the claim. dropped
-  // cells do not, so a queue that keeps receiving them can still be claimed
-  assign claim_fire = pressure && victim_valid[pushout_class] && candidate[victim] && !blocked
-                   && !outstanding && !pending_valid;
+  // now. a link or mark that has not reached the row yet defers the claim,
+  // and a start cell in this cycle is dropped by admission
+  assign claim_fire = pressure && request_valid && victim_valid[request_class] && candidate[victim] && !blocked && room;
+  assign claim_target = victim;
   assign claim_write = claim_fire;
 
   always_ff @(posedge clk) begin
@@ -98,8 +111,6 @@ module pushout_sequencer
     end
   end
 
-  logic accepted;
-
   assign accepted = ack_valid && outstanding && ack_accept;
   assign refuse_write = ack_valid && outstanding && !ack_accept;
 
@@ -114,16 +125,28 @@ module pushout_sequencer
   logic [1:0]            pending_pointer;
   logic [1:0]            unlink_bank;
   logic                  last;
-  logic                  ready;
 
   assign unlink_valid = active_valid;
   assign unlink_select = active_select;
   assign unlink_bank = active_pointer - 2'd1;
   assign last = active_remaining == CELL_BITS'(1);
-  assign ready = !active_valid || last;
 
   assign finish_write = active_valid && last;
   assign finish_queue = active_queue;
+
+  // ready is kept in a register of its own, which keeps the claim logic off
+  // the fan-out of active_valid into the count rows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
+    end else if (ready) begin
+      ready <= pending_valid ? pending_length == CELL_BITS'(1) : !accepted || claim_length == CELL_BITS'(1);
+    end else begin
+      ready <= active_remaining == CELL_BITS'(2);
+    end
+  end
+
+  ready_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready == (!active_valid || last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,24 +261,27 @@ module pushout_sequencer
 
   assign walk_complete = walk_busy && &walk_seen;
   assign walk_write = walk_complete && !walk_cancel && !start_on_walk;
-  assign walk_length = walk_best[CELL_BITS-1:0];
-  assign walk_known = walk_any && !walk_best[CELL_BITS];
+  assign walk_length = CELL_BITS'(walk_best);
+  assign walk_known = walk_any;
 
-  // length from each bank: 4 * depth + ((pointer - 1 - bank) mod 4) + 1
+  // length from each bank: 4 * depth + ((pointer - 1 - bank) mod 4) + 1. a
+  // start cell reported deeper than a bank may walk is taken as not found
   logic [BANKS-1:0][WALK_BITS-1:0] reach;
+  logic [BANKS-1:0]                near;
   logic [WALK_BITS-1:0]            nearest;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_reach
     logic [1:0] offset;
 
     assign offset = walk_pointer - 2'd1 - 2'(b);
-    assign reach[b] = {walk_depth[b], offset} + WALK_BITS'(1);
+    assign near[b] = walk_done[b] && walk_found[b] && walk_depth[b][ENTRY_BITS-1:DEPTH_BITS] == '0;
+    assign reach[b] = {1'b0, walk_depth[b][DEPTH_BITS-1:0], offset} + WALK_BITS'(1);
   end
 
   always_comb begin
     nearest = walk_best;
     for (int b = 0; b < BANKS; b++) begin
-      if (walk_busy && walk_done[b] && walk_found[b] && reach[b] < nearest) begin
+      if (walk_busy && near[b] && reach[b] < nearest) begin
         nearest = reach[b];
       end
     end
@@ -290,7 +316,7 @@ module pushout_sequencer
       walk_cancel <= walk_cancel || start_on_walk;
       walk_issue <= walk_issue & ~(push_walk);
       walk_seen <= walk_seen | walk_done;
-      walk_any <= walk_any || |(walk_done & walk_found);
+      walk_any <= walk_any || |near;
       walk_best <= nearest;
     end
   end
@@ -299,6 +325,7 @@ module pushout_sequencer
   claim_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claim_fire |-> length[victim] != '0);
   ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ack_valid |-> outstanding);
   walk_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
+  walk_within_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walk_write && walk_known |-> walk_length <= CELL_BITS'(4 * WALK_STEPS));
   active_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active_valid |-> active_remaining != '0);
 
   // a slot busy with an unlink sends its walk a cycle later

@@ -273,11 +273,15 @@ module victim_select
   logic [CELL_BITS-1:0] back1_length;
   logic                 back1_known;
   logic                 pressure;
-  logic [2:0]           pushout_class;
+  logic                 request_valid;
+  logic [2:0]           request_class;
+  logic                 claim_fire;
+  logic [QUEUE_BITS-1:0] claim_target;
 
   admission u_admission (
     .clk            (clk),
     .rst_n          (reset_n),
+    .pushout_enable (pushout_enable_q),
     .headroom       (headroom_q),
     .req0_valid     (in0_valid),
     .req0_queue     (in0_queue),
@@ -297,6 +301,10 @@ module victim_select
     .pointer        (pointer),
     .free_count     (free_count),
     .victim_valid   (victim_valid),
+    .claim_fire     (claim_fire),
+    .claim_target   (claim_target),
+    .ack_valid      (ack_valid_q),
+    .ack_accept     (ack_accept_q),
     .back0_valid    (back0_valid),
     .back0_queue    (back0_queue),
     .back0_open     (back0_open),
@@ -314,7 +322,8 @@ module victim_select
     .back1_length   (back1_length),
     .back1_known    (back1_known),
     .pressure       (pressure),
-    .pushout_class  (pushout_class),
+    .request_valid  (request_valid),
+    .request_class  (request_class),
     .dec0_select    (dec0_select),
     .dec1_select    (dec1_select),
     .dec0_valid     (dec0_valid),
@@ -354,7 +363,8 @@ module victim_select
     .clk                 (clk),
     .rst_n               (reset_n),
     .pressure            (pressure),
-    .pushout_class       (pushout_class),
+    .request_valid       (request_valid),
+    .request_class       (request_class),
     .victim_valid        (victim_valid),
     .victim_queue        (victim_queue),
     .candidate           (candidate),
@@ -371,6 +381,8 @@ module victim_select
     .change0_queue       (dec0_queue),
     .change1_valid       (dec1_valid && dec1_op != 2'd0),
     .change1_queue       (dec1_queue),
+    .claim_fire          (claim_fire),
+    .claim_target        (claim_target),
     .claim_valid         (claim_valid),
     .claim_queue         (claim_queue),
     .claim_length        (claim_length),
@@ -423,7 +435,7 @@ module victim_select
     .back1_length   (back1_length),
     .back1_known    (back1_known),
     .claim_write    (claim_write),
-    .claim_queue    (victim_queue[pushout_class]),
+    .claim_queue    (claim_target),
     .refuse_write   (refuse_write),
     .refuse_queue   (claim_queue),
     .finish_write   (finish_write),

@@ -3,6 +3,9 @@ module victim_select_tb;
 
   localparam int LENGTH_LIMIT = 2 ** CELL_BITS;
   localparam int THRESHOLD_LIMIT = 2 ** COUNT_BITS - 1;
+  localparam int REQUEST_LIMIT = 15;
+  localparam int WALK_STEPS = 16;
+  localparam int WALK_NONE = 127;
 
   typedef struct {
     int bank;
@@ -182,7 +185,10 @@ module victim_select_tb;
   int      stage_queue[2][CLASSES];
   bit      victim_valid[CLASSES];
   int      victim_queue[CLASSES];
-  int      pushout_class;
+  int      requests[CLASSES];
+  bit      held;
+  int      held_class;
+  bit      exp_dec_pressure[2];
 
   bit      outstanding;
   bit      exp_claim_valid;
@@ -228,6 +234,7 @@ module victim_select_tb;
   int      count_walk_write;
   int      count_walk_cancel;
   int      count_empty_drop;
+  int      count_claim_drop;
   int      count_errors;
   int      cycle;
   int      claims_before_sustained;
@@ -309,7 +316,13 @@ module victim_select_tb;
     in_enable = 0;
     in_headroom = 0;
     exp_free_cells = CELLS;
-    pushout_class = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      requests[c] = 0;
+    end
+    held = 0;
+    held_class = 0;
+    exp_dec_pressure[0] = 0;
+    exp_dec_pressure[1] = 0;
     outstanding = 0;
     exp_claim_valid = 0;
     exp_claim_queue = 0;
@@ -332,7 +345,7 @@ module victim_select_tb;
     walk_pointer = 0;
     walk_cancel = 0;
     walk_any = 0;
-    walk_best = 2 ** (CELL_BITS + 1) - 1;
+    walk_best = WALK_NONE;
     exp_event_valid = 0;
     exp_event_queue = 0;
   endtask
@@ -370,10 +383,16 @@ module victim_select_tb;
     int      after_occupancy;
     int      after_pointer;
     int      next_op[2];
+    bit      next_pressure[2];
     int      next_bank[2];
     bit      next_admit[2];
     int      next_inc[2];
-    int      next_class;
+    int      request_class;
+    bit      request_valid;
+    int      added[CLASSES];
+    bit      ready;
+    bit      pending_next;
+    bit      room;
     int      victim;
     bit      claim;
     bit      accepted;
@@ -428,8 +447,40 @@ module victim_select_tb;
       pressure |= available[b] <= in_headroom;
     end
 
+    // requests from the decision register, the highest class served first
+    request_valid = 0;
+    request_class = 0;
+    for (int c = 1; c < CLASSES; c++) begin
+      added[c] = 0;
+      for (int l = 0; l < 2; l++) begin
+        if (exp_dec_valid[l] && exp_dec_admit[l] && exp_dec_start[l] && exp_dec_pressure[l]
+            && exp_dec_queue[l] % CLASSES == c) begin
+          added[c]++;
+        end
+      end
+      if (held && held_class == c ? requests[c] > 1 : requests[c] != 0) begin
+        request_valid = 1;
+        request_class = c;
+      end
+    end
+
+    // claim against the tree output, checked against the row now, and only
+    // when the pending slot will be free
+    accepted = in_ack_valid && outstanding && in_ack_accept;
+    refused = in_ack_valid && outstanding && !in_ack_accept;
+    finish = active_valid && active_remaining == 1;
+    ready = !active_valid || finish;
+    pending_next = ready ? pending_valid && accepted : pending_valid || accepted;
+    room = (!outstanding || in_ack_valid) && !pending_next;
+    victim = victim_queue[request_class];
+    claim = pressure && request_valid && victim_valid[request_class] && is_candidate(victim) && room;
+    for (int l = 0; l < 2; l++) begin
+      if (back_valid[l] && back_tail[l] && back_queue[l] == victim) begin
+        claim = 0;
+      end
+    end
+
     // admission, lane 0 before lane 1
-    next_class = pressure ? pushout_class : 0;
     after_occupancy = 0;
     after_pointer = 0;
     for (int l = 0; l < 2; l++) begin
@@ -446,6 +497,7 @@ module victim_select_tb;
       lane_start[l] = in_req_start[l];
       lane_queue[l] = in_req_queue[l];
       next_op[l] = 0;
+      next_pressure[l] = 0;
       next_bank[l] = 0;
       next_admit[l] = 0;
       next_inc[l] = 0;
@@ -481,8 +533,11 @@ module victim_select_tb;
       if (in_req_start[l]) begin
         if (p.open) begin
           count_violation++;
-        end else if (row_pushout[q] || occupancy >= threshold_applied[c] || available[pointer] == 0
-                     || (lane_pressure && !victim_valid[c])) begin
+        end else if (row_pushout[q] || (claim && q == victim) || occupancy >= threshold_applied[c]
+                     || available[pointer] == 0 || (lane_pressure && !(in_enable && victim_valid[c]))) begin
+          if (claim && q == victim) begin
+            count_claim_drop++;
+          end
           if (available[pointer] == 0) begin
             count_empty_drop++;
           end
@@ -498,9 +553,6 @@ module victim_select_tb;
           p.length = 1;
           p.known = in_req_end[l];
           next_inc[l] = in_req_end[l] ? 1 : 0;
-          if (lane_pressure && c > next_class) begin
-            next_class = c;
-          end
         end
       end else begin
         if (!p.open || p.link != l[0]) begin
@@ -535,22 +587,12 @@ module victim_select_tb;
         next_op[l] = ENQ_OP_MARK;
       end
       next_admit[l] = linked;
+      next_pressure[l] = lane_pressure;
       lane_packet[l] = p;
       after_occupancy = occupancy;
       after_pointer = pointer;
     end
 
-    // claim against the tree output, checked against the row now
-    victim = victim_queue[pushout_class];
-    claim = pressure && victim_valid[pushout_class] && is_candidate(victim) && !outstanding && !pending_valid;
-    for (int l = 0; l < 2; l++) begin
-      if ((in_req_valid[l] && in_req_start[l] && in_req_queue[l] == victim)
-          || (back_valid[l] && back_tail[l] && back_queue[l] == victim)) begin
-        claim = 0;
-      end
-    end
-    accepted = in_ack_valid && outstanding && in_ack_accept;
-    refused = in_ack_valid && outstanding && !in_ack_accept;
     claimed_queue = exp_claim_queue;
     claimed_length = exp_claim_length;
     claimed_pointer = row_pointer[exp_claim_queue];
@@ -559,7 +601,6 @@ module victim_select_tb;
     unlink = active_valid;
     unlink_queue = active_queue;
     unlink_bank = (active_pointer + 3) % 4;
-    finish = active_valid && active_remaining == 1;
 
     // walk
     pick_valid = 0;
@@ -577,8 +618,8 @@ module victim_select_tb;
     end
     walk_write = 0;
     walk_write_queue = walk_queue;
-    walk_length = walk_best % LENGTH_LIMIT;
-    walk_known = walk_any && walk_best < LENGTH_LIMIT;
+    walk_length = walk_best;
+    walk_known = walk_any;
 
     class_best(snapshot_excess, snapshot_queue);
     total = bank_free[0] + bank_free[1] + bank_free[2] + bank_free[3];
@@ -593,6 +634,7 @@ module victim_select_tb;
       exp_dec_end[l] = in_req_end[l];
       exp_dec_admit[l] = next_admit[l];
       exp_dec_inc[l] = next_inc[l];
+      exp_dec_pressure[l] = next_pressure[l];
     end
     for (int b = 0; b < 4; b++) begin
       exp_push_valid[b] = (unlink && unlink_bank == b) || walk_sent[b];
@@ -613,7 +655,22 @@ module victim_select_tb;
     end else if (in_ack_valid) begin
       outstanding = 0;
     end
-    pushout_class = next_class;
+
+    // request counts, less the one an accepted claim served
+    for (int c = 1; c < CLASSES; c++) begin
+      int sum;
+      sum = requests[c] + added[c];
+      if (accepted && held && held_class == c) begin
+        sum--;
+      end
+      requests[c] = !pressure ? 0 : (sum > REQUEST_LIMIT ? REQUEST_LIMIT : sum);
+    end
+    if (claim) begin
+      held = 1;
+      held_class = request_class;
+    end else if (in_ack_valid || !pressure) begin
+      held = 0;
+    end
 
     // walk state, with the pick registered and checked again at the start
     was_busy = walk_busy;
@@ -632,7 +689,7 @@ module victim_select_tb;
           walk_seen[b] = 0;
         end
         walk_any = 0;
-        walk_best = 2 ** (CELL_BITS + 1) - 1;
+        walk_best = WALK_NONE;
       end
     end else if (walk_seen[0] && walk_seen[1] && walk_seen[2] && walk_seen[3]) begin
       bit start_cell;
@@ -657,7 +714,7 @@ module victim_select_tb;
         end
         if (in_walk_done[b]) begin
           walk_seen[b] = 1;
-          if (in_walk_found[b]) begin
+          if (in_walk_found[b] && in_walk_depth[b] < WALK_STEPS) begin
             int reach;
             reach = 4 * in_walk_depth[b] + ((walk_pointer + 7 - b) % 4) + 1;
             walk_any = 1;
@@ -860,6 +917,17 @@ module victim_select_tb;
   int  ack_queue;
   int  ack_length;
   int  walk_timer[4];
+  int  walk_owner[4];
+  int  walk_slow_bank;
+  int  walk_slow_delay;
+  int  forced_deq_queue;
+  int  walk_steps;
+  bit  claimed_busy[QUEUES];
+  int  claims_of[QUEUES];
+  int  count_same_cycle;
+  int  count_claim_64;
+  int  ack_delay_min;
+  bit  ack_refuse;
   int  walk_reach[4];
   int  window_unlinks;
   bit  forced_valid[2];
@@ -955,10 +1023,32 @@ module victim_select_tb;
         if (dec_op[l] == ENQ_OP_LINK) begin
           cells[dec_queue[l]].push_back('{bank: dec_bank[l], start: dec_start[l]});
         end
+        if (dec_op[l] != 0 && dec_end[l]) begin
+          claimed_busy[dec_queue[l]] = 1'b0;
+        end
+        if (claim_valid === 1'b1 && dec_start[l] && dec_queue[l] == claim_queue) begin
+          count_same_cycle++;
+          if (dec_admit[l]) begin
+            $error("cycle %0d: start cell of queue %0d admitted in the cycle it was claimed", cycle, claim_queue);
+            count_errors++;
+          end
+        end
       end
     end
+    if (claim_ack_valid === 1'b1 && !claim_ack_accept) begin
+      claimed_busy[ack_queue] = 1'b0;
+    end
     if (claim_valid === 1'b1) begin
-      ack_timer = $urandom_range(1, ack_delay_max);
+      claims_of[claim_queue]++;
+      if (claim_length == 64) begin
+        count_claim_64++;
+      end
+      if (claimed_busy[claim_queue]) begin
+        $error("cycle %0d: queue %0d claimed again before its last claim was refused or walked", cycle, claim_queue);
+        count_errors++;
+      end
+      claimed_busy[claim_queue] = 1'b1;
+      ack_timer = $urandom_range(ack_delay_min, ack_delay_max);
       ack_queue = claim_queue;
       ack_length = claim_length;
       if (claim_length != tail_length(claim_queue)) begin
@@ -985,12 +1075,29 @@ module victim_select_tb;
       end
       if (push_valid[b] === 1'b1 && push_op[b] == PUSH_OP_WALK) begin
         int depth;
-        walk_timer[b] = $urandom_range(1, walk_delay_max);
+        if (walk_timer[b] > 0) begin
+          $error("cycle %0d: walk of queue %0d sent to bank %0d before the last walk was answered",
+                 cycle, push_queue[b], b);
+          count_errors++;
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (walk_timer[k] > 0 && walk_owner[k] != push_queue[b]) begin
+            $error("cycle %0d: walk of queue %0d started while bank %0d still walks queue %0d",
+                   cycle, push_queue[b], k, walk_owner[k]);
+            count_errors++;
+          end
+        end
+        walk_owner[b] = push_queue[b];
+        claimed_busy[push_queue[b]] = 1'b0;
+        walk_timer[b] = (b == walk_slow_bank) ? walk_slow_delay : $urandom_range(1, walk_delay_max);
         walk_answer_found[b] = 1'b0;
         walk_answer_depth[b] = 0;
         depth = 0;
         for (int i = cells[push_queue[b]].size() - 1; i >= dequeued[push_queue[b]]; i--) begin
           if (cells[push_queue[b]][i].bank == b) begin
+            if (depth >= walk_steps) begin
+              break;
+            end
             if (cells[push_queue[b]][i].start) begin
               walk_answer_found[b] = 1'b1;
               walk_answer_depth[b] = depth;
@@ -1070,7 +1177,18 @@ module victim_select_tb;
     for (int l = 0; l < 2; l++) begin
       deq_valid[l] = 1'b0;
       deq_queue[l] = '0;
-      if ($urandom_range(0, 99) < rate_egress) begin
+      if (l == 0 && forced_deq_queue >= 0) begin
+        int q;
+        q = forced_deq_queue;
+        forced_deq_queue = -1;
+        if (dequeueable[q] > 0) begin
+          dequeueable[q]--;
+          deq_valid[l] = 1'b1;
+          deq_queue[l] = QUEUE_BITS'(q);
+          to_free[cells[q][dequeued[q]].bank]++;
+          dequeued[q]++;
+        end
+      end else if ($urandom_range(0, 99) < rate_egress) begin
         for (int tries = 0; tries < 8; tries++) begin
           int q;
           q = $urandom_range(queue_low, queue_high);
@@ -1092,7 +1210,7 @@ module victim_select_tb;
       ack_timer--;
       if (ack_timer == 0) begin
         claim_ack_valid = 1'b1;
-        claim_ack_accept = dequeueable[ack_queue] >= ack_length && $urandom_range(0, 99) < rate_accept;
+        claim_ack_accept = dequeueable[ack_queue] >= ack_length && $urandom_range(0, 99) < rate_accept && !ack_refuse;
         if (claim_ack_accept) begin
           dequeueable[ack_queue] -= ack_length;
         end
@@ -1135,6 +1253,8 @@ module victim_select_tb;
       dequeueable[q] = 0;
       dequeued[q] = 0;
       cells[q].delete();
+      claimed_busy[q] = 1'b0;
+      claims_of[q] = 0;
     end
     for (int b = 0; b < 4; b++) begin
       to_free[b] = 0;
@@ -1192,14 +1312,14 @@ module victim_select_tb;
     end
   endtask
 
-  // A start cell is linked on the victim that the tree still names, in the
-  // cycle before the claim could be made or in that cycle. Queue 1 (class 1,
-  // filled under a doubled threshold) and queue 0 (class 0) fill in turn and
-  // class 7 lowers their thresholds. Then the class 1 threshold rises and the
-  // headroom opens. As soon as admission sees queue 1 below its threshold, a
-  // start cell for the empty queue 6 sets the pushout class and a start cell
-  // for queue 1 follows, three cycles before the tree drops queue 1.
-  task automatic claim_race(bit same_cycle);
+  // A start cell is linked on the victim that the tree still names, near the
+  // cycle in which the claim could be made. Queue 1 (class 1, filled under a
+  // doubled threshold) and queue 0 (class 0) fill in turn and class 7 lowers
+  // their thresholds. Then the class 1 threshold rises and the headroom opens.
+  // As soon as admission sees queue 1 below its threshold, a start cell for
+  // the empty queue 6 adds a class 6 request, and a start cell for queue 1
+  // follows 0 to 3 cycles later.
+  task automatic claim_race(int offset);
     apply_reset();
     config_headroom = 11'd0;
     config_alpha = 32'h9999_9910;
@@ -1227,12 +1347,513 @@ module victim_select_tb;
       step();
     end
     send_cell(1, 6, 1'b1, 1'b1);
-    if (same_cycle) begin
+    for (int i = 0; i < offset; i++) begin
       step();
     end
     send_cell(0, 1, 1'b1, 1'b1);
     run(100);
     rate_ingress = 100;
+  endtask
+
+  // packets on link 0 alone, one cell a cycle, after a configuration change
+  // has reached the thresholds
+  task automatic fill_queue(int q, int packets, int length);
+    run(6);
+    for (int p = 0; p < packets; p++) begin
+      for (int i = 0; i < length; i++) begin
+        send_cell(0, q, i == 0, i == length - 1);
+        step();
+      end
+    end
+    run(4);
+  endtask
+
+  task automatic quiet();
+    rate_ingress = 0;
+    rate_egress = 0;
+    rate_violation = 0;
+    rate_accept = 100;
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    ack_refuse = 1'b0;
+    walk_steps = WALK_STEPS;
+    walk_slow_bank = -1;
+    walk_delay_max = 8;
+    config_enable = 1'b1;
+  endtask
+
+  function automatic int claims_total();
+    int total;
+    total = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      total += claims_of[q];
+    end
+    return total;
+  endfunction
+
+  task automatic expect_claims(string name, int q, int expected);
+    if (claims_of[q] != expected) begin
+      $error("cycle %0d: %s: %0d claims of queue %0d, expected %0d", cycle, name, claims_of[q], q, expected);
+      count_errors++;
+    end
+  endtask
+
+  task automatic expect_claim_total(string name, int expected);
+    if (claims_total() != expected) begin
+      $error("cycle %0d: %s: %0d claims in all, expected %0d", cycle, name, claims_total(), expected);
+      count_errors++;
+    end
+  endtask
+
+  // a class 6 queue with the larger excess and a class 0 queue as victims.
+  // one request is one claim, a class 1 request never takes the class 6
+  // queue, a refused claim leaves its request, and requests end with the
+  // pressure
+  task automatic test_requests();
+    int base;
+    apply_reset();
+    quiet();
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    fill_queue(6, 25, 16);
+    fill_queue(0, 12, 16);
+    config_alpha = 32'h9099_9990;
+    run(10);
+    config_headroom = 11'd2047;
+    run(40);
+    expect_claim_total("no request", 0);
+
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    run(120);
+    expect_claims("one class 7 request", 6, 1);
+    expect_claim_total("one class 7 request", 1);
+
+    for (int i = 0; i < 3; i++) begin
+      send_cell(0, 1, 1'b1, 1'b1);
+      step();
+    end
+    run(200);
+    expect_claims("three class 1 requests", 0, 3);
+    expect_claim_total("three class 1 requests", 4);
+
+    // the refused claim of queue 6 leaves the request to queue 0
+    ack_refuse = 1'b1;
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    for (int i = 0; i < 40 && claims_total() == 4; i++) begin
+      step();
+    end
+    for (int i = 0; i < 10 && ack_timer > 0; i++) begin
+      step();
+    end
+    ack_refuse = 1'b0;
+    run(120);
+    expect_claims("refused request", 6, 2);
+    expect_claims("refused request", 0, 4);
+    expect_claim_total("refused request", 6);
+
+    // two requests outlive every victim, then the pressure ends
+    ack_refuse = 1'b1;
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    run(120);
+    base = claims_total();
+    if (requests[7] == 0) begin
+      $error("cycle %0d: no class 7 request left before the pressure ends", cycle);
+      count_errors++;
+    end
+    ack_refuse = 1'b0;
+    config_headroom = 11'd0;
+    run(10);
+    config_alpha = 32'h9999_9999;
+    fill_queue(0, 1, 16);
+    fill_queue(6, 1, 16);
+    config_alpha = 32'h9099_9990;
+    run(10);
+    if (!is_candidate(0) || !is_candidate(6)) begin
+      $error("cycle %0d: requests cleared case has no victim", cycle);
+      count_errors++;
+    end
+    config_headroom = 11'd2047;
+    run(120);
+    expect_claim_total("requests cleared", base);
+
+    // class 1 and class 7 requests together, the class 7 one served first
+    send_cell(0, 1, 1'b1, 1'b1);
+    send_cell(1, 7, 1'b1, 1'b1);
+    step();
+    for (int i = 0; i < 20 && claims_total() == base; i++) begin
+      step();
+    end
+    if (claims_total() != base + 1 || claim_queue != 6) begin
+      $error("cycle %0d: class 7 first: the first claim took queue %0d", cycle, claim_queue);
+      count_errors++;
+    end
+    run(150);
+    expect_claim_total("class 7 first", base + 2);
+  endtask
+
+  // with pushout off, a stale tree admits nothing
+  task automatic test_enable();
+    apply_reset();
+    quiet();
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    fill_queue(0, 12, 16);
+    config_alpha = 32'h9999_9990;
+    config_headroom = 11'd2047;
+    run(20);
+    if (!victim_valid[7]) begin
+      $error("cycle %0d: pushout enable case has no victim", cycle);
+      count_errors++;
+    end
+    config_enable = 1'b0;
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    step();
+    step();
+    expect_decision(0, 0, 0, 0);
+    send_cell(0, 15, 1'b1, 1'b1);
+    step();
+    step();
+    step();
+    expect_decision(0, 0, 0, 0);
+    run(60);
+    expect_claim_total("pushout disabled", 0);
+    config_enable = 1'b1;
+    run(10);
+  endtask
+
+  // quick answers let the next claim be decided while the tree still names
+  // the queue just claimed
+  task automatic test_stale_tree();
+    apply_reset();
+    quiet();
+    ack_delay_min = 1;
+    ack_delay_max = 1;
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    fill_queue(6, 25, 16);
+    fill_queue(0, 12, 16);
+    config_alpha = 32'h9099_9990;
+    run(10);
+    config_headroom = 11'd2047;
+    run(10);
+    send_cell(0, 7, 1'b1, 1'b1);
+    send_cell(1, 15, 1'b1, 1'b1);
+    step();
+    send_cell(0, 23, 1'b1, 1'b1);
+    step();
+    run(30);
+    expect_claims("stale tree", 6, 1);
+    expect_claims("stale tree", 0, 1);
+    run(150);
+    expect_claim_total("stale tree", 3);
+  endtask
+
+  // a start cell of the queue being claimed, decided in the cycle of the
+  // claim. a class 1 request sends the first claim to queue 0 and holds its
+  // answer, then a class 6 request and the tree name queue 1, whose threshold
+  // is raised. the answer and the start cell for queue 1 reach the selector
+  // together
+  task automatic test_claim_order();
+    int same_before;
+    apply_reset();
+    quiet();
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    fill_queue(0, 20, 16);
+    fill_queue(1, 25, 16);
+    fill_queue(8, 10, 16);
+    config_alpha = 32'h9999_9900;
+    run(10);
+    config_headroom = 11'd2047;
+    ack_delay_min = 500;
+    ack_delay_max = 500;
+    run(10);
+    send_cell(0, 9, 1'b1, 1'b1);
+    step();
+    run(10);
+    expect_claims("claim order", 0, 1);
+    send_cell(0, 6, 1'b1, 1'b1);
+    step();
+    run(20);
+    if (victim_queue[6] != 1 || !victim_valid[6]) begin
+      $error("cycle %0d: claim order case: the tree names queue %0d for class 6", cycle, victim_queue[6]);
+      count_errors++;
+    end
+    config_alpha = 32'h9999_9990;
+    for (int i = 0; i < 20 && row_occupancy[1] >= threshold_applied[1]; i++) begin
+      step();
+    end
+    same_before = count_same_cycle;
+    ack_timer = 1;
+    send_cell(0, 1, 1'b1, 1'b1);
+    step();
+    step();
+    step();
+    expect_decision(0, 0, 0, 0);
+    expect_claims("claim order", 1, 1);
+    if (count_same_cycle == same_before) begin
+      $error("cycle %0d: claim order case: no claim met the start cell of its queue", cycle);
+      count_errors++;
+    end
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    run(100);
+  endtask
+
+  // a queue whose pointer names the bank, with no packet open and room under
+  // its threshold
+  function automatic int queue_on_bank(int bank, int skip);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q % CLASSES != 0 && q != skip && row_pointer[q] == bank && !packet_now[q].open && !row_pushout[q]
+          && row_occupancy[q] + 2 < threshold_applied[q % CLASSES]) begin
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic free_entries(int bank, int entries);
+    for (int i = 0; i < entries; i++) begin
+      int found;
+      found = -1;
+      for (int q = 0; q < QUEUES && found < 0; q++) begin
+        if (dequeueable[q] > 0 && cells[q][dequeued[q]].bank == bank) begin
+          found = q;
+        end
+      end
+      if (found < 0) begin
+        $error("cycle %0d: no cell of bank %0d to dequeue", cycle, bank);
+        count_errors++;
+        return;
+      end
+      forced_deq_queue = found;
+      step();
+    end
+    for (int i = 0; i < 20 && to_free[bank] > 0; i++) begin
+      step();
+    end
+    run(4);
+  endtask
+
+  // a start cell for a bank with no free entry is dropped with its packet
+  // even though a victim exists, and link 1 sees the entry that link 0 took
+  task automatic test_empty_bank();
+    int empty_bank;
+    int q;
+    int other;
+    int last_links;
+    apply_reset();
+    quiet();
+    config_enable = 1'b0;
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    rate_ingress = 100;
+    queue_low = 0;
+    queue_high = QUEUES - 1;
+    queue_step = 1;
+    packet_min = 1;
+    packet_max = 4;
+    skip_class = -1;
+    last_links = -1;
+    for (int i = 0; i < 40 && count_link != last_links; i++) begin
+      last_links = count_link;
+      run(500);
+    end
+    rate_ingress = 0;
+    for (int l = 0; l < 2; l++) begin
+      if (gen_open[l]) begin
+        send_cell(l, gen_queue[l], 1'b0, 1'b1);
+        gen_open[l] = 1'b0;
+      end
+    end
+    run(10);
+    empty_bank = -1;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_free[b] == 0 && empty_bank < 0) begin
+        empty_bank = b;
+      end
+    end
+    if (empty_bank < 0) begin
+      $error("cycle %0d: no bank ran out of entries", cycle);
+      count_errors++;
+      return;
+    end
+
+    // pushout on, class 0 queues are victims, the rest stay far below their thresholds
+    for (int q = 0; q < QUEUES; q++) begin
+      while (dequeueable[q] > 0 && cells[q][dequeued[q]].bank != empty_bank) begin
+        forced_deq_queue = q;
+        step();
+      end
+    end
+    for (int i = 0; i < 20 && to_free[0] + to_free[1] + to_free[2] + to_free[3] > 0; i++) begin
+      step();
+    end
+    config_enable = 1'b1;
+    config_headroom = 11'd32;
+    config_alpha = 32'h9999_9990;
+    run(20);
+    q = queue_on_bank(empty_bank, -1);
+    if (q < 0 || !victim_valid[q % CLASSES]) begin
+      $error("cycle %0d: empty bank case found no queue on bank %0d with a victim", cycle, empty_bank);
+      count_errors++;
+      return;
+    end
+    send_cell(0, q, 1'b1, 1'b0);
+    step();
+    send_cell(0, q, 1'b0, 1'b0);
+    step();
+    send_cell(0, q, 1'b0, 1'b1);
+    step();
+    expect_decision(0, 0, 0, 0);
+    step();
+    expect_decision(0, 0, 0, 0);
+    step();
+    expect_decision(0, 0, 0, 0);
+    run(4);
+
+    // one free entry, two queues on that bank in one cycle
+    free_entries(empty_bank, 1);
+    if (bank_free[empty_bank] != 1) begin
+      $error("cycle %0d: bank %0d has %0d free entries, expected 1", cycle, empty_bank, bank_free[empty_bank]);
+      count_errors++;
+    end
+    q = queue_on_bank(empty_bank, -1);
+    other = queue_on_bank(empty_bank, q);
+    if (q < 0 || other < 0) begin
+      $error("cycle %0d: empty bank case found no two queues on bank %0d", cycle, empty_bank);
+      count_errors++;
+      return;
+    end
+    send_cell(0, q, 1'b1, 1'b1);
+    send_cell(1, other, 1'b1, 1'b1);
+    step();
+    step();
+    step();
+    expect_decision(0, ENQ_OP_LINK, empty_bank, 1);
+    expect_decision(1, 0, 0, 0);
+    run(10);
+  endtask
+
+  // banks walk 16 steps. a walk that meets no start cell leaves the length
+  // unknown, one that reports a start deeper than that is not believed, and
+  // a 64-cell packet is the longest found
+  task automatic test_walk_bound();
+    int long_claims;
+    apply_reset();
+    quiet();
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    fill_queue(0, 4, 70);
+    config_alpha = 32'h9999_9990;
+    run(10);
+    config_headroom = 11'd2047;
+    run(10);
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    run(200);
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    run(100);
+    expect_claims("walk without a start cell", 0, 1);
+
+    // banks that walk on without a bound
+    config_headroom = 11'd0;
+    run(10);
+    config_alpha = 32'h9999_9999;
+    fill_queue(0, 1, 70);
+    config_alpha = 32'h9999_9990;
+    run(10);
+    walk_steps = 1000;
+    config_headroom = 11'd2047;
+    run(10);
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    run(200);
+    send_cell(0, 7, 1'b1, 1'b1);
+    step();
+    run(100);
+    expect_claims("start cell reported too deep", 0, 2);
+    walk_steps = WALK_STEPS;
+
+    // 64-cell packets, with one bank slow to answer while other walks wait
+    config_headroom = 11'd0;
+    run(10);
+    config_alpha = 32'h9999_9999;
+    fill_queue(8, 4, 64);
+    fill_queue(16, 30, 5);
+    config_alpha = 32'h9999_9990;
+    run(10);
+    config_headroom = 11'd2047;
+    walk_slow_bank = 3;
+    walk_slow_delay = 40;
+    run(10);
+    long_claims = count_claim_64;
+    for (int i = 0; i < 4; i++) begin
+      send_cell(0, 7, 1'b1, 1'b1);
+      step();
+    end
+    run(400);
+    if (count_claim_64 == long_claims || claims_of[16] == 0) begin
+      $error("cycle %0d: 64-cell packets: %0d claims of 64 cells, %0d of queue 16", cycle, count_claim_64 - long_claims,
+             claims_of[16]);
+      count_errors++;
+    end
+    walk_slow_bank = -1;
+  endtask
+
+  // back-to-back claims with the answer five cycles after the claim is
+  // decided, as the queue table gives it. victims of seven classes with known
+  // tail lengths keep the walks out of the measure
+  task automatic test_rate(int length, int expected);
+    int claims_before;
+    apply_reset();
+    quiet();
+    config_headroom = 11'd0;
+    config_alpha = 32'h9999_9999;
+    rate_ingress = 100;
+    queue_low = 0;
+    queue_high = QUEUES - 1;
+    queue_step = 1;
+    skip_class = 7;
+    packet_min = length;
+    packet_max = length;
+    run(2500);
+    rate_ingress = 0;
+    run(10);
+    config_alpha = 32'h9000_0000;
+    run(10);
+    config_headroom = 11'd2047;
+    ack_delay_min = 4;
+    ack_delay_max = 4;
+    rate_ingress = 100;
+    skip_class = -1;
+    queue_low = 7;
+    queue_step = 8;
+    packet_min = 1;
+    packet_max = 4;
+    claims_before = claims_total();
+    for (int i = 0; i < 400 && claims_total() == claims_before; i++) begin
+      step();
+    end
+    run(20);
+    window_unlinks = 0;
+    run(200);
+    $display("pushout with %0d-cell packets: %0d cells in 200 cycles", length, window_unlinks);
+    if (window_unlinks < expected) begin
+      $error("pushout with %0d-cell packets: %0d cells in 200 cycles, expected %0d", length, window_unlinks, expected);
+      count_errors++;
+    end
+    rate_ingress = 0;
+    queue_low = 0;
+    queue_step = 1;
+    run(100);
   endtask
 
   initial begin
@@ -1261,7 +1882,13 @@ module victim_select_tb;
     round_robin_next = 0;
     skip_class = -1;
     walk_delay_max = 8;
+    ack_delay_min = 1;
     ack_delay_max = 4;
+    ack_refuse = 1'b0;
+    walk_steps = WALK_STEPS;
+    walk_slow_bank = -1;
+    walk_slow_delay = 0;
+    forced_deq_queue = -1;
     clear_stimulus();
     model_reset();
     apply_reset();
@@ -1284,6 +1911,26 @@ module victim_select_tb;
     expect_decision(1, ENQ_OP_LINK, 0, 1);
     step();
     expect_decision(1, 0, 0, 0);
+    run(4);
+
+    // directed cases of the pushout rules
+    test_requests();
+    test_enable();
+    test_stale_tree();
+    test_claim_order();
+    test_empty_bank();
+    test_walk_bound();
+    test_rate(5, 200);
+    test_rate(4, 0);
+    apply_reset();
+    quiet();
+    queue_low = 0;
+    queue_high = QUEUES - 1;
+    queue_step = 1;
+    packet_min = 1;
+    packet_max = 4;
+    config_headroom = 11'd32;
+    config_alpha = 32'h6666_6666;
     run(4);
 
     // one-cell packets on both links into one queue until its threshold stops
@@ -1385,8 +2032,9 @@ module victim_select_tb;
       count_errors++;
     end
 
-    claim_race(1'b0);
-    claim_race(1'b1);
+    for (int offset = 0; offset < 4; offset++) begin
+      claim_race(offset);
+    end
 
     // no headroom, so banks run empty while victims exist
     apply_reset();
@@ -1436,8 +2084,10 @@ module victim_select_tb;
              count_link, count_mark, count_violation, count_drop_start, count_empty_drop, count_same_queue);
     $display("claims %0d refused %0d unlinks %0d walks written %0d walks cancelled %0d",
              count_claim, count_refuse, count_unlink, count_walk_write, count_walk_cancel);
+    $display("start cells dropped by a claim in their cycle %0d, claims of 64 cells %0d", count_claim_drop, count_claim_64);
     if (count_mark == 0 || count_claim == 0 || count_refuse == 0 || count_unlink == 0 || count_walk_write == 0
-        || count_same_queue == 0 || count_empty_drop == 0 || count_walk_cancel == 0) begin
+        || count_same_queue == 0 || count_empty_drop == 0 || count_walk_cancel == 0 || count_claim_drop == 0
+        || count_claim_64 == 0) begin
       $error("a case was never reached");
       count_errors++;
     end
