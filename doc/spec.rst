@@ -196,9 +196,11 @@ three cycles behind the per-queue state. Ties go to the lower port within a
 class and to the lower class across classes.
 
 Each start cell admitted while the lowest bank free count is at or below the
-headroom adds one pushout request of its class. Each claim serves one
-request with a victim of a class below that request's class, and the
-request is removed when the claim is accepted. Requests are cleared when
+headroom adds one pushout request of its class (up to 15 a class). Each
+claim serves the highest class with a pending request, with a victim of a
+class below it, and the request is removed when the claim is accepted; a
+refused claim leaves it. The request of a claim still outstanding is not
+offered to the next claim. Requests are cleared when
 every bank is above the headroom, and pushout never runs without one. So a
 packet is pushed out only for an arriving packet of a higher class, and one
 arrival removes at most one victim packet.
@@ -212,8 +214,9 @@ of the packet was issued for dequeue. Otherwise the claim is refused and the
 queue's tail length becomes unknown until its next end cell is linked. After
 acceptance the sequencer sends one unlink a cycle, from the tail back to the
 start cell, each to bank (enqueue pointer - 1), and claims the next victim
-while it unlinks. A claim's answer takes a few cycles, so unlinks continue
-without a gap when victim packets are at least that many cells long. Each
+while it unlinks. A claim's answer reaches the selector five cycles after
+the claim is decided, so unlinks continue at one a cycle across packets of
+five cells or more. Each
 unlinked cell is counted as pushed out.
 
 When the unlinks end, the sequencer asks all four banks to walk the queue's
