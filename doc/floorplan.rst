@@ -1,0 +1,116 @@
+Cornetfish-MMU floorplan
+========================
+
+The die is a rectangle of aspect 1.6:1. A horizontal hub band crosses it at
+43% to 57% of its height and holds the bank crossbar and the queue table in
+its middle, the ingress front at its west end and the egress front at its
+east end. The north row holds the top region in the north-west corner (the
+AXI register file, the three counter macros on the north edge and the
+process monitor site), ``u_bank3`` and ``u_bank2``. The south row holds
+``u_bank0``, ``u_select`` and ``u_bank1``. Every partition faces the hub band
+with its pin edge, so the north banks are placed mirrored (MX). The plain
+channels between partitions are at most 12 um wide.
+
+The figures below come from the trial placement at ``QUEUES`` = 64 (the
+floorplan run on the netlists of the first bank RTL); they follow the
+partition outlines and move when those change.
+
+Sizes
+-----
+
+=============================  ===================  ===============================
+Item                           Value                Source
+=============================  ===================  ===============================
+link_bank outline              200.232 x 160.92 um  62% utilization, height 0.8 W
+victim_select outline          95.796 x 77.22 um    60% utilization, height 0.8 W
+counter macro                  8.36 x 33.6 um       macro LEF
+top standard cell area         4,623 um2            34,171 cells after synthesis
+partition to die edge (e)      5.184 um             three placement grid steps
+channel between partitions     10.368 um            limit 12 um
+monitor site                   24 x 24 um           centered at 0.30 W, 0.65 H
+=============================  ===================  ===============================
+
+Partition origins lie on a 1.728 um grid, the least common multiple of the
+M3 to M7 track pitches and the site width, so that every partition pin is on
+a top-level track in R0 and in MX.
+
+Two rules set the die. Each row is 0.43 H tall and must hold a bank, so
+0.43 H >= 160.92 + 5.18 and H >= 386.3 um. The monitor site at 0.30 W takes
+one bank's place in the north row, so two banks fit between it and the east
+edge only if 0.70 W >= 12 + 5.18 + 2 x 200.23 + 10.37 + 5.18, that is
+W >= 618.9 um. The south row (two banks, the selector and two channels,
+527.3 um) fits inside that width. The floorplan script steps the height by
+four rows until every rule holds, which gives a die of 620.352 x 387.72 um
+(0.2405 mm2). The top's own cells then use 4.5% of the area left to them,
+so the die is set by the rows and the monitor site, not by the top logic.
+
+Placement
+---------
+
+=================  ==================  ===========  ================================
+Item               Origin (um)         Orientation  Note
+=================  ==================  ===========  ================================
+u_bank0            50.112, 5.184       R0           farthest bank from the east edge
+u_select           260.928, 88.128     R0           centered at W / 2
+u_bank1            368.064, 5.184      R0
+u_bank3            203.904, 221.184    MX
+u_bank2            414.72, 221.184     MX
+counter macros     36.288, 55.296,     MY, R0, MY   north edge, pins facing
+                   69.12 (y 347.328)
+monitor site       174.106, 240.018    none         placement blockage and
+                                                    M1 to M6 obstructions
+hub band           y 166.59 to 221.13  none         54.5 um tall
+=================  ==================  ===========  ================================
+
+About 816 nets cross the middle of the hub band from east to west. Half of
+the M2, M4 and M6 tracks over 54.5 um give 1,751, and a global route of the
+placed top used 4.2% of the resources, with four gcell edges one track over
+the adjusted capacity and free tracks beside them.
+
+Inside a bank the eight link macros stand along the far edge in facing
+pairs (one mirrored, one not), with a 14 um channel between the pin columns
+of each pair and a soft blockage over it for hold buffers. The bank's pins
+are on the edge toward the hub. The selector's pins are on its north edge.
+
+Pins
+----
+
+=======  ======================================  =======  ===============================
+Edge     Ports                                   Layers   Place
+=======  ======================================  =======  ===============================
+west     ``ing0_*``, ``ing1_*``                  M4, M6   hub band, link 0 north
+east     ``egr0_*``, ``egr1_*``, ``egr_nonempty``  M4, M6   hub band
+north    ``aclk``, ``aresetn``, ``s_axi_*``      M5, M7   west of the counter macros
+south    ``scan_*``, ``clk``, ``rst_n``          M5, M7   each partition's chains below
+                                                          it
+=======  ======================================  =======  ===============================
+
+The flow writes the west and east pin orders (north to south, with layer and
+position) for the neighbouring blocks.
+
+Power grid
+----------
+
+=========  =========  ========  =================================================
+Layer      Width um   Pitch um  Role
+=========  =========  ========  =================================================
+M1, M2     0.018      row       rails of the top's cells
+M5         0.12       5.4       top cells; 2.7 over the counter macros
+M6         0.288      5.4       top cells
+M7         0.544      5.4       joins the partitions' M6 supply pins
+M8         1.6        40        under the bump rows
+M9         1.6        40        under the bump columns
+=========  =========  ========  =================================================
+
+VDD bumps lie on a 40 um grid and VSS bumps on the same grid moved by 20 um
+in x and y, with 16 um pads. Vias from M6 upward use cut pitches of 0.078 um
+(M6 to M8) and 0.114 um (M8 to M9), at which the kit's cut spacing holds. The
+partitions bring their supplies up on M6.
+
+The static drop limit of 3% is shared as 2% for the top and 1% for each
+partition. A drop analysis of the placed top alone, with the counter macros
+at 2.5 mW each and no partition current, gave 1.86% on VDD and 1.74% on VSS.
+With each partition's current lumped on one node the figures were 4.9% and
+4.6%, which overstates the drop. The top's share is therefore not yet shown,
+and every drop figure here is an estimate, because the macros have no
+characterized power.
