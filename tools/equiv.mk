@@ -16,7 +16,8 @@ EQUIV_BOXES_mmu_top = link_bank victim_select
 
 # Both designs start from a reset held for some ticks, so that registers in
 # other codes can be paired. At the top the resets pass two synchronizer
-# stages and a register before they reach the partitions.
+# stages and a register before they reach the partitions, and with two clocks
+# a tick is counted only once each clock has ticked.
 EQUIV_RESET_link_bank = {rst_n: 0}
 EQUIV_RESET_victim_select = {rst_n: 0}
 EQUIV_RESET_mmu_top = {rst_n: 0, aresetn: 0}
@@ -56,6 +57,7 @@ constants: {scan_en: 0}
 reset: $(EQUIV_RESET_$(1))
 reset_cycles: $(EQUIV_RESET_CYCLES_$(1))
 $(if $(word 2,$(EQUIV_CLOCKS_$(1))),control_rule: off)
+$(if $(word 2,$(EQUIV_CLOCKS_$(1))),settle_on: each_clock)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: $(EQUIV_WALL_S)
