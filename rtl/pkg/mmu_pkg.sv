@@ -26,7 +26,7 @@ package mmu_pkg;
   localparam int FLAG_TRUNC = 2;
 
   // scan chains per level
-  localparam int BANK_CHAINS = 16;
+  localparam int BANK_CHAINS = 20;
   localparam int SELECT_CHAINS = 8;
   localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + SELECT_CHAINS + TOP_CHAINS;
