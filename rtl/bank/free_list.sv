@@ -115,6 +115,9 @@ module free_list
   logic [CANDIDATES-1:0][ENTRY_BITS-1:0] candidate_entry;
   logic [CANDIDATES-1:0]                 candidate_used;
   logic [1:0]                            recycle_busy;
+  logic [1:0]                            offer_valid;
+  logic [1:0][ENTRY_BITS-1:0]            offer_entry;
+  logic [1:0]                            ready_need;
 
   // the busy flags are a cycle old, which is safe because they only choose an order
   always_ff @(posedge clk) begin
@@ -153,31 +156,81 @@ module free_list
     end
 
     taken = 0;
-    alloc_valid = '0;
-    alloc_entry = '0;
+    offer_valid = '0;
+    offer_entry = '0;
     candidate_used = '0;
     for (int c = 0; c < CANDIDATES; c++) begin
       if (candidate_valid[c] && taken < 2) begin
-        alloc_valid[taken] = 1'b1;
-        alloc_entry[taken] = candidate_entry[c];
-        candidate_used[c] = taken < int'(link_count);
+        offer_valid[taken] = 1'b1;
+        offer_entry[taken] = candidate_entry[c];
+        candidate_used[c] = taken < int'(ready_need);
         taken = taken + 1;
       end
     end
   end
 
+  // The two entries for the next links are chosen a cycle ahead and held in registers, so
+  // that allocation is off the update path. Links take them in order and the chosen
+  // candidates fill the places left.
+  logic [1:0]                 ready_valid;
+  logic [1:0][ENTRY_BITS-1:0] ready_entry;
+  logic [1:0]                 ready_used;
+  logic [1:0]                 ready_left;
+
+  assign alloc_valid = ready_valid;
+  assign alloc_entry = ready_entry;
+
+  always_comb begin
+    ready_used = link_count;
+    if (ready_used > 2'(ready_valid[0]) + 2'(ready_valid[1])) begin
+      ready_used = 2'(ready_valid[0]) + 2'(ready_valid[1]);
+    end
+    ready_left = 2'(ready_valid[0]) + 2'(ready_valid[1]) - ready_used;
+    ready_need = 2'd2 - ready_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_valid <= '0;
+    end else begin
+      if (ready_left == 2'd1) begin
+        ready_valid <= {offer_valid[0], 1'b1};
+      end else if (ready_left == 2'd0) begin
+        ready_valid <= offer_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_left == 2'd1) begin
+      ready_entry[0] <= ready_valid[1] && ready_used == 2'd1 ? ready_entry[1] : ready_entry[0];
+      ready_entry[1] <= offer_entry[0];
+    end else if (ready_left == 2'd0) begin
+      ready_entry <= offer_entry;
+    end
+  end
+
   // Appends take the newest entry at the fifo tail, which the two entries allocated from the
-  // head never reach above the append level, so the choice does not wait for allocation.
+  // head never reach above the append level, so the choice does not wait for allocation. A
+  // copy of that entry is kept in a register, to keep the fifo read out of the write decode.
   logic [1:0]            recycle_taken;
+  logic [ENTRY_BITS-1:0] recycle_newest;
   logic [ENTRY_BITS-1:0] append_candidate;
   logic [2:0]            append_macro;
   logic                  append_go;
+  logic [MACROS-1:0]     write_idle;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      write_idle[m] <= write_queue_count[m] == '0;
+    end
+  end
 
   assign recycle_taken = 2'(candidate_used[0]) + 2'(candidate_used[1]) + 2'(candidate_used[6])
                          + 2'(candidate_used[7]);
-  assign append_candidate = recycle[recycle_head + recycle_fill[5:0] - 6'd1];
+  assign append_candidate = recycle_newest;
   assign append_macro = append_candidate[2:0];
-  assign append_go = recycle_fill > 7'(APPEND_LEVEL) && write_level[append_macro] == '0;
+  assign append_go = recycle_fill > 7'(APPEND_LEVEL) && write_idle[append_macro];
   assign append_valid = append_go && chain_count[append_macro] != '0;
   assign append_entry = {chain_tail[append_macro], append_macro};
   assign append_pointer = append_candidate;
@@ -185,26 +238,29 @@ module free_list
   // freed entries enter the fifo in slot order
   logic [2:0]                 free_total;
   logic [4:0][2:0]            free_rank;
-  logic [2:0]                 recycle_out;
+  logic [4:0]                 free_kept;
+  logic [5:0]                 recycle_tail;
+  logic [5:0]                 write_base;
   logic [6:0]                 recycle_space;
+
+  // entries allocated this cycle do not make room for this cycle's frees, to keep allocation
+  // off the write path
+  assign recycle_space = 7'(RECYCLE_DEPTH) - 7'(recycle_fill) + 7'(append_go);
+  assign write_base = recycle_tail - 6'(append_go);
 
   always_comb begin
     free_total = '0;
     for (int i = 0; i < 5; i++) begin
       free_rank[i] = free_total;
+      free_kept[i] = free_valid[i] && 7'(free_total) < recycle_space;
       free_total = free_total + 3'(free_valid[i]);
     end
   end
 
-  assign recycle_out = 3'(recycle_taken) + 3'(append_go);
-  // entries allocated this cycle do not make room for this cycle's frees, to keep allocation
-  // off the write path
-  assign recycle_space = 7'(RECYCLE_DEPTH) - 7'(recycle_fill) + 7'(append_go);
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < 5; i++) begin
-      if (free_valid[i] && 7'(free_rank[i]) < recycle_space) begin
-        recycle[recycle_head + recycle_fill[5:0] - 6'(append_go) + 6'(free_rank[i])] <= free_entry[i];
+      if (free_kept[i]) begin
+        recycle[write_base + 6'(free_rank[i])] <= free_entry[i];
       end
     end
   end
@@ -212,14 +268,29 @@ module free_list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recycle_head <= '0;
+      recycle_tail <= '0;
       recycle_fill <= '0;
     end else begin
       recycle_head <= recycle_head + 6'(recycle_taken);
       if (7'(free_total) > recycle_space) begin
+        recycle_tail <= recycle_head;
         recycle_fill <= 7'(RECYCLE_DEPTH) - 7'(recycle_taken);
       end else begin
-        recycle_fill <= recycle_fill - 7'(recycle_out) + 7'(free_total);
+        recycle_tail <= write_base + 6'(free_total);
+        recycle_fill <= recycle_fill - 7'(recycle_taken) - 7'(append_go) + 7'(free_total);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_kept != '0) begin
+      for (int i = 0; i < 5; i++) begin
+        if (free_kept[i]) begin
+          recycle_newest <= free_entry[i];
+        end
+      end
+    end else if (append_go) begin
+      recycle_newest <= recycle[recycle_tail - 6'd2];
     end
   end
 

@@ -73,6 +73,14 @@ module link_bank
   output logic                    overflow_error
 );
 
+  // The reset is registered here, because the port's budget leaves too little for its fanout.
+  // The bank comes out of reset a cycle after the port.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // bank input register
   logic                              in_push_valid;
   logic [1:0]                        in_push_op;
@@ -85,9 +93,10 @@ module link_bank
   logic [1:0]                        in_enq_start;
   logic [1:0]                        in_enq_end;
   logic                              in_inject;
+  logic [4:0][QUEUES-1:0]            in_select;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_push_valid <= 1'b0;
       in_deq_valid <= '0;
       in_enq_valid <= '0;
@@ -108,6 +117,13 @@ module link_bank
     in_enq_queue <= {enq1_queue, enq0_queue};
     in_enq_start <= {enq1_start, enq0_start};
     in_enq_end <= {enq1_end, enq0_end};
+    for (int q = 0; q < QUEUES; q++) begin
+      in_select[0][q] <= push_queue == QUEUE_BITS'(q);
+      in_select[1][q] <= deq0_queue == QUEUE_BITS'(q);
+      in_select[2][q] <= deq1_queue == QUEUE_BITS'(q);
+      in_select[3][q] <= enq0_queue == QUEUE_BITS'(q);
+      in_select[4][q] <= enq1_queue == QUEUE_BITS'(q);
+    end
   end
 
   // update stage registers, holding the batch whose rows the table read last cycle
@@ -123,7 +139,7 @@ module link_bank
   logic [1:0]                        up_enq_end;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       up_push_valid <= 1'b0;
       up_deq_valid <= '0;
       up_enq_valid <= '0;
@@ -169,6 +185,9 @@ module link_bank
   logic [1:0]                        arrive_error;
   logic [1:0]                        offer_valid;
   logic [1:0][QUEUE_BITS-1:0]        offer_queue;
+  logic [1:0][QUEUES-1:0]            offer_select;
+  logic [QUEUE_BITS-1:0]             tail_look_queue;
+  logic [QUEUES-1:0]                 tail_look_select;
   logic [1:0]                        offer_blocked;
   logic [1:0][2:0]                   refill_held;
   logic                              tail_land_valid;
@@ -227,6 +246,7 @@ module link_bank
   logic [4:0][ENTRY_BITS-1:0]        write_pointer;
   logic [4:0][2:0]                   write_link_flags;
   logic [4:0][2:0]                   write_own_flags;
+  logic [4:0][2:0]                   write_parity;
 
   logic                              walk_start_valid;
   logic [ENTRY_BITS:0]               walk_start_count;
@@ -236,6 +256,7 @@ module link_bank
   logic                              tail_update_valid;
   logic [ENTRY_BITS-1:0]             tail_update_prev;
   logic [2:0]                        tail_update_flags;
+  logic                              tail_update_error;
   logic                              walk_read_valid;
   logic [ENTRY_BITS-1:0]             walk_read_entry;
   logic                              walk_land_valid;
@@ -251,7 +272,7 @@ module link_bank
   logic [MACROS-1:0]                 pop_land_error;
 
   logic [MACROS-1:0][4:0]            write_queue_count;
-  logic [MACROS-1:0][4:0]            read_queue_count;
+  logic [1:0][4:0]                   read_queue_count;
   logic                              allocation_low;
   logic [6:0]                        recycle_count;
 
@@ -262,11 +283,20 @@ module link_bank
   logic                              walk_parity_error;
   logic                              scheduler_overflow;
 
+  // the queue of the next tail landing, decoded for the row read
+  always_ff @(posedge clk) begin
+    tail_look_queue <= tail_next_queue;
+    for (int q = 0; q < QUEUES; q++) begin
+      tail_look_select[q] <= tail_next_queue == QUEUE_BITS'(q);
+    end
+  end
+
   sublist_table u_table (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
-    .look_queue          ({in_enq_queue, in_deq_queue, in_push_queue, offer_queue, tail_next_queue}),
+    .look_queue          ({in_enq_queue, in_deq_queue, in_push_queue, offer_queue, tail_look_queue}),
+    .look_select         ({in_select, offer_select, tail_look_select}),
     .push_valid          (up_push_valid),
     .push_op             (up_push_op),
     .push_queue          (up_push_queue),
@@ -324,6 +354,7 @@ module link_bank
     .tail_update_valid   (tail_update_valid),
     .tail_update_prev    (tail_update_prev),
     .tail_update_flags   (tail_update_flags),
+    .tail_update_error   (tail_update_error),
     .parity_error        (table_parity_error),
     .overflow            (table_overflow)
   );
@@ -332,7 +363,7 @@ module link_bank
   // register, to keep the queue insertion out of the update loop. Reads and writes are
   // delayed alike, so a read still sees every write queued before it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       refill_issue_valid <= '0;
       free_valid <= '0;
       write_valid <= '0;
@@ -356,16 +387,21 @@ module link_bank
     write_pointer[3:0] <= write_pointer_now;
     write_link_flags[3:0] <= write_link_flags_now;
     write_own_flags[3:0] <= write_own_flags_now;
+    for (int i = 0; i < 4; i++) begin
+      write_parity[i] <= {^write_own_flags_now[i], ^write_pointer_now[i],
+                          ^{write_link_flags_now[i], write_pointer_now[i]}};
+    end
+    write_parity[4] <= {1'b0, ^append_pointer, ^append_pointer};
   end
 
-  // the chain append is the fifth write
+  // the chain append is the fifth write; field parity is taken before the register
   assign write_fields[4] = 3'b001;
   assign write_link_flags[4] = 3'b000;
   assign write_own_flags[4] = 3'b000;
 
   free_list u_free (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .free_valid        (free_valid),
     .free_entry        (free_entry),
     .link_count        (link_count),
@@ -390,7 +426,7 @@ module link_bank
 
   link_scheduler u_scheduler (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .inject_parity       (in_inject),
     .refill_issue_valid  (refill_issue_valid),
     .refill_issue_queue  (refill_issue_queue),
@@ -411,6 +447,7 @@ module link_bank
     .write_pointer       (write_pointer),
     .write_link_flags    (write_link_flags),
     .write_own_flags     (write_own_flags),
+    .write_parity        (write_parity),
     .tail_next_queue     (tail_next_queue),
     .refill_next_valid   (refill_next_valid),
     .refill_next_queue   (refill_next_queue),
@@ -456,7 +493,7 @@ module link_bank
   for (genvar t = 0; t < 2; t++) begin : g_refill
     refill_buffer u_buffer (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .arrive_valid  (arrive_valid[t]),
       .arrive_queue  (arrive_queue[t]),
       .arrive_source (arrive_source[t]),
@@ -468,6 +505,7 @@ module link_bank
       .coming_queue  (refill_next_queue[t]),
       .offer_valid   (offer_valid[t]),
       .offer_queue   (offer_queue[t]),
+      .offer_select  (offer_select[t]),
       .offer_blocked (offer_blocked[t]),
       .land_valid    (refill_land_valid[t]),
       .land_queue    (refill_land_queue[t]),
@@ -493,9 +531,10 @@ module link_bank
   logic [QUEUE_BITS-1:0]             tail_updated_queue;
   logic [ENTRY_BITS-1:0]             tail_updated_prev;
   logic [2:0]                        tail_updated_flags;
+  logic                              tail_updated_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       walk_begin <= 1'b0;
       tail_updated <= 1'b0;
     end else begin
@@ -519,6 +558,7 @@ module link_bank
     tail_updated_queue <= tail_land_queue;
     tail_updated_prev <= tail_update_prev;
     tail_updated_flags <= tail_update_flags;
+    tail_updated_error <= tail_update_error;
   end
 
   // walk reads land through one more register, because walks are not in a hurry
@@ -528,7 +568,7 @@ module link_bank
   logic                              walk_landed_error;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       walk_landed <= 1'b0;
     end else begin
       walk_landed <= walk_land_valid;
@@ -543,7 +583,7 @@ module link_bank
 
   list_walker u_walker (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .start_valid       (walk_begin),
     .start_queue       (walk_begin_queue),
     .start_count       (walk_begin_count),
@@ -555,6 +595,7 @@ module link_bank
     .tail_update_queue (tail_updated_queue),
     .tail_update_prev  (tail_updated_prev),
     .tail_update_flags (tail_updated_flags),
+    .tail_update_error (tail_updated_error),
     .deq_valid         (up_deq_valid),
     .deq_queue         (up_deq_queue),
     .unlink_valid      (up_unlink),
@@ -575,7 +616,7 @@ module link_bank
 
   // bank output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       deq0_rsp_valid <= 1'b0;
       deq1_rsp_valid <= 1'b0;
       enq0_rsp_valid <= 1'b0;
@@ -616,20 +657,41 @@ module link_bank
     read_backlog = 1'b0;
     write_ingress_level = 1'b0;
     write_egress_level = 1'b0;
+    for (int t = 0; t < 2; t++) begin
+      read_backlog = read_backlog || read_queue_count[t] >= 5'd6;
+    end
     for (int m = 0; m < MACROS; m++) begin
-      read_backlog = read_backlog || read_queue_count[m] >= 5'd4;
       write_ingress_level = write_ingress_level || write_queue_count[m] >= 5'd4;
       write_egress_level = write_egress_level || write_queue_count[m] >= 5'd6;
     end
   end
 
-  // About eight cycles of operations still arrive after a hold rises. The recycle fifo (64)
-  // then takes 8 x (2 dequeues + 1 unlink) = 24 entries and 4 held sources above its level
-  // of 36. A refill queue (16) takes 8 x 2 dequeue reads less 8 served, and 3 returning
-  // chains, above 4. A write queue (16) takes 8 x 2 old-tail writes less 8 served above 4,
-  // with new entries steered to other macros.
+  // Hold levels. A hold register set at edge c+1 lowers the top's ready in port cycle c+3,
+  // so requests accepted up to c+2 still reach the input register, enqueues up to edge c+7
+  // and dequeues up to c+6. A batch in the input register at edge e reaches the write and
+  // read queue counts at e+3, so a count that passes its level in cycle c still takes 10
+  // enqueue batches or 9 dequeue batches. Each queue drains one entry a cycle.
+  //
+  // Write queue, 16 deep, ingress level 4. With at most two writes into one macro a batch,
+  // it holds at most 5 in the cycle it passes the level (3 + 2 + 1 append - 1 drained),
+  // gains 10 x (2 - 1) after it and one more append that was decided before the count rose,
+  // 16 in all. A batch can put four writes into one macro: both old tails and both new
+  // entries, or two marks whose tails and prevs share it. Allocation steers new entries
+  // away from a busy macro while it has an entry elsewhere, so this needs an allocation
+  // without choice or a run of marks, but nothing rules it out. The overflow is counted
+  // and the write is lost.
+  //
+  // Refill queue of a half, 24 deep, backlog level 6. Two dequeue reads a batch, served one
+  // a cycle, give 6 in the crossing cycle and 9 x (2 - 1) after it. A refill that lands on a
+  // sub-list with both slots empty reads on for the next slot, which the eight refills in
+  // flight (four a half) can add, 23 in all. The head waits while a tail read has its macro
+  // or the landing buffer is full, and those cycles are not covered.
+  //
+  // Recycle fifo, 64 deep, egress level 36. Ten batches of two dequeues and one unlink and
+  // the eight held sources of refills in flight add up to 38 to 35, so allocation and
+  // appends must take out at least 9 entries in those cycles. Unlinks are never held.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit0_valid <= 1'b0;
       credit1_valid <= 1'b0;
       hold_ingress <= 1'b0;

@@ -27,8 +27,9 @@ module link_scheduler
   input  logic [4:0][ENTRY_BITS-1:0]           write_pointer,
   input  logic [4:0][2:0]                      write_link_flags,
   input  logic [4:0][2:0]                      write_own_flags,
+  input  logic [4:0][2:0]                      write_parity,
 
-  // landings, with their queues one cycle ahead
+  // landings, with their queues two cycles ahead
   output logic [QUEUE_BITS-1:0]                tail_next_queue,
   output logic [1:0]                           refill_next_valid,
   output logic [1:0][QUEUE_BITS-1:0]           refill_next_queue,
@@ -54,12 +55,12 @@ module link_scheduler
   output logic [MACROS-1:0]                    pop_land_error,
 
   output logic [MACROS-1:0][4:0]               write_queue_count,
-  output logic [MACROS-1:0][4:0]               read_queue_count,
+  output logic [1:0][4:0]                      read_queue_count,
   output logic                                 overflow
 );
 
   localparam int WRITE_DEPTH = 16;
-  localparam int READ_DEPTH = 16;
+  localparam int READ_DEPTH = 24;
   localparam int WRITES = 5;
   localparam int ISSUES = 4;
   localparam int WORD_BITS = 7;
@@ -99,10 +100,9 @@ module link_scheduler
       if (inject_here[i]) begin
         armed = 1'b0;
       end
-      next_field = {^{write_link_flags[i], write_pointer[i]} ^ inject_here[i],
-                    write_link_flags[i], write_pointer[i]};
-      prev_field = {^write_pointer[i], write_pointer[i]};
-      flags_field = {^write_own_flags[i], write_own_flags[i]};
+      next_field = {write_parity[i][0] ^ inject_here[i], write_link_flags[i], write_pointer[i]};
+      prev_field = {write_parity[i][1], write_pointer[i]};
+      flags_field = {write_parity[i][2], write_own_flags[i]};
       incoming[i].word = write_entry[i][ENTRY_BITS-1:4];
       incoming[i].half = write_entry[i][3];
       incoming[i].fields = write_fields[i];
@@ -154,45 +154,45 @@ module link_scheduler
   logic [2:0]                        walk_stage_valid;
   logic [2:0][2:0]                   walk_stage_macro;
 
-  // per-macro queues and arbitration
+  // arbitration
   logic [MACROS-1:0]                 tail_hit;
-  logic [MACROS-1:0]                 refill_want;
   logic [MACROS-1:0]                 refill_grant;
-  logic [MACROS-1:0][1:0]            refill_token;
   logic [MACROS-1:0]                 walk_hit;
-  refill_t [MACROS-1:0]              refill_head;
-  logic [3:0]                        token_start;
   logic [MACROS-1:0]                 write_overflow;
-  logic [MACROS-1:0]                 read_overflow;
+  logic [1:0]                        read_overflow;
 
-  // At most two refills a cycle, one from each half of the macros, so that no more than two
-  // land together. A half waits while its landings held back and in flight could fill the
-  // landing buffer.
-  logic [1:0] refill_room;
+  // Refill reads wait in one queue per half of the macros, so at most two are served a cycle
+  // and no more than two land together. The head of a half goes unless a tail read has its
+  // macro, or its landings held back and in flight could fill the landing buffer.
+  typedef struct packed {
+    refill_t    tag;
+    logic [1:0] macro;
+  } read_t;
+
+  read_t                       read_slot [2][READ_DEPTH];
+  logic [1:0][4:0]             read_head;
+  logic [1:0][4:0]             read_fill;
+  read_t [1:0]                 read_first;
+  logic [1:0][2:0]             read_macro;
+  logic [1:0]                  read_grant;
+  logic [1:0]                  refill_room;
+
+  function automatic logic [4:0] read_wrap(input logic [5:0] place);
+    return place >= 6'(READ_DEPTH) ? 5'(place - 6'(READ_DEPTH)) : 5'(place);
+  endfunction
 
   always_comb begin
-    logic [2:0] macro;
     refill_grant = '0;
-    refill_token = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      tail_hit[m] = tail_request && tail_request_entry[2:0] == 3'(m);
+    end
     for (int t = 0; t < 2; t++) begin
       refill_room[t] = 3'(refill_held[t]) + 3'(refill_stage_valid[t][0]) + 3'(refill_stage_valid[t][1])
                        + 3'(refill_stage_valid[t][2]) <= 3'd3;
-    end
-    for (int m = 0; m < MACROS; m++) begin
-      tail_hit[m] = tail_request && tail_request_entry[2:0] == 3'(m);
-      refill_want[m] = read_queue_count[m] != '0 && !tail_hit[m];
-    end
-    for (int t = 0; t < 2; t++) begin
-      logic found;
-      found = 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        macro = {1'(t), 2'(token_start[2 * t +: 2] + 2'(i))};
-        if (refill_want[macro] && refill_room[t] && !found) begin
-          refill_grant[macro] = 1'b1;
-          refill_token[macro] = 2'(t);
-          found = 1'b1;
-        end
-      end
+      read_first[t] = read_slot[t][read_head[t]];
+      read_macro[t] = {1'(t), read_first[t].macro};
+      read_grant[t] = read_fill[t] != '0 && refill_room[t] && !tail_hit[read_macro[t]];
+      refill_grant[read_macro[t]] = read_grant[t];
     end
 
     for (int m = 0; m < MACROS; m++) begin
@@ -202,16 +202,48 @@ module link_scheduler
     walk_grant = walk_hit != '0;
   end
 
-  // rotate each half's priority past its last grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      token_start <= '0;
-    end else begin
-      for (int t = 0; t < 2; t++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (refill_grant[4 * t + i]) begin
-            token_start[2 * t +: 2] <= 2'(i + 1);
-          end
+  for (genvar t = 0; t < 2; t++) begin : g_read
+    logic [ISSUES-1:0]      read_select;
+    logic [ISSUES-1:0][2:0] read_rank;
+    logic [2:0]             read_total;
+
+    always_comb begin
+      read_total = '0;
+      for (int i = 0; i < ISSUES; i++) begin
+        read_select[i] = refill_issue_valid[i] && refill_issue_source[i][2] == 1'(t);
+        read_rank[i] = read_total;
+        read_total = read_total + 3'(read_select[i]);
+      end
+    end
+
+    assign read_overflow[t] = 6'(read_fill[t]) - 6'(read_grant[t]) + 6'(read_total) > 6'(READ_DEPTH);
+    assign read_queue_count[t] = read_fill[t];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_head[t] <= '0;
+        read_fill[t] <= '0;
+      end else begin
+        read_head[t] <= read_wrap(6'(read_head[t]) + 6'(read_grant[t]));
+        if (read_overflow[t]) begin
+          read_fill[t] <= 5'(READ_DEPTH);
+        end else begin
+          read_fill[t] <= read_fill[t] - 5'(read_grant[t]) + 5'(read_total);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < ISSUES; i++) begin
+        if (read_select[i] && 6'(read_fill[t]) + 6'(read_rank[i]) < 6'(READ_DEPTH) + 6'(read_grant[t])) begin
+          read_slot[t][read_wrap(6'(read_head[t]) + 6'(read_fill[t]) + 6'(read_rank[i]))] <= '{
+            tag: '{
+              queue: refill_issue_queue[i],
+              source: refill_issue_source[i][ENTRY_BITS-1:3],
+              epoch: refill_issue_epoch[i]
+            },
+            macro: refill_issue_source[i][1:0]
+          };
         end
       end
     end
@@ -227,12 +259,7 @@ module link_scheduler
       tail_stage_valid <= {tail_stage_valid[1:0], tail_request};
       walk_stage_valid <= {walk_stage_valid[1:0], walk_grant};
       for (int t = 0; t < 2; t++) begin
-        logic hit;
-        hit = 1'b0;
-        for (int m = 0; m < MACROS; m++) begin
-          hit = hit || (refill_grant[m] && refill_token[m] == 2'(t));
-        end
-        refill_stage_valid[t] <= {refill_stage_valid[t][1:0], hit};
+        refill_stage_valid[t] <= {refill_stage_valid[t][1:0], read_grant[t]};
       end
     end
   end
@@ -245,11 +272,9 @@ module link_scheduler
     for (int t = 0; t < 2; t++) begin
       refill_stage_macro[t][2:1] <= refill_stage_macro[t][1:0];
       refill_stage_tag[t][2:1] <= refill_stage_tag[t][1:0];
-      for (int m = 0; m < MACROS; m++) begin
-        if (refill_grant[m] && refill_token[m] == 2'(t)) begin
-          refill_stage_macro[t][0] <= 3'(m);
-          refill_stage_tag[t][0] <= refill_head[m];
-        end
+      if (read_grant[t]) begin
+        refill_stage_macro[t][0] <= read_macro[t];
+        refill_stage_tag[t][0] <= read_first[t].tag;
       end
     end
   end
@@ -322,54 +347,7 @@ module link_scheduler
       end
     end
 
-    // refill read queue
-    refill_t                  read_slot [READ_DEPTH];
-    logic [3:0]               read_head;
-    logic [4:0]               read_fill;
-    logic [ISSUES-1:0]        read_select;
-    logic [ISSUES-1:0][2:0]   read_rank;
-    logic [2:0]               read_total;
-
-    always_comb begin
-      read_total = '0;
-      for (int i = 0; i < ISSUES; i++) begin
-        read_select[i] = refill_issue_valid[i] && refill_issue_source[i][2:0] == 3'(m);
-        read_rank[i] = read_total;
-        read_total = read_total + 3'(read_select[i]);
-      end
-    end
-
-    assign refill_head[m] = read_slot[read_head];
-    assign read_overflow[m] = 6'(read_fill) - 6'(refill_grant[m]) + 6'(read_total) > 6'(READ_DEPTH);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_head <= '0;
-        read_fill <= '0;
-      end else begin
-        read_head <= read_head + 4'(refill_grant[m]);
-        if (read_overflow[m]) begin
-          read_fill <= 5'(READ_DEPTH);
-        end else begin
-          read_fill <= read_fill - 5'(refill_grant[m]) + 5'(read_total);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < ISSUES; i++) begin
-        if (read_select[i] && 6'(read_fill) + 6'(read_rank[i]) < 6'(READ_DEPTH) + 6'(refill_grant[m])) begin
-          read_slot[4'(read_head + 4'(read_fill) + 4'(read_rank[i]))] <= '{
-            queue: refill_issue_queue[i],
-            source: refill_issue_source[i][ENTRY_BITS-1:3],
-            epoch: refill_issue_epoch[i]
-          };
-        end
-      end
-    end
-
     assign write_queue_count[m] = write_fill;
-    assign read_queue_count[m] = read_fill;
 
     // address register
     logic                     port_read;
@@ -387,7 +365,7 @@ module link_scheduler
         read_entry = tail_request_entry;
       end else if (refill_grant[m]) begin
         read_kind = KIND_REFILL;
-        read_entry = {refill_head[m].source, 3'(m)};
+        read_entry = {read_first[m / 4].tag.source, 3'(m)};
       end else if (walk_hit[m]) begin
         read_kind = KIND_WALK;
         read_entry = walk_request_entry;
@@ -534,7 +512,7 @@ module link_scheduler
   logic [2:0] walk_macro;
 
   assign tail_macro = tail_stage_entry[2][2:0];
-  assign tail_next_queue = tail_stage_queue[1];
+  assign tail_next_queue = tail_stage_queue[0];
   assign tail_land_valid = tail_stage_valid[2];
   assign tail_land_queue = tail_stage_queue[2];
   assign tail_land_entry = tail_stage_entry[2];
@@ -545,8 +523,8 @@ module link_scheduler
   for (genvar t = 0; t < 2; t++) begin : g_refill_land
     logic [2:0] macro;
     assign macro = refill_stage_macro[t][2];
-    assign refill_next_valid[t] = refill_stage_valid[t][1];
-    assign refill_next_queue[t] = refill_stage_tag[t][1].queue;
+    assign refill_next_valid[t] = refill_stage_valid[t][0];
+    assign refill_next_queue[t] = refill_stage_tag[t][0].queue;
     assign refill_land_valid[t] = refill_stage_valid[t][2];
     assign refill_land_queue[t] = refill_stage_tag[t][2].queue;
     assign refill_land_source[t] = {refill_stage_tag[t][2].source, macro};

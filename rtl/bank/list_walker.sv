@@ -18,6 +18,7 @@ module list_walker
   input  logic [QUEUE_BITS-1:0]                tail_update_queue,
   input  logic [ENTRY_BITS-1:0]                tail_update_prev,
   input  logic [2:0]                           tail_update_flags,
+  input  logic                                 tail_update_error,
 
   // operations that change the walked sub-list
   input  logic [1:0]                           deq_valid,
@@ -40,6 +41,9 @@ module list_walker
   output logic [ENTRY_BITS-1:0]                walk_depth,
   output logic                                 parity_error
 );
+
+  // a walk looks at depths 0 to 15 and then answers none
+  localparam int STEPS = 16;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -108,7 +112,8 @@ module list_walker
         if (linked) begin
           finish = 1'b1;
         end else if (tail_update_valid && tail_update_queue == queue) begin
-          look = 1'b1;
+          finish = tail_update_error;
+          look = !tail_update_error;
         end
       end
       READING: begin
@@ -132,7 +137,8 @@ module list_walker
       if (look_flags[FLAG_START]) begin
         finish = 1'b1;
         found = 1'b1;
-      end else if (count_now <= (ENTRY_BITS + 1)'(look_depth) + 1'b1) begin
+      end else if (count_now <= (ENTRY_BITS + 1)'(look_depth) + 1'b1
+                   || look_depth == ENTRY_BITS'(STEPS - 1)) begin
         finish = 1'b1;
       end else begin
         read_valid = 1'b1;

@@ -4,7 +4,7 @@ module refill_buffer
   input  logic                    clk,
   input  logic                    rst_n,
 
-  // landing in the read data register, and the one behind it
+  // landing in the read data register, and the one two behind it
   input  logic                    arrive_valid,
   input  logic [QUEUE_BITS-1:0]   arrive_queue,
   input  logic [ENTRY_BITS-1:0]   arrive_source,
@@ -18,6 +18,7 @@ module refill_buffer
   // landing offered for the next cycle; blocked when an operation of that cycle has its queue
   output logic                    offer_valid,
   output logic [QUEUE_BITS-1:0]   offer_queue,
+  output logic [QUEUES-1:0]       offer_select,
   input  logic                    offer_blocked,
 
   // landing applied this cycle
@@ -60,15 +61,42 @@ module refill_buffer
     error: arrive_error
   };
 
-  // held landings go first; with none held the next arrival is offered directly
-  assign offer_valid = held_fill != '0 || coming_valid;
-  assign offer_queue = held_fill != '0 ? held[held_head].queue : coming_queue;
-
-  logic pop;
-  logic push;
+  // Held landings go first; with none held the next arrival is offered directly. The offer
+  // is worked out a cycle ahead into registers, with its queue decoded for the row read.
+  logic                  pop;
+  logic                  push;
+  logic [2:0]            fill_next;
+  logic                  offer_valid_next;
+  logic [QUEUE_BITS-1:0] offer_queue_next;
 
   assign pop = offer_valid && !offer_blocked && held_fill != '0;
   assign push = arrive_valid && !(taken && taken_direct);
+  assign fill_next = held_fill + 3'(push) - 3'(pop);
+
+  always_comb begin
+    offer_valid_next = fill_next != '0 || coming_valid;
+    offer_queue_next = coming_queue;
+    if (held_fill > 3'(pop)) begin
+      offer_queue_next = held[held_head + 2'(pop)].queue;
+    end else if (push) begin
+      offer_queue_next = arrival.queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= offer_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_queue <= offer_queue_next;
+    for (int q = 0; q < QUEUES; q++) begin
+      offer_select[q] <= offer_queue_next == QUEUE_BITS'(q);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5,8 +5,10 @@ module sublist_table
   input  logic                                 rst_n,
   input  logic                                 scan_en,
 
-  // queues of the next batch, for the row reads of the lookup stage, in update order
+  // queues of the next batch, for the row reads of the lookup stage, in update order, and
+  // the same decoded
   input  logic [7:0][QUEUE_BITS-1:0]           look_queue,
+  input  logic [7:0][QUEUES-1:0]               look_select,
 
   // operations in the update stage
   input  logic                                 push_valid,
@@ -82,6 +84,7 @@ module sublist_table
   output logic                                 tail_update_valid,
   output logic [ENTRY_BITS-1:0]                tail_update_prev,
   output logic [2:0]                           tail_update_flags,
+  output logic                                 tail_update_error,
 
   output logic                                 parity_error,
   output logic                                 overflow
@@ -112,6 +115,18 @@ module sublist_table
 
   // A refill landing never meets another slot of its queue in its cycle (it is held back
   // instead), so it takes no part in the chain below. The tail landing writes other groups.
+  // Consecutive cells of a queue go to consecutive banks, so the two dequeue slots never
+  // carry one queue in one cycle, and neither do the two enqueue slots. Their chain links
+  // are left out to shorten the update path.
+  function automatic logic may_share(input int first, input int second);
+    if (first == OP_REFILL0 || first == OP_REFILL1 || second == OP_REFILL0 || second == OP_REFILL1) begin
+      return 1'b0;
+    end
+    if (first == OP_DEQ0 && second == OP_DEQ1 || first == OP_ENQ0 && second == OP_ENQ1) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // refill source position: none, slot 0, slot 1, or an entry that left and is held
   localparam logic [1:0] SOURCE_NONE = 2'd0;
@@ -159,12 +174,7 @@ module sublist_table
   // row storage, read through these arrays (small_row flags spare values 0 to 3)
   logic [COUNT_WIDTH-1:0] spare_row [QUEUES];
   logic [3:0]             small_row [QUEUES];
-  slot_t                  slot0_row [QUEUES];
-  slot_t                  slot1_row [QUEUES];
-  control_t               control_row [QUEUES];
-  logic [ENTRY_BITS-1:0]  tail_row [QUEUES];
-  logic [ENTRY_BITS-1:0]  prev_row [QUEUES];
-  tail_state_t            tstate_row [QUEUES];
+  view_t                  view_row [QUEUES];
 
   // operation slots in order
   logic [OPS-1:0]                  op_valid;
@@ -209,9 +219,10 @@ module sublist_table
   assign link_entry_valid[1] = enq0_link ? alloc_valid[1] : alloc_valid[0];
   assign link_entry[1] = enq0_link ? alloc_entry[1] : alloc_entry[0];
 
-  // The lookup stage reads the rows of the next batch into registers. Rows written at the end
-  // of this cycle are missed by that read, so the update stage takes those groups from the
-  // registered results of this batch instead.
+  // The lookup stage reads the rows of the next batch into registers. Rows are written a cycle
+  // after their update, from the lane registers, to keep the row writes out of the update
+  // chain. The lookup therefore takes groups still in the lane from there, and the update
+  // stage takes the groups of the batch just updated from its registered results.
   view_t [OPS-1:0]                  after;
   logic  [OPS-1:0][GROUPS-1:0]      written;
   logic  [OPS-1:0][GROUPS-1:0]      last_write;
@@ -227,61 +238,19 @@ module sublist_table
   view_t [OPS-1:0]                  lane;
   logic  [OPS-1:0][COUNT_WIDTH-1:0] lane_spare;
   logic  [OPS-1:0][GROUPS-1:0]      lane_last;
+  logic  [OPS-1:0][QUEUE_BITS-1:0]  lane_queue;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < OPS; k++) begin
-      looked_spare[k] <= spare_row[look_queue[k]];
-      looked_equals[k] <= small_row[look_queue[k]];
-      looked[k].delta <= '0;
-      looked[k].slot0 <= slot0_row[look_queue[k]];
-      looked[k].slot1 <= slot1_row[look_queue[k]];
-      looked[k].control <= control_row[look_queue[k]];
-      looked[k].tail <= tail_row[look_queue[k]];
-      looked[k].prev <= prev_row[look_queue[k]];
-      looked[k].tstate <= tstate_row[look_queue[k]];
-      for (int j = 0; j < OPS; j++) begin
-        looked_match[k][j] <= look_queue[k] == op_queue[j];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lane <= after;
-    lane_spare <= spare_after;
-    lane_equals <= small_after;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_last <= '0;
-    end else begin
-      lane_last <= last_write;
-    end
-  end
-
-  // rows as seen by the update stage, with the compares the chain needs
-  view_t [OPS-1:0]        base;
-  logic  [OPS-1:0][3:0]   spare_equals;
-
-  always_comb begin
-    for (int k = 0; k < OPS; k++) begin
-      base[k] = looked[k];
-      spare_read[k] = looked_spare[k];
-      spare_equals[k] = looked_equals[k];
-      for (int j = 0; j < OPS; j++) begin
-        if (looked_match[k][j]) begin
-          if (lane_last[j][G_COUNT]) spare_read[k] = lane_spare[j];
-          if (lane_last[j][G_COUNT]) spare_equals[k] = lane_equals[j];
-          if (lane_last[j][G_SLOT0]) base[k].slot0 = lane[j].slot0;
-          if (lane_last[j][G_SLOT1]) base[k].slot1 = lane[j].slot1;
-          if (lane_last[j][G_CONTROL]) base[k].control = lane[j].control;
-          if (lane_last[j][G_TAIL]) base[k].tail = lane[j].tail;
-          if (lane_last[j][G_PREV]) base[k].prev = lane[j].prev;
-          if (lane_last[j][G_TSTATE]) base[k].tstate = lane[j].tstate;
-        end
-      end
-    end
-  end
+  function automatic view_t group_mask(input logic [GROUPS-1:0] groups);
+    view_t mask;
+    mask = '0;
+    mask.slot0 = {$bits(slot_t){groups[G_SLOT0]}};
+    mask.slot1 = {$bits(slot_t){groups[G_SLOT1]}};
+    mask.control = {$bits(control_t){groups[G_CONTROL]}};
+    mask.tail = {ENTRY_BITS{groups[G_TAIL]}};
+    mask.prev = {ENTRY_BITS{groups[G_PREV]}};
+    mask.tstate = {$bits(tail_state_t){groups[G_TSTATE]}};
+    return mask;
+  endfunction
 
   // groups each slot may write; the chain forwards them whether or not they changed, so that
   // its selects come from the queue compares alone
@@ -295,6 +264,131 @@ module sublist_table
     7'b0001111,
     7'b1100000
   };
+
+  // Groups each slot reads, which cover the groups it forwards. Refill landings forward
+  // none, and the tail landing forwards prev only when it wrote it. The dequeues and the tail
+  // landing test the count against 0 and 1 only, and the tail landing reads no control
+  // field but the ready count.
+  localparam logic [OPS-1:0][GROUPS-1:0] NEEDS = '{
+    7'b1111111,
+    7'b1111111,
+    7'b0001111,
+    7'b0001111,
+    7'b1111001,
+    7'b0001001,
+    7'b0001001,
+    7'b1011001
+  };
+  localparam logic [OPS-1:0] NEEDS_SPARE = 8'b11001110;
+
+  function automatic control_t control_mask(input int slot);
+    control_t mask;
+    mask = '1;
+    if (slot == OP_TAIL) begin
+      mask = '0;
+      mask.ready = '1;
+    end
+    return mask;
+  endfunction
+
+  // row reads as and-or trees on decoded queue numbers
+  view_t [OPS-1:0]                  row_read;
+  logic  [OPS-1:0][COUNT_WIDTH-1:0] row_spare;
+  logic  [OPS-1:0][3:0]             row_equals;
+
+  always_comb begin
+    for (int k = 0; k < OPS; k++) begin
+      view_t                  lane_pick;
+      logic [GROUPS-1:0]      lane_hits;
+      logic [GROUPS-1:0]      hits;
+      logic [COUNT_WIDTH-1:0] spare_pick;
+      logic [3:0]             equals_pick;
+      logic                   chosen;
+
+      row_read[k] = '0;
+      row_spare[k] = '0;
+      row_equals[k] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        chosen = look_select[k][q];
+        row_read[k] = row_read[k] | ({$bits(view_t){chosen}} & view_row[q]);
+        row_spare[k] = row_spare[k] | ({COUNT_WIDTH{chosen}} & spare_row[q]);
+        row_equals[k] = row_equals[k] | ({4{chosen}} & small_row[q]);
+      end
+
+      lane_pick = '0;
+      lane_hits = '0;
+      spare_pick = '0;
+      equals_pick = '0;
+      for (int j = 0; j < OPS; j++) begin
+        hits = look_queue[k] == lane_queue[j] ? lane_last[j] & MAY_WRITE[j] & NEEDS[k] : '0;
+        lane_hits = lane_hits | hits;
+        lane_pick = lane_pick | (group_mask(hits) & lane[j]);
+        spare_pick = spare_pick | ({COUNT_WIDTH{hits[G_COUNT]}} & lane_spare[j]);
+        equals_pick = equals_pick | ({4{hits[G_COUNT]}} & lane_equals[j]);
+      end
+      row_read[k] = (row_read[k] & group_mask(NEEDS[k] & ~lane_hits)) | lane_pick;
+      row_read[k].control = row_read[k].control & control_mask(k);
+      if (lane_hits[G_COUNT]) begin
+        row_spare[k] = spare_pick;
+        row_equals[k] = equals_pick;
+      end
+      row_spare[k] = row_spare[k] & {COUNT_WIDTH{NEEDS_SPARE[k]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OPS; k++) begin
+      looked_spare[k] <= row_spare[k];
+      looked_equals[k] <= row_equals[k];
+      looked[k] <= row_read[k];
+      for (int j = 0; j < OPS; j++) begin
+        looked_match[k][j] <= look_queue[k] == op_queue[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_queue <= op_queue;
+    for (int j = 0; j < OPS; j++) begin
+      lane[j] <= after[j] & group_mask(MAY_WRITE[j]);
+    end
+    lane_spare <= spare_after;
+    lane_equals <= small_after;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_last <= '0;
+    end else begin
+      for (int j = 0; j < OPS; j++) begin
+        lane_last[j] <= last_write[j] & MAY_WRITE[j];
+      end
+    end
+  end
+
+  // rows as seen by the update stage, with the compares the chain needs
+  view_t [OPS-1:0]        base;
+  logic  [OPS-1:0][3:0]   spare_equals;
+
+  always_comb begin
+    for (int k = 0; k < OPS; k++) begin
+      base[k] = looked[k];
+      spare_read[k] = looked_spare[k];
+      spare_equals[k] = looked_equals[k];
+      for (int j = 0; j < OPS; j++) begin
+        logic [GROUPS-1:0] taken;
+        taken = looked_match[k][j] ? lane_last[j] & MAY_WRITE[j] & NEEDS[k] : '0;
+        if (taken[G_COUNT] && NEEDS_SPARE[k]) spare_read[k] = lane_spare[j];
+        if (taken[G_COUNT]) spare_equals[k] = lane_equals[j];
+        if (taken[G_SLOT0]) base[k].slot0 = lane[j].slot0;
+        if (taken[G_SLOT1]) base[k].slot1 = lane[j].slot1;
+        if (taken[G_CONTROL]) base[k].control = lane[j].control & control_mask(k);
+        if (taken[G_TAIL]) base[k].tail = lane[j].tail;
+        if (taken[G_PREV]) base[k].prev = lane[j].prev;
+        if (taken[G_TSTATE]) base[k].tstate = lane[j].tstate;
+      end
+    end
+  end
 
   // chained update: each slot sees the groups written by earlier slots of its queue
   view_t [OPS-1:0]              seen;
@@ -352,6 +446,7 @@ module sublist_table
     tail_update_valid = 1'b0;
     tail_update_prev = '0;
     tail_update_flags = '0;
+    tail_update_error = 1'b0;
     parity_error = 1'b0;
     overflow = 1'b0;
 
@@ -359,14 +454,13 @@ module sublist_table
       // row read and forwarding from earlier slots
       state = base[k];
       for (int j = 0; j < k; j++) begin
-        if (op_valid[j] && same_queue[j][k] && j != OP_REFILL0 && j != OP_REFILL1
-            && k != OP_REFILL0 && k != OP_REFILL1) begin
+        if (op_valid[j] && same_queue[j][k] && may_share(j, k)) begin
           if (MAY_WRITE[j][G_COUNT]) state.delta = after[j].delta;
           if (MAY_WRITE[j][G_SLOT0]) state.slot0 = after[j].slot0;
           if (MAY_WRITE[j][G_SLOT1]) state.slot1 = after[j].slot1;
           if (MAY_WRITE[j][G_CONTROL]) state.control = after[j].control;
           if (MAY_WRITE[j][G_TAIL]) state.tail = after[j].tail;
-          if (MAY_WRITE[j][G_PREV]) state.prev = after[j].prev;
+          if (MAY_WRITE[j][G_PREV] && (j != OP_TAIL || written[j][G_PREV])) state.prev = after[j].prev;
           if (MAY_WRITE[j][G_TSTATE]) state.tstate = after[j].tstate;
         end
       end
@@ -390,19 +484,23 @@ module sublist_table
       count_many = !spare_zero && !spare_one || spare_one && state.control.ready != 2'd0
                    || state.control.ready == 2'd2;
 
-      // tail read landing, kept only for the tail that was read
+      // A link clears pending, so the tail read lands only on the tail it was issued for. With
+      // fewer than two entries left its prev is dead, and only the start flag is taken.
       if (k == OP_TAIL) begin
         if (op_valid[k]) begin
           parity_error = parity_error | tail_land_error;
           if (state.tstate.pending && state.tail == tail_land_entry) begin
-            after[k].prev = tail_land_prev;
+            if (count_many) begin
+              after[k].prev = tail_land_prev;
+              written[k][G_PREV] = 1'b1;
+            end
             after[k].tstate.pending = 1'b0;
             after[k].tstate.start = tail_land_flags[FLAG_START];
-            written[k][G_PREV] = 1'b1;
             written[k][G_TSTATE] = 1'b1;
             tail_update_valid = 1'b1;
             tail_update_prev = tail_land_prev;
             tail_update_flags = tail_land_flags;
+            tail_update_error = tail_land_error;
           end
         end
       end
@@ -629,7 +727,7 @@ module sublist_table
       for (int g = 0; g < GROUPS; g++) begin
         last_write[j][g] = op_valid[j] && written[j][g];
         for (int k = j + 1; k < OPS; k++) begin
-          if (op_valid[k] && same_queue[j][k] && written[k][g]) begin
+          if (op_valid[k] && same_queue[j][k] && written[k][g] && may_share(j, k)) begin
             last_write[j][g] = 1'b0;
           end
         end
@@ -637,7 +735,7 @@ module sublist_table
     end
   end
 
-  // row writes, each group clocked only when written
+  // row writes from the lane, each group clocked only when written
   for (genvar q = 0; q < QUEUES; q++) begin : g_row
     logic [OPS-1:0]         hit;
     logic [GROUPS-1:0]      enable;
@@ -661,16 +759,20 @@ module sublist_table
 
     assign spare_row[q] = count_stored;
     assign small_row[q] = small_stored;
-    assign slot0_row[q] = slot0_stored;
-    assign slot1_row[q] = slot1_stored;
-    assign control_row[q] = control_stored;
-    assign tail_row[q] = tail_stored;
-    assign prev_row[q] = prev_stored;
-    assign tstate_row[q] = tstate_stored;
+
+    assign view_row[q] = '{
+      delta: '0,
+      slot0: slot0_stored,
+      slot1: slot1_stored,
+      control: control_stored,
+      tail: tail_stored,
+      prev: prev_stored,
+      tstate: tstate_stored
+    };
 
     always_comb begin
       for (int j = 0; j < OPS; j++) begin
-        hit[j] = op_queue[j] == QUEUE_BITS'(q);
+        hit[j] = lane_queue[j] == QUEUE_BITS'(q);
       end
       enable = '0;
       count_next = '0;
@@ -682,19 +784,17 @@ module sublist_table
       prev_next = '0;
       tstate_next = '0;
       for (int j = 0; j < OPS; j++) begin
-        if (hit[j] && op_valid[j]) begin
-          enable = enable | written[j];
-        end
-        if (hit[j]) begin
-          count_next = count_next | (last_write[j][G_COUNT] ? spare_after[j] : '0);
-          small_next = small_next | (last_write[j][G_COUNT] ? small_after[j] : '0);
-          slot0_next = slot0_next | (last_write[j][G_SLOT0] ? after[j].slot0 : '0);
-          slot1_next = slot1_next | (last_write[j][G_SLOT1] ? after[j].slot1 : '0);
-          control_next = control_next | (last_write[j][G_CONTROL] ? after[j].control : '0);
-          tail_next = tail_next | (last_write[j][G_TAIL] ? after[j].tail : '0);
-          prev_next = prev_next | (last_write[j][G_PREV] ? after[j].prev : '0);
-          tstate_next = tstate_next | (last_write[j][G_TSTATE] ? after[j].tstate : '0);
-        end
+        logic [GROUPS-1:0] last;
+        last = hit[j] ? lane_last[j] & MAY_WRITE[j] : '0;
+        enable = enable | last;
+        count_next = count_next | (last[G_COUNT] ? lane_spare[j] : '0);
+        small_next = small_next | (last[G_COUNT] ? lane_equals[j] : '0);
+        slot0_next = slot0_next | (last[G_SLOT0] ? lane[j].slot0 : '0);
+        slot1_next = slot1_next | (last[G_SLOT1] ? lane[j].slot1 : '0);
+        control_next = control_next | (last[G_CONTROL] ? lane[j].control : '0);
+        tail_next = tail_next | (last[G_TAIL] ? lane[j].tail : '0);
+        prev_next = prev_next | (last[G_PREV] ? lane[j].prev : '0);
+        tstate_next = tstate_next | (last[G_TSTATE] ? lane[j].tstate : '0);
       end
     end
 
@@ -756,6 +856,14 @@ module sublist_table
           : seen[OP_REFILL0 + i].control.stale[refill_land_epoch[i]])
       else $error("refill landed on a sub-list that did not expect it");
   end
+
+  // the top spreads one queue over the banks
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    &deq_valid |-> !same_queue[OP_DEQ0][OP_DEQ1])
+    else $error("two dequeues of one queue in one cycle");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    &enq_valid |-> !same_queue[OP_ENQ0][OP_ENQ1])
+    else $error("two enqueue operations on one queue in one cycle");
 
   // refill landings are alone on their queue
   for (genvar i = 0; i < 2; i++) begin : g_alone

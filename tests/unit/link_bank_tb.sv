@@ -2,7 +2,9 @@ module link_bank_tb;
   import mmu_pkg::*;
 
   localparam int LATENCY = 3;
-  localparam int HOLD_LAG = 4;
+  // operations still arrive for seven cycles after a hold is seen, as from the top
+  localparam int HOLD_LAG = 7;
+  localparam int WALK_STEPS = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -73,8 +75,10 @@ module link_bank_tb;
   int          credit [QUEUES];
   int          last_unlink [QUEUES];
   int          last_link [QUEUES];
+  int          last_dequeue [QUEUES];
   bit          live [ENTRIES];
-  bit          gone [int];
+  int          freed_cycle [ENTRIES];
+  int          gone [int];
   int          next_item;
   int          cycle;
   int          errors;
@@ -102,6 +106,7 @@ module link_bank_tb;
   bit          walk_expect_found;
   int          walk_expect_depth;
   bit          walk_aborted;
+  bit          walk_answer_found;
 
   // statistics
   int          links;
@@ -130,9 +135,11 @@ module link_bank_tb;
   int          cover_forward;
   int          cover_append;
   int          cover_pop;
-  int          cover_token_limit;
+  int          cover_refill_wait;
   int          cover_same_queue;
   int          cover_held_back;
+  int          most_writes;
+  int          most_reads;
 
   // operation mix
   int          queue_span;
@@ -162,8 +169,9 @@ module link_bank_tb;
   function automatic void release_item(input int item);
     if (cell_entry.exists(item)) begin
       live[cell_entry[item]] = 1'b0;
+      freed_cycle[cell_entry[item]] = cycle;
     end else begin
-      gone[item] = 1'b1;
+      gone[item] = cycle;
     end
   endfunction
 
@@ -238,8 +246,13 @@ module link_bank_tb;
             fail($sformatf("enqueue %0d returned an unknown entry", s));
           end else if (live[enq_entry[s]]) begin
             fail($sformatf("enqueue %0d handed out entry %0d, which is still in a list", s, enq_entry[s]));
+          end else if (freed_cycle[enq_entry[s]] == e.due - LATENCY) begin
+            fail($sformatf("enqueue %0d handed out entry %0d, freed in the same cycle", s, enq_entry[s]));
           end else begin
             live[enq_entry[s]] = !gone.exists(e.item);
+            if (gone.exists(e.item)) begin
+              freed_cycle[enq_entry[s]] = gone[e.item];
+            end
             cell_entry[e.item] = int'(enq_entry[s]);
           end
           if (enq_ready[s] === 1'b1) begin
@@ -284,6 +297,7 @@ module link_bank_tb;
                        walk_queue, walk_found, walk_depth, walk_expect_found, walk_expect_depth));
       end
       walks_found += int'(walk_found === 1'b1);
+      walk_answer_found = walk_found === 1'b1;
       walk_active = 1'b0;
     end
 
@@ -304,7 +318,6 @@ module link_bank_tb;
   endtask
 
   task automatic sample_coverage();
-    int wanted;
     for (int r = 0; r < 2; r++) begin
       if (u_dut.u_table.op_valid[1 + r]
           && u_dut.u_table.refill_land_epoch[r] != u_dut.u_table.seen[1 + r].control.epoch) begin
@@ -329,8 +342,17 @@ module link_bank_tb;
     cover_append += int'(u_dut.write_valid[4]);
     cover_pop += $countones(u_dut.pop_grant);
     cover_held_back += $countones(u_dut.offer_valid & u_dut.offer_blocked);
-    wanted = $countones(u_dut.u_scheduler.refill_want);
-    cover_token_limit += int'(wanted > 2);
+    for (int m = 0; m < MACROS; m++) begin
+      if (int'(u_dut.write_queue_count[m]) > most_writes) begin
+        most_writes = int'(u_dut.write_queue_count[m]);
+      end
+    end
+    for (int t = 0; t < 2; t++) begin
+      if (int'(u_dut.read_queue_count[t]) > most_reads) begin
+        most_reads = int'(u_dut.read_queue_count[t]);
+      end
+      cover_refill_wait += int'(u_dut.read_queue_count[t] != '0 && !u_dut.u_scheduler.read_grant[t]);
+    end
     for (int j = 0; j < 8; j++) begin
       for (int k = j + 1; k < 8; k++) begin
         if (u_dut.u_table.op_valid[j] && u_dut.u_table.op_valid[k] && u_dut.u_table.same_queue[j][k]) begin
@@ -358,7 +380,7 @@ module link_bank_tb;
     walk_aborted = 1'b0;
     walk_expect_found = 1'b0;
     walk_expect_depth = 0;
-    for (int i = cells[q].size() - 1; i >= 0; i--) begin
+    for (int i = cells[q].size() - 1; i >= 0 && cells[q].size() - 1 - i < WALK_STEPS; i--) begin
       if (cell_flags[cells[q][i]][FLAG_START]) begin
         walk_expect_found = 1'b1;
         walk_expect_depth = cells[q].size() - 1 - i;
@@ -386,6 +408,7 @@ module link_bank_tb;
     deq_expect[s].push_back(e);
     release_item(e.item);
     credit[q]--;
+    last_dequeue[q] = cycle;
     dequeues++;
     if (s == 0) begin
       deq0_valid = 1'b1;
@@ -426,9 +449,12 @@ module link_bank_tb;
     end
   endtask
 
-  // choose this cycle's operations in bank order, as the top and the selector would
+  // Choose this cycle's operations in bank order, as the top and the selector would. One
+  // queue's cells go to consecutive banks, so a bank sees a queue's links, and its dequeues,
+  // at most every other cycle, and a mark never meets a link or mark of its queue.
   task automatic drive_operations();
     int  q;
+    int  marked;
     bit  ingress_open;
     bit  egress_open;
 
@@ -449,7 +475,8 @@ module link_bank_tb;
       if (egress_open && $urandom_range(99) < deq_percent) begin
         for (int attempt = 0; attempt < 8; attempt++) begin
           q = random_queue();
-          if (credit[q] > 0 && cells[q].size() != 0 && !(walk_active && walk_queue == q)) begin
+          if (credit[q] > 0 && cells[q].size() != 0 && !(walk_active && walk_queue == q)
+              && cycle - last_dequeue[q] >= 2) begin
             do_dequeue(s, q);
             break;
           end
@@ -457,9 +484,16 @@ module link_bank_tb;
       end
     end
 
+    marked = -1;
     for (int s = 0; s < 2; s++) begin
       q = random_queue();
+      if (q == marked || last_link[q] == cycle) begin
+        continue;
+      end
       if (ingress_open && $urandom_range(99) < link_percent && total_cells() < 1900) begin
+        if (cycle - last_link[q] < 2) begin
+          continue;
+        end
         if (!(walk_active && walk_queue == q)) begin
           do_enqueue(s, q, ENQ_OP_LINK, 1'($urandom_range(1)), 1'($urandom_range(1)));
         end else if ($urandom_range(99) < 10) begin
@@ -470,6 +504,7 @@ module link_bank_tb;
                    && cycle - last_unlink[q] >= 4
                    && !(walk_active && walk_queue == q)) begin
         do_enqueue(s, q, ENQ_OP_MARK, 1'b0, 1'b0);
+        marked = q;
       end
     end
     if (total_cells() > max_cells) begin
@@ -495,10 +530,10 @@ module link_bank_tb;
   always @(negedge clk) begin
     if (trace && rst_n) begin
       $display("   q%0d spare %0d ctrl %b slot0 %0d slot1 %0d tail %0d prev %0d tstate %b | model %p credit %0d",
-               trace_queue, u_dut.u_table.spare_row[trace_queue], u_dut.u_table.control_row[trace_queue],
-               u_dut.u_table.slot0_row[trace_queue].pointer, u_dut.u_table.slot1_row[trace_queue].pointer,
-               u_dut.u_table.tail_row[trace_queue], u_dut.u_table.prev_row[trace_queue],
-               u_dut.u_table.tstate_row[trace_queue], cells[trace_queue], credit[trace_queue]);
+               trace_queue, u_dut.u_table.spare_row[trace_queue], u_dut.u_table.view_row[trace_queue].control,
+               u_dut.u_table.view_row[trace_queue].slot0.pointer, u_dut.u_table.view_row[trace_queue].slot1.pointer,
+               u_dut.u_table.view_row[trace_queue].tail, u_dut.u_table.view_row[trace_queue].prev,
+               u_dut.u_table.view_row[trace_queue].tstate, cells[trace_queue], credit[trace_queue]);
     end
   end
 
@@ -534,40 +569,53 @@ module link_bank_tb;
     push_percent = push;
   endtask
 
+  // one bank sees a queue's links and dequeues at most every other cycle
+  task automatic link_cell(input int q, input logic start, input logic finish);
+    do begin
+      step();
+    end while (cycle - last_link[q] < 2);
+    do_enqueue(0, q, ENQ_OP_LINK, start, finish);
+  endtask
+
+  task automatic dequeue_cell(input int q);
+    do begin
+      step();
+    end while (credit[q] == 0 || cycle - last_dequeue[q] < 2);
+    do_dequeue(0, q);
+  endtask
+
+  task automatic drain_queue(input int q);
+    while (cells[q].size() != 0) begin
+      dequeue_cell(q);
+    end
+    idle_cycles(8);
+  endtask
+
   // An injected parity error corrupts the next field of the second cell, so the third cell
   // comes back with rsp_error.
   task automatic parity_injection(input int q);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b1);
-    do_enqueue(1, q, ENQ_OP_LINK, 1'b1, 1'b1);
+    link_cell(q, 1'b1, 1'b1);
+    link_cell(q, 1'b1, 1'b1);
     idle_cycles(6);
     inject_parity = 1'b1;
     step();
     inject_parity = 1'b0;
     idle_cycles(6);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b1);
+    link_cell(q, 1'b1, 1'b1);
     injected_item = next_item - 1;
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b1);
+    link_cell(q, 1'b1, 1'b1);
     idle_cycles(6);
     for (int i = 0; i < 4; i++) begin
-      while (credit[q] == 0) begin
-        step();
-      end
-      step();
-      do_dequeue(0, q);
+      dequeue_cell(q);
     end
     idle_cycles(8);
   endtask
 
   // a mark while the refill that loads the tail is in flight must reach the loaded slot
   task automatic mark_during_refill(input int q, input int delay);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b0);
-    do_enqueue(1, q, ENQ_OP_LINK, 1'b0, 1'b0);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b0, 1'b0);
+    link_cell(q, 1'b1, 1'b0);
+    link_cell(q, 1'b0, 1'b0);
+    link_cell(q, 1'b0, 1'b0);
     idle_cycles(4);
     step();
     do_dequeue(0, q);
@@ -575,30 +623,22 @@ module link_bank_tb;
     step();
     do_enqueue(0, q, ENQ_OP_MARK, 1'b0, 1'b0);
     idle_cycles(8);
-    for (int i = 0; i < 2; i++) begin
-      while (credit[q] == 0) begin
-        step();
-      end
-      step();
-      do_dequeue(0, q);
-    end
-    idle_cycles(8);
+    drain_queue(q);
   endtask
 
   // after two dequeues empty both slots, the landing refill must chain to the next one
   task automatic refill_chain(input int q);
     int waited;
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b0);
-    do_enqueue(1, q, ENQ_OP_LINK, 1'b0, 1'b0);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b0, 1'b0);
-    do_enqueue(1, q, ENQ_OP_LINK, 1'b0, 1'b0);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b0, 1'b1);
+    link_cell(q, 1'b1, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      link_cell(q, 1'b0, 1'b0);
+    end
+    link_cell(q, 1'b0, 1'b1);
     idle_cycles(4);
     step();
     do_dequeue(0, q);
+    idle_cycles(1);
+    step();
     do_dequeue(1, q);
     waited = 0;
     while (credit[q] < 2 && waited < 16) begin
@@ -608,23 +648,14 @@ module link_bank_tb;
     if (credit[q] < 2) begin
       fail("refills after two dequeues did not refill both slots");
     end
-    while (cells[q].size() != 0) begin
-      while (credit[q] == 0) begin
-        step();
-      end
-      step();
-      do_dequeue(0, q);
-    end
-    idle_cycles(8);
+    drain_queue(q);
   endtask
 
   // unlink the entry that a refill in flight would load, then link again at once
   task automatic unlink_during_refill(input int q);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b0);
-    do_enqueue(1, q, ENQ_OP_LINK, 1'b0, 1'b1);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b1);
+    link_cell(q, 1'b1, 1'b0);
+    link_cell(q, 1'b0, 1'b1);
+    link_cell(q, 1'b1, 1'b1);
     idle_cycles(4);
     step();
     do_dequeue(0, q);
@@ -632,19 +663,98 @@ module link_bank_tb;
     do_unlink(q);
     step();
     do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b0);
-    step();
-    do_enqueue(0, q, ENQ_OP_LINK, 1'b0, 1'b1);
+    link_cell(q, 1'b0, 1'b1);
     step();
     do_dequeue(0, q);
     idle_cycles(8);
-    while (cells[q].size() != 0) begin
-      while (credit[q] == 0) begin
-        step();
-      end
+    drain_queue(q);
+  endtask
+
+  task automatic walk_and_wait(input int q);
+    step();
+    do_walk(q);
+    for (int waited = 0; walk_active && waited < 400; waited++) begin
       step();
-      do_dequeue(0, q);
+    end
+    if (walk_active) begin
+      fail($sformatf("walk of queue %0d never answered", q));
+    end
+  endtask
+
+  // A walk looks at depths 0 to 15 only, and a link on its queue ends it with no start cell.
+  task automatic walk_limit(input int q);
+    link_cell(q, 1'b1, 1'b0);
+    for (int i = 0; i < WALK_STEPS - 1; i++) begin
+      link_cell(q, 1'b0, 1'b0);
     end
     idle_cycles(8);
+    walk_and_wait(q);
+    if (!walk_answer_found) begin
+      fail("walk missed the start cell at depth 15");
+    end
+    link_cell(q, 1'b0, 1'b0);
+    idle_cycles(8);
+    walk_and_wait(q);
+    if (walk_answer_found) begin
+      fail("walk went past depth 15");
+    end
+    step();
+    do_walk(q);
+    idle_cycles(6);
+    step();
+    walk_aborted = 1'b1;
+    do_enqueue(0, q, ENQ_OP_LINK, 1'b0, 1'b0);
+    for (int waited = 0; walk_active && waited < 400; waited++) begin
+      step();
+    end
+    if (walk_active || walk_answer_found) begin
+      fail("a link did not end the walk with no start cell");
+    end
+    idle_cycles(8);
+    drain_queue(q);
+  endtask
+
+  // The read after an unlink lands after a link made one cycle later. The link must win, so
+  // that a later unlink and link find the entry before the old tail.
+  task automatic link_after_unlink(input int q);
+    link_cell(q, 1'b1, 1'b0);
+    link_cell(q, 1'b0, 1'b0);
+    link_cell(q, 1'b0, 1'b1);
+    idle_cycles(6);
+    step();
+    do_unlink(q);
+    step();
+    do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b0);
+    step();
+    do_enqueue(0, q, ENQ_OP_MARK, 1'b0, 1'b0);
+    idle_cycles(8);
+    step();
+    do_unlink(q);
+    idle_cycles(6);
+    link_cell(q, 1'b1, 1'b1);
+    idle_cycles(6);
+    drain_queue(q);
+  endtask
+
+  // An entry dequeued in a cycle is not handed to a link of the same cycle, although recycled
+  // entries are handed out first.
+  task automatic reuse_after_dequeue(input int q, input int other);
+    for (int i = 0; i < 4; i++) begin
+      link_cell(q, 1'b1, 1'b1);
+    end
+    idle_cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      do begin
+        step();
+      end while (credit[q] == 0 || cycle - last_dequeue[q] < 2 || cycle - last_link[other] < 2);
+      do_dequeue(0, q);
+      do_enqueue(0, other, ENQ_OP_LINK, 1'b1, 1'b1);
+      step();
+      do_enqueue(0, q, ENQ_OP_LINK, 1'b1, 1'b1);
+    end
+    idle_cycles(8);
+    drain_queue(q);
+    drain_queue(other);
   endtask
 
   initial begin
@@ -661,9 +771,11 @@ module link_bank_tb;
       credit[q] = 0;
       last_unlink[q] = -100;
       last_link[q] = -100;
+      last_dequeue[q] = -100;
     end
     for (int e = 0; e < ENTRIES; e++) begin
       live[e] = 1'b0;
+      freed_cycle[e] = -100;
     end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("trace_queue=%d", trace_queue)) begin
@@ -675,6 +787,7 @@ module link_bank_tb;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    idle_cycles(2);
 
     // few queues, so that operations meet on one sub-list
     set_mix(4, 70, 5, 60, 40);
@@ -705,6 +818,9 @@ module link_bank_tb;
     end
     refill_chain(6);
     unlink_during_refill(4);
+    link_after_unlink(7);
+    walk_limit(8);
+    reuse_after_dequeue(9, 10);
     parity_injection(5);
     idle_cycles(20);
 
@@ -723,11 +839,12 @@ module link_bank_tb;
 
     $display("links %0d marks %0d dequeues %0d unlinks %0d walks %0d found %0d aborted %0d",
              links, marks, dequeues, unlinks, walks, walks_found, walks_aborted);
-    $display("stale %0d held %0d patch %0d debt %0d walk wait %0d forward %0d append %0d pop %0d token limit %0d same queue %0d held back %0d",
+    $display("stale %0d held %0d patch %0d debt %0d walk wait %0d forward %0d append %0d pop %0d refill wait %0d same queue %0d held back %0d",
              cover_stale, cover_held, cover_patch, cover_debt, cover_walk_wait, cover_forward,
-             cover_append, cover_pop, cover_token_limit, cover_same_queue, cover_held_back);
+             cover_append, cover_pop, cover_refill_wait, cover_same_queue, cover_held_back);
     $display("credits %0d direct %0d most cells %0d hold ingress %0d egress %0d cycles %0d",
              credits_seen, direct_ready, max_cells, hold_ingress_cycles, hold_egress_cycles, cycle);
+    $display("most writes queued %0d most reads queued %0d", most_writes, most_reads);
     if (errors == 0) begin
       $display("link_bank_tb: 1 passed, 0 failed");
     end else begin
