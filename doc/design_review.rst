@@ -47,8 +47,8 @@ First review
        runs whenever a bank is at or below headroom and a victim of a lower
        class exists; a cell that finds no entry is dropped and its packet
        closed as truncated; allocation holds lower only the ingress ready.
-     - ``test=fill``: long packets into a full buffer with short victim
-       packets, and a skewed fill that empties one bank first
+     - ``test=headroom``: long high-class packets into a full buffer with
+       one-cell victims, and a skewed fill that empties one bank first
    * - R4
      - With entry numbering macro first, a bank's working set sits in one
        macro and its write port takes every write.
@@ -81,7 +81,7 @@ First review
      - The AXI slave holds its readies low during a main reset and the
        counter clear, and answers every accepted transfer, with SLVERR if a
        reset cut it.
-     - ``test=reset_main``: main reset alone with AXI traffic in flight, and
+     - ``test=main_reset``: main reset alone with AXI traffic in flight, and
        an access in the first cycle after the reset and the clear
    * - R8
      - The plan counted ten registers, so a response came in cycle 10.
@@ -126,14 +126,15 @@ Second reading
      - The hub keeps a credit for each ready pointer of each sub-list and
        issues only against it; a queue without a credit answers
        ``rsp_empty`` and its ``egr_nonempty`` bit is low.
-     - ``test=collide``: late refill case
+     - ``test=collide``: late refill and stale head case
    * - S2
      - A start cell is dequeued at once, the second cell of its packet finds
        no entry, and the cell to be marked as truncated end has already left.
      - high
      - The newest cell of an unfinished packet is held out of the
        dequeueable count until its successor is linked or it is marked.
-     - ``test=fill``: truncation after a one-bank fill
+     - ``test=headroom``: truncation after the last linked cell left, in a
+       skewed one-bank fill
    * - S3
      - Dequeues free entries faster than one macro's write port can append
        them to the free list, and the hold stops only the idle ingress.
@@ -141,7 +142,8 @@ Second reading
      - Freed entries go to a recycle buffer that allocation uses first;
        appends wait for a nearly empty write queue; a write queue or the
        recycle buffer above its level lowers the egress ready too.
-     - ``test=collide``: write-queue overflow case (STATUS bit 1 stays 0)
+     - ``test=free_list``: write-queue overflow case, one cell per queue in
+       one bank and class 7 drained fast (STATUS bit 1 stays 0)
    * - S4
      - Pushout without an arriving packet deletes class-7 packets though no
        higher class needs the room.
@@ -161,10 +163,9 @@ Second reading
 Review of the changed plan
 --------------------------
 
-The fixes above changed the architecture, so the specification was reviewed
-again by a reviewer who had no part in it and who read only the requirements
-and the specification. The cases below were worked by hand and, for C1 and
-C2, replayed on a small model of one sub-list.
+The fixes above changed the architecture, so the specification was read
+again against the requirements alone. The cases below were worked by hand
+and, for C1 and C2, replayed on a small model of one sub-list.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +219,8 @@ C2, replayed on a small model of one sub-list.
        queue stalls.
      - high
      - Such a packet is dropped whole; link 1 sees link 0's free count.
-     - selector unit testbench; ``test=fill``
+     - selector unit testbench; ``test=headroom`` (the full bank takes no
+       start cell)
    * - C7
      - With four-cell packets every start cell lies in one bank, and the
        other banks walk their whole sub-lists.
@@ -253,9 +255,10 @@ C2, replayed on a small model of one sub-list.
      - QUEUES = 64 was chosen from a bank whose scheduler was still to be
        reduced.
      - medium
-     - The scheduler is being reduced, and QUEUES is then set to the
-       largest value in 128 to 256 that fits.
-     - trial synthesis counts in the specification (open)
+     - The scheduler was reduced and 128 was synthesized again. The bank
+       had 120,440 cells, still over the per-level size, so QUEUES stays
+       at 64.
+     - synthesis counts in the specification (Sizing) and run S2
    * - C12
      - No hold level or hold latency is given, so the room left for
        accepted operations cannot be checked.
@@ -273,7 +276,7 @@ C2, replayed on a small model of one sub-list.
      - low
      - A walk read with an error ends the walk with no start cell; any
        other link read error leaves the lists undefined until a main reset.
-     - ``test=registers`` (injection)
+     - ``test=parity`` (injection through the register)
    * - C15
      - CONTROL bit 0 has no stated effect on admission.
      - low

@@ -64,14 +64,23 @@ QUEUES   link_bank    victim_select    mmu_top    all
 64       115,557      25,247           33,181     520,656
 =======  ===========  ===============  =========  =========
 
-The bank is over the per-level size at every value in the range, and its
+The bank was over the per-level size at every value in the range, and its
 macro scheduler, which does not scale with ``QUEUES``, took 75,094 of its
-cells. ``QUEUES`` is therefore 64 (8 ports by 8 classes) for the trial
-netlist. Even at 64 the bank is slightly over the per-level size, so the
-scheduler is being reduced. Once it is, ``QUEUES`` goes to the largest value
-in 128 to 256 whose bank fits, and stays below 128 only if 128 still does
-not fit. Queue numbers at or above ``QUEUES`` are answered as dropped or
-empty.
+cells. The scheduler's read queues were then merged, one per half of the
+macros, and the per-queue selects decoded once at the bank's input. The
+synthesis of that RTL gave:
+
+=======  ===========  ===============  =========  =========
+QUEUES   link_bank    victim_select    mmu_top    all
+=======  ===========  ===============  =========  =========
+128      120,440      53,765           63,304     598,829
+64       86,932       28,171           32,957     408,856
+=======  ===========  ===============  =========  =========
+
+At 128 the bank is still over the per-level size, and every smaller value
+moves the whole design nearer the estimate of 310,000 cells. ``QUEUES`` is
+therefore 64 (8 ports by 8 classes). Queue numbers at or above ``QUEUES``
+are answered as dropped or empty.
 
 Queues, sub-lists and bank pointers
 -----------------------------------
