@@ -10,6 +10,19 @@ TARGETS = {
     "link_bank": {"utilization": 62, "macros": 8, "pin_side": "north", "top_layer": "M6"},
     "victim_select": {"utilization": 60, "macros": 0, "pin_side": "north", "top_layer": "M6"},
 }
+TOP_TARGETS = {
+    "aspect": 1.6,
+    "partitions": {"link_bank": 4, "victim_select": 1},
+    "north_row": ("u_bank2", "u_bank3"),
+    "counters": 3,
+    "channel_max": 12.0,
+    "monitor": {"size": 24.0, "x": 0.30, "y": 0.65, "layers": ["M1", "M2", "M3", "M4", "M5", "M6"]},
+    "pin_sides": {"ing": "west", "egr": "east", "s_axi_": "north", "aclk": "north", "aresetn": "north",
+                  "scan_": "south", "clk": "south", "rst_n": "south"},
+    "top_layer": "M7",
+}
+ASPECT_TOLERANCE = 0.01
+SITE_TOLERANCE = 0.5
 UTILIZATION_TOLERANCE = 3.0
 PLACED_UTILIZATION_MAX = 80.0
 CHAIN_LENGTH_MAX = 1000
@@ -78,14 +91,24 @@ def read_def(path):
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", content, re.M)
     core = [min(float(row[0]) for row in rows) / scale, min(float(row[1]) for row in rows) / scale]
     soft = []
+    hard = []
+    routing_blockages = {}
     for item in sections(content, "BLOCKAGES"):
         match = re.search(r"PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
         if match:
             soft.append([float(value) / scale for value in match.groups()])
+        match = re.search(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        if match:
+            hard.append([float(value) / scale for value in match.groups()])
+        match = re.search(r"LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        if match:
+            routing_blockages.setdefault(match.group(1), []).append(
+                [float(value) / scale for value in match.groups()[1:]])
     layers = set(re.findall(r"^\s+\+ (?:ROUTED|NEW|FIXED) (M\d)", content, re.M))
     layers |= set(re.findall(r"\+ LAYER (M\d)", content))
     return {"die": die, "components": components, "pins": pins, "core_origin": core,
-            "soft": soft, "layers": layers, "text": content}
+            "soft": soft, "hard": hard, "routing_blockages": routing_blockages, "layers": layers,
+            "text": content}
 
 
 class Report:
@@ -116,6 +139,138 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
+def check_scan(report, placed, settings, chain_file, through=0):
+    flops = {c[0] for c in placed["components"] if c[1].startswith("SDFH")}
+    plain = [c[0] for c in placed["components"] if c[1].startswith(("DFF", "DHL", "DLL"))]
+    report.check(not plain, f"no flop without scan ({len(plain)} found)")
+    chains = {}
+    clocks = {}
+    current = None
+    with open(chain_file) as text:
+        for line in text:
+            if line.startswith("chain"):
+                words = line.split()
+                current = int(words[1])
+                chains[current] = []
+                clocks[current] = words[5:]
+            elif line.startswith("  ") and current is not None:
+                chains[current].append(line.strip())
+    ports = {p[0] for p in placed["pins"] if p[0].startswith("scan_in[")}
+    expected = len(ports) - through
+    missing = [index for index in chains if f"scan_in[{index}]" not in ports]
+    report.check(len(chains) == expected and not missing,
+                 f"{len(chains)} chains on their own scan_in ports, {expected} expected")
+    stitched = [name for members in chains.values() for name in members]
+    report.check(set(stitched) == flops and len(stitched) == len(flops),
+                 f"{len(stitched)} flops in chains, {len(flops)} scan flops placed")
+    longest = max((len(members) for members in chains.values()), default=0)
+    report.check(longest <= CHAIN_LENGTH_MAX, f"longest chain {longest} at most {CHAIN_LENGTH_MAX}")
+    mixed = [index for index, names in clocks.items() if len(names) != 1]
+    report.check(not mixed, f"every chain on one clock ({len(mixed)} mixed)")
+    sync = settings.get("SCAN_SYNC_PATTERN", "").replace("*", ".*")
+    ends = [i for i, members in chains.items() if members and sync and re.fullmatch(sync, members[-1])]
+    report.check(not ends, f"no chain ends on a synchronizer's first stage ({len(ends)} do)")
+
+
+def check_top(args):
+    target = TOP_TARGETS
+    settings = read_config("flow/mmu_top/config.mk")
+    out = os.path.join(args.build, "mmu_top")
+    placed = read_def(args.def_file or os.path.join(out, "place.def"))
+    sizes = read_lef_sizes(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef"))
+    for level in target["partitions"]:
+        sizes.update(read_lef_sizes(os.path.join(args.build, level, "abstract")))
+    report = Report()
+
+    # outline
+    lx, ly, ux, uy = placed["die"]
+    width, height = ux - lx, uy - ly
+    report.check(abs(width / height - target["aspect"]) <= ASPECT_TOLERANCE,
+                 f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f} (target {target['aspect']})")
+    report.check(settings.get("MAX_ROUTING_LAYER") == target["top_layer"],
+                 f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} is {target['top_layer']}")
+
+    # process monitor site: no cells, no wires on M1 to M6
+    monitor = target["monitor"]
+    centre = (lx + monitor["x"] * width, ly + monitor["y"] * height)
+    half = monitor["size"] / 2
+    site = [centre[0] - half, centre[1] - half, centre[0] + half, centre[1] + half]
+
+    def covers(box):
+        return all(abs(box[i] - site[i]) <= SITE_TOLERANCE for i in range(4))
+
+    report.check(any(covers(box) for box in placed["hard"]),
+                 f"placement blockage on the monitor site at {site[0]:.1f} {site[1]:.1f}")
+    for layer in monitor["layers"]:
+        report.check(any(covers(box) for box in placed["routing_blockages"].get(layer, [])),
+                     f"{layer} blockage on the monitor site")
+    inside = []
+    boxes = {}
+    for name, master, x, y, orient in placed["components"]:
+        if master not in sizes or x is None:
+            continue
+        cell_width, cell_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            cell_width, cell_height = cell_height, cell_width
+        boxes[name] = (x, y, x + cell_width, y + cell_height, master, orient)
+        if overlaps((x, y, x + cell_width, y + cell_height), site):
+            inside.append(name)
+    report.check(not inside, f"no cell or macro on the monitor site ({len(inside)} found)")
+
+    # partitions: south row upright, north row mirrored, pin edges facing the hub band
+    for master, count in target["partitions"].items():
+        found = [name for name, box in boxes.items() if box[4] == master]
+        report.check(len(found) == count, f"{len(found)} instances of {master}, target {count}")
+    partitions = {name: box for name, box in boxes.items() if box[4] in target["partitions"]}
+    middle = ly + height / 2
+    for name, box in sorted(partitions.items()):
+        north = name in target["north_row"]
+        expected = "FS" if north else "N"
+        faces = box[1] >= middle if north else box[3] <= middle
+        report.check(box[5] == expected and faces,
+                     f"{name} {box[5]} in the {'north' if north else 'south'} row, pin edge toward the hub")
+
+    # plain channels between partitions side by side in one row
+    for row in (True, False):
+        members = sorted((box for name, box in partitions.items() if (name in target["north_row"]) == row),
+                         key=lambda box: box[0])
+        for left, right in zip(members, members[1:]):
+            gap = right[0] - left[2]
+            report.check(0 <= gap <= target["channel_max"],
+                         f"channel {gap:.3f} um between partitions at x {left[2]:.1f}, at most {target['channel_max']}")
+
+    # counter macros on the north edge, upright or mirrored about y only
+    counters = [box for box in boxes.values() if box[4].startswith("fakeregfile")]
+    report.check(len(counters) == target["counters"], f"{len(counters)} counter macros, target {target['counters']}")
+    core_north = max(box[3] for box in counters) if counters else 0
+    report.check(all(box[5] in ("N", "FN") and abs(box[3] - core_north) < 0.01 for box in counters)
+                 and uy - core_north < 25.0, "counter macros in one row on the north edge, pins east or west")
+
+    # pins by interface
+    stray = []
+    for name, use, layer, x, y in placed["pins"]:
+        if use != "SIGNAL":
+            continue
+        side = next((side for prefix, side in target["pin_sides"].items()
+                     if name == prefix or (prefix.endswith("_") and name.startswith(prefix))
+                     or (prefix in ("ing", "egr") and name.startswith(prefix))), None)
+        if side is None or edge_of((x, y), placed["die"]) != side:
+            stray.append(name)
+        elif LAYERS.index(layer) > LAYERS.index(target["top_layer"]):
+            stray.append(name)
+    report.check(not stray, f"every signal pin on its interface's edge at or below {target['top_layer']} "
+                 f"({len(stray)} not: {' '.join(stray[:5])})")
+
+    # the partitions' chains pass through the top's ports without flops of the top
+    package = open("rtl/pkg/mmu_pkg.sv").read()
+    counts = {name: int(re.search(rf"{name} = (\d+);", package).group(1))
+              for name in ("BANK_CHAINS", "SELECT_CHAINS")}
+    through = target["partitions"]["link_bank"] * counts["BANK_CHAINS"] + counts["SELECT_CHAINS"]
+    check_scan(report, placed, settings, args.chains or os.path.join(out, "scan_chains.txt"), through)
+    print(f"mmu_top: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -124,6 +279,8 @@ def main():
     parser.add_argument("--chains", help="scan order file; default the level's scan_chains.txt")
     args = parser.parse_args()
 
+    if args.level == "mmu_top":
+        return check_top(args)
     if args.level not in TARGETS:
         raise SystemExit(f"no floorplan targets for {args.level}")
     target = TARGETS[args.level]
@@ -197,29 +354,7 @@ def main():
     high = sorted(layer for layer in placed["layers"] if LAYERS.index(layer) > top)
     report.check(not high, f"nothing above {target['top_layer']} ({' '.join(high) or 'none'})")
 
-    # scan: every flop a scan flop, in one chain, chains short, no synchronizer at an end
-    flops = {c[0] for c in placed["components"] if c[1].startswith("SDFH")}
-    plain = [c[0] for c in placed["components"] if c[1].startswith(("DFF", "DHL", "DLL"))]
-    report.check(not plain, f"no flop without scan ({len(plain)} found)")
-    chains = {}
-    current = None
-    with open(args.chains or os.path.join(out, "scan_chains.txt")) as text:
-        for line in text:
-            if line.startswith("chain"):
-                current = int(line.split()[1])
-                chains[current] = []
-            elif line.startswith("  ") and current is not None:
-                chains[current].append(line.strip())
-    ports = {p[0] for p in placed["pins"] if p[0].startswith("scan_in[")}
-    report.check(len(chains) == len(ports), f"{len(chains)} chains for {len(ports)} scan_in ports")
-    stitched = [name for members in chains.values() for name in members]
-    report.check(set(stitched) == flops and len(stitched) == len(flops),
-                 f"{len(stitched)} flops in chains, {len(flops)} scan flops placed")
-    longest = max((len(members) for members in chains.values()), default=0)
-    report.check(longest <= CHAIN_LENGTH_MAX, f"longest chain {longest} at most {CHAIN_LENGTH_MAX}")
-    sync = settings.get("SCAN_SYNC_PATTERN", "").replace("*", ".*")
-    ends = [i for i, members in chains.items() if members and sync and re.fullmatch(sync, members[-1])]
-    report.check(not ends, f"no chain ends on a synchronizer's first stage ({len(ends)} do)")
+    check_scan(report, placed, settings, args.chains or os.path.join(out, "scan_chains.txt"))
 
     print(f"{args.level}: {report.failures} failed")
     return 1 if report.failures else 0
