@@ -67,14 +67,29 @@ $(TOP_FLAT)/$(1).spef: $(FLAT_DB_$(1))
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call flat_spef,$(level))))
 
-# routed levels: give FLAT_SPEF_slow and FLAT_SPEF_fast in the same form
-FLAT_SPEF ?= top $(TOP_FLAT)/mmu_top.spef \
-  $(foreach bank,0 1 2 3,u_bank$(bank) $(TOP_FLAT)/link_bank.spef) u_select $(TOP_FLAT)/victim_select.spef
+# Once every level is routed, its extracted parasitics and built tree are
+# used; until then, placement estimates with ideal clocks.
+FLAT_ROUTED = $(and $(wildcard $(TOP_OUT)/final.spef),$(wildcard $(BUILD)/link_bank/final.spef),$(wildcard $(BUILD)/victim_select/final.spef))
+FLAT_SPEF_FILE = $(if $(FLAT_ROUTED),$(BUILD)/$(1)/final.spef,$(TOP_FLAT)/$(1).spef)
+FLAT_SPEF = top $(call FLAT_SPEF_FILE,mmu_top) \
+  $(foreach bank,0 1 2 3,u_bank$(bank) $(call FLAT_SPEF_FILE,link_bank)) u_select $(call FLAT_SPEF_FILE,victim_select)
+FLAT_NETLISTS = $(if $(FLAT_ROUTED),$(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final.v),\
+  $(foreach level,$(FLAT_LEVELS),$(FLAT_NETLIST_$(level))))
+FLAT_INPUTS = $(if $(FLAT_ROUTED),,$(foreach level,$(FLAT_LEVELS),$(TOP_FLAT)/$(level).spef))
 
-flat-timing-mmu_top: $(foreach level,$(FLAT_LEVELS),$(TOP_FLAT)/$(level).spef)
-	@FLAT_NETLISTS="$(foreach level,$(FLAT_LEVELS),$(FLAT_NETLIST_$(level)))" \
-	  FLAT_SPEF="$(FLAT_SPEF)" FLAT_REPORTS=$(TOP_FLAT) FLAT_ROUND_TRIP_BANK=u_bank0 \
-	  $(if $(FLAT_SPEF_slow),FLAT_SPEF_slow="$(FLAT_SPEF_slow)" FLAT_SPEF_fast="$(FLAT_SPEF_fast)") \
+# partition port budgets as in the partitions' sign-off configurations (ps)
+FLAT_INPUT_BUDGET = 500
+FLAT_OUTPUT_BUDGET = 500
+FLAT_SETUP_UNCERTAINTY = 25
+
+flat-timing-mmu_top: $(FLAT_INPUTS)
+	@mkdir -p $(TOP_FLAT)
+	@echo "flat timing on $(if $(FLAT_ROUTED),routed levels with their trees,placed levels with ideal clocks)"
+	@status=0; for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SPEF_slow="$(FLAT_SPEF)" FLAT_SPEF_fast="$(FLAT_SPEF)" \
+	  FLAT_PROPAGATED=$(if $(FLAT_ROUTED),1,0) FLAT_REPORTS=$(TOP_FLAT) FLAT_ROUND_TRIP_BANK=u_bank0 \
+	  FLAT_INPUT_BUDGET=$(FLAT_INPUT_BUDGET) FLAT_OUTPUT_BUDGET=$(FLAT_OUTPUT_BUDGET) FLAT_SETUP_UNCERTAINTY=$(FLAT_SETUP_UNCERTAINTY) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
-	  $(call pnr_run,flow/flat_timing.tcl,$(TOP_FLAT)/flat_timing.log)
-	@cat $(TOP_FLAT)/summary.rpt $(TOP_FLAT)/round_trip.rpt
+	  $(call pnr_run,flow/flat_timing.tcl,$(TOP_FLAT)/flat_timing_$$corner.log) || status=1; \
+	  grep '^FAIL' $(TOP_FLAT)/flat_timing_$$corner.log; \
+	done; cat $(TOP_FLAT)/slow_summary.rpt $(TOP_FLAT)/fast_summary.rpt $(TOP_FLAT)/round_trip.rpt; exit $$status
