@@ -26,6 +26,7 @@ SITE_TOLERANCE = 0.5
 UTILIZATION_TOLERANCE = 3.0
 PLACED_UTILIZATION_MAX = 80.0
 CHAIN_LENGTH_MAX = 1000
+SLVT_SHARE_MAX = 35.0
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # DEF orientation of a macro whose pins (on its west edge in the LEF) face east, and west
@@ -137,6 +138,13 @@ def edge_of(point, die, tolerance=0.5):
 
 def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def check_threshold_mix(report, placed):
+    cells = [c[1] for c in placed["components"]
+             if c[1].endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")) and not c[1].startswith(PHYSICAL_CELLS)]
+    share = 100 * sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
+    report.check(cells and share <= SLVT_SHARE_MAX, f"SLVT {share:.1f}% of {len(cells)} cells, at most {SLVT_SHARE_MAX}%")
 
 
 def check_scan(report, placed, settings, chain_file, through=0):
@@ -266,6 +274,7 @@ def check_top(args):
     counts = {name: int(re.search(rf"{name} = (\d+);", package).group(1))
               for name in ("BANK_CHAINS", "SELECT_CHAINS")}
     through = target["partitions"]["link_bank"] * counts["BANK_CHAINS"] + counts["SELECT_CHAINS"]
+    check_threshold_mix(report, placed)
     check_scan(report, placed, settings, args.chains or os.path.join(out, "scan_chains.txt"), through)
     print(f"mmu_top: {report.failures} failed")
     return 1 if report.failures else 0
@@ -354,6 +363,7 @@ def main():
     high = sorted(layer for layer in placed["layers"] if LAYERS.index(layer) > top)
     report.check(not high, f"nothing above {target['top_layer']} ({' '.join(high) or 'none'})")
 
+    check_threshold_mix(report, placed)
     check_scan(report, placed, settings, args.chains or os.path.join(out, "scan_chains.txt"))
 
     print(f"{args.level}: {report.failures} failed")
