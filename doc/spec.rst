@@ -234,18 +234,23 @@ start cell. A walk request goes to a bank only in a cycle in which that bank
 gets no unlink. Each bank answers with the depth of that cell, or that it met
 none within 16 steps (depths 0 to 15) or within its entry count. The new
 tail length is the nearest start cell in queue order: for bank b at depth d
-it is 4d + ((e - 1 - b) mod 4) + 1, with e the queue's enqueue pointer. A new
-start cell on the queue ends the walk early, a link on the sub-list ends that
-bank's walk, and a walk that finds no start cell leaves the length unknown,
-so a tail packet longer than 64 cells is never a victim again. One walk runs
+it is 4d + ((e - 1 - b) mod 4) + 1, with e the queue's enqueue pointer. Once a
+bank has reported a start cell, a bank still walking can only give a shorter
+length at lower depths. The sequencer sends that bank a limit, the first depth
+of no use, through its pushout slot, and the bank stops before that depth. A
+walk therefore ends a few steps past the nearest start cell, also when every
+start cell of the queue lies in the same banks. A new start cell on the queue
+ends the walk early, a link on the sub-list ends that bank's walk, and a walk
+that finds no start cell leaves the length unknown, so a tail packet longer
+than 64 cells is never a victim again. One walk runs
 at a time, and the next starts only after all four banks have answered.
 
 Bank
 ----
 
 A bank takes up to five operations a cycle in fixed slots: one pushout slot
-(unlink or walk), two dequeue slots and two enqueue slots (link or mark).
-Operations on one sub-list in one cycle are applied in the order pushout,
+(unlink, walk or walk limit), two dequeue slots and two enqueue slots (link or
+mark). Operations on one sub-list in one cycle are applied in the order pushout,
 dequeue 0, dequeue 1, enqueue 0, enqueue 1, each seeing the result of the
 earlier ones.
 

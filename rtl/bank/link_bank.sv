@@ -83,6 +83,7 @@ module link_bank
 
   // bank input register
   logic                              in_push_valid;
+  logic                              in_limit_valid;
   logic [1:0]                        in_push_op;
   logic [QUEUE_BITS-1:0]             in_push_queue;
   logic [1:0]                        in_deq_valid;
@@ -98,11 +99,14 @@ module link_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_push_valid <= 1'b0;
+      in_limit_valid <= 1'b0;
       in_deq_valid <= '0;
       in_enq_valid <= '0;
       in_inject <= 1'b0;
     end else begin
-      in_push_valid <= push_valid;
+      in_push_valid <= push_valid && push_op != PUSH_OP_LIMIT;
+      // a walk limit carries its depth in the queue field and never enters the table
+      in_limit_valid <= push_valid && push_op == PUSH_OP_LIMIT;
       in_deq_valid <= {deq1_valid, deq0_valid};
       in_enq_valid <= {enq1_valid, enq0_valid};
       in_inject <= inject_parity;
@@ -128,6 +132,7 @@ module link_bank
 
   // update stage registers, holding the batch whose rows the table read last cycle
   logic                              up_push_valid;
+  logic                              up_limit_valid;
   logic [1:0]                        up_push_op;
   logic [QUEUE_BITS-1:0]             up_push_queue;
   logic [1:0]                        up_deq_valid;
@@ -141,10 +146,12 @@ module link_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       up_push_valid <= 1'b0;
+      up_limit_valid <= 1'b0;
       up_deq_valid <= '0;
       up_enq_valid <= '0;
     end else begin
       up_push_valid <= in_push_valid;
+      up_limit_valid <= in_limit_valid;
       up_deq_valid <= in_deq_valid;
       up_enq_valid <= in_enq_valid;
     end
@@ -527,6 +534,8 @@ module link_bank
   logic [ENTRY_BITS-1:0]             walk_begin_prev;
   logic                              walk_begin_pending;
   logic                              walk_begin_linked;
+  logic                              walk_limit;
+  logic [3:0]                        walk_limit_depth;
   logic                              tail_updated;
   logic [QUEUE_BITS-1:0]             tail_updated_queue;
   logic [ENTRY_BITS-1:0]             tail_updated_prev;
@@ -536,9 +545,11 @@ module link_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_begin <= 1'b0;
+      walk_limit <= 1'b0;
       tail_updated <= 1'b0;
     end else begin
       walk_begin <= walk_start_valid;
+      walk_limit <= up_limit_valid;
       tail_updated <= tail_update_valid;
     end
   end
@@ -553,6 +564,7 @@ module link_bank
     walk_begin_flags <= walk_start_flags;
     walk_begin_prev <= walk_start_prev;
     walk_begin_pending <= walk_start_pending;
+    walk_limit_depth <= up_push_queue[3:0];
     walk_begin_linked <= (up_link[0] && up_enq_queue[0] == up_push_queue)
                          || (up_link[1] && up_enq_queue[1] == up_push_queue);
     tail_updated_queue <= tail_land_queue;
@@ -591,6 +603,8 @@ module link_bank
     .start_prev        (walk_begin_prev),
     .start_pending     (walk_begin_pending),
     .start_linked      (walk_begin_linked),
+    .limit_valid       (walk_limit),
+    .limit_depth       (walk_limit_depth),
     .tail_update_valid (tail_updated),
     .tail_update_queue (tail_updated_queue),
     .tail_update_prev  (tail_updated_prev),

@@ -13,6 +13,10 @@ module list_walker
   input  logic                                 start_pending,
   input  logic                                 start_linked,
 
+  // depth from which a running walk can no longer give the nearest start cell
+  input  logic                                 limit_valid,
+  input  logic [3:0]                           limit_depth,
+
   // tail read landing applied this cycle
   input  logic                                 tail_update_valid,
   input  logic [QUEUE_BITS-1:0]                tail_update_queue,
@@ -56,6 +60,7 @@ module list_walker
   logic [QUEUE_BITS-1:0]   queue;
   logic [ENTRY_BITS:0]     count;
   logic [ENTRY_BITS-1:0]   depth;
+  logic [4:0]              depth_end;
 
   // count of the walked sub-list after this cycle's dequeues and unlinks
   logic [1:0]              removed;
@@ -138,7 +143,7 @@ module list_walker
         finish = 1'b1;
         found = 1'b1;
       end else if (count_now <= (ENTRY_BITS + 1)'(look_depth) + 1'b1
-                   || look_depth == ENTRY_BITS'(STEPS - 1)) begin
+                   || look_depth + 1'b1 >= ENTRY_BITS'(depth_end)) begin
         finish = 1'b1;
       end else begin
         read_valid = 1'b1;
@@ -172,6 +177,9 @@ module list_walker
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       queue <= start_queue;
+      depth_end <= 5'(STEPS);
+    end else if (limit_valid && 5'(limit_depth) < depth_end) begin
+      depth_end <= 5'(limit_depth);
     end
     count <= count_now;
     if (read_valid) begin

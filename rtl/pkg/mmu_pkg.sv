@@ -38,5 +38,6 @@ package mmu_pkg;
   // bank operation codes in the pushout slot
   localparam logic [1:0] PUSH_OP_UNLINK = 2'd1;
   localparam logic [1:0] PUSH_OP_WALK = 2'd2;
+  localparam logic [1:0] PUSH_OP_LIMIT = 2'd3;
 
 endpackage

@@ -203,6 +203,7 @@ module pushout_sequencer
   logic                  start_on_walk;
   logic                  walk_complete;
   logic [BANKS-1:0]      push_walk;
+  logic [BANKS-1:0]      push_limit;
   logic [BANKS-1:0]      push_unlink;
 
   assign turn_mask = {QUEUES{1'b1}} << walk_turn;
@@ -270,12 +271,26 @@ module pushout_sequencer
   logic [BANKS-1:0]                near;
   logic [WALK_BITS-1:0]            nearest;
 
+  // Once a start cell gives the length best, a bank still walking can only beat it at depths
+  // below (best + 2 - offset) / 4. Each such bank is sent that depth whenever it falls, and
+  // stops there.
+  logic [BANKS-1:0][DEPTH_BITS:0]  limit_depth;
+  logic [BANKS-1:0][DEPTH_BITS:0]  limit_sent;
+  logic [BANKS-1:0]                limit_due;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_reach
-    logic [1:0] offset;
+    logic [1:0]           offset;
+    logic [WALK_BITS-2:0] quarter;
 
     assign offset = walk_pointer - 2'd1 - 2'(b);
     assign near[b] = walk_done[b] && walk_found[b] && walk_depth[b][ENTRY_BITS-1:DEPTH_BITS] == '0;
     assign reach[b] = {1'b0, walk_depth[b][DEPTH_BITS-1:0], offset} + WALK_BITS'(1);
+
+    assign quarter = (WALK_BITS - 1)'(({1'b0, walk_best} + (WALK_BITS + 1)'(2) - (WALK_BITS + 1)'(offset)) >> 2);
+    assign limit_depth[b] = quarter > (WALK_BITS - 1)'(WALK_STEPS) ? (DEPTH_BITS + 1)'(WALK_STEPS)
+                                                                  : quarter[DEPTH_BITS:0];
+    assign limit_due[b] = walk_busy && !walk_issue[b] && !walk_seen[b] && !walk_done[b]
+                          && limit_depth[b] < limit_sent[b];
   end
 
   always_comb begin
@@ -298,6 +313,7 @@ module pushout_sequencer
       walk_seen <= '0;
       walk_any <= 1'b0;
       walk_best <= '1;
+      limit_sent <= '0;
     end else if (!walk_busy) begin
       if (walk_start) begin
         walk_busy <= 1'b1;
@@ -309,6 +325,7 @@ module pushout_sequencer
         walk_seen <= '0;
         walk_any <= 1'b0;
         walk_best <= '1;
+        limit_sent <= {BANKS{(DEPTH_BITS + 1)'(WALK_STEPS)}};
       end
     end else if (walk_complete) begin
       walk_busy <= 1'b0;
@@ -318,6 +335,11 @@ module pushout_sequencer
       walk_seen <= walk_seen | walk_done;
       walk_any <= walk_any || |near;
       walk_best <= nearest;
+      for (int b = 0; b < BANKS; b++) begin
+        if (push_limit[b]) begin
+          limit_sent[b] <= limit_depth[b];
+        end
+      end
     end
   end
 
@@ -328,10 +350,11 @@ module pushout_sequencer
   walk_within_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walk_write && walk_known |-> walk_length <= CELL_BITS'(4 * WALK_STEPS));
   active_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active_valid |-> active_remaining != '0);
 
-  // a slot busy with an unlink sends its walk a cycle later
+  // a slot busy with an unlink sends its walk or limit a cycle later
   for (genvar b = 0; b < BANKS; b++) begin : g_slot
     assign push_unlink[b] = active_valid && unlink_bank == 2'(b);
     assign push_walk[b] = walk_busy && walk_issue[b] && !push_unlink[b];
+    assign push_limit[b] = limit_due[b] && !push_unlink[b];
   end
 
   always_ff @(posedge clk) begin
@@ -343,9 +366,20 @@ module pushout_sequencer
       pushout_event_queue <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        push_valid[b] <= push_unlink[b] || push_walk[b];
-        push_op[b] <= push_unlink[b] ? PUSH_OP_UNLINK : (push_walk[b] ? PUSH_OP_WALK : 2'd0);
-        push_queue[b] <= push_unlink[b] ? active_queue : walk_queue;
+        push_valid[b] <= push_unlink[b] || push_walk[b] || push_limit[b];
+        if (push_unlink[b]) begin
+          push_op[b] <= PUSH_OP_UNLINK;
+          push_queue[b] <= active_queue;
+        end else if (push_walk[b]) begin
+          push_op[b] <= PUSH_OP_WALK;
+          push_queue[b] <= walk_queue;
+        end else if (push_limit[b]) begin
+          push_op[b] <= PUSH_OP_LIMIT;
+          push_queue[b] <= QUEUE_BITS'(limit_depth[b]);
+        end else begin
+          push_op[b] <= 2'd0;
+          push_queue[b] <= walk_queue;
+        end
       end
       pushout_event_valid <= active_valid;
       pushout_event_queue <= active_queue;

@@ -107,6 +107,8 @@ module link_bank_tb;
   int          walk_expect_depth;
   bit          walk_aborted;
   bit          walk_answer_found;
+  int          walk_bound;
+  int          walk_cycles;
 
   // statistics
   int          links;
@@ -116,6 +118,7 @@ module link_bank_tb;
   int          walks;
   int          walks_found;
   int          walks_aborted;
+  int          walks_limited;
   int          freed_total;
   int          credits_seen;
   int          direct_ready;
@@ -291,10 +294,12 @@ module link_bank_tb;
         if (walk_found === 1'b1 && !(walk_expect_found && int'(walk_depth) == walk_expect_depth)) begin
           fail($sformatf("aborted walk found depth %0d", walk_depth));
         end
-      end else if (walk_found !== walk_expect_found
-                   || (walk_expect_found && int'(walk_depth) != walk_expect_depth)) begin
-        fail($sformatf("walk of queue %0d gave found %b depth %0d, expected %b %0d",
-                       walk_queue, walk_found, walk_depth, walk_expect_found, walk_expect_depth));
+      end else if (walk_found === 1'b1 && !(walk_expect_found && int'(walk_depth) == walk_expect_depth)
+                   || walk_found !== 1'b1 && walk_expect_found && walk_expect_depth < walk_bound) begin
+        fail($sformatf("walk of queue %0d gave found %b depth %0d, expected %b %0d below depth %0d",
+                       walk_queue, walk_found, walk_depth, walk_expect_found, walk_expect_depth, walk_bound));
+      end else if (walk_found !== 1'b1 && walk_expect_found) begin
+        walks_limited++;
       end
       walks_found += int'(walk_found === 1'b1);
       walk_answer_found = walk_found === 1'b1;
@@ -378,6 +383,8 @@ module link_bank_tb;
     walk_active = 1'b1;
     walk_queue = q;
     walk_aborted = 1'b0;
+    walk_bound = WALK_STEPS;
+    walk_cycles = cycle;
     walk_expect_found = 1'b0;
     walk_expect_depth = 0;
     for (int i = cells[q].size() - 1; i >= 0 && cells[q].size() - 1 - i < WALK_STEPS; i--) begin
@@ -388,6 +395,16 @@ module link_bank_tb;
       end
     end
     walks++;
+  endtask
+
+  // only a walk at or past the limit may miss its start cell
+  task automatic do_limit(input int depth);
+    push_valid = 1'b1;
+    push_op = PUSH_OP_LIMIT;
+    push_queue = QUEUE_BITS'(depth);
+    if (depth < walk_bound) begin
+      walk_bound = depth;
+    end
   endtask
 
   task automatic do_unlink(input int q);
@@ -466,6 +483,8 @@ module link_bank_tb;
       q = random_queue();
       if (!walk_active && !drain && $urandom_range(99) < 25 && cycle - last_link[q] >= LATENCY) begin
         do_walk(q);
+      end else if (walk_active && $urandom_range(99) < 10) begin
+        do_limit($urandom_range(WALK_STEPS - 1));
       end else if (cells[q].size() != 0 && cycle - last_unlink[q] >= 4 && !(walk_active && walk_queue == q)) begin
         do_unlink(q);
       end
@@ -714,6 +733,40 @@ module link_bank_tb;
     drain_queue(q);
   endtask
 
+  // A limit ends a walk at the limit depth, and a start cell above it is still found.
+  task automatic walk_bound_case(input int q);
+    link_cell(q, 1'b1, 1'b0);
+    for (int i = 0; i < 12; i++) begin
+      link_cell(q, 1'b0, 1'b0);
+    end
+    idle_cycles(8);
+    step();
+    do_walk(q);
+    idle_cycles(2);
+    step();
+    do_limit(13);
+    for (int waited = 0; walk_active && waited < 400; waited++) begin
+      step();
+    end
+    if (!walk_answer_found) begin
+      fail("a limit past the start cell stopped the walk");
+    end
+    step();
+    do_walk(q);
+    idle_cycles(2);
+    step();
+    do_limit(3);
+    for (int waited = 0; walk_active && waited < 400; waited++) begin
+      step();
+    end
+    if (walk_answer_found || cycle - walk_cycles > 30) begin
+      fail($sformatf("walk limited to depth 3 answered found %b after %0d cycles", walk_answer_found,
+                     cycle - walk_cycles));
+    end
+    idle_cycles(8);
+    drain_queue(q);
+  endtask
+
   // The read after an unlink lands after a link made one cycle later. The link must win, so
   // that a later unlink and link find the entry before the old tail.
   task automatic link_after_unlink(input int q);
@@ -820,6 +873,7 @@ module link_bank_tb;
     unlink_during_refill(4);
     link_after_unlink(7);
     walk_limit(8);
+    walk_bound_case(11);
     reuse_after_dequeue(9, 10);
     parity_injection(5);
     idle_cycles(20);
@@ -837,8 +891,8 @@ module link_bank_tb;
       fail($sformatf("parity injection gave %0d error cells and %0d parity pulses", error_cells, parity_seen));
     end
 
-    $display("links %0d marks %0d dequeues %0d unlinks %0d walks %0d found %0d aborted %0d",
-             links, marks, dequeues, unlinks, walks, walks_found, walks_aborted);
+    $display("links %0d marks %0d dequeues %0d unlinks %0d walks %0d found %0d aborted %0d limited %0d",
+             links, marks, dequeues, unlinks, walks, walks_found, walks_aborted, walks_limited);
     $display("stale %0d held %0d patch %0d debt %0d walk wait %0d forward %0d append %0d pop %0d refill wait %0d same queue %0d held back %0d",
              cover_stale, cover_held, cover_patch, cover_debt, cover_walk_wait, cover_forward,
              cover_append, cover_pop, cover_refill_wait, cover_same_queue, cover_held_back);

@@ -216,6 +216,7 @@ module victim_select_tb;
   bit      walk_seen[4];
   bit      walk_any;
   int      walk_best;
+  int      limit_sent[4];
   bit      exp_push_valid[4];
   int      exp_push_op[4];
   int      exp_push_queue[4];
@@ -233,6 +234,8 @@ module victim_select_tb;
   int      count_unlink;
   int      count_walk_write;
   int      count_walk_cancel;
+  int      count_limit;
+  int      count_limit_early;
   int      count_empty_drop;
   int      count_claim_drop;
   int      count_errors;
@@ -277,6 +280,7 @@ module victim_select_tb;
       in_freed[b] = 0;
       walk_issue[b] = 0;
       walk_seen[b] = 0;
+      limit_sent[b] = 0;
       exp_push_valid[b] = 0;
       exp_push_op[b] = 0;
       exp_push_queue[b] = 0;
@@ -409,6 +413,8 @@ module victim_select_tb;
     int      walk_length;
     bit      walk_known;
     bit      walk_sent[4];
+    bit      limit_due[4];
+    int      limit_depth[4];
     bit      pick_valid;
     int      pick_queue;
     bit      was_busy;
@@ -613,8 +619,15 @@ module victim_select_tb;
         pick_queue = q;
       end
     end
+    // a bank still walking is told the depth from which it can no longer beat the best length
     for (int b = 0; b < 4; b++) begin
       walk_sent[b] = walk_busy && walk_issue[b] && !(unlink && unlink_bank == b);
+      limit_depth[b] = (walk_best + 2 - (walk_pointer + 7 - b) % 4) / 4;
+      if (limit_depth[b] > WALK_STEPS) begin
+        limit_depth[b] = WALK_STEPS;
+      end
+      limit_due[b] = walk_busy && !walk_issue[b] && !walk_seen[b] && !in_walk_done[b] && limit_depth[b] < limit_sent[b]
+                     && !(unlink && unlink_bank == b);
     end
     walk_write = 0;
     walk_write_queue = walk_queue;
@@ -637,9 +650,10 @@ module victim_select_tb;
       exp_dec_pressure[l] = next_pressure[l];
     end
     for (int b = 0; b < 4; b++) begin
-      exp_push_valid[b] = (unlink && unlink_bank == b) || walk_sent[b];
-      exp_push_op[b] = (unlink && unlink_bank == b) ? PUSH_OP_UNLINK : (walk_sent[b] ? PUSH_OP_WALK : 0);
-      exp_push_queue[b] = (unlink && unlink_bank == b) ? unlink_queue : walk_queue;
+      exp_push_valid[b] = (unlink && unlink_bank == b) || walk_sent[b] || limit_due[b];
+      exp_push_op[b] = (unlink && unlink_bank == b) ? PUSH_OP_UNLINK
+                       : (walk_sent[b] ? PUSH_OP_WALK : (limit_due[b] ? PUSH_OP_LIMIT : 0));
+      exp_push_queue[b] = (unlink && unlink_bank == b) ? unlink_queue : (limit_due[b] ? limit_depth[b] : walk_queue);
     end
     exp_event_valid = unlink;
     exp_event_queue = unlink_queue;
@@ -687,6 +701,7 @@ module victim_select_tb;
         for (int b = 0; b < 4; b++) begin
           walk_issue[b] = 1;
           walk_seen[b] = 0;
+          limit_sent[b] = WALK_STEPS;
         end
         walk_any = 0;
         walk_best = WALK_NONE;
@@ -711,6 +726,9 @@ module victim_select_tb;
       for (int b = 0; b < 4; b++) begin
         if (walk_sent[b]) begin
           walk_issue[b] = 0;
+        end
+        if (limit_due[b]) begin
+          limit_sent[b] = limit_depth[b];
         end
         if (in_walk_done[b]) begin
           walk_seen[b] = 1;
@@ -1070,6 +1088,20 @@ module victim_select_tb;
             $error("cycle %0d: unlink of queue %0d on bank %0d, its tail is in bank %0d",
                    cycle, push_queue[b], b, tail.bank);
             count_errors++;
+          end
+        end
+      end
+      // A limited walk stops early, and a start cell at or past the limit may go unreported. The slow
+      // bank stays slow, so that other walks still wait for it.
+      if (push_valid[b] === 1'b1 && push_op[b] == PUSH_OP_LIMIT) begin
+        count_limit++;
+        if (walk_timer[b] > 0) begin
+          if (walk_answer_found[b] && walk_answer_depth[b] >= int'(push_queue[b])) begin
+            walk_answer_found[b] = 1'b0;
+          end
+          if (!walk_answer_found[b] && b != walk_slow_bank && walk_timer[b] > 4) begin
+            walk_timer[b] = $urandom_range(1, 4);
+            count_limit_early++;
           end
         end
       end
@@ -2085,9 +2117,10 @@ module victim_select_tb;
     $display("claims %0d refused %0d unlinks %0d walks written %0d walks cancelled %0d",
              count_claim, count_refuse, count_unlink, count_walk_write, count_walk_cancel);
     $display("start cells dropped by a claim in their cycle %0d, claims of 64 cells %0d", count_claim_drop, count_claim_64);
+    $display("walk limits %0d, walks ended early by one %0d", count_limit, count_limit_early);
     if (count_mark == 0 || count_claim == 0 || count_refuse == 0 || count_unlink == 0 || count_walk_write == 0
         || count_same_queue == 0 || count_empty_drop == 0 || count_walk_cancel == 0 || count_claim_drop == 0
-        || count_claim_64 == 0) begin
+        || count_claim_64 == 0 || count_limit_early == 0) begin
       $error("a case was never reached");
       count_errors++;
     end
