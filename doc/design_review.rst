@@ -226,8 +226,11 @@ and, for C1 and C2, replayed on a small model of one sub-list.
        other banks walk their whole sub-lists.
      - high
      - A walk stops after 16 steps in each bank; a longer tail packet stays
-       unknown.
-     - bank unit testbench, directed case
+       unknown. Once a bank has found a start cell, each bank still walking
+       gets a walk limit at the first depth that cannot give a shorter
+       length.
+     - bank unit testbench, directed cases (depth 15, walk limit);
+       ``test=pushout`` (repeated pushout of one queue)
    * - C8
      - A walk ended early at the selector goes on in the banks, and its
        answers carry no queue.

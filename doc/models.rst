@@ -234,7 +234,9 @@ Left out
   message model past its time limit.
 * The two ingress links and the protocol violations, which change no list.
 * Walks in the bank model, and the bank's free chains, prefetch and
-  watermark. The write queues are not kept because every queued write is
+  watermark. The walk limit, which ends a bank's walk once another bank has
+  found a start cell, was added to the design after the models were run and
+  is in neither model. The write queues are not kept because every queued write is
   forwarded, so a read sees the logical content.
 * Parity, ``hold_ingress``, ``hold_egress``, the counters and the register
   file.
