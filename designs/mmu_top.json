@@ -51,6 +51,7 @@
       "+test=main_reset",
       "+test=axi_reset",
       "+test=parity",
+      "+test=victims",
       "+test=random +seed=1"
     ]
   },

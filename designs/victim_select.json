@@ -41,6 +41,7 @@
       "+test=main_reset",
       "+test=axi_reset",
       "+test=parity",
+      "+test=victims",
       "+test=random +seed=1"
     ],
     "instance": "dut.u_select"

@@ -1366,6 +1366,60 @@ module mmu_tb;
                model.queues[40].pushed, model.queues[48].pushed);
     endtask
 
+    // every queue below the highest class becomes a victim in turn, so that pushout and the length walk
+    // run on each queue's own state; the buffer is held near the headroom by the highest class
+    task run_victims();
+      localparam int VICTIM_QUEUES = QUEUES / CLASSES * (CLASSES - 1);
+      localparam int VICTIM_HEADROOM = 256;
+      logic [QUEUES-1:0] victims = class_mask(0, CLASSES - 2);
+      logic [31:0] free_cells;
+      int reached;
+
+      start_bench(14000);
+      model.allow_pushout = 1;
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+
+      // two packets in every victim queue, so that a walk after each pushout finds the start of the one below
+      for (int q = 0; q < QUEUES; q++) begin
+        if (victims[q]) begin
+          send_packet(q % 2, q, 4 + (5 * q) % 9);
+          send_packet(q % 2, q, 2 + q % 4);
+        end
+      end
+      wait_ingress();
+      for (int k = 0; k < 250; k++) begin
+        send_packet(0, top_queue(0, k % 3), 16);
+        send_packet(1, top_queue(1, k % 3), 16);
+      end
+      wait_ingress();
+      idle(20);
+      reg_read(ADDR_FREE_CELLS, free_cells);
+      $display("victims: %0d cells free after the fill", free_cells);
+
+      // one highest-class packet for each pushout, about as long as the packets it pushes out, into
+      // queues that the fill left empty so that their own threshold admits them
+      reg_write(ADDR_HEADROOM, VICTIM_HEADROOM);
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      idle(10);
+      for (int k = 0; k < 150; k++) begin
+        send_packet(k % 2, top_queue(k % 2, 3), 6);
+        send_gap(k % 2, 6);
+      end
+      wait_ingress();
+      idle(100);
+
+      drain(victims);
+      check_counters(victims);
+      reached = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (victims[q] && model.queues[q].pushed > 0) reached++;
+      end
+      $display("victims: %0d of %0d queues lost cells to pushout", reached, VICTIM_QUEUES);
+      if (reached < VICTIM_QUEUES / 2) begin
+        fail($sformatf("only %0d queues lost cells to pushout", reached));
+      end
+    endtask
+
     task run_headroom();
       localparam int FULL_BANK = 2;
       localparam int TARGET = CLASSES - 1;
@@ -2204,6 +2258,7 @@ module mmu_tb;
       "main_reset": runs.run_main_reset();
       "axi_reset": runs.run_axi_reset();
       "parity": runs.run_parity();
+      "victims": runs.run_victims();
       "random": runs.run_random();
       default: fail({"unknown test ", test_name});
     endcase
