@@ -85,3 +85,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan, and the RTL ties the chain outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot"]
+reason = "AXI4-Lite protection bits; the register file answers every access alike (interface description, AXI4-Lite slave)"
