@@ -104,6 +104,13 @@ only. Writes honour ``s_axi_wstrb``. An access to an address not listed, or a
 write to a read-only register, is answered with SLVERR and changes nothing; a
 read then returns 0.
 
+A write changes its register at a ``clk`` edge n before ``s_axi_bvalid`` is
+raised, and a read of it returns the new value from then on. CONTROL,
+HEADROOM, ALPHA and INJECT pass through one more register at the top and then
+the input register of the selector or bank, which therefore holds the new
+value from edge n + 2. This can be one ``clk`` cycle after ``s_axi_bvalid``
+rises.
+
 ==============  ============  ======  ========  ================================
 Offset          Name          Access  Reset     Content
 ==============  ============  ======  ========  ================================

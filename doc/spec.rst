@@ -193,6 +193,11 @@ of the free count by three cycles. The free counts themselves may lag the
 banks by up to three entries per bank, which only makes admission more
 careful.
 
+The register file lies far from the partitions, so the top registers the
+configuration (CONTROL, HEADROOM, ALPHA and INJECT) once more on its way to
+the selector and the banks. This adds one cycle between a register write and
+its effect (Cornetfish-MMU interface, Registers).
+
 Pushout
 -------
 

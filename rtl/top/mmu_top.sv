@@ -221,11 +221,15 @@ module mmu_top
   logic [BANKS-1:0]                  bank_parity_error;
   logic [BANKS-1:0]                  bank_overflow_error;
   logic [BANKS-1:0]                  inject_parity;
+  logic [BANKS-1:0]                  bank_inject_parity;
 
   // configuration and counters
   logic                              pushout_enable;
   logic [ENTRY_BITS-1:0]             headroom;
   logic [4*CLASSES-1:0]              alpha;
+  logic                              select_pushout_enable;
+  logic [ENTRY_BITS-1:0]             select_headroom;
+  logic [4*CLASSES-1:0]              select_alpha;
   logic                              counter_read_request;
   logic [1:0]                        counter_read_source;
   logic [QUEUE_BITS-1:0]             counter_read_queue;
@@ -534,6 +538,16 @@ module mmu_top
     .counter_read_data    (counter_read_data)
   );
 
+  // the register file sits in a corner of the die, too far from the partition pins for their
+  // input budget, so the configuration is registered once more here and the placer can put these
+  // copies next to the partitions. they have no reset and follow the register file, which has
+  always_ff @(posedge clk) begin
+    select_pushout_enable <= pushout_enable;
+    select_headroom <= headroom;
+    select_alpha <= alpha;
+    bank_inject_parity <= inject_parity;
+  end
+
   // partitions
   victim_select u_select (
     .clk                 (clk),
@@ -541,9 +555,9 @@ module mmu_top
     .scan_en             (scan_en),
     .scan_in             (scan_in[SELECT_SCAN +: SELECT_CHAINS]),
     .scan_out            (scan_out[SELECT_SCAN +: SELECT_CHAINS]),
-    .pushout_enable      (pushout_enable),
-    .headroom            (headroom),
-    .alpha               (alpha),
+    .pushout_enable      (select_pushout_enable),
+    .headroom            (select_headroom),
+    .alpha               (select_alpha),
     .req0_valid          (req0_valid),
     .req0_queue          (req0_queue),
     .req0_start          (req0_start),
@@ -618,7 +632,7 @@ module mmu_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[0 +: BANK_CHAINS]),
     .scan_out       (scan_out[0 +: BANK_CHAINS]),
-    .inject_parity  (inject_parity[0]),
+    .inject_parity  (bank_inject_parity[0]),
     .enq0_valid     (bank_enq0_valid[0]),
     .enq0_op        (bank_enq0_op[0]),
     .enq0_queue     (bank_enq0_queue[0]),
@@ -676,7 +690,7 @@ module mmu_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[BANK_CHAINS +: BANK_CHAINS]),
     .scan_out       (scan_out[BANK_CHAINS +: BANK_CHAINS]),
-    .inject_parity  (inject_parity[1]),
+    .inject_parity  (bank_inject_parity[1]),
     .enq0_valid     (bank_enq0_valid[1]),
     .enq0_op        (bank_enq0_op[1]),
     .enq0_queue     (bank_enq0_queue[1]),
@@ -734,7 +748,7 @@ module mmu_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[2*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out       (scan_out[2*BANK_CHAINS +: BANK_CHAINS]),
-    .inject_parity  (inject_parity[2]),
+    .inject_parity  (bank_inject_parity[2]),
     .enq0_valid     (bank_enq0_valid[2]),
     .enq0_op        (bank_enq0_op[2]),
     .enq0_queue     (bank_enq0_queue[2]),
@@ -792,7 +806,7 @@ module mmu_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[3*BANK_CHAINS +: BANK_CHAINS]),
     .scan_out       (scan_out[3*BANK_CHAINS +: BANK_CHAINS]),
-    .inject_parity  (inject_parity[3]),
+    .inject_parity  (bank_inject_parity[3]),
     .enq0_valid     (bank_enq0_valid[3]),
     .enq0_op        (bank_enq0_op[3]),
     .enq0_queue     (bank_enq0_queue[3]),
