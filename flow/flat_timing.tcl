@@ -11,6 +11,11 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design mmu_top
+
+# with the trees built, the port budgets count from the mean clock arrival
+if {$::env(FLAT_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 
 # the top's parasitics, then one file per partition copy
