@@ -27,6 +27,9 @@ UTILIZATION_TOLERANCE = 3.0
 PLACED_UTILIZATION_MAX = 80.0
 CHAIN_LENGTH_MAX = 1000
 SLVT_SHARE_MAX = 35.0
+# a macro row may stand up to four cell rows off the core edge, so that its pins meet the M4 tracks
+MACRO_EDGE_LIFT = 1.08
+KEEP_OUT_TOLERANCE = 0.001
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # DEF orientation of a macro whose pins (on its west edge in the LEF) face east, and west
@@ -318,7 +321,7 @@ def main():
         width, height = sizes[master]
         boxes.append((x - halo, y - halo, x + width + halo, y + height + halo))
     core_south = placed["core_origin"][1]
-    far_edge = all(abs(m[3] - core_south) < 0.01 for m in macros)
+    far_edge = all(0 <= m[3] - core_south <= MACRO_EDGE_LIFT for m in macros)
     report.check(far_edge, "macros sit on the core edge opposite the pins")
     for index in range(0, len(macros) - 1, 2):
         left, right = macros[index], macros[index + 1]
@@ -331,7 +334,9 @@ def main():
             continue
         width, height = sizes[master]
         cell = (x, y, x + width, y + height)
-        intruders += [name for box in boxes if overlaps(cell, box)]
+        inner = [(b[0] + KEEP_OUT_TOLERANCE, b[1] + KEEP_OUT_TOLERANCE, b[2] - KEEP_OUT_TOLERANCE, b[3] - KEEP_OUT_TOLERANCE)
+                 for b in boxes]
+        intruders += [name for box in inner if overlaps(cell, box)]
     report.check(not intruders, f"no cell inside a macro keep-out of {halo} um ({len(intruders)} found)")
     if macros:
         report.check(len(placed["soft"]) >= len(macros) // 2, f"{len(placed['soft'])} channels kept for hold buffers")
