@@ -179,7 +179,8 @@ def check_scan(report, placed, settings, chain_file, through=0):
     mixed = [index for index, names in clocks.items() if len(names) != 1]
     report.check(not mixed, f"every chain on one clock ({len(mixed)} mixed)")
     sync = settings.get("SCAN_SYNC_PATTERN", "").replace("*", ".*")
-    ends = [i for i, members in chains.items() if members and sync and re.fullmatch(sync, members[-1])]
+    ends = [i for i, members in chains.items()
+            if members and sync and re.fullmatch(sync, members[-1].replace("\\", ""))]
     report.check(not ends, f"no chain ends on a synchronizer's first stage ({len(ends)} do)")
 
 
