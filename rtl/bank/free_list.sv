@@ -416,9 +416,18 @@ module free_list
   assign overflow = 7'(free_total) > recycle_space;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 7'(free_total) <= recycle_space)
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) 7'(free_total) <= recycle_space)
     else $error("recycle fifo overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) int'(link_count) <= int'(alloc_valid[0]) + int'(alloc_valid[1]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) int'(link_count) <= int'(alloc_valid[0]) + int'(alloc_valid[1]))
     else $error("no entry to allocate");
 `endif
 

@@ -543,11 +543,20 @@ module link_scheduler
   assign overflow = write_overflow != '0 || read_overflow != '0;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_overflow == '0)
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) write_overflow == '0)
     else $error("write queue overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_overflow == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) read_overflow == '0)
     else $error("refill read queue overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(walk_issue_valid && walk_request && !walk_grant))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(walk_issue_valid && walk_request && !walk_grant))
     else $error("second walk read while one waits");
 `endif
 

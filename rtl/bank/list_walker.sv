@@ -188,9 +188,18 @@ module list_walker
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_valid |-> state == IDLE)
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start_valid |-> state == IDLE)
     else $error("walk started while another runs");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (state != IDLE && unlink_valid) |-> unlink_queue != queue)
     else $error("unlink on the walked sub-list");
 `endif

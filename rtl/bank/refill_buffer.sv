@@ -130,9 +130,18 @@ module refill_buffer
   assign held_count = held_fill;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && held_fill == 3'(DEPTH) && !pop))
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && held_fill == 3'(DEPTH) && !pop))
     else $error("refill landing buffer overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (taken && taken_direct) |-> arrive_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (taken && taken_direct) |-> arrive_valid)
     else $error("direct landing missing");
 `endif
 

@@ -839,17 +839,26 @@ module sublist_table
   end
 
 `ifndef SYNTHESIS
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // protocol checks on the operations the bank is given
   for (genvar i = 0; i < 2; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       deq_valid[i] |-> seen[OP_DEQ0 + i].control.ready != 2'd0)
       else $error("dequeue without a ready slot");
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (enq_valid[i] && enq_op[i] == ENQ_OP_MARK) |->
         !(spare_read[OP_ENQ0 + i] == '0 && seen[OP_ENQ0 + i].delta == '0 && seen[OP_ENQ0 + i].control.ready == '0)
         && !seen[OP_ENQ0 + i].tstate.pending)
       else $error("mark on an empty sub-list or before the tail read landed");
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       refill_land_valid[i] |->
         refill_land_epoch[i] == seen[OP_REFILL0 + i].control.epoch
           ? seen[OP_REFILL0 + i].control.source != SOURCE_NONE
@@ -858,27 +867,27 @@ module sublist_table
   end
 
   // the top spreads one queue over the banks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     &deq_valid |-> !same_queue[OP_DEQ0][OP_DEQ1])
     else $error("two dequeues of one queue in one cycle");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     &enq_valid |-> !same_queue[OP_ENQ0][OP_ENQ1])
     else $error("two enqueue operations on one queue in one cycle");
 
   // refill landings are alone on their queue
   for (genvar i = 0; i < 2; i++) begin : g_alone
     for (genvar k = OP_PUSH; k < OPS; k++) begin : g_slot
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         refill_land_valid[i] && op_valid[k] |-> !same_queue[OP_REFILL0 + i][k])
         else $error("refill landing meets an operation on its queue");
     end
   end
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     &refill_land_valid |-> !same_queue[OP_REFILL0][OP_REFILL1])
     else $error("two refill landings on one queue");
 
   // up to three dropped refills of a sub-list in flight, so that the epoch does not wrap
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (push_valid && push_op == PUSH_OP_UNLINK && seen[OP_PUSH].control.source != SOURCE_NONE
      && !(spare_read[OP_PUSH] == '0 && seen[OP_PUSH].delta == '0)
      && int'(spare_read[OP_PUSH]) + int'(seen[OP_PUSH].delta) == 1)
@@ -886,7 +895,7 @@ module sublist_table
     else $error("fourth refill dropped before the first landed");
 
   // the next unlink of a sub-list comes four cycles later, so the tail read must be back
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (push_valid && push_op == PUSH_OP_UNLINK) |->
       int'(spare_read[OP_PUSH]) + int'(seen[OP_PUSH].delta) + int'(seen[OP_PUSH].control.ready) != 0
       && !seen[OP_PUSH].tstate.pending)
