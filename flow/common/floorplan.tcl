@@ -55,6 +55,7 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env
 # power grid
 source $::env(PDN_TCL)
 pdngen
+source $::env(FLOW_COMMON)/macro_access.tcl
 
 # scan flops in place of plain ones
 source $::env(SCAN_DIR)/swap.tcl

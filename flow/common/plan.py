@@ -38,9 +38,13 @@ def load(path):
 
 
 class Outline:
-    def __init__(self, core_width, core_height, margin):
+    def __init__(self, core_width, core_height, margin, die_width_step=None):
         self.margin = margin
         self.core_width = snap(core_width, SITE_WIDTH, up=True)
+        if die_width_step:
+            # the die width becomes a whole number of steps; the step and the
+            # margins are whole sites, so the core stays on the site grid
+            self.core_width = round(snap(self.core_width + 2 * margin, die_width_step, up=True) - 2 * margin, 4)
         self.core_height = snap(core_height, 2 * ROW_HEIGHT, up=True)
         self.core = (margin, margin, margin + self.core_width, margin + self.core_height)
         self.die = (0.0, 0.0, self.core[2] + margin, self.core[3] + margin)

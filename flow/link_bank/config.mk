@@ -2,6 +2,8 @@
 CORE_UTILIZATION = 62
 CORE_ASPECT_RATIO = 0.8
 CORE_MARGIN = 1.08
+# whole steps of the top's partition grid, so that the channels there keep their width
+DIE_WIDTH_STEP = 1.728
 MACRO_HALO = 1.5
 MACRO_CHANNEL = 14
 PIN_SIDE = north
@@ -20,4 +22,4 @@ PLACE_DENSITY = 0.70
 
 # scan
 SCAN_MAX_LENGTH = 1000
-SCAN_SYNC_PATTERN = *reset_sync*stage_n*
+SCAN_SYNC_PATTERN = *_reset/stage_n*

@@ -30,6 +30,9 @@ COUNTER_MACRO = "fakeregfile_128x64"
 COUNTER_PIN_CHANNEL = 10.368
 COUNTER_BACK_GAP = 5.184
 COUNTER_WEST = 36.288
+COUNTER_PIN_INSET = 0.012
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
 
 # east-west wiring in the hub band: tracks on M2, M4 and M6, of which half
 # are taken as usable beside rails, straps and vias
@@ -49,12 +52,24 @@ def ceil_to(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
 
+def between_pin_tracks(x, width, orient):
+    """x moved east by under a pitch, so that the counter macro's pin column lies
+    midway between two M5 tracks. A via on a track through the pins puts its M4
+    enclosure against the supply bars just inside them."""
+    column = width - COUNTER_PIN_INSET if orient == "MY" else COUNTER_PIN_INSET
+    tracks = math.ceil((x + column - M5_OFFSET) / M5_PITCH - 0.5 - 1e-9) + 0.5
+    return round(tracks * M5_PITCH + M5_OFFSET - column, 4)
+
+
 def layout(height, bank, select, counter):
     width = round(height * ASPECT, 4)
     hub_low = floor_to(HUB_LOW * height, ROW)
     hub_high = ceil_to(HUB_HIGH * height, ROW)
     monitor_x = MONITOR_CENTER[0] * width
-    monitor_y = MONITOR_CENTER[1] * height
+    # The site is centred on a row boundary, so that its edges lie 0.12 um from
+    # the nearest rails. An edge just above a boundary leaves that row's M2
+    # rail inside the site's obstruction.
+    monitor_y = round(CORE_MARGIN + round((MONITOR_CENTER[1] * height - CORE_MARGIN) / ROW) * ROW, 4)
     monitor = (
         round(monitor_x - MONITOR_SIZE / 2, 4),
         round(monitor_y - MONITOR_SIZE / 2, 4),
@@ -85,9 +100,9 @@ def layout(height, bank, select, counter):
         "u_bank2": (bank2_x, north_y, "MX", bank),
     }
     counters = [
-        (counter_x0, counter_y, "MY"),
-        (counter_x1, counter_y, "R0"),
-        (counter_x2, counter_y, "MY"),
+        (between_pin_tracks(counter_x0, counter[0], "MY"), counter_y, "MY"),
+        (between_pin_tracks(counter_x1, counter[0], "R0"), counter_y, "R0"),
+        (between_pin_tracks(counter_x2, counter[0], "MY"), counter_y, "MY"),
     ]
 
     channels = {
@@ -103,7 +118,7 @@ def layout(height, bank, select, counter):
         "u_bank1 inside the east edge": bank1_x + bank[0] <= width - EDGE,
         "monitor site above the hub band": monitor[1] >= hub_high + MONITOR_GAP,
         "counter macros clear the monitor site": counter_y >= monitor[3] + MONITOR_GAP
-        or counter_x2 + counter[0] + MONITOR_GAP <= monitor[0],
+        or counters[2][0] + counter[0] + MONITOR_GAP <= monitor[0],
         "channels within the limit": all(value <= CHANNEL_LIMIT for value in channels.values()),
     }
     return {
@@ -243,7 +258,7 @@ def main():
     placed = [(name, x, y, orient) for name, (x, y, orient, _) in plan["placements"].items()]
     placed += [(macro["name"], x, y, orient) for macro, (x, y, orient) in zip(counters, plan["counters"])]
     for name, x, y, orient in placed:
-        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:g} {y:g}}} -orientation {orient}\n")
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:g} {y:g}}} -orientation {orient} -exact\n")
         lines.append(f"[[ord::get_db_block] findInst {{{name}}}] setPlacementStatus FIRM\n")
     lines.append("source $::env(LEVEL_DIR)/monitor_site.tcl\n")
     lines += pins.tcl(pin_list)

@@ -29,7 +29,7 @@ def main():
         raise SystemExit("the selector has no macros; this plan places none")
     area = design["stdcell_area"] / utilization
     width = math.sqrt(area / aspect)
-    outline = plan.Outline(width, area / width, margin)
+    outline = plan.Outline(width, area / width, margin, plan.setting("DIE_WIDTH_STEP", 0.0))
 
     ports = plan.order_ports(plan.signal_ports(design), PIN_GROUPS)
     lines = plan.pins_on_edge(ports, outline, side, layer)
