@@ -2,14 +2,15 @@ BUILD ?= build
 THREADS ?= 4
 PARTITIONS = link_bank victim_select
 LEVELS = $(PARTITIONS) mmu_top
-STAGES = synth floorplan place abstract picture
+STAGES = synth floorplan place cts route final gds abstract picture
 
 .PHONY: all partitions cells
-all: partitions
+all: handoff
 
 include tools/sim.mk
 include tools/scan.mk
 -include check.mk
+-include signoff.mk
 -include model/model.mk
 -include flow/mmu_top/top.mk
 
@@ -28,7 +29,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # a partition's name runs all its stages in one pass over the stamps
 .PHONY: $(PARTITIONS)
 $(PARTITIONS):
-	@$(call level_make,$@) place abstract picture
+	@$(call level_make,$@) gds abstract picture
 
 partitions: $(PARTITIONS)
 

@@ -5,7 +5,7 @@ set design $::env(DESIGN_NAME)
 set abstract_dir $::env(OUT)/abstract
 
 read_libraries $corner
-read_db $::env(OUT)/place.odb
+read_db $::env(OUT)/final.odb
 
 # write_timing_model counts the port driver into every arc, so the views are
 # timed from a copy of the constraints without set_driving_cell
@@ -26,9 +26,12 @@ while {[gets $source line] >= 0} {
 close $source
 close $copy
 
+# the port budgets in the constraints count from the built tree
+set ::clock_tree_built 1
+read_spef $::env(OUT)/final.spef
 read_constraints $abstract_dir/${design}_$corner.sdc
+set_propagated_clock [all_clocks]
 set_layers
-estimate_parasitics -placement
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef

@@ -38,3 +38,30 @@ proc report_stage {name} {
   report_design_area >> $reports/${name}_summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
 }
+
+# every corner in one session: setup is repaired at the slow corner and hold
+# at the fast one, and the typical corner is there for the clock slew limit
+proc read_corner_libraries {} {
+  define_corners slow typical fast
+  foreach corner {slow typical fast} {
+    set libs $::env([string toupper $corner]_LIB_FILES)
+    foreach lib $::env(EXTRA_LIB_FILES) {
+      lappend libs [string map [list _slow.lib _$corner.lib] $lib]
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# setup at the slow corner and hold at the fast one
+proc write_figures {path} {
+  set figures [open $path w]
+  foreach {corner side} {slow max fast min} {
+    set scene [sta::find_scene $corner]
+    puts $figures [format "%s %s worst %.1f tns %.1f" $corner $side \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  close $figures
+}

@@ -32,7 +32,7 @@ IMAGE_RESOLUTION ?= 0.15
 export DESIGN_NAME VERILOG_FILES SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_DIR SYNTH_EFFORT SYNTH_GOAL
 export SDC_FILE SDC_INCLUDE_DIR LIB_FILES SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES EXTRA_LIB_FILES TECH_LEF SC_LEF EXTRA_LEF_FILES
 export DONT_USE_CELLS THREADS SET_RC_TCL MAKE_TRACKS PLACE_SITE TAP_CELL_NAME
-export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_CHANNEL PIN_SIDE PIN_LAYER
+export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_WIDTH_STEP MACRO_HALO MACRO_CHANNEL PIN_SIDE PIN_LAYER
 export FLOORPLAN_PLAN PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
 export SCAN_MAX_LENGTH SCAN_SYNC_PATTERN FLOW_COMMON SCAN_DIR OUT LEVEL_DIR SYNTH_NETLIST
 
@@ -55,7 +55,7 @@ endef
 .PHONY: FORCE synth floorplan place abstract picture all
 FORCE:
 
-all: place abstract picture
+all: gds abstract picture
 
 # synthesis
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(EXTRA_LIB_FILES) $(FLOW_COMMON)/levels.mk
@@ -75,10 +75,10 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan, scan swap and power grid
 LEVEL_SCRIPTS = $(wildcard $(LEVEL_DIR)/*.py $(LEVEL_DIR)/*.tcl)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/floorplan.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/floorplan.tcl $(FLOW_COMMON)/macro_access.tcl \
   $(FLOW_COMMON)/plan.py $(FLOORPLAN_PLAN) $(PDN_TCL) $(SCAN_DIR)/swap.tcl $(LEVEL_DIR)/config.mk \
   $(LEVEL_SCRIPTS) $(EXTRA_LEF_FILES) $(EXTRA_LIB_FILES)
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) \
+FLOORPLAN_SETTINGS = $(MACRO_NAMES) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_WIDTH_STEP) $(MACRO_HALO) $(MACRO_CHANNEL) \
   $(PIN_SIDE) $(PIN_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PNR_TOOL_VERSION)
 
 $(OUT)/floorplan.sha: $(SYNTH_NETLIST) FORCE
@@ -108,9 +108,9 @@ $(OUT)/place.odb: $(OUT)/place.sha
 
 place: $(OUT)/place.odb
 
-# abstract for the level above, one session a corner
-$(OUT)/abstract.sha: $(OUT)/place.odb FORCE
-	$(call write_stamp,$(OUT)/place.def $(SDC_FILE) $(FLOW_COMMON)/abstract.tcl,$(PNR_TOOL_VERSION))
+# abstract for the level above, from the routed layout, one session a corner
+$(OUT)/abstract.sha: $(OUT)/final.odb FORCE
+	$(call write_stamp,$(OUT)/final.def $(OUT)/final.spef $(SDC_FILE) $(FLOW_COMMON)/abstract.tcl,$(PNR_TOOL_VERSION))
 
 $(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract.sha
 	@echo "abstract of $(DESIGN_NAME)"
@@ -130,3 +130,4 @@ $(OUT)/place.png: $(OUT)/picture.sha
 	  openroad -threads $(THREADS) -no_splash -exit $(FLOW_COMMON)/picture.tcl > $(OUT)/logs/picture.log 2>&1
 
 picture: $(OUT)/place.png
+-include flow/common/backend.mk

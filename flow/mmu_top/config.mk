@@ -2,9 +2,16 @@
 MACRO_HALO = 1.08
 FLOORPLAN_PLAN = flow/mmu_top/floorplan.py
 EXTRA_LEF_FILES = $(BUILD)/link_bank/abstract/link_bank.lef $(BUILD)/victim_select/abstract/victim_select.lef
+EXTRA_GDS_FILES = $(BUILD)/link_bank/final.gds $(BUILD)/victim_select/final.gds
 
 # power grid
 PDN_TCL = flow/mmu_top/pdn.tcl
+
+# clock tree: aclk enters on its own port, so its tree is delayed to clk's
+CLOCK_FOLLOWERS = aclk:clk
+
+# clk to aclk paths are repaired again on the routed layout, one corner a session
+ECO = 1
 
 # routing layers: only M7 crosses the partitions
 MIN_ROUTING_LAYER = M2
@@ -15,4 +22,4 @@ PLACE_DENSITY = 0.70
 
 # scan
 SCAN_MAX_LENGTH = 1000
-SCAN_SYNC_PATTERN = *reset_sync*stage_n*
+SCAN_SYNC_PATTERN = *_reset*stage_n*
