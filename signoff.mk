@@ -1,0 +1,67 @@
+RELEASE_DIR = build/signoff_work/release
+RELEASE_LEVELS = link_bank victim_select mmu_top
+HANDOFF_DIR = build/handoff
+
+.PHONY: signoff signoff-layouts signoff-steps signoff-summary handoff
+
+# Every level from its sources to GDS, partitions first, then the sign-off
+# command on each level and the project's own checks. Every step runs and is
+# reported, and the target fails if any of them fails.
+signoff:
+	rm -rf $(RELEASE_DIR)
+	@mkdir -p $(RELEASE_DIR)
+	@$(MAKE) --no-print-directory signoff-steps
+	@$(MAKE) --no-print-directory signoff-summary
+
+RELEASE_STEPS = layout-link_bank layout-victim_select layout-mmu_top \
+  $(addprefix signoff-,$(RELEASE_LEVELS)) flat-timing \
+  $(addprefix scan-shift-,$(RELEASE_LEVELS)) $(addprefix xcheck-,$(RELEASE_LEVELS)) \
+  $(addprefix floorplan-,$(RELEASE_LEVELS))
+
+signoff-steps: $(MACRO_VIEW)
+	@step() { \
+	  name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
+	  "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; status=$$?; \
+	  echo "$$status $$(( ($$(date +%s) - start + 59) / 60 ))" > $(RELEASE_DIR)/$$name.status; \
+	  tail -3 $(RELEASE_DIR)/$$name.log; \
+	}; \
+	step layout-link_bank $(MAKE) --no-print-directory gds-link_bank abstract-link_bank; \
+	step layout-victim_select $(MAKE) --no-print-directory gds-victim_select abstract-victim_select; \
+	step layout-mmu_top $(MAKE) --no-print-directory gds-mmu_top; \
+	for level in $(RELEASE_LEVELS); do \
+	  step signoff-$$level signoff run signoff/$$level.toml -j $(THREADS) --out $(RELEASE_DIR)/$$level; \
+	done; \
+	step flat-timing $(MAKE) --no-print-directory flat-timing-mmu_top; \
+	for level in $(RELEASE_LEVELS); do \
+	  step scan-shift-$$level $(MAKE) --no-print-directory scan-shift LEVEL=$$level; \
+	  step xcheck-$$level $(MAKE) --no-print-directory xcheck-$$level; \
+	  step floorplan-$$level python3 flow/check_floorplan.py --level $$level --build $(BUILD) --def $(BUILD)/$$level/final.def; \
+	done
+
+signoff-summary:
+	@failed=0; for step in $(RELEASE_STEPS); do \
+	  status=none; minutes=0; \
+	  test -e $(RELEASE_DIR)/$$step.status && read status minutes < $(RELEASE_DIR)/$$step.status; \
+	  if [ "$$status" = 0 ]; then result=pass; else result="FAIL ($$status)"; failed=$$((failed + 1)); fi; \
+	  verdict=$$(grep -h '^SIGNOFF ' $(RELEASE_DIR)/$$step.log 2>/dev/null | tail -1 | cut -c1-60); \
+	  printf '%-24s %4s min  %s  %s\n' "$$step" "$$minutes" "$$result" "$$verdict"; \
+	done | tee $(RELEASE_DIR)/summary.txt; \
+	failed=$$(grep -c "FAIL (" $(RELEASE_DIR)/summary.txt); echo "$$failed steps failed"; test $$failed = 0
+
+# views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF and
+# constraints of every level
+HANDOFF_CORNERS = slow typical fast
+
+handoff: $(foreach level,$(PARTITIONS),gds-$(level) abstract-$(level)) gds-mmu_top
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in $(RELEASE_LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	@for level in $(PARTITIONS); do \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF_DIR)/$$level/; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF_DIR)/$$level/; done; \
+	done
+	@cp $(BUILD)/mmu_top/plan/pin_order_west.txt $(BUILD)/mmu_top/plan/pin_order_east.txt $(HANDOFF_DIR)/mmu_top/
+	@ls -R $(HANDOFF_DIR) | head -40
