@@ -7,16 +7,17 @@ MACRO_VIEW = build/signoff_work/views/fakeregfile_128x64.lib
 include tools/equiv.mk
 
 # time limits of one step, in minutes
-CHECK_FUNCTION_MINUTES ?= 30
+CHECK_FUNCTION_MINUTES ?= 75
 CHECK_FLOW_MINUTES ?= 45
 CHECK_EARLY_MINUTES ?= 40
 CHECK_FLOORPLAN_MINUTES ?= 10
 CHECK_EQUIV_MINUTES ?= 30
 
-# flow targets as far as each level goes today
-CHECK_FLOW_link_bank = place-link_bank abstract-link_bank
-CHECK_FLOW_victim_select = place-victim_select abstract-victim_select
-CHECK_FLOW_mmu_top = place-mmu_top
+# the flow at full size through detailed routing and stream-out, and the
+# partitions' views from their routed layouts
+CHECK_FLOW_link_bank = gds-link_bank abstract-link_bank
+CHECK_FLOW_victim_select = gds-victim_select abstract-victim_select
+CHECK_FLOW_mmu_top = gds-mmu_top
 
 # Each step runs under a time limit, and its exit status and minutes are kept
 # for the summary. A step never stops make, so that every step is reported.
@@ -58,9 +59,9 @@ $(MACRO_VIEW): signoff/macro_power_view.py
 check-views:
 	$(call run_step,views,2,rm -f $(MACRO_VIEW) && $(MAKE) --no-print-directory -j1 $(MACRO_VIEW))
 
-# sign-off of sources and testbench
+# sign-off of sources, testbench, coverage and mutants
 check-signoff-%: check-views
-	$(call run_step,signoff-$*,$(CHECK_FUNCTION_MINUTES),signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)/$*)
+	$(call run_step,signoff-$*,$(CHECK_FUNCTION_MINUTES),signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)/$*)
 
 # flow at full size
 check-flow-%:
