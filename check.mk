@@ -65,7 +65,8 @@ check-signoff-%: check-views
 
 # flow at full size
 check-flow-%:
-	$(call run_step,flow-$*,$(CHECK_FLOW_MINUTES),$(MAKE) --no-print-directory -j1 THREADS=$(CHECK_THREADS) $(CHECK_FLOW_$*))
+	$(call run_step,flow-$*,$(CHECK_FLOW_MINUTES),$(MAKE) --no-print-directory -j1 THREADS=$(CHECK_THREADS) $(CHECK_FLOW_$*) && \
+	  awk '"'"'$$3 == "worst" && $$4 < 0 { print "negative slack: " $$0; bad = 1 } END { exit bad }'"'"' build/$*/reports/final_figures.txt)
 
 check-floorplan-step-%: check-flow-%
 	$(call run_step,floorplan-$*,$(CHECK_FLOORPLAN_MINUTES),$(MAKE) --no-print-directory -j1 THREADS=$(CHECK_THREADS) check-floorplan-$*)
