@@ -11,9 +11,8 @@ process monitor site), ``u_bank3`` and ``u_bank2``. The south row holds
 with its pin edge, so the north banks are placed mirrored (MX). The plain
 channels between partitions are at most 12 um wide.
 
-The figures below come from the trial placement at ``QUEUES`` = 64 (the
-floorplan run on the netlists of the first bank RTL); they follow the
-partition outlines and move when those change.
+The figures below come from the routed layouts of run R12 (``QUEUES`` = 64);
+they follow the partition outlines and move when those change.
 
 Sizes
 -----
@@ -21,28 +20,30 @@ Sizes
 =============================  ===================  ===============================
 Item                           Value                Source
 =============================  ===================  ===============================
-link_bank outline              200.232 x 160.92 um  62% utilization, height 0.8 W
-victim_select outline          95.796 x 77.22 um    60% utilization, height 0.8 W
+link_bank outline              188.352 x 150.12 um  62% utilization at the floorplan
+victim_select outline          95.04 x 76.14 um     60% utilization at the floorplan
 counter macro                  8.36 x 33.6 um       macro LEF
-top standard cell area         4,623 um2            34,171 cells after synthesis
+top standard cell area         4,566 um2            after synthesis
 partition to die edge (e)      5.184 um             three placement grid steps
 channel between partitions     10.368 um            limit 12 um
 monitor site                   24 x 24 um           centered at 0.30 W, 0.65 H
 =============================  ===================  ===============================
 
-Partition origins lie on a 1.728 um grid, the least common multiple of the
-M3 to M7 track pitches and the site width, so that every partition pin is on
-a top-level track in R0 and in MX.
+Partition origins and widths lie on a 1.728 um grid, the least common
+multiple of the M3 to M7 track pitches and the site width, so that every
+partition pin is on a top-level track in R0 and in MX, and the channels come
+out as whole grid steps.
 
-Two rules set the die. Each row is 0.43 H tall and must hold a bank, so
-0.43 H >= 160.92 + 5.18 and H >= 386.3 um. The monitor site at 0.30 W takes
-one bank's place in the north row, so two banks fit between it and the east
-edge only if 0.70 W >= 12 + 5.18 + 2 x 200.23 + 10.37 + 5.18, that is
-W >= 618.9 um. The south row (two banks, the selector and two channels,
-527.3 um) fits inside that width. The floorplan script steps the height by
-four rows until every rule holds, which gives a die of 620.352 x 387.72 um
-(0.2405 mm2). The top's own cells then use 4.5% of the area left to them,
-so the die is set by the rows and the monitor site, not by the top logic.
+Two rules set the die. Each row is 0.43 H tall and must hold a bank with
+its edge clearance, so 0.43 H >= 150.12 + 6.91 and H >= 365.2 um. The
+monitor site at 0.30 W takes one bank's place in the north row, so two banks
+fit between it and the east edge only if
+0.70 W >= 12 + 5.18 + 2 x 188.35 + 10.37 + 5.18, that is W >= 585.0 um. The
+south row (two banks, the selector and two channels, 492.5 um) fits inside
+that width. The floorplan script steps the height by rows until every rule
+holds, which gives a die of 585.792 x 366.12 um (0.2145 mm2) at an aspect of
+1.600. The top's own cells then use 4.9% of the area left to them, so the
+die is set by the rows and the monitor site, not by the top logic.
 
 Placement
 ---------
@@ -50,26 +51,30 @@ Placement
 =================  ==================  ===========  ================================
 Item               Origin (um)         Orientation  Note
 =================  ==================  ===========  ================================
-u_bank0            50.112, 5.184       R0           farthest bank from the east edge
-u_select           260.928, 88.128     R0           centered at W / 2
-u_bank1            368.064, 5.184      R0
-u_bank3            203.904, 221.184    MX
-u_bank2            414.72, 221.184     MX
-counter macros     36.288, 55.296,     MY, R0, MY   north edge, pins facing
-                   69.12 (y 347.328)
-monitor site       174.106, 240.018    none         placement blockage and
-                                                    M1 to M6 obstructions
-hub band           y 166.59 to 221.13  none         54.5 um tall
+u_bank0            46.656, 6.912       R0           farthest bank from the east edge
+u_select           245.376, 81.216     R0           centered at W / 2
+u_bank1            350.784, 6.912      R0
+u_bank3            193.536, 209.088    MX
+u_bank2            392.256, 209.088    MX
+counter macros     36.328, 55.32,      MY, R0, MY   north edge, pins facing, each
+                   69.16 (y 326.592)                pin column between M5 tracks
+monitor site       163.738, 225.87     none         placement blockage and
+                                                    M1 to M6 obstructions, centered
+                                                    on a row boundary
+hub band           y 157.41 to 208.71  none         51.3 um tall
 =================  ==================  ===========  ================================
 
 About 816 nets cross the middle of the hub band from east to west. Half of
-the M2, M4 and M6 tracks over 54.5 um give 1,751, and a global route of the
-placed top used 4.2% of the resources, with four gcell edges one track over
-the adjusted capacity and free tracks beside them.
+the M2, M4 and M6 tracks over 51.3 um give 1,647, and the global route of
+the top ended without overflow (run R12).
 
 Inside a bank the eight link macros stand along the far edge in facing
 pairs (one mirrored, one not), with a 14 um channel between the pin columns
-of each pair and a soft blockage over it for hold buffers. The bank's pins
+of each pair and a soft blockage over it for hold buffers. The macro row
+stands at y = 2.16 um, the first row height that is a whole number of M4
+pitches, so that the macros' M4 pins lie on tracks. Each pin column lies
+midway between two M5 tracks, and an M5 obstruction 0.076 um wide just inside
+it keeps the router's vias off the macro's supply bars. The bank's pins
 are on the edge toward the hub. The selector's pins are on its north edge.
 
 Pins
@@ -102,8 +107,10 @@ M8         1.6        40        under the bump rows
 M9         1.6        40        under the bump columns
 =========  =========  ========  =================================================
 
-VDD bumps lie on a 40 um grid and VSS bumps on the same grid moved by 20 um
-in x and y, with 16 um pads. Vias from M6 upward use cut pitches of 0.078 um
+VDD bumps lie on a 40 um grid from (22.896, 13.06) um and VSS bumps on the
+same grid moved by 20 um in x and y, 252 bumps in all, with 16 um pads. The
+drop analysis of the sign-off run feeds each supply at three points on M9
+under each pad, at its centre and 7 um to either side. Vias from M6 upward use cut pitches of 0.078 um
 (M6 to M8) and 0.114 um (M8 to M9), at which the kit's cut spacing holds. The
 partitions bring their supplies up on M6.
 
