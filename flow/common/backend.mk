@@ -12,7 +12,8 @@ CLOCK_FOLLOWER_STEP ?= 25
 ROUTE_LAYER_ADJUSTMENT ?= 0.25
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
-# fill and stream out
+# fill and stream out; the merge needs a Python with the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python3
 FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
