@@ -372,3 +372,17 @@ requests accepted per cycle on both links (target 2.0), and cells pushed out
 per cycle (target 1.0). Cells are conserved, so while pushout frees one cell a
 cycle and both ingress links are admitted, only about one egress request a
 cycle can return a cell. The run also reports the dequeued cells per cycle.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ec8c5d7 on. Every level at that commit has been
+synthesized, placed, routed and streamed out, and its open items are listed
+with the sign-off configuration. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the commit names it.
+
+The die outline at the freeze is 585.792 x 366.12 um (0.2145 mm2, aspect
+1.600). It follows from the partition outlines, 188.352 x 150.12 um for
+``link_bank`` and 95.04 x 76.14 um for ``victim_select``, which the floorplan
+sizes at 62% and 60% utilization of their synthesized cells and rounds to the
+top's 1.728 um grid. The derivation is in the floorplan description (Sizes).
