@@ -65,3 +65,9 @@ handoff: $(foreach level,$(PARTITIONS),gds-$(level) abstract-$(level)) gds-mmu_t
 	done
 	@cp $(BUILD)/mmu_top/plan/pin_order_west.txt $(BUILD)/mmu_top/plan/pin_order_east.txt $(HANDOFF_DIR)/mmu_top/
 	@ls -R $(HANDOFF_DIR) | head -40
+
+# the README's picture of the routed top
+.PHONY: readme-picture
+readme-picture: gds-mmu_top
+	@$(call level_make,mmu_top) small-picture
+	cp $(BUILD)/mmu_top/final_small.png runs/mmu_top_final.png

@@ -109,3 +109,12 @@ $(OUT)/final.gds: $(OUT)/gds.sha
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@ > $(OUT)/logs/gds.log 2>&1 || { tail -20 $(OUT)/logs/gds.log; exit 1; })
 
 gds: $(OUT)/final.gds
+
+# a small picture of the routed layout, for the README
+SMALL_IMAGE_RESOLUTION ?= 0.9
+
+$(OUT)/final_small.png: $(OUT)/final.odb $(FLOW_COMMON)/picture.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(OUT)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=$(SMALL_IMAGE_RESOLUTION) \
+	  openroad -threads $(THREADS) -no_splash -exit $(FLOW_COMMON)/picture.tcl > $(OUT)/logs/final_small_picture.log 2>&1
+
+small-picture: $(OUT)/final_small.png

@@ -23,3 +23,7 @@ PLACE_DENSITY = 0.70
 # scan
 SCAN_MAX_LENGTH = 1000
 SCAN_SYNC_PATTERN = *_reset/stage_n*
+
+# repair margin after the tree, in ps: flat timing across the hierarchy read
+# the bank's own paths up to 11 ps worse than the bank alone
+SETUP_MARGIN = 20

@@ -23,3 +23,7 @@ PLACE_DENSITY = 0.70
 # scan
 SCAN_MAX_LENGTH = 1000
 SCAN_SYNC_PATTERN = *_reset*stage_n*
+
+# repair margin after the tree, in ps: flat timing read the egress outputs
+# 12 ps worse than the top with the partitions' views
+SETUP_MARGIN = 15
