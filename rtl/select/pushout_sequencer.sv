@@ -62,6 +62,17 @@ module pushout_sequencer
   output logic                                  walk_known
 );
 
+`ifndef SYNTHESIS
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // the banks give up a walk after 16 steps, so a walk length is at most 64
   localparam int WALK_STEPS = 16;
   localparam int DEPTH_BITS = $clog2(WALK_STEPS);
@@ -146,7 +157,9 @@ module pushout_sequencer
     end
   end
 
-  ready_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready == (!active_valid || last));
+`ifndef SYNTHESIS
+  ready_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ready == (!active_valid || last));
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -344,11 +357,21 @@ module pushout_sequencer
   end
 
   // protocol of the claim and walk answers
-  claim_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) claim_fire |-> length[victim] != '0);
-  ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ack_valid |-> outstanding);
-  walk_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
-  walk_within_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walk_write && walk_known |-> walk_length <= CELL_BITS'(4 * WALK_STEPS));
-  active_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active_valid |-> active_remaining != '0);
+`ifndef SYNTHESIS
+  claim_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) claim_fire |-> length[victim] != '0);
+`endif
+`ifndef SYNTHESIS
+  ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ack_valid |-> outstanding);
+`endif
+`ifndef SYNTHESIS
+  walk_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
+`endif
+`ifndef SYNTHESIS
+  walk_within_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) walk_write && walk_known |-> walk_length <= CELL_BITS'(4 * WALK_STEPS));
+`endif
+`ifndef SYNTHESIS
+  active_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) active_valid |-> active_remaining != '0);
+`endif
 
   // a slot busy with an unlink sends its walk or limit a cycle later
   for (genvar b = 0; b < BANKS; b++) begin : g_slot
