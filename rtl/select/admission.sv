@@ -80,17 +80,6 @@ module admission
   output logic [1:0]                            dec1_count_inc
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int FREE_BITS = ENTRY_BITS + 1;
 
   // the count rows take a link one cycle after its decision, so the links
@@ -553,6 +542,15 @@ module admission
     assign offered[c] = mine ? requests[c] > REQUEST_BITS'(1) : requests[c] != '0;
 
 `ifndef SYNTHESIS
+    // checks start after the first reset, since registers may power up in any state
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     held_request_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) mine |-> requests[c] != '0);
 `endif
   end

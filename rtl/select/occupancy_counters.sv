@@ -34,17 +34,6 @@ module occupancy_counters
   output logic [BANKS-1:0][ENTRY_BITS:0]        free_count
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // links and unlinks come one-hot from registers, so only the dequeues are
   // decoded in the cycle of the update
   logic [QUEUES-1:0] deq0_select;
@@ -105,6 +94,15 @@ module occupancy_counters
 
     // more removals than cells, or more cells than the buffer holds
 `ifndef SYNTHESIS
+    // checks start after the first reset, since registers may power up in any state
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) count_next <= COUNT_BITS'(CELLS));
 `endif
 
@@ -161,9 +159,16 @@ module occupancy_counters
     // a link never takes an entry that the count does not hold, and a bank
     // never frees more entries than it has
 `ifndef SYNTHESIS
+    // checks start after the first reset, since registers may power up in any state
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     free_covers_links: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) free_count[b] >= (ENTRY_BITS + 1)'(taken));
-`endif
-`ifndef SYNTHESIS
     free_within_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       free_count[b] - (ENTRY_BITS + 1)'(taken) + (ENTRY_BITS + 1)'(freed_count[b]) <= (ENTRY_BITS + 1)'(ENTRIES));
 `endif

@@ -52,17 +52,6 @@ module packet_state
   output logic [QUEUES-1:0]                     candidate
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // one decoder per writer
   logic [QUEUES-1:0] back0_select;
   logic [QUEUES-1:0] back1_select;
@@ -175,6 +164,15 @@ module packet_state
     end
 
 `ifndef SYNTHESIS
+    // checks start after the first reset, since registers may power up in any state
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     pushout_or_walk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pushout[q] && walking[q]));
 `endif
 

@@ -62,17 +62,6 @@ module pushout_sequencer
   output logic                                  walk_known
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // the banks give up a walk after 16 steps, so a walk length is at most 64
   localparam int WALK_STEPS = 16;
   localparam int DEPTH_BITS = $clog2(WALK_STEPS);
@@ -158,6 +147,15 @@ module pushout_sequencer
   end
 
 `ifndef SYNTHESIS
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   ready_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ready == (!active_valid || last));
 `endif
 
@@ -359,17 +357,9 @@ module pushout_sequencer
   // protocol of the claim and walk answers
 `ifndef SYNTHESIS
   claim_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) claim_fire |-> length[victim] != '0);
-`endif
-`ifndef SYNTHESIS
   ack_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ack_valid |-> outstanding);
-`endif
-`ifndef SYNTHESIS
   walk_answer_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) walk_done != '0 |-> walk_busy && (walk_done & walk_seen) == '0);
-`endif
-`ifndef SYNTHESIS
   walk_within_steps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) walk_write && walk_known |-> walk_length <= CELL_BITS'(4 * WALK_STEPS));
-`endif
-`ifndef SYNTHESIS
   active_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) active_valid |-> active_remaining != '0);
 `endif
 

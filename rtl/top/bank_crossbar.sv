@@ -112,17 +112,6 @@ module bank_crossbar
   output logic                              hold_egress
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int ENQUEUE_DELAY = 4;
   localparam int DEQUEUE_DELAY = 4;
 
@@ -399,15 +388,18 @@ module bank_crossbar
 
   // a bank answers every operation the crossbar expects back
 `ifndef SYNTHESIS
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_enqueue_answered0 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) enqueue_last_admit[0] |-> enqueue_answered[0]);
-`endif
-`ifndef SYNTHESIS
   a_enqueue_answered1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) enqueue_last_admit[1] |-> enqueue_answered[1]);
-`endif
-`ifndef SYNTHESIS
   a_dequeue_answered0 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) dequeue_last_issued[0] |-> dequeue_answered[0]);
-`endif
-`ifndef SYNTHESIS
   a_dequeue_answered1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) dequeue_last_issued[1] |-> dequeue_answered[1]);
 `endif
 

@@ -19,17 +19,6 @@ module event_counters
   output logic                              clear_running
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int SOURCES = 3;
   localparam int LOW_BITS = 4;
   localparam int HIGH_BITS = 32 - LOW_BITS;
@@ -303,6 +292,15 @@ module event_counters
     assign read_stage_low[source] = stage_low;
 
 `ifndef SYNTHESIS
+    // checks start after the first reset, since registers may power up in any state
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     a_carry_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) wrap |-> !carry_valid[carry_write]);
 `endif
   end

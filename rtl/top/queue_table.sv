@@ -55,17 +55,6 @@ module queue_table
   output logic [QUEUES-1:0]                 nonempty
 );
 
-`ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   localparam int EVENTS = 4 * BANKS;
   localparam int GROUPS = QUEUES / 16;
   localparam int GROUP_BITS = QUEUE_BITS - 4;
@@ -487,6 +476,15 @@ module queue_table
   assign nonempty = row_ready;
 
 `ifndef SYNTHESIS
+  // checks start after the first reset, since registers may power up in any state
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_one_claim : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) claim_valid |-> !claim_pending && !claim_stage_valid);
 `endif
 
