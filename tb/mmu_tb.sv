@@ -12,6 +12,11 @@ module mmu_tb;
   localparam int STUCK_LIMIT = 400;
   localparam int HEADROOM_RESET = 32;
 
+  // rst_n passes two synchronizer stages and the top's registered copy, and each partition registers it once
+  // more, so outputs and responses are judged again only six cycles after rst_n falls
+  localparam int RESET_SETTLE = 6;
+  localparam int AXI_RESET_SETTLE = 3;
+
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
   localparam logic [15:0] ADDR_HEADROOM = 16'h0008;
@@ -548,7 +553,7 @@ module mmu_tb;
       last_aresetn = aresetn;
       if (!aresetn) begin
         axi_reset_fall = acycle;
-        stray_until = acycle + 3;
+        stray_until = acycle + AXI_RESET_SETTLE;
         aw_pending = 0;
         w_pending = 0;
         ar_pending = 0;
@@ -568,8 +573,8 @@ module mmu_tb;
     end
 
     // readies fenced by either reset and the counter clear
-    if ((!aresetn && acycle >= axi_reset_fall + 3) || (aresetn && acycle <= axi_reset_rise) ||
-        in_main_reset(6)) begin
+    if ((!aresetn && acycle >= axi_reset_fall + AXI_RESET_SETTLE) || (aresetn && acycle <= axi_reset_rise) ||
+        in_main_reset(RESET_SETTLE)) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
         fail($sformatf("AXI readies %b during a reset or the counter clear",
                        {s_axi_awready, s_axi_wready, s_axi_arready}));
@@ -697,7 +702,7 @@ module mmu_tb;
       last_rst_n = rst_n;
       if (!rst_n) begin
         reset_fall = now;
-        ignore_until = now + 6;
+        ignore_until = now + RESET_SETTLE;
         model.reset(now);
         ingress_pending0.delete();
         ingress_pending1.delete();
@@ -708,7 +713,7 @@ module mmu_tb;
       end
     end
 
-    if (in_main_reset(6)) begin
+    if (in_main_reset(RESET_SETTLE)) begin
       if ({ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready} !== 4'b0000) begin
         fail($sformatf("link readies %b during the main reset or the counter clear",
                        {ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready}));
@@ -1198,7 +1203,7 @@ module mmu_tb;
       logic [QUEUES-1:0] all = '1;
       logic [QUEUES-1:0] checked = '0;
 
-      start_bench(9000);
+      start_bench(14000);
       model.expect_admit = 1;
       model.strict_bank = 1;
       reg_write(ADDR_CONTROL, 0);
@@ -1259,6 +1264,8 @@ module mmu_tb;
       check_counters(checked);
       check_free_cells();
       reg_check(ADDR_STATUS, 0, 32'h3);
+
+      queue_rows();
     endtask
 
     task run_pushout();
@@ -1267,13 +1274,14 @@ module mmu_tb;
       int drops_seen;
       int drops_before;
 
-      start_bench(14000);
+      start_bench(28000);
       model.allow_pushout = 1;
       reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
       reg_write(ADDR_HEADROOM, 1536);
 
       // victims filled while thresholds are high
       for (int k = 0; k < 60; k++) send_packet(0, 8, 6);
+      send_packet(0, 8, 130);
       for (int k = 0; k < 40; k++) send_packet(1, 17, 5);
       send_packet(1, 2, 160);
       send_packet(0, 40, 120);
@@ -1364,6 +1372,8 @@ module mmu_tb;
       end
       $display("pushed out: queue 8 %0d, 17 %0d, 40 %0d, 48 %0d", model.queues[8].pushed, model.queues[17].pushed,
                model.queues[40].pushed, model.queues[48].pushed);
+
+      pushout_cases();
     endtask
 
     // every queue below the highest class becomes a victim in turn, so that pushout and the length walk
@@ -1415,7 +1425,7 @@ module mmu_tb;
         if (victims[q] && model.queues[q].pushed > 0) reached++;
       end
       $display("victims: %0d of %0d queues lost cells to pushout", reached, VICTIM_QUEUES);
-      if (reached < VICTIM_QUEUES / 2) begin
+      if (reached < VICTIM_QUEUES) begin
         fail($sformatf("only %0d queues lost cells to pushout", reached));
       end
     endtask
@@ -1622,7 +1632,7 @@ module mmu_tb;
       bit storm_running;
       int reads;
 
-      start_bench(9000);
+      start_bench(16000);
 
       // reset values
       reg_check(ADDR_ID, 32'h434D_4D55);
@@ -1755,6 +1765,16 @@ module mmu_tb;
         fail("a high-class packet was dropped at headroom with a victim below it");
       end
       reg_check(counter_address(ADDR_PUSHOUTS, VICTIM), 10);
+
+      // a class-3 arrival finds the same victim through the classes below it
+      send_packet(0, 3, 2);
+      wait_ingress();
+      idle(100);
+      if (model.queues[3].admitted != 2) begin
+        fail("a class-3 packet was dropped at headroom with a victim of class 1");
+      end
+      reg_check(counter_address(ADDR_PUSHOUTS, VICTIM), 20);
+      checked[3] = 1;
       checked[CLASSES - 1] = 1;
       checked[2 * CLASSES - 1] = 1;
       checked[VICTIM] = 1;
@@ -1798,6 +1818,8 @@ module mmu_tb;
       drain(checked | storm);
       check_counters(checked);
       check_free_cells();
+
+      threshold_probes();
     endtask
 
     // packets of one to four cells, link 0 on even queues and link 1 on odd ones
@@ -1819,7 +1841,7 @@ module mmu_tb;
       int finished;
       int accepts;
 
-      start_bench(7000);
+      start_bench(9000);
       for (int q = 0; q < 32; q++) used[q] = 1;
       used[40] = 1;
       used[41] = 1;
@@ -1904,6 +1926,17 @@ module mmu_tb;
       wait_ingress();
       drain(used);
       check_counters(used);
+      check_free_cells();
+
+      // a reset while every queue holds cells in every bank, then every queue again
+      for (int q = 0; q < QUEUES; q++) send_packet(q % 2, q, 5);
+      wait_ingress();
+      main_reset(10);
+      idle(CLEAR_CYCLES + 4);
+      wait_ready();
+      for (int q = 0; q < QUEUES; q++) send_packet((q + 1) % 2, q, 5);
+      wait_ingress();
+      drain('1);
       check_free_cells();
     endtask
 
@@ -2087,6 +2120,330 @@ module mmu_tb;
       end
     endtask
 
+    // a single-cell packet whose admission is known from the threshold alone
+    task probe_admission(int link, int queue, bit admit, string reason);
+      int linked = model.queues[queue].admitted;
+      int dropped = model.queues[queue].drops[link];
+      send_packet(link, queue, 1);
+      wait_ingress();
+      if (admit && model.queues[queue].admitted != linked + 1) begin
+        fail($sformatf("queue %0d: probe dropped, %s", queue, reason));
+      end
+      if (!admit && model.queues[queue].drops[link] != dropped + 1) begin
+        fail($sformatf("queue %0d: probe linked, %s", queue, reason));
+      end
+    endtask
+
+    // every queue takes a packet on each link with gaps between its cells, so that its own rows in the
+    // selector and the banks carry the packet from cell to cell
+    task queue_rows();
+      localparam int LENGTH = 6;
+      logic [QUEUES-1:0] all = '1;
+
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      // cells of one queue arrive 32 cycles apart, long after the previous one reached the rows
+      for (int turn = 0; turn < 2; turn++) begin
+        for (int k = 0; k < LENGTH; k++) begin
+          for (int q = 0; q < QUEUES; q++) begin
+            send_cell((q + turn) % 2, q, k == 0, k == LENGTH - 1);
+          end
+        end
+      end
+      wait_ingress();
+      idle(20);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (model.cells_held(q) != 2 * LENGTH) begin
+          fail($sformatf("queue %0d holds %0d cells, expected %0d", q, model.cells_held(q), 2 * LENGTH));
+        end
+      end
+      drain(all);
+      check_free_cells();
+
+      // with one cell in the buffer and the headroom just below a full bank, every packet is dropped
+      // whole and the rows keep it dropped from cell to cell
+      model.expect_admit = 0;
+      send_packet(0, 0, 1);
+      wait_ingress();
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      for (int turn = 0; turn < 2; turn++) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int q = 0; q < QUEUES; q++) begin
+            send_cell((q + turn) % 2, q, k == 0, k == 3);
+          end
+        end
+      end
+      wait_ingress();
+      check_counters(all);
+
+      // the end cell of a dropped packet on link 0 closes it for a start cell on link 1 in the same cycle
+      send_cell(0, 12, 1, 0);
+      wait_ingress();
+      reg_write(ADDR_HEADROOM, 0);
+      idle(20);
+      begin
+        int linked = model.queues[12].admitted;
+        send_cell(0, 12, 0, 1);
+        send_packet(1, 12, 1);
+        wait_ingress();
+        if (model.queues[12].admitted != linked + 1) begin
+          fail("a start cell on link 1 was dropped behind the end of a dropped packet on link 0");
+        end
+      end
+      drain(all);
+      model.expect_admit = 1;
+      reg_write(ADDR_HEADROOM, HEADROOM_RESET);
+    endtask
+
+    // one queue of each class probed far above and below its threshold, then just below it
+    task threshold_probes();
+      localparam int FILL = 200;
+      localparam int STEP = 8;
+      int probe[CLASSES] = '{40, 57, 10, 27, 52, 5, 38, 23};
+      logic [QUEUES-1:0] all = '1;
+      logic [QUEUES-1:0] probed = '0;
+
+      reg_write(ADDR_CONTROL, 0);
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      drain(all);
+      model.expect_admit = 1;
+
+      // fill with thresholds out of the way
+      for (int c = 0; c < CLASSES; c++) begin
+        probed[probe[c]] = 1;
+        for (int k = 0; k < FILL / 40; k++) send_packet(c % 2, probe[c], 40);
+      end
+      wait_ingress();
+      idle(20);
+      model.expect_admit = 0;
+
+      // alpha 1/64 puts every probe queue at least 5 cells past its threshold, and alpha 1/4 at least
+      // 8 cells short of it. Each step adds 8 cells, so the distance to the threshold takes several
+      // values in its low bits
+      for (int step = 0; step < 4; step++) begin
+        reg_write(ADDR_ALPHA, alpha_word(0, 0, 0));
+        idle(20);
+        for (int c = 0; c < CLASSES; c++) begin
+          int free = CELLS - model.cells_used();
+          int held = model.cells_held(probe[c]);
+          if (held < free / 64 + 5) begin
+            fail($sformatf("queue %0d holds %0d cells, too few for a threshold of %0d", probe[c], held, free / 64));
+          end
+          probe_admission(c % 2, probe[c], 0, $sformatf("%0d cells over a threshold of %0d", held, free / 64));
+        end
+        reg_write(ADDR_ALPHA, alpha_word(2, 2, 0));
+        idle(20);
+        for (int c = 0; c < CLASSES; c++) begin
+          int free = CELLS - model.cells_used();
+          int held = model.cells_held(probe[c]);
+          if (held + 8 > free / 16) begin
+            fail($sformatf("queue %0d holds %0d cells, too many for a threshold of %0d", probe[c], held, free / 16));
+          end
+          probe_admission((c + 1) % 2, probe[c], 1, $sformatf("%0d cells under a threshold of %0d", held, free / 16));
+        end
+        reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+        idle(20);
+        for (int c = 0; c < CLASSES; c++) begin
+          send_packet(c % 2, probe[c], STEP - 1);
+        end
+        wait_ingress();
+      end
+
+      // each probe queue in turn filled to three cells under its threshold at alpha 1/4, inside the
+      // window where the rows compare the low bits
+      for (int c = 0; c < CLASSES; c++) begin
+        int held = model.cells_held(probe[c]);
+        int free = CELLS - model.cells_used();
+        int target = held;
+        while (target + 4 <= (free - (target + 1 - held)) / 16) target++;
+        reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+        send_packet(c % 2, probe[c], target - held);
+        wait_ingress();
+        reg_write(ADDR_ALPHA, alpha_word(2, 2, 0));
+        idle(20);
+        free = CELLS - model.cells_used();
+        probe_admission(c % 2, probe[c], 1, $sformatf("%0d cells under a threshold of %0d", target, free / 16));
+      end
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+
+      drain(probed);
+      check_counters(probed);
+      check_free_cells();
+
+
+      // link 0 takes bank 3 down to the headroom, and a start cell on link 1 in the same cycle sees it
+      begin
+        int first = -1;
+        int second = -1;
+        int filled = 0;
+        int linked;
+        int dropped;
+        reg_write(ADDR_HEADROOM, 0);
+        for (int q = 0; q < QUEUES; q++) begin
+          if (model.queues[q].enqueue_bank == BANKS - 1 && filled < 8) begin
+            send_packet(filled % 2, q, 1);
+            filled++;
+          end
+        end
+        wait_ingress();
+        if (model.bank_used[BANKS - 1] != filled) begin
+          fail($sformatf("bank %0d holds %0d cells after %0d were sent to it", BANKS - 1, model.bank_used[BANKS - 1], filled));
+        end
+        for (int q = 0; q < QUEUES; q++) begin
+          if (model.queues[q].enqueue_bank == BANKS - 1 && first < 0) first = q;
+          if (model.queues[q].enqueue_bank == 0 && second < 0) second = q;
+        end
+        reg_write(ADDR_HEADROOM, ENTRIES - model.bank_used[BANKS - 1] - 1);
+        idle(20);
+        linked = model.queues[first].admitted;
+        dropped = model.queues[second].drops[1];
+        send_packet(0, first, 1);
+        send_packet(1, second, 1);
+        wait_ingress();
+        if (model.queues[first].admitted != linked + 1 || model.queues[second].drops[1] != dropped + 1) begin
+          fail($sformatf("bank %0d at the headroom after link 0: queue %0d on link 0 linked %0d, queue %0d on link 1 dropped %0d",
+                         BANKS - 1, first, model.queues[first].admitted - linked, second,
+                         model.queues[second].drops[1] - dropped));
+        end
+        drain(all);
+        check_free_cells();
+      end
+    endtask
+
+    // pushout counter of a queue since the last call of pushout_base
+    int pushout_before[QUEUES];
+
+    task pushout_base();
+      logic [31:0] data;
+      for (int q = 0; q < QUEUES; q++) begin
+        reg_read(counter_address(ADDR_PUSHOUTS, q), data);
+        pushout_before[q] = data;
+      end
+    endtask
+
+    task check_pushouts(int queue, int expected);
+      logic [31:0] data;
+      reg_read(counter_address(ADDR_PUSHOUTS, queue), data);
+      if (data - pushout_before[queue] != expected) begin
+        fail($sformatf("queue %0d: %0d cells pushed out, expected %0d", queue, data - pushout_before[queue], expected));
+      end
+    endtask
+
+    task pushout_cases();
+      logic [QUEUES-1:0] all = '1;
+
+      reg_write(ADDR_HEADROOM, 0);
+      drain(all);
+      pushout_base();
+
+      // a queue is pushed out, walked and pushed out again. Its walk follows the short walk of a higher
+      // queue and is picked from below the turn, the start cell it must find lies in bank 3, and the
+      // arrivals come on link 1 alone
+      model.allow_pushout = 1;
+      reg_write(ADDR_CONTROL, 1);
+      for (int pair = 0; pair < 2; pair++) begin
+        int higher = pair == 0 ? 44 : 36;
+        int lower = pair == 0 ? 28 : 18;
+        reg_write(ADDR_HEADROOM, 0);
+        reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+        drain(all);
+        send_packet(0, higher, 8);
+        send_packet(0, higher, 200);
+        send_packet(1, lower, 50);
+        send_packet(1, lower, 50 + (BANKS - 1 - model.queues[lower].enqueue_bank + BANKS) % BANKS);
+        send_packet(1, lower, 50);
+        send_packet(1, lower, 10);
+        wait_ingress();
+        reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+        reg_write(ADDR_HEADROOM, ENTRIES - 1);
+        idle(20);
+        for (int k = 0; k < 3; k++) begin
+          int arrival = CLASSES * k + CLASSES - 1;
+          int linked = model.queues[arrival].admitted;
+          send_packet(1, arrival, 2);
+          wait_ingress();
+          idle(200);
+          if (model.queues[arrival].admitted != linked + 2) begin
+            fail($sformatf("queue %0d: highest-class packet dropped with a victim below it", arrival));
+          end
+        end
+        check_pushouts(higher, 200);
+        check_pushouts(lower, 60);
+      end
+
+      // of two victims in different classes the larger excess goes first and the other follows. Queue 0
+      // is also the queue that link 0 names while idle
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      drain(all);
+      for (int k = 0; k < 3; k++) send_packet(0, 0, 45);
+      send_packet(1, 17, 100);
+      send_packet(1, 17, 64);
+      wait_ingress();
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      send_packet(1, CLASSES - 1, 2);
+      wait_ingress();
+      idle(200);
+      check_pushouts(17, 64);
+      check_pushouts(0, 0);
+      send_packet(1, 2 * CLASSES - 1, 2);
+      wait_ingress();
+      idle(200);
+      check_pushouts(17, 64);
+      check_pushouts(0, 45);
+
+      // requests left over when pushout is disabled find a new victim, and nothing is claimed
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      drain(all);
+      for (int k = 0; k < 14; k++) begin
+        send_packet(0, 24, 10);
+        send_packet(1, 25, 10);
+      end
+      wait_ingress();
+      reg_write(ADDR_ALPHA, 32'h9999_9910);
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      for (int k = 0; k < 3; k++) begin
+        send_packet(0, CLASSES * k + CLASSES - 1, 1);
+        send_packet(1, CLASSES * (k + 3) + CLASSES - 1, 1);
+      end
+      wait_ingress();
+      idle(100);
+      reg_write(ADDR_CONTROL, 0);
+      idle(20);
+      reg_write(ADDR_ALPHA, 32'h9999_9900);
+      idle(200);
+      check_pushouts(25, 0);
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_CONTROL, 1);
+
+      // a tail packet longer than a bank keeps its length through a dropped start cell, and is pushed
+      // out whole
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      drain(all);
+      send_packet(0, 6, ENTRIES + 1);
+      wait_ingress();
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      idle(20);
+      probe_admission(1, 6, 0, "a tail packet far over the threshold");
+      reg_write(ADDR_HEADROOM, ENTRIES - ENTRIES / 4);
+      idle(20);
+      send_packet(0, 2 * CLASSES - 1, 2);
+      wait_ingress();
+      idle(ENTRIES + 200);
+      check_pushouts(6, ENTRIES + 1);
+      reg_write(ADDR_HEADROOM, 0);
+      drain(all);
+      check_counters(all);
+      check_free_cells();
+    endtask
+
     task run_random();
       int queue_list[$];
       logic [QUEUES-1:0] used = '0;
@@ -2154,14 +2511,17 @@ module mmu_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     cycle_limit = 1000;
     now = 0;
-    last_rst_n = 0;
-    last_aresetn = 0;
-    reset_fall = 8;
+    // both resets are low from the start, and the first step takes that as an assertion like any later
+    // one, because a gate-level start leaves random values in the output registers until the reset
+    // reaches them
+    last_rst_n = 1;
+    last_aresetn = 1;
+    reset_fall = 0;
     reset_rise = 0;
-    axi_reset_fall = 4;
+    axi_reset_fall = 0;
     axi_reset_rise = 0;
-    ignore_until = 0;
-    stray_until = 0;
+    ignore_until = RESET_SETTLE;
+    stray_until = AXI_RESET_SETTLE;
     bound_queue = -1;
     scan_en = 0;
     scan_in = '0;
