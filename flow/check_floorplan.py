@@ -109,7 +109,10 @@ def read_def(path):
             routing_blockages.setdefault(match.group(1), []).append(
                 [float(value) / scale for value in match.groups()[1:]])
     layers = set(re.findall(r"^\s+\+ (?:ROUTED|NEW|FIXED) (M\d)", content, re.M))
-    layers |= set(re.findall(r"\+ LAYER (M\d)", content))
+    # the non-default rules name every layer whether or not a wire uses it
+    wiring = re.sub(r"^NONDEFAULTRULES.*?^END NONDEFAULTRULES", "", content, flags=re.S | re.M)
+    layers |= set(re.findall(r"\+ LAYER (M\d)", wiring))
+    layers |= set(re.findall(r"^\s+NEW (M\d)", wiring, re.M))
     return {"die": die, "components": components, "pins": pins, "core_origin": core,
             "soft": soft, "hard": hard, "routing_blockages": routing_blockages, "layers": layers,
             "text": content}
