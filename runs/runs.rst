@@ -8,19 +8,40 @@ clock is ideal and hold is read on the slow view. Overflow and DRC count
 are blank until a run reaches global or detailed routing. Slow-corner figures
 rest on the abstract SRAM timing model and are estimates in that respect.
 
-===  =======  =============  =========  ========  ========  =========  ========  ===  ==========  ===============================
-Run  Commit   Level          Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  =======  =============  =========  ========  ========  =========  ========  ===  ==========  ===============================
-S1   b4d4cf2  all            synthesis                                                            Sizing from the first synthesis
-S2   b52abfb  all            synthesis                                                            Sizing from the first synthesis
-P1   3d722d6  link_bank      placement  +39.6     0.0       +16.3                                 Bank rework for timing and area
-P1   3d722d6  victim_select  placement  +41.3     0.0       +14.7                     4,270
-P2   b52abfb  link_bank      placement  +40.7     0.0       +15.6                     17,439      Bank rework for timing and area
-P2   b52abfb  victim_select  placement  +41.3     0.0       +14.7                     4,270
-P2   b52abfb  mmu_top        placement  +26.0     0.0       +28.9                     125,588
-B1   3d722d6  mmu_top        testbench                                                            Testbench at the trial netlist
-B2   b52abfb  mmu_top        testbench                                                            Testbench at the trial netlist
-===  =======  =============  =========  ========  ========  =========  ========  ===  ==========  ===============================
+===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
+Run  Commit    Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
+S1   b4d4cf2   all            synthesis                                                               Sizing from the first synthesis
+S2   b52abfb   all            synthesis                                                               Sizing from the first synthesis
+P1   3d722d6   link_bank      placement     +39.6     0.0       +16.3                                 Bank rework for timing and area
+P1   3d722d6   victim_select  placement     +41.3     0.0       +14.7                     4,270
+P2   b52abfb   link_bank      placement     +40.7     0.0       +15.6                     17,439      Bank rework for timing and area
+P2   b52abfb   victim_select  placement     +41.3     0.0       +14.7                     4,270
+P2   b52abfb   mmu_top        placement     +26.0     0.0       +28.9                     125,588
+B1   3d722d6   mmu_top        testbench                                                               Testbench at the trial netlist
+B2   b52abfb   mmu_top        testbench                                                               Testbench at the trial netlist
+B3   2766ffb   mmu_top        testbench                                                               Testbench at the trial netlist
+R5   c8cd4a5   link_bank      route         +25.6     0.0       +10.6      0         0                Clock trees, routing and stream-out
+R11  1e0749f   victim_select  final         +24.9     0.0       +8.9       0         0    4,427       Clock trees, routing and stream-out
+R11  1e0749f   link_bank      final         +3.8      0.0       +9.3       0         0    17,718
+R12  1e0749f   mmu_top        final         +4.9      0.0       +13.2      0         0    126,904
+F1   fa37874   all            flat, placed  +13.6               -3.8                                  Flat timing across the hierarchy
+F2   4947edd   all            flat, routed  -7.1                +8.9
+R13  0e1afbb   link_bank      final         +7.1      0.0       +10.9      0         0    17,783      Flat timing across the hierarchy
+R13  0e1afbb   mmu_top        final         +14.9     0.0       +14.5      0         0    126,952
+F3   0e1afbb   all            flat, routed  +4.2      0.0       +8.9                                  Flat timing across the hierarchy
+V1   1e0749f   victim_select  sign-off      +32.6               +7.4                 0                Sign-off runs
+L1   1e0749f   link_bank      sign-off      +17.2               +8.6                                  Sign-off runs
+L2   1e0749f   link_bank      sign-off      +6.6                +8.9                                  Sign-off runs
+T1   1e0749f   mmu_top        sign-off      +9.5                                                      Sign-off runs
+V2   0e1afbb   victim_select  sign-off      +32.6     0.0       +7.4                 0    4,399       Sign-off runs
+M1   c389333   all            testbench                                                               Sign-off runs
+B5   c389333   mmu_top        testbench                                                               Sign-off runs
+I1   dbe80f3   victim_select  drop                                                                    Sign-off runs
+T2   c389333   mmu_top        sign-off                                                                Sign-off runs
+===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
-The area column is the core's placed standard-cell and macro area as the
-placer reports it.
+The area column is the placed standard-cell and macro area as the placer
+reports it. Sign-off rows give the command's own setup and hold slack; the
+flat rows the flat timing script's. The commit is the one that holds the
+sources the run was made from.

@@ -1,0 +1,18 @@
+name,figure,value
+victim_select,bench_dequeue_latency_cycles,9
+victim_select,bench_dequeue_rate,2
+victim_select,bench_dequeued_cell_rate,1
+victim_select,bench_enqueue_rate,2
+victim_select,bench_free_list_enqueue_rate,2
+victim_select,bench_pushout_rate,0.969
+victim_select,cell_area_um2,4399.08
+victim_select,core_area_um2,6871.26
+victim_select,die_area_um2,7236.35
+victim_select,excepted_endpoints,0
+victim_select,exceptions,2
+victim_select,hold_slack_ns,0.007423
+victim_select,period_ns,0.851
+victim_select,setup_slack_ns,0.032592
+victim_select,synth_cells,28182
+victim_select,timed_endpoints,17320
+victim_select,wire_length_um,195824
