@@ -87,15 +87,16 @@ First review
      - The plan counted ten registers, so a response came in cycle 10.
      - high
      - Nine register stages; the response is on the port in cycle 9.
-     - every dequeuing run prints ``dequeue_latency_cycles``; routed timing
-       reports each stage's slack to ``u_bank0``
+     - every dequeuing run prints ``dequeue_latency_cycles``; flat routed
+       timing reports each stage's slack to ``u_bank0`` (run F3)
    * - R9
      - The macro Liberty's placeholder internal power plus the added 2.5 mW
        gives 8.8 mW per macro.
      - medium
      - Power runs read a copy of the macro Liberty without its internal
        power; power and IR figures are marked as estimates.
-     - first power run at each level
+     - the top's sign-off power run (T1, passed); the selector's power run
+       stops on the macro power entry, and the bank's has not run
    * - R10
      - Partition port budgets were left to the project's own scripts,
        though the sign-off command judges them at each level.
@@ -103,7 +104,8 @@ First review
      - Budgets stand in each partition's sign-off configuration; the
        project's own script checks only that both sides of each boundary
        fit in one cycle.
-     - each partition's sign-off run and the boundary budget check
+     - each partition's sign-off slack check (V2, L2) and the budget check
+       of flat timing (runs F1 to F3)
 
 Second reading
 --------------
