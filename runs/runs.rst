@@ -39,6 +39,8 @@ M1   c389333   all            testbench                                         
 B5   c389333   mmu_top        testbench                                                               Sign-off runs
 I1   dbe80f3   victim_select  drop                                                                    Sign-off runs
 T2   c389333   mmu_top        sign-off                                                                Sign-off runs
+SC1  07ddbd7   all            scan shift                                                              Scan shift and four-state reset runs
+X1   07ddbd7   all            four-state                                                              Scan shift and four-state reset runs
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
