@@ -33,7 +33,7 @@ macro) and are estimates in that respect.
 | SLVT share | at most 35% of cells | 7.0% bank, 12.8% selector, 7.8% top (routed) | R13 |
 | Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 | R13 |
 | Channels between partitions | at most 12 um | 10.368 um | R13 |
-| Cells | about 310,000 | 407,964 synthesized at QUEUES = 64 (4 x 86,203 + 28,182 + 33,020) | R13 |
+| Cells | about 310,000 | 406,014 synthesized at QUEUES = 64 (4 x 86,203 + 28,182 + 33,020) | R13 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R13 |
 | Router DRC | none | 0 at every level; sign-off drc passed on victim_select | R13, V2 |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | victim_select 1.43% (own vectorless estimate, open); bank and top not yet measured | I1 |
