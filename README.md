@@ -78,6 +78,12 @@ are listed in `tools/README.rst`.
   running before the first reset) was fixed afterwards and not run again; its
   power and drop runs stop on the locked macro power entry, which names a
   macro the selector does not hold (`tool:` rows in `signoff/pending`).
+- The top's whole run T2 passed the netlist simulation in 11 of 22 items. The
+  runs from one random register fill (seed 2) stop on a selector assertion in
+  the first cycles: the top's reset synchronizer powers up random, a one-cycle
+  low glitch arms the assertions, and they then check state that the real
+  reset has not yet cleared. Arming them only after several reset cycles is
+  the next RTL change.
 - The bank's last whole run (L1) was on the layout before the slew repair and
   the 20 ps repair margin; slack and electrical passed on the repaired layout
   (L2), and no whole run has been made on the final one. The top's whole run
