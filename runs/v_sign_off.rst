@@ -89,3 +89,17 @@ mmu_top        97.2%   95.5%     23 (76.7%)       15 (75%)
 Run B5 is the bench of that commit: all 11 runs pass, with enqueue and
 dequeue rates of 2.000, a round trip of 9 cycles to every bank and a sampled
 pushout rate of 0.969.
+
+Run T2 (the final layouts of run R13, testbench of commit c389333) passed,
+as far as it had gone at the time of this record, lock, size, structure,
+design, equivalence, bench (15 of 15), coverage, rtl, placement and grid.
+Its netlist simulation passed 11 of 22 items::
+
+  FAIL  gatesim      11 of 22 items passed
+          fail synth/test=workload: fails from seed2: %Error: occupancy_counters.sv:106:
+          Assertion failed in mmu_tb.dut.u_u_select.u_occupancy.g_queue[63].count_in_range
+
+With one random register fill the top's reset synchronizer powers up low for
+a cycle and then high, which arms the assertions before the real reset has
+cleared the state they check. Arming them only after several consecutive
+reset cycles is the next change.
