@@ -188,11 +188,19 @@ module list_walker
   end
 
 `ifndef SYNTHESIS
-  // checks start after the first reset, since registers may power up in any state
-  logic reset_seen = 1'b0;
+  // checks start once the reset has been low for eight cycles in a row, since registers
+  // may power up in any state: a netlist's reset synchronizer and the registered copies
+  // behind it can hold a few random low cycles ahead of the real reset, which would
+  // otherwise arm the checks on state that no reset has cleared
+  logic       reset_seen = 1'b0;
+  logic [3:0] reset_low_cycles = 4'd0;
 
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_cycles <= 4'd0;
+    end else if (reset_low_cycles != 4'd7) begin
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end

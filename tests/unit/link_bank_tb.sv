@@ -838,7 +838,8 @@ module link_bank_tb;
       seed_cycles = 6000;
     end
 
-    repeat (4) @(negedge clk);
+    // ten cycles low, past the eight that the design's checks wait for before they arm
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     idle_cycles(2);
 

@@ -1321,8 +1321,11 @@ module victim_select_tb;
     rst_n = 1'b0;
     clear_stimulus();
     model_step();
-    @(negedge clk);
-    model_step();
+    // eight cycles low, which the design's checks wait for before they arm
+    repeat (8) begin
+      @(negedge clk);
+      model_step();
+    end
     @(negedge clk);
     rst_n = 1'b1;
     model_step();
