@@ -127,6 +127,7 @@ Offset          Name          Access  Reset     Content
 0x0018          PARITY_ERRS   RO      0         link parity errors seen
 0x001C          INJECT        WO      0         bit b: invert the parity bit of
                                                 bank b's next field write
+0x0020          PUSHOUTS_ALL  RO      0         cells pushed out of every queue
 0x1000 + 4q     DROPS0[q]     RO      0         cells of queue q dropped on
                                                 ingress link 0
 0x1400 + 4q     DROPS1[q]     RO      0         cells of queue q dropped on

@@ -25,6 +25,7 @@ module mmu_tb;
   localparam logic [15:0] ADDR_FREE_CELLS = 16'h0014;
   localparam logic [15:0] ADDR_PARITY_ERRS = 16'h0018;
   localparam logic [15:0] ADDR_INJECT = 16'h001C;
+  localparam logic [15:0] ADDR_PUSHOUTS_ALL = 16'h0020;
   localparam logic [15:0] ADDR_DROPS0 = 16'h1000;
   localparam logic [15:0] ADDR_DROPS1 = 16'h1400;
   localparam logic [15:0] ADDR_PUSHOUTS = 16'h1800;
@@ -1046,33 +1047,29 @@ module mmu_tb;
       return real'(count) / real'(cycles);
     endfunction
 
-    // sum of the counters, and the mean cycle at which they were sampled; the order is shuffled so
-    // that it does not follow the order in which victims are chosen
-    task sum_pushouts(int order[$], output longint total, output real sampled);
+    // every read of the total is sampled at the same distance from its address handshake, so two
+    // reads give the exact count between their handshakes
+    task read_pushouts(output longint total, output int sampled);
       logic [31:0] data;
-      total = 0;
-      sampled = 0.0;
-      foreach (order[k]) begin
-        reg_read(counter_address(ADDR_PUSHOUTS, order[k]), data);
-        total += data;
-        sampled += read_accept_cycle;
-      end
-      sampled = sampled / order.size();
+      reg_read(ADDR_PUSHOUTS_ALL, data);
+      total = data;
+      sampled = read_accept_cycle;
     endtask
 
     task run_workload();
       logic [QUEUES-1:0] class7 = class_mask(CLASSES - 1, CLASSES - 1);
       logic [QUEUES-1:0] checked = '0;
       int victim_list[$];
-      int order[$];
       int top_packets;
       logic [31:0] free_cells;
       int cycles;
       longint pushed_before;
       longint pushed_after;
-      real sampled_before;
-      real sampled_after;
+      int sampled_before;
+      int sampled_after;
       real pushout_rate;
+      longint pushed_total;
+      logic [31:0] counter_value;
 
       start_bench(16000);
       model.allow_pushout = 1;
@@ -1122,24 +1119,18 @@ module mmu_tb;
       end
       idle(100);
 
-      // measured window, pushout counters read at its start and its end; entry numbering keeps every ready high
+      // measured window, pushout total read at its start and its end; entry numbering keeps every ready high
       open_window();
-      order = victim_list;
-      for (int k = order.size() - 1; k > 0; k--) begin
-        int other = random_below(k + 1);
-        int swap = order[k];
-        order[k] = order[other];
-        order[other] = swap;
-      end
-      sum_pushouts(order, pushed_before, sampled_before);
+      read_pushouts(pushed_before, sampled_before);
       while (now - window_start < 2500) @(posedge clk);
       close_window(cycles);
-      sum_pushouts(order, pushed_after, sampled_after);
-      pushout_rate = real'(pushed_after - pushed_before) / (sampled_after - sampled_before);
+      read_pushouts(pushed_after, sampled_after);
+      pushout_rate = real'(pushed_after - pushed_before) / real'(sampled_after - sampled_before);
+      $display("%0d cells pushed out in %0d cycles", pushed_after - pushed_before, sampled_after - sampled_before);
       $display("window of %0d cycles from cycle %0d", cycles, window_start);
       $display("FIGURE enqueue_rate %.3f", rate(window_ingress, cycles));
       $display("FIGURE dequeue_rate %.3f", rate(window_egress, cycles));
-      $display("FIGURE pushout_rate %.3f", pushout_rate);
+      $display("FIGURE pushout_rate %.4f", pushout_rate);
       $display("FIGURE dequeued_cell_rate %.3f", rate(window_cells, cycles));
       if (ingress_fifo0.size() == 0 || ingress_fifo1.size() == 0) begin
         fail("the workload ran out of ingress traffic inside the window");
@@ -1154,6 +1145,16 @@ module mmu_tb;
       end
       drain(checked);
       check_counters(checked);
+
+      // the total against the queues' counters, once pushout has stopped
+      reg_write(ADDR_CONTROL, 0);
+      idle(200);
+      pushed_total = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        reg_read(counter_address(ADDR_PUSHOUTS, q), counter_value);
+        pushed_total += counter_value;
+      end
+      reg_check(ADDR_PUSHOUTS_ALL, 32'(pushed_total));
       reg_check(ADDR_STATUS, 0, 32'h3);
       if (window_ready_low != 0) begin
         fail($sformatf("a link ready was low in %0d cycles of the workload window", window_ready_low));
@@ -1692,9 +1693,10 @@ module mmu_tb;
       check_write_error(counter_address(ADDR_DROPS0, 3), 7);
       check_write_error(counter_address(ADDR_DROPS1, QUEUES - 3), 7);
       check_write_error(counter_address(ADDR_PUSHOUTS, QUEUES - 1), 7);
-      check_write_error(16'h0020, 1);
+      check_write_error(ADDR_PUSHOUTS_ALL, 1);
+      check_write_error(16'h0024, 1);
       check_write_error(16'h0FFC, 1);
-      check_read_error(16'h0020);
+      check_read_error(16'h0024);
       check_read_error(16'h0FFC);
       check_read_error(16'h0800);
       check_read_error(counter_address(ADDR_PUSHOUTS, QUEUES));

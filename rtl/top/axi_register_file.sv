@@ -37,6 +37,7 @@ module axi_register_file
   input  logic [CELL_BITS:0]      free_cells,
   input  logic [BANKS-1:0]        parity_error,
   input  logic [BANKS-1:0]        overflow_error,
+  input  logic                    pushout_event,
   output logic [BANKS-1:0]        inject_parity,
 
   // counter reads
@@ -59,6 +60,7 @@ module axi_register_file
   localparam logic [15:0] ADDRESS_FREE_CELLS = 16'h0014;
   localparam logic [15:0] ADDRESS_PARITY_ERRS = 16'h0018;
   localparam logic [15:0] ADDRESS_INJECT = 16'h001C;
+  localparam logic [15:0] ADDRESS_PUSHOUTS_ALL = 16'h0020;
 
   logic                   main_blocked;
   logic                   main_blocked_clk;
@@ -88,6 +90,8 @@ module axi_register_file
   logic                   overflow_sticky;
   logic [CELL_BITS:0]     free_cells_seen;
   logic [31:0]            parity_added;
+  logic                   pushout_seen;
+  logic [31:0]            pushout_total;
 
   logic                   read_request;
   logic                   read_is_counter;
@@ -247,6 +251,17 @@ module axi_register_file
     end
   end
 
+  // cells pushed out of every queue
+  always_ff @(posedge clk) begin
+    if (!main_reset_n) begin
+      pushout_seen <= 1'b0;
+      pushout_total <= '0;
+    end else begin
+      pushout_seen <= pushout_event;
+      pushout_total <= pushout_total + 32'(pushout_seen);
+    end
+  end
+
   // read decode
   assign read_request = (read_toggle != read_served) & ~read_busy;
   assign read_is_counter = (read_address[15:12] == 4'h1) & (read_address[11:10] != 2'd3)
@@ -266,6 +281,7 @@ module axi_register_file
       ADDRESS_FREE_CELLS:  read_value = 32'(free_cells_seen);
       ADDRESS_PARITY_ERRS: read_value = parity_count;
       ADDRESS_INJECT:      read_value = '0;
+      ADDRESS_PUSHOUTS_ALL: read_value = pushout_total;
       default:             read_listed = 1'b0;
     endcase
   end

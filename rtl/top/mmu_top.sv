@@ -531,6 +531,7 @@ module mmu_top
     .parity_error         (bank_parity_error),
     .overflow_error       (bank_overflow_error),
     .inject_parity        (inject_parity),
+    .pushout_event        (pushout_event_valid),
     .counter_read_request (counter_read_request),
     .counter_read_source  (counter_read_source),
     .counter_read_queue   (counter_read_queue),

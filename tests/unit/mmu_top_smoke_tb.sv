@@ -660,7 +660,8 @@ module mmu_top_smoke_tb #(
     expect_write(16'h0010, 32'hFFFFFFFF, 4'b1111, SLVERR);
     expect_write(16'h1004, 32'hFFFFFFFF, 4'b1111, SLVERR);
     expect_write(16'h0020, 32'hFFFFFFFF, 4'b1111, SLVERR);
-    expect_read(16'h0020, 32'h00000000, SLVERR);
+    expect_read(16'h0020, 32'h00000000, OKAY);
+    expect_read(16'h0024, 32'h00000000, SLVERR);
     expect_read(16'h0002, 32'h00000000, SLVERR);
     expect_read(16'h1C00, 32'h00000000, SLVERR);
     if (QUEUES < PORT_QUEUES) begin
