@@ -1,5 +1,7 @@
 BUILD ?= build
-THREADS ?= 4
+# synthesis and layout results depend on the thread count, so it is fixed here
+# whatever the caller passes
+override THREADS := 4
 LEVEL_DIR ?= flow/$(LEVEL)
 OUT = $(BUILD)/$(LEVEL)
 FLOW_COMMON = flow/common
