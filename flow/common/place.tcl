@@ -8,11 +8,23 @@ set_layers
 # first placement, for the scan order
 global_placement -density $::env(PLACE_DENSITY)
 
+# registers of the listed output ports are held beside their ports, where
+# the placer left them near their inputs and the output budget ran short
+set port_registers [expr {[info exists ::env(PORT_REGISTERS)] && $::env(PORT_REGISTERS) ne ""}]
+if {$port_registers} {
+  source $::env(FLOW_COMMON)/port_registers.tcl
+}
+
 # scan chains by location
 source $::env(SCAN_DIR)/stitch.tcl
 
 # timing-driven placement
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+if {$port_registers} {
+  foreach inst $::port_register_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 
 # the functional constraints hold scan_en at 0, and port buffering and repair

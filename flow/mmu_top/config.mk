@@ -17,8 +17,11 @@ ECO = 1
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
-# placement
+# placement: the queues' nonempty flags are registered in the hub, and flat
+# timing found their 265 um run to the east edge 31 ps over the output budget,
+# so their registers are placed beside the ports
 PLACE_DENSITY = 0.70
+PORT_REGISTERS = egr_nonempty*
 
 # scan
 SCAN_MAX_LENGTH = 1000
