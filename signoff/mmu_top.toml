@@ -74,12 +74,6 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins and released through reset_sync in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift through the synchronizer flops"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
