@@ -380,7 +380,9 @@ module free_list
     end
   end
 
-  // ready entries for the ingress hold, summed into a register first
+  // Ready entries for the ingress hold, summed into a register first. A chain counts as
+  // behind only while it can still fill its prefetch: one whose prefetch is full moves
+  // only when allocation takes from it, which a hold raised on its account would stop.
   logic [7:0] ready_total;
   logic       chains_behind;
 
@@ -391,7 +393,8 @@ module free_list
     behind = 1'b0;
     for (int m = 0; m < MACROS; m++) begin
       ready = ready + 8'(prefetch_fill[m]);
-      behind = behind || chain_count[m] != '0 || chain_popping[m];
+      behind = behind || (chain_count[m] != '0 && prefetch_fill[m] < 3'(PREFETCH_DEPTH))
+               || chain_popping[m];
     end
     if (watermark <= (ENTRY_BITS + 1)'(ENTRIES - READY_LEVEL)) begin
       ready = ready + 8'(READY_LEVEL);
