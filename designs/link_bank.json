@@ -42,7 +42,8 @@
       "+test=axi_reset",
       "+test=parity",
       "+test=victims",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=walks"
     ],
     "instance": "dut.u_bank0"
   },

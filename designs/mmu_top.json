@@ -52,7 +52,8 @@
       "+test=axi_reset",
       "+test=parity",
       "+test=victims",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=walks"
     ]
   },
   "spec": "doc/spec.rst",

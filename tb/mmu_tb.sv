@@ -1429,6 +1429,173 @@ module mmu_tb;
       if (reached < VICTIM_QUEUES) begin
         fail($sformatf("only %0d queues lost cells to pushout", reached));
       end
+
+      leftover_requests();
+      mark_behind_tail();
+    endtask
+
+    function int last_cell_in(int queue, int bank);
+      queue_record record = model.queues[queue];
+      for (int k = record.packets.size() - 1; k >= 0; k--) begin
+        for (int c = record.packets[k].cells.size() - 1; c >= record.packets[k].dequeued; c--) begin
+          if (record.packets[k].cells[c] >> ENTRY_BITS == bank) return record.packets[k].cells[c];
+        end
+      end
+      return -1;
+    endfunction
+
+    // A truncation mark on a queue with a long sub-list in the bank of its last linked cell writes the
+    // next field of the entry before that cell, from the prev pointer of the queue's row. The bank is
+    // chosen so that bit 6 of that entry is 0. Queues below the highest class then fill the next bank,
+    // whose free count the packet's end cell finds at zero.
+    task mark_behind_tail();
+      localparam int MARKED = 47;
+      logic [QUEUES-1:0] lower = class_mask(0, CLASSES - 2);
+      logic [QUEUES-1:0] marked = '0;
+      int pointer[QUEUES];
+      int full;
+      int left;
+      int truncations;
+
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+
+      // another queue of the highest class gives up head cells, until the queue is well under its threshold
+      while (model.cells_held(MARKED) + 200 >= 8 * (CELLS - model.cells_used())) begin
+        dequeue(0, CLASSES - 1);
+        dequeue(1, CLASSES - 1);
+        wait_egress();
+      end
+      idle(20);
+
+      // the last entries handed out all have bit 6 set, so single cells take freed ones until the bank
+      // that the pointer names has such a tail
+      for (int k = 0; k < 4 * BANKS && last_cell_in(MARKED, model.queues[MARKED].enqueue_bank) % 128 >= 64; k++) begin
+        send_packet(1, MARKED, 1);
+        wait_ingress();
+      end
+      send_cell(1, MARKED, 1, 0);
+      wait_ingress();
+
+      full = (model.queues[MARKED].enqueue_bank) % BANKS;
+      left = ENTRIES - model.bank_used[full];
+      // each pushed out cell stepped its queue's pointer back
+      foreach (pointer[q]) pointer[q] = (q + model.queues[q].admitted - model.queues[q].pushed) % BANKS;
+      for (int round = 0; round < 4 * BANKS && left > 0; round++) begin
+        for (int q = 0; q < QUEUES && left > 0; q++) begin
+          if (lower[q] && (full - pointer[q] + BANKS) % BANKS == round % BANKS) begin
+            send_packet(q % 2, q, round % BANKS + 1);
+            pointer[q] = (full + 1) % BANKS;
+            left--;
+          end
+        end
+      end
+      wait_ingress();
+      if (model.bank_used[full] != ENTRIES) begin
+        fail($sformatf("bank %0d holds %0d cells, not full", full, model.bank_used[full]));
+      end
+
+      truncations = model.truncations;
+      send_cell(1, MARKED, 0, 1);
+      wait_ingress();
+      if (model.truncations != truncations + 1) begin
+        fail($sformatf("queue %0d: the end cell at full bank %0d truncated no packet", MARKED, full));
+      end
+      marked[MARKED] = 1;
+      marked[CLASSES - 1] = 1;
+      drain(lower | marked);
+      check_counters(marked);
+      check_free_cells();
+    endtask
+
+    // Requests left when pushout is disabled. Queue 0 is the only victim while the arrivals come, and the
+    // other queues below the highest class hold open packets. Once pushout is off those packets close over
+    // the smallest threshold, so that every such queue would be a victim, and no queue may be claimed.
+    task leftover_requests();
+      localparam int LONG = 20;
+      localparam int FREE_LEFT = 90;
+      logic [QUEUES-1:0] lower = class_mask(0, CLASSES - 2);
+      logic [31:0] total_before;
+      int filler;
+
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      idle(20);
+      send_packet(0, 0, LONG);
+      for (int q = 1; q < QUEUES; q++) begin
+        if (lower[q]) send_cell(q % 2, q, 1, 0);
+      end
+      wait_ingress();
+      filler = CELLS - model.cells_used() - FREE_LEFT;
+      for (int k = 0; k < filler; k++) send_packet(k % 2, top_queue(k % 2, 3), 1);
+      wait_ingress();
+      $display("victims: %0d cells free before the leftover requests", CELLS - model.cells_used());
+
+      reg_write(ADDR_ALPHA, 32'h9000_0000);
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      reg_read(ADDR_PUSHOUTS_ALL, total_before);
+      model.expect_admit = 0;
+      for (int k = 0; k < 8; k++) begin
+        send_packet(0, top_queue(0, 3), 1);
+        send_packet(1, top_queue(1, 3), 1);
+      end
+      wait_ingress();
+      idle(10);
+      reg_write(ADDR_CONTROL, 0);
+      idle(10);
+      for (int q = 1; q < QUEUES; q++) begin
+        if (lower[q]) send_cell(q % 2, q, 0, 1);
+      end
+      wait_ingress();
+      idle(300);
+      reg_check(ADDR_PUSHOUTS_ALL, total_before + LONG);
+
+      reg_write(ADDR_HEADROOM, 0);
+      idle(20);
+      reg_write(ADDR_CONTROL, 1);
+      drain(lower);
+      check_counters(lower & class_mask(0, 1));
+      check_free_cells();
+
+      // every bank still answers walks: queue 0 loses its tail packet, and after a walk the packet before it
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      send_packet(0, 0, 6);
+      send_packet(0, 0, 8);
+      send_packet(0, 0, 4);
+      wait_ingress();
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      reg_read(ADDR_PUSHOUTS_ALL, total_before);
+      for (int k = 0; k < 2; k++) begin
+        send_packet(k, top_queue(k, 3), 1);
+        wait_ingress();
+        idle(200);
+      end
+      reg_check(ADDR_PUSHOUTS_ALL, total_before + 12);
+      reg_write(ADDR_HEADROOM, 0);
+      drain(lower);
+
+      // a victim that holds only its tail packet is claimed while egress link 0 asks for the next queue
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      send_packet(0, 2, 12);
+      wait_ingress();
+      reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      reg_read(ADDR_PUSHOUTS_ALL, total_before);
+      egress_fixed[0] = 3;
+      egress_mode[0] = EGRESS_FIXED;
+      send_packet(1, top_queue(1, 3), 1);
+      wait_ingress();
+      idle(100);
+      egress_list();
+      wait_egress();
+      reg_check(ADDR_PUSHOUTS_ALL, total_before + 12);
+      reg_write(ADDR_HEADROOM, 0);
+      drain(lower);
+      check_counters(lower & class_mask(0, 0));
     endtask
 
     task run_headroom();
@@ -2446,6 +2613,150 @@ module mmu_tb;
       check_free_cells();
     endtask
 
+    // While no entry has been freed since the reset, a bank hands out its entries in order, so
+    // the next cell linked into a bank takes the entry equal to the bank's cell count. Padding
+    // on a queue of the highest class brings that count to the residue, and the queue then gets
+    // a packet of 8 cells starting at that entry and a tail packet of 4 behind it.
+    task place_packets(int link, int queue, int base, int bank, int residue, int modulus);
+      localparam int PAD = QUEUES - 1;
+      int steps = (bank - (model.queues[queue].enqueue_bank + base) % BANKS + BANKS) % BANKS;
+      int needed;
+      int start_cell;
+
+      send_packet(link, queue, base + steps);
+      wait_ingress();
+      needed = (residue - model.bank_used[bank] % modulus + modulus) % modulus;
+      if (needed > 0) begin
+        send_packet(link, PAD, (bank - model.queues[PAD].enqueue_bank + BANKS) % BANKS + 1 + BANKS * (needed - 1));
+        wait_ingress();
+      end
+      send_packet(link, queue, 8);
+      send_packet(link, queue, 4);
+      wait_ingress();
+      start_cell = model.cell_at(queue, base + steps);
+      if (start_cell >> ENTRY_BITS != bank || start_cell % ENTRIES % modulus != residue) begin
+        fail($sformatf("queue %0d: packet starts at cell %0d, not at an entry of bank %0d that is %0d mod %0d",
+                       queue, start_cell, bank, residue, modulus));
+      end
+    endtask
+
+    // single-cell packets on a queue every other cycle until one is linked, then a packet of 40
+    task link_during_walk(int link, int queue);
+      int linked = model.queues[queue].admitted;
+      while (model.queues[queue].admitted == linked) begin
+        send_packet(link, queue, 1);
+        send_gap(link, 1);
+        wait_ingress_room(link, 0);
+        if (now > cycle_limit - 1000) return;
+      end
+      send_packet(link, queue, 40);
+      wait_ingress();
+    endtask
+
+    // Pushout and walks at chosen places. Two queues of class 1 each lose a long tail packet, fall
+    // below their threshold and take new cells, which end their walks early. Then two victims lose
+    // their tail packet and, after a walk, the packet before it. The first victim's start cell lies
+    // one step deep in bank 3, in the upper half of macro 5, and the second's was linked through
+    // enqueue slot 0 into macro 7. Egress link 0 asks for queue 9 while queue 8 is claimed.
+    task run_walks();
+      localparam int FIRST = 8;
+      localparam int SECOND = 10;
+      localparam int ARRIVAL = 15;
+      localparam int PARITY_QUEUE = 30;
+      int interrupted[2] = '{17, 25};
+      int tail_length[2] = '{80, 78};
+      logic [QUEUES-1:0] all = '1;
+      logic [QUEUES-1:0] checked = '0;
+      int linked;
+      int parity_before;
+      logic [31:0] count;
+
+      start_bench(9000);
+      model.allow_pushout = 1;
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+
+      place_packets(1, FIRST, 200, BANKS - 1, 13, 16);
+      place_packets(0, SECOND, 150, 1, 7, 8);
+      for (int k = 0; k < 2; k++) begin
+        send_packet(k, interrupted[k], 50);
+        send_packet(k, interrupted[k], tail_length[k]);
+      end
+      wait_ingress();
+
+      // class 1 alone over the threshold, and the headroom lowered once each arrival is decided
+      reg_write(ADDR_ALPHA, 32'h9999_9909);
+      idle(20);
+      model.expect_admit = 0;
+      for (int k = 0; k < 2; k++) begin
+        reg_write(ADDR_HEADROOM, ENTRIES - 1);
+        idle(10);
+        send_packet(1, ARRIVAL, 2);
+        wait_ingress();
+        reg_write(ADDR_HEADROOM, 0);
+        link_during_walk(0, interrupted[k]);
+        idle(200);
+        reg_check(counter_address(ADDR_PUSHOUTS, interrupted[k]), tail_length[k]);
+      end
+
+      // classes 0 and 2: five arrivals take the two packets of each victim, and the last finds none
+      reg_write(ADDR_ALPHA, 32'h9999_9090);
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      egress_fixed[0] = FIRST + 1;
+      egress_mode[0] = EGRESS_FIXED;
+      linked = model.queues[ARRIVAL].admitted;
+      for (int k = 0; k < 5; k++) begin
+        send_packet(1, ARRIVAL, 2);
+        wait_ingress();
+        idle(200);
+      end
+      egress_list();
+      wait_egress();
+      reg_check(counter_address(ADDR_PUSHOUTS, FIRST), 12);
+      reg_check(counter_address(ADDR_PUSHOUTS, SECOND), 12);
+      if (model.queues[ARRIVAL].admitted != linked + 8) begin
+        fail($sformatf("%0d arrivals linked, expected 4 with a victim each", (model.queues[ARRIVAL].admitted - linked) / 2));
+      end
+
+      // a parity error on the refill that a slow dequeue starts into the second ready slot
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      idle(20);
+      reg_read(ADDR_PARITY_ERRS, count);
+      parity_before = count;
+      for (int k = 0; k < 2 * BANKS; k++) send_packet(0, PARITY_QUEUE, 1);
+      wait_ingress();
+      idle(30);
+      reg_write(ADDR_INJECT, 1 << (PARITY_QUEUE % BANKS));
+      idle(10);
+      send_packet(0, PARITY_QUEUE, 1);
+      wait_ingress();
+      idle(30);
+      model.parity_allowance = 1;
+      for (int k = 0; k <= 2 * BANKS; k++) begin
+        dequeue(0, PARITY_QUEUE);
+        dequeue_gap(0, 30);
+      end
+      wait_egress();
+      if (model.parity_seen != 1) begin
+        fail($sformatf("queue %0d: %0d cells returned with a parity error, expected 1", PARITY_QUEUE, model.parity_seen));
+      end
+      reg_check(ADDR_PARITY_ERRS, parity_before + 1);
+
+      drain(all);
+      checked[FIRST] = 1;
+      checked[FIRST + 1] = 1;
+      checked[SECOND] = 1;
+      checked[interrupted[0]] = 1;
+      checked[interrupted[1]] = 1;
+      checked[PARITY_QUEUE] = 1;
+      checked[ARRIVAL] = 1;
+      checked[QUEUES - 1] = 1;
+      check_counters(checked);
+      check_free_cells();
+    endtask
+
     task run_random();
       int queue_list[$];
       logic [QUEUES-1:0] used = '0;
@@ -2622,6 +2933,7 @@ module mmu_tb;
       "parity": runs.run_parity();
       "victims": runs.run_victims();
       "random": runs.run_random();
+      "walks": runs.run_walks();
       default: fail({"unknown test ", test_name});
     endcase
     runs.wait_quiet();
