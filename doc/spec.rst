@@ -281,7 +281,9 @@ one per macro, each with its own prefetch, so that pops in different macros
 run in parallel.
 
 The bank raises ``hold_ingress`` when the entries ready to hand out run low
-while more are on its chains, or when a write queue passes its ingress level.
+while a chain with room in its prefetch still holds entries, or when a write
+queue passes its ingress level. A chain whose prefetch is full holds no
+ingress, since it moves only when allocation takes from that prefetch.
 It raises ``hold_egress`` when a read queue passes its backlog limit or a
 write queue passes its egress level. The top lowers the matching ready
 outputs. Reads and writes always drain, so neither hold can deadlock. The
