@@ -95,15 +95,23 @@ if {[llength $detached] > 0} {
   if {[llength $leaves] == 0} {
     error "no leaf of the register tree is left for the register file clock pins"
   }
+  # one macro a leaf: two macros' clock pins on one leaf slowed its edges
+  # until the registers beside them missed their minimum pulse width at SS
   set attached [open $reports/cts_macro_clocks.txt w]
+  set leaf_owner [dict create]
   foreach pair $detached {
     lassign $pair iterm port
+    set macro [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
     set best 0
     foreach leaf $leaves {
       lassign $leaf net x y root
       if {$root ne $port} {
+        continue
+      }
+      set leaf_name [$net getName]
+      if {[dict exists $leaf_owner $leaf_name] && [dict get $leaf_owner $leaf_name] ne $macro} {
         continue
       }
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -116,6 +124,7 @@ if {[llength $detached] > 0} {
       error "no leaf of the $port tree is left for [[$iterm getInst] getName]"
     }
     $iterm connect $nearest
+    dict set leaf_owner [$nearest getName] $macro
     puts $attached [format "%s/%s %s %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
       [$nearest getName] [ord::dbu_to_microns $best]]
   }
