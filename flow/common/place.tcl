@@ -32,6 +32,27 @@ estimate_parasitics -placement
 # gets its port buffer and tree
 unset_case_analysis [get_ports scan_en]
 buffer_ports
+
+# timing repair removes buffers it finds idle, port buffers among them, so
+# levels that set KEEP_PORT_BUFFERS hold the net between each signal port
+# and its buffer
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    set_dont_touch [get_nets -of_objects $port]
+    incr held
+  }
+  puts "port buffers: $held port nets held"
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 source $::env(SCAN_DIR)/enable_tree.tcl

@@ -23,6 +23,10 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.70
 PORT_REGISTERS = egr_nonempty*
 
+# setup repair removed the buffer of rst_n, which sign-off's port buffer
+# check wants at every port, so the port nets are held
+KEEP_PORT_BUFFERS = 1
+
 # scan
 SCAN_MAX_LENGTH = 1000
 SCAN_SYNC_PATTERN = *_reset*stage_n*
