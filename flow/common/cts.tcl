@@ -95,10 +95,15 @@ if {[llength $detached] > 0} {
   if {[llength $leaves] == 0} {
     error "no leaf of the register tree is left for the register file clock pins"
   }
-  # one macro a leaf: two macros' clock pins on one leaf slowed its edges
-  # until the registers beside them missed their minimum pulse width at SS
+  # Each macro gets a buffer of its own beside the leaf buffer it is nearest
+  # to, on the same parent net, so it is clocked at the leaf's stage without
+  # loading the leaf. Hung on a leaf, two macros' clock pins slowed its
+  # edges until its registers missed their minimum pulse width at SS, and
+  # one macro's still took the leaf over the clock slew limit at TT.
   set attached [open $reports/cts_macro_clocks.txt w]
   set leaf_owner [dict create]
+  set macro_nets [dict create]
+  set macro_buffer [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
   foreach pair $detached {
     lassign $pair iterm port
     set macro [[$iterm getInst] getName]
@@ -123,10 +128,22 @@ if {[llength $detached] > 0} {
     if {$nearest eq ""} {
       error "no leaf of the $port tree is left for [[$iterm getInst] getName]"
     }
-    $iterm connect $nearest
+    if {![dict exists $macro_nets $macro]} {
+      set index [dict size $macro_nets]
+      set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+      set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+      set net [odb::dbNet_create $block clknet_macro_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+      $buffer setPlacementStatus PLACED
+      dict set macro_nets $macro $net
+    }
+    $iterm connect [dict get $macro_nets $macro]
     dict set leaf_owner [$nearest getName] $macro
-    puts $attached [format "%s/%s %s %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [$nearest getName] [ord::dbu_to_microns $best]]
+    puts $attached [format "%s/%s %s beside %s %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [[dict get $macro_nets $macro] getName] [$nearest getName] [ord::dbu_to_microns $best]]
   }
   close $attached
 }

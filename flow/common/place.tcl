@@ -36,7 +36,7 @@ buffer_ports
 # timing repair removes buffers it finds idle, port buffers among them, so
 # levels that set KEEP_PORT_BUFFERS hold the net between each signal port
 # and its buffer
-if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS)} {
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) eq "1"} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
