@@ -43,12 +43,14 @@ if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) eq "1"} 
       lappend clock_ports [get_full_name $source]
     }
   }
+
+  # supply nets stay free, since a held net takes no new cell's supply pin
   set held 0
-  foreach port [get_ports *] {
-    if {[get_full_name $port] in $clock_ports} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
       continue
     }
-    set_dont_touch [get_nets -of_objects $port]
+    [$bterm getNet] setDoNotTouch 1
     incr held
   }
   puts "port buffers: $held port nets held"
