@@ -95,8 +95,8 @@ First review
      - medium
      - Power runs read a copy of the macro Liberty without its internal
        power; power and IR figures are marked as estimates.
-     - the top's sign-off power run (T1, passed); the selector's power run
-       stops on the macro power entry, and the bank's has not run
+     - the sign-off power runs of the top (T1) and the bank (L4, 45.6 mW),
+       both passed; the selector's power run stops on the macro power entry
    * - R10
      - Partition port budgets were left to the project's own scripts,
        though the sign-off command judges them at each level.
@@ -104,8 +104,8 @@ First review
      - Budgets stand in each partition's sign-off configuration; the
        project's own script checks only that both sides of each boundary
        fit in one cycle.
-     - each partition's sign-off slack check (V2, L2) and the budget check
-       of flat timing (runs F1 to F3)
+     - each partition's sign-off slack check (V2, L2, V3, L4) and the budget
+       check of flat timing (runs F1 to F9)
 
 Second reading
 --------------

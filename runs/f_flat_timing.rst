@@ -46,6 +46,70 @@ cycle 9)::
   9     east edge, output register           582.4
   port  east edge, output port                32.8
 
-The widest clock spread is at the top's own sinks (up to 691.8 ps), which
-include the counter macros hung on the register tree. The script failed as
+Run F4 (commit e8f8cd2, the top laid out again for the PUSHOUTS_ALL register,
+run R14) failed setup by 30.7 ps on eight ``egr_nonempty`` outputs::
+
+  Startpoint: u_dequeue_front/egr_nonempty[11]$_SDFF_PP0_
+  Endpoint: egr_nonempty[11] (output port clocked by clk)
+                      543.8  543.8   clock network delay (propagated)
+                      435.3 1286.3   clock network delay (propagated)
+                             -30.7   slack (VIOLATED)
+
+The registers sat in the hub at x = 320 um, with 265 um of buffered wire to
+their ports on the east edge, and flat timing counts the output budget from
+the mean clock arrival over every level's registers, which the banks'
+earlier trees pull down. The place stage now holds the registers named in
+``PORT_REGISTERS`` beside their ports (commit 2f17163, run F5). Runs F6 and
+F7 follow the bank's ingress hold change, one macro a clock leaf, and the
+held port buffers at the top.
+
+========================================  ===========  =============  ============  ===========
+Figure (ps)                               F4           F5             F6            F7
+========================================  ===========  =============  ============  ===========
+setup, SS                                 -30.7        +4.9           +16.2         +15.7
+hold, FF                                  +3.4         +8.9           +1.3          +6.8
+worst top-side input (budget 500)         447.5        412.0          435.9         429.2
+worst partition-side output (budget 326)  251.8        247.1          240.3         241.7
+clk skew across levels, SS / FF           92.7 / 53.9  228.2 / 104.6  112.6 / 55.5  95.0 / 51.0
+aclk skew across levels, SS / FF          15.4 / 5.1   9.9 / 7.6      8.9 / 2.7     15.7 / 5.9
+========================================  ===========  =============  ============  ===========
+
+The worst setup path of F7 lies in the top's queue table
+(``claim_stage_margin`` to a row count) and its worst hold path at an ingress
+input. Clock insertion at SS runs from 476 ps (a bank) to 571 ps (the top). The round trip to ``u_bank0`` in run F7, setup slack
+at SS by register stage::
+
+  1     east edge, request registered         28.4
+  2     hub, queue table issue               134.8
+  3     hub, crossbar request register       224.4
+  4     bank edge, bank input register       214.7
+  5     bank, head and flags                  98.9
+  6     bank edge, bank output register      106.0
+  7     hub, crossbar response register      107.7
+  8     hub east, return register            595.4
+  9     east edge, output register           585.7
+  port  east edge, output port                58.4
+
+Runs F8 (commit ef33bdb, each register file macro on a clock buffer of its
+own) and F9 (commit 22286cc, the top's supply connections mended) are on the
+final layouts of runs R18 and R19:
+
+========================================  ============  ============
+Figure (ps)                               F8            F9
+========================================  ============  ============
+setup, SS                                 +10.8         +15.5
+hold, FF                                  +8.9          +8.9
+worst top-side input (budget 500)         438.6         437.9
+worst partition-side output (budget 326)  256.9         256.6
+clk skew across levels, SS / FF           73.4 / 44.4   73.5 / 44.5
+aclk skew across levels, SS / FF          8.0 / 1.5     8.0 / 1.5
+clk insertion at SS, min to max           457 to 531    456 to 530
+========================================  ============  ============
+
+The least round-trip stage of F9 is the east request register at +29.7 ps,
+and the egress output port stage reads +110.8 ps.
+
+In F3 the widest clock spread was at the top's own sinks (up to 691.8 ps),
+which include the counter macros hung on the register tree; with one macro a
+leaf (F6, F7) the top's sinks end at 571 ps. The script failed as
 intended on run F1 (budget) and run F2 (setup).

@@ -41,6 +41,34 @@ I1   dbe80f3   victim_select  drop                                              
 T2   c389333   mmu_top        sign-off                                                                Sign-off runs
 SC1  07ddbd7   all            scan shift                                                              Scan shift and four-state reset runs
 X1   07ddbd7   all            four-state                                                              Scan shift and four-state reset runs
+R14  e8f8cd2   mmu_top        final         +16.0     0.0       +12.4      0         0    126,849     Closure of the final layouts
+F4   e8f8cd2   all            flat, routed  -30.7               +3.4
+R15  2f17163   mmu_top        final         +13.5     0.0       +13.5      0         0
+F5   2f17163   all            flat, routed  +4.9                +8.9
+T3   2f17163   mmu_top        sign-off
+B6   e8f8cd2   mmu_top        testbench
+M2   e42f289   all            testbench
+R16  e2bdd9a   link_bank      final         +4.9      0.0       +7.9       0         0    17,744
+R16  0f4d335   mmu_top        final         +15.0     0.0       +14.4      0         0
+F6   0f4d335   all            flat, routed  +16.2               +1.3
+TS1  0f4d335   mmu_top        sign-off      +8.3                +14.6
+R17  1f97fe7   mmu_top        final         +13.4     0.0       +15.6      0         0    126,852
+F7   1f97fe7   all            flat, routed  +15.7               +6.8
+V3   e6b7775   victim_select  sign-off      +32.6               +7.4                 0    4,399
+SC2  1f97fe7   all            scan shift                                                              Scan shift and four-state reset runs
+X2   1f97fe7   all            four-state                                                              Scan shift and four-state reset runs
+L3   0f4d335   link_bank      sign-off                                                                Closure of the final layouts
+T4   90484f1   mmu_top        sign-off
+R18  ef33bdb   link_bank      final         +14.1     0.0       +9.4       0         0    17,686
+R18  ef33bdb   mmu_top        final         +15.2     0.0       +12.4      0         0    126,860
+F8   ef33bdb   all            flat, routed  +10.8               +8.9
+SC3  ef33bdb   all            scan shift                                                              Scan shift and four-state reset runs
+L4   ef33bdb   link_bank      sign-off      +12.0               +9.1                 0    15,317      Closure of the final layouts
+T5   ef33bdb   mmu_top        sign-off
+R19  22286cc   mmu_top        final         +15.5     0.0       +12.4      0         0    126,859
+F9   22286cc   all            flat, routed  +15.5               +8.9
+T6   22286cc   mmu_top        sign-off
+SC4  22286cc   mmu_top        scan shift                                                              Scan shift and four-state reset runs
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -1,10 +1,28 @@
 name,figure,value
+link_bank,bench_dequeue_latency_cycles,9
+link_bank,bench_dequeue_rate,2
+link_bank,bench_dequeued_cell_rate,1
+link_bank,bench_enqueue_rate,2
+link_bank,bench_free_list_enqueue_rate,2
+link_bank,bench_pushout_rate,1
+link_bank,cell_area_um2,15317.1
+link_bank,core_area_um2,27549
+link_bank,die_area_um2,28275.4
+link_bank,excepted_endpoints,0
+link_bank,exceptions,2
+link_bank,hold_slack_ns,0.009052
+link_bank,period_ns,0.851
+link_bank,power_mw,45.6319
+link_bank,setup_slack_ns,0.011996
+link_bank,synth_cells,86408
+link_bank,timed_endpoints,62108
+link_bank,wire_length_um,860320
 victim_select,bench_dequeue_latency_cycles,9
 victim_select,bench_dequeue_rate,2
 victim_select,bench_dequeued_cell_rate,1
 victim_select,bench_enqueue_rate,2
 victim_select,bench_free_list_enqueue_rate,2
-victim_select,bench_pushout_rate,0.969
+victim_select,bench_pushout_rate,1
 victim_select,cell_area_um2,4399.08
 victim_select,core_area_um2,6871.26
 victim_select,die_area_um2,7236.35

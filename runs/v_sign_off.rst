@@ -103,3 +103,8 @@ With one random register fill the top's reset synchronizer powers up low for
 a cycle and then high, which arms the assertions before the real reset has
 cleared the state they check. Arming them only after several consecutive
 reset cycles is the next change.
+
+The assertions now arm after eight consecutive reset cycles (commit
+92f972a), and the pushout figure is read from a total counter. The whole
+runs that followed, V3, L3, L4, T3, T4 and T5, are recorded in the closure
+of the final layouts.

@@ -1,0 +1,181 @@
+Closure of the final layouts
+============================
+
+These runs take the design from the layouts of run R13 to the ones handed
+off. The changes came from reports and failing tests: a pushout total
+register for the workload's pushout figure, port registers and port buffers
+held at the top, each register file macro on a clock buffer of its own, and
+the bank's ingress hold. The flow now runs every stage at four threads whatever the
+caller asks for.
+
+Pushout figure
+--------------
+
+The workload read its pushout figure from 55 queue counters sampled one at a
+time over about 540 cycles, which gave 0.969 against the goal of 1.0. The
+register file now counts every pushed-out cell in PUSHOUTS_ALL, read at both
+ends of the window. Run B6 (signoff --only bench on the top)::
+
+  2500 cells pushed out in 2500 cycles
+  FIGURE pushout_rate 1.0000
+
+The workload also checks the total against the sum of the queue counters
+once pushout is stopped, and that check failed on a copy of the RTL whose
+total counts one cell twice.
+
+Top outputs and clock leaves
+----------------------------
+
+The top laid out with the new register (run R14) met timing in the flow, and
+flat timing failed on the ``egr_nonempty`` outputs (run F4, in the flat
+timing record). Their registers are now placed beside the ports (run R15,
+F5). The top's whole run T3 on that layout was stopped once the layout was
+replaced; by then it had shown three faults::
+
+  FAIL  slack        35 of 36 items passed
+          fail pulse_width/func/SS: -0.001224 ns (at least 0), u_axi_register_file/alpha[30]$_SDFFE_PP1P_/CLK
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 17 pins over; worst u_axi_register_file/alpha[30]$_SDFFE_PP1P_/CLK 0.4474 ns (at most 0.32)
+  FAIL  crossings    3 of 4 items passed
+          fail other/rst_n: rst_n, aresetn: matches no crossing that an earlier entry has not taken
+
+The leaf ``clknet_leaf_88_clk`` carried the clock pins of two counter macros
+beside 16 register file registers, and slewed 447 ps. The clock tree script
+then gave each macro a leaf of its own, and later a buffer of its own (see
+below). The crossing entry for shift mode
+matched nothing, because the command searches no crossings in that mode, and
+was removed. T3's testbench results are not counted: its bench, gatesim,
+coverage and mutant checks read a testbench that was being edited at the
+time.
+
+Run TS1 (``--only slack,electrical`` on the layout of run R16) passed slack
+(36 of 36, setup +8.3 ps, hold +14.6 ps) and slew, and failed one item::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+Setup repair in the place stage had removed the buffer of ``rst_n``. The top
+now holds the net between each signal port and its buffer
+(``KEEP_PORT_BUFFERS``), run R17.
+
+Bank ingress hold
+-----------------
+
+A directed testbench case (a truncation mark at a full bank) stopped with
+"request held 400 cycles without ready". Bank 0 had 12 ready entries and two
+entries on chain 7, whose prefetch was full: the hold stayed up while any
+chain held entries, the chain could pop only after allocation emptied its
+prefetch, and the hold stopped allocation. Only chains that can still fill
+their prefetch now count (commit e2bdd9a, run R16). The bank's repaired
+setup slack fell from +7.1 ps to +4.9 ps, on the input path
+``deq1_queue[0]`` to ``in_select[168]``.
+
+Clock leaves and macros
+-----------------------
+
+The bank's whole run L3 (layout of run R16) passed every check it reached
+but one, and was stopped with the top's run T4 by a restart of the shell
+that had started both, before its mutants had finished::
+
+  FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 95.926 ps (at most 60), u_scheduler/g_macro[0].write_slot[12][9]$_DFFE_PP_/CLK; 240 of 14731 pins over
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+
+The 240 pins sat on the eight leaves that also carried a macro's two clock
+pins. Each macro now gets a buffer of its own beside its leaf buffer, on the
+same parent net (commit ef33bdb, run R18), and no register clock pin of the
+rebuilt bank is over 60 ps at TT in the flow's own timing. The bank's
+repaired slack rose to +14.1 ps setup and +9.4 ps hold. Flat timing on the
+layouts of R18 (run F8) reads +10.8 ps setup at SS and +8.9 ps hold at FF,
+every partition pin within its budget, and clock skew across levels of
+73.4 ps (SS) and 44.4 ps (FF); its least round-trip stage is the east
+request register at +10.8 ps.
+
+T4 (layout of run R17) passed lock, size, structure, design, equivalence,
+crossings (3 of 3), rtl, bench (16 of 16), placement, gatesim (24 of 24)
+and coverage. Its drc check stopped when the disk filled up under the run
+(``Write error on file ... window271.gds (errno=28)``), and its grid check
+failed at the same time on the supply pins of filler cells; neither result
+is counted, and run T5 repeats both on the final layout.
+
+Whole runs on the final layouts
+-------------------------------
+
+Run V3 (commit e6b7775) on the selector's layout, which every later change
+left byte-identical::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  power        0 of 1 items passed
+  OPEN  ir           0 of 1 items passed
+  SIGNOFF OPEN victim_select (not signed off): 24 passed; open: power, ir
+
+Setup +32.6 ps, hold +7.4 ps, lines 100%, branches 99.5%, mutants 27 of 30
+(control 15 of 20). Power and drop still stop on the locked macro power
+entry with sign-off 1.6d, as listed in ``signoff/pending``.
+
+Run L4 (commit ef33bdb) on the bank's layout of run R18::
+
+  PASS  clocks       10 of 10 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD 0.92543 % (at most 1), 6.48 mV at clkbuf_macro_5
+          drop/VSS 0.95057 % (at most 1), 6.65 mV at clkbuf_macro_1
+  OPEN  mutants      1 of 2 items passed
+          fail all: 76.667 % (at least 85), 23 of 30 caught
+  SIGNOFF OPEN link_bank (not signed off): 26 passed; open: mutants
+
+Setup +12.0 ps, hold +9.1 ps, 45.6 mW at TT on the workload (21.0 mW of it
+the eight register file macros at their fixed figure, so an estimate), lines
+95.1%, branches 93.1%, mutants 23 of 30 (control 15 of 20). One survivor
+sits in the ingress hold change itself: with chains never counting, no run
+fails, because the hold from the chains is never needed in the runs'
+traffic.
+
+Run T5 (commit ef33bdb) on the top's layout of run R18 passed lock, size,
+structure, equivalence, design, placement, rtl, bench (16 of 16), gatesim
+(24 of 24) and coverage, and failed the grid::
+
+  FAIL  grid         6 of 7 items passed
+          fail pins: 5435032 supply pins are on no net of their kind (global_connect ties
+          cells that were added late): FILLER_0_10/VDD, FILLER_0_10/VSS, ...
+
+The port buffer hold had held every port's net, VDD and VSS among them, and
+a held net takes no new cell's supply pin. Only signal ports other than the
+clocks are held now (commit 22286cc, run R19), and the top's VDD and VSS
+connect every instance again. T5 was stopped there, and run T6 started on
+the layout of R19.
+
+Run T6 (commit 22286cc) on the top's layout of run R19 had passed, when
+this record was written::
+
+  PASS  grid         7 of 7 items passed, 960 s
+  PASS  crossings    3 of 3 items passed, 1198 s
+  PASS  mutants      2 of 2 items passed, 1216 s
+
+as well as lock, size, structure, design, rtl, equivalence, coverage, bench
+(16 of 16), placement and gatesim (24 of 24). Mutants: 26 of 30 caught,
+15 of 20 in control logic. Its timing, power, drop, DRC and LVS checks were
+still running.
+
+
+Testbench
+---------
+
+Run M2 measured coverage and mutants with the directed cases for surviving
+mutants (commit e42f289), before the ingress hold change and the truncation
+mark case, which the hold stopped at that time:
+
+=============  =======  ========  ===============  =================
+Level          Lines    Branches  Mutants (of 30)  Control (of 20)
+=============  =======  ========  ===============  =================
+link_bank      95.1%    93.1%     22 (73.3%)       16 (80%)
+victim_select  100%     99.5%     28 (93.3%)       17 (85%)
+mmu_top        97.3%    95.9%     27 (90%)         15 (75%)
+=============  =======  ========  ===============  =================
+
+The survivors left at the bank need states that no run reaches (9 to 11
+writes waiting in one macro, a freed entry reused within a queue's latency)
+or change nothing that an output can show (an unused bit of the upper word's
+write mask, an assignment that repeats the value already there). Their
+reasons are in ``signoff/pending``.

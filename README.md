@@ -23,23 +23,24 @@ macro) and are estimates in that respect.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | victim_select +32.6 ps (sign-off); link_bank +7.1 ps and mmu_top +14.9 ps (flow, extracted) | V2, R13 |
-| Hold at FF | slack >= 0 | victim_select +7.4 ps (sign-off); link_bank +10.9 ps, mmu_top +14.5 ps (flow) | V2, R13 |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +4.2 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F3 |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to u_bank0 all positive, least +32.8 ps | B5, F3 |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 | B5 |
-| Pushout rate alongside | at least 1.0 cell a cycle | 0.969 as the testbench samples it (open) | B5 |
-| Utilization at the floorplan | 62% banks, 60% selector | 62.5% and 59.4% (65% and 64% routed) | R13 |
-| SLVT share | at most 35% of cells | 7.0% bank, 12.8% selector, 7.8% top (routed) | R13 |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 | R13 |
-| Channels between partitions | at most 12 um | 10.368 um | R13 |
-| Cells | about 310,000 | 406,014 synthesized at QUEUES = 64 (4 x 86,203 + 28,182 + 33,020) | R13 |
-| SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R13 |
-| Router DRC | none | 0 at every level; sign-off drc passed on victim_select | R13, V2 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | victim_select 1.43% (own vectorless estimate, open); bank and top not yet measured | I1 |
-| Coverage | 90% lines and branches | bank 95.0/92.7%, selector 100/99.4%, top 97.2/95.5% | M1 |
-| Mutants | 85% of 30, 70% of 20 in control | selector 90%/75%; bank 66.7%/75% and top 76.7%/75% (open) | M1 |
-| Sign-off | SIGNOFF PASS at every level | not reached: see open items | V2, L1, T2 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | victim_select +32.6 ps and link_bank +12.0 ps (sign-off); mmu_top +15.5 ps (flow, extracted) | V3, L4, R19 |
+| Hold at FF | slack >= 0 | victim_select +7.4 ps and link_bank +9.1 ps (sign-off); mmu_top +12.4 ps (flow) | V3, L4, R19 |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +15.5 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F9 |
+| Clock skew across levels | reported | 73.5 ps at SS, 44.5 ps at FF; insertion 456 to 530 ps at SS | F9 |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to u_bank0 all positive, least +29.7 ps | V3, L4, F9 |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 | B6, V3, L4 |
+| Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 (2,500 cells in 2,500 cycles) | B6, V3, L4 |
+| Utilization at the floorplan | 62% banks, 60% selector | 62.5% and 59.4% (64% and 64% routed) | R18, V3 |
+| SLVT share | at most 35% of cells | 8.2% bank, 12.8% selector, 8.8% top (routed) | R18, R19 |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 | R19 |
+| Channels between partitions | at most 12 um | 10.368 um | R19 |
+| Cells | about 310,000 | 406,914 synthesized at QUEUES = 64 (4 x 86,408 + 28,182 + 33,100) | R18, R19 |
+| SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R19 |
+| Router DRC | none | 0 at every level; sign-off drc passed on victim_select and link_bank | R18, R19, V3, L4 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.93% VDD, 0.95% VSS (sign-off); victim_select 1.43% and 1.44% (own vectorless estimate, open); mmu_top not yet recorded (run T6 had not reached its drop check when this table was written) | L4, I1 |
+| Coverage | 90% lines and branches | bank 95.1/93.1%, selector 100/99.5%, top 97.3/95.9% (T6 passed its coverage check) | L4, V3, M2, T6 |
+| Mutants | 85% of 30, 70% of 20 in control | selector 27 and 15; top 26 and 15; bank 23 and 15 (open) | V3, T6, L4 |
+| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF OPEN on victim_select (power and drop, `tool:` rows) and link_bank (mutants); mmu_top's whole run T6 had passed every check it had reached when this table was written | V3, L4, T6 |
 
 ## Building and testing
 
@@ -65,6 +66,10 @@ its reason. `.ci/run` calls it from a clean checkout.
 | `make unit-link_bank`, `make unit-victim_select` | unit testbenches |
 | `make model` | the protocol models (needs `rumur`; outside CI) |
 
+Synthesis and layout always run at four threads, whatever `THREADS` says,
+because their results depend on the thread count. A second build of the
+selector from its sources at that count gave a byte-identical layout.
+
 The project needs the sign-off command `signoff` on the path, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout with its
 Python module, and Verilator. The tools used at each step and their versions
@@ -72,31 +77,25 @@ are listed in `tools/README.rst`.
 
 ## Open items
 
-- The sign-off command has not given SIGNOFF PASS at any level. The selector's
-  whole run (V2) passed every layout, timing, equivalence, crossing, coverage
-  and mutant check and failed only the netlist simulation, whose cause (checks
-  running before the first reset) was fixed afterwards and not run again; its
-  power and drop runs stop on the locked macro power entry, which names a
-  macro the selector does not hold (`tool:` rows in `signoff/pending`).
-- The top's whole run T2 passed the netlist simulation in 11 of 22 items. The
-  runs from one random register fill (seed 2) stop on a selector assertion in
-  the first cycles: the top's reset synchronizer powers up random, a one-cycle
-  low glitch arms the assertions, and they then check state that the real
-  reset has not yet cleared. Arming them only after several reset cycles is
-  the next RTL change.
-- The bank's last whole run (L1) was on the layout before the slew repair and
-  the 20 ps repair margin; slack and electrical passed on the repaired layout
-  (L2), and no whole run has been made on the final one. The top's whole run
-  (T2) was started on the final layouts and is recorded as far as it went.
-- Mutants: 20 of 30 at the bank and 23 of 30 at the top are caught, against
-  26; the survivors and the checks they need are in `signoff/pending`.
-- Pushout rate: the testbench samples its pushout counters one queue at a
-  time over 540 cycles, which reads 0.969 against the goal of 1.0, while a
-  cycle trace of the workload shows one unlink in every cycle of the window.
-- Static drop is measured only for the selector, by the flow's own vectorless
-  estimate (1.43% against its 1% share); the bank's and the top's drop come
-  from the sign-off command's whole runs, which have not finished on the final
-  layouts.
+- The sign-off command has not given SIGNOFF PASS at any level. The
+  selector's whole run (V3) and the bank's (L4) end SIGNOFF OPEN, every other
+  check passed: the selector's power and drop runs stop on the locked macro
+  power entry, which names a macro the selector does not hold (`tool:` rows
+  in `signoff/pending`, tried again with sign-off 1.6d), and the bank's
+  mutants stand at 23 of 30 against 26. The top's whole run T6 on the final layout had passed lock,
+  size, structure, design, rtl, equivalence, coverage, bench, placement,
+  gatesim, grid, crossings and mutants (26 of 30, control 15 of 20) when this
+  was written; its timing, power, drop, DRC and LVS results are not yet
+  recorded. Earlier top runs (T2 to T5) stopped before the end and are
+  recorded as far as they went.
+- Bank mutants: the seven survivors need states that no run reaches (9 to
+  11 writes waiting in one macro, a freed entry relinked within a queue's
+  latency, particular ready-slot states of row 37) or change nothing that an
+  output shows; one sits in the ingress hold rule, which no run's traffic
+  needs. Their reasons are in `signoff/pending`.
+- The selector's static drop is measured only by the flow's own vectorless
+  estimate (1.43% against its 1% share, run I1), with 10% input activity
+  rather than the workload's.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
