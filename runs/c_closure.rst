@@ -155,8 +155,22 @@ this record was written::
 
 as well as lock, size, structure, design, rtl, equivalence, coverage, bench
 (16 of 16), placement and gatesim (24 of 24). Mutants: 26 of 30 caught,
-15 of 20 in control logic. Its timing, power, drop, DRC and LVS checks were
-still running.
+15 of 20 in control logic. Later it passed electrical, parasitics, slack
+(36 of 36), corners, power, clocks (16 of 16), constrained, exceptions, sdc,
+LVS and macros, and failed the static drop::
+
+  FAIL  ir           0 of 2 items passed, 4229 s
+          fail drop/VDD: 4.8529 % (at most 2), 34 mV at u_bank2 (486.432, 287.044)
+          fail drop/VSS: 4.9179 % (at most 2), 34.4 mV at u_bank0 (140.832, 78.692)
+
+Read from the command's voltage file, the worst VDD drop at each partition's
+supply pins is 15.7 mV (``u_bank0``), 30.5, 34.0 and 33.3 mV (``u_bank1`` to
+``u_bank3``) and 0.09 mV (``u_select``); the median top cell sees 0.12 mV.
+Above each bank the top's grid has 476 M6 to M7 vias, 136 to 140 M7 to M8
+vias and 16 to 20 M8 to M9 vias, so a bank's 65 mA reaches the bump points
+through about 16 strap crossings. A denser or wider M8 and M9 grid above the
+banks is the next change, and has not been tried. DRC was still running
+when this record was written.
 
 
 Testbench

@@ -37,10 +37,10 @@ macro) and are estimates in that respect.
 | Cells | about 310,000 | 406,914 synthesized at QUEUES = 64 (4 x 86,408 + 28,182 + 33,100) | R18, R19 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R19 |
 | Router DRC | none | 0 at every level; sign-off drc passed on victim_select and link_bank | R18, R19, V3, L4 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.93% VDD, 0.95% VSS (sign-off); victim_select 1.43% and 1.44% (own vectorless estimate, open); mmu_top not yet recorded (run T6 had not reached its drop check when this table was written) | L4, I1 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.93% VDD, 0.95% VSS (sign-off); victim_select 1.43% and 1.44% (own vectorless estimate, open); mmu_top 4.85% VDD, 4.92% VSS against its 2% (sign-off, open) | L4, I1, T6 |
 | Coverage | 90% lines and branches | bank 95.1/93.1%, selector 100/99.5%, top 97.3/95.9% (T6 passed its coverage check) | L4, V3, M2, T6 |
 | Mutants | 85% of 30, 70% of 20 in control | selector 27 and 15; top 26 and 15; bank 23 and 15 (open) | V3, T6, L4 |
-| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF OPEN on victim_select (power and drop, `tool:` rows) and link_bank (mutants); mmu_top's whole run T6 had passed every check it had reached when this table was written | V3, L4, T6 |
+| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF OPEN on victim_select (power and drop, `tool:` rows) and link_bank (mutants); mmu_top fails the static drop (T6, DRC still running when this table was written) | V3, L4, T6 |
 
 ## Building and testing
 
@@ -82,12 +82,17 @@ are listed in `tools/README.rst`.
   check passed: the selector's power and drop runs stop on the locked macro
   power entry, which names a macro the selector does not hold (`tool:` rows
   in `signoff/pending`, tried again with sign-off 1.6d), and the bank's
-  mutants stand at 23 of 30 against 26. The top's whole run T6 on the final layout had passed lock,
-  size, structure, design, rtl, equivalence, coverage, bench, placement,
-  gatesim, grid, crossings and mutants (26 of 30, control 15 of 20) when this
-  was written; its timing, power, drop, DRC and LVS results are not yet
-  recorded. Earlier top runs (T2 to T5) stopped before the end and are
-  recorded as far as they went.
+  mutants stand at 23 of 30 against 26. The top's whole run T6 on the final layout passed every check
+  it had reached when this was written (slack 36 of 36, clocks 16 of 16, LVS,
+  mutants 26 of 30, gatesim 24 of 24 among them) except the static drop; its
+  DRC was still running. Earlier top runs (T2 to T5) stopped before the end
+  and are recorded as far as they went.
+- Top static drop: 4.85% on VDD and 4.92% on VSS against the top's 2% share
+  (run T6). The drop sits at the banks' supply pins (15.7 mV at `u_bank0`,
+  30.5 to 34.0 mV at the other three), while the selector's pins see
+  0.09 mV and the median top cell 0.12 mV. Each bank's current reaches the
+  bumps through 16 crossings of the top's M8 and M9 straps; a denser or wider
+  M8 and M9 grid above the banks is the next change, and has not been tried.
 - Bank mutants: the seven survivors need states that no run reaches (9 to
   11 writes waiting in one macro, a freed entry relinked within a queue's
   latency, particular ready-slot states of row 37) or change nothing that an
