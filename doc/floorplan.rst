@@ -102,9 +102,10 @@ Layer      Width um   Pitch um  Role
 M1, M2     0.018      row       rails of the top's cells
 M5         0.12       5.4       top cells; 2.7 over the counter macros
 M6         0.288      5.4       top cells
-M7         0.544      5.4       joins the partitions' M6 supply pins
-M8         1.6        40        under the bump rows
-M9         1.6        40        under the bump columns
+M7         0.544      5.4       joins the partitions' M6 supply pins; in VDD
+                                and VSS pairs over the banks
+M8         1.6        5.714     seven per bump pitch
+M9         2.0        8         five per bump pitch, one under each bump column
 =========  =========  ========  =================================================
 
 VDD bumps lie on a 40 um grid from (22.896, 13.06) um and VSS bumps on the
@@ -115,9 +116,13 @@ under each pad, at its centre and 7 um to either side. Vias from M6 upward use c
 partitions bring their supplies up on M6.
 
 The static drop limit of 3% is shared as 2% for the top and 1% for each
-partition. A drop analysis of the placed top alone, with the counter macros
-at 2.5 mW each and no partition current, gave 1.86% on VDD and 1.74% on VSS.
-With each partition's current lumped on one node the figures were 4.9% and
-4.6%, which overstates the drop. The top's share is therefore not yet shown,
-and every drop figure here is an estimate, because the macros have no
-characterized power.
+partition. The drop analysis of the sign-off run draws each partition's
+current from the middle of its M6 pins, one point a pin, so at the top the
+drop gathers on the banks' centre lines. With one 1.6 um strap a rail every
+40 um on M8 and M9, run T6 read 4.85% on VDD and 4.92% on VSS, nearly all
+of it between the bumps and those points. Two changes bring it down. M8 and M9
+carry no signals, so their straps are dense, and over each bank the M7 straps
+come in VDD and VSS pairs spaced 0.076 um apart, with one pair astride the
+bank's centre line, so that each point lies 0.31 um from a via of its net.
+Every drop figure is an estimate, because the macros have no characterized
+power.

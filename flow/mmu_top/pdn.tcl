@@ -12,17 +12,20 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7 -snap_to_grid
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.6 -snap_to_grid
 
-# M8 and M9 straps lie under the bump rows and columns. VDD bumps sit on a
-# square grid from bump_origin, VSS bumps on the same grid moved by half a
-# pitch in x and y.
+# M8 and M9 carry no signals, so their straps are dense: M9 every 8 um per
+# rail, with one strap under each bump column, and M8 seven times per bump
+# pitch. VDD bumps sit on a square grid from bump_origin, VSS bumps on the same
+# grid moved by half a pitch in x and y.
 lassign $bump_origin bump_x bump_y
 lassign $core_area core_x core_y
-set strap_width 1.6
-set strap_spacing [expr {$bump_pitch / 2 - $strap_width}]
-set m9_offset [expr {fmod($bump_x - $core_x - $strap_width / 2 + $bump_pitch, $bump_pitch)}]
-set m8_offset [expr {fmod($bump_y - $core_y - $strap_width / 2 + $bump_pitch, $bump_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch -offset $m9_offset
+set m8_pitch [expr {$bump_pitch / 7}]
+set m8_width 1.6
+set m8_offset [expr {fmod($bump_y - $core_y - $m8_width / 2 + 7 * $bump_pitch, $m8_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset $m8_offset
+set m9_pitch [expr {$bump_pitch / 5}]
+set m9_width 2.0
+set m9_offset [expr {fmod($bump_x - $core_x - $m9_width / 2 + 5 * $bump_pitch, $m9_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset
 
 # via arrays from M6 up keep the kit's cut spacing only at these pitches
 add_pdn_connect -grid top -layers {M1 M2}
@@ -33,8 +36,20 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions bring their supplies up on M6
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {link_bank victim_select}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name selector -voltage_domains CORE -macro -cells {victim_select}
+add_pdn_connect -grid selector -layers {M6 M7} -cut_pitch 0.078
+
+# The drop analysis draws a bank's whole current from the middle of each of
+# its M6 pins, so over the banks the M7 straps come in VDD and VSS pairs with
+# one pair astride the bank's centre line, which keeps that point 0.31 um from
+# a via of each net.
+set bank_master [[ord::get_db] findMaster link_bank]
+set bank_centre [expr {[$bank_master getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set pair_offset [expr {fmod($bank_centre - 0.31, 5.4)}]
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {link_bank}
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.076 -pitch 5.4 -offset $pair_offset
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
 
 # Counter macros have their supply bars on M4. The top's M5 pitch would
 # cross each 8.4 um macro once or twice, so the macros get denser M5 straps.
