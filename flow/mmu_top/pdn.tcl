@@ -18,14 +18,14 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 # grid moved by half a pitch in x and y.
 lassign $bump_origin bump_x bump_y
 lassign $core_area core_x core_y
-set m8_pitch [expr {$bump_pitch / 7}]
+set m8_pitch [expr {$bump_pitch / 7.0}]
 set m8_width 1.6
 set m8_offset [expr {fmod($bump_y - $core_y - $m8_width / 2 + 7 * $bump_pitch, $m8_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset $m8_offset
-set m9_pitch [expr {$bump_pitch / 5}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset $m8_offset
+set m9_pitch [expr {$bump_pitch / 5.0}]
 set m9_width 2.0
 set m9_offset [expr {fmod($bump_x - $core_x - $m9_width / 2 + 5 * $bump_pitch, $m9_pitch)}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -pitch $m9_pitch -offset $m9_offset
 
 # via arrays from M6 up keep the kit's cut spacing only at these pitches
 add_pdn_connect -grid top -layers {M1 M2}
