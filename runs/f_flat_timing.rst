@@ -92,22 +92,27 @@ at SS by register stage::
 
 Runs F8 (commit ef33bdb, each register file macro on a clock buffer of its
 own) and F9 (commit 22286cc, the top's supply connections mended) are on the
-final layouts of runs R18 and R19:
+final layouts of runs R18 and R19. F10 (commit 2c93fa3) is on the top of run
+R20, placed and routed again with the dense M8 and M9 grid, and the same
+partitions:
 
-========================================  ============  ============
-Figure (ps)                               F8            F9
-========================================  ============  ============
-setup, SS                                 +10.8         +15.5
-hold, FF                                  +8.9          +8.9
-worst top-side input (budget 500)         438.6         437.9
-worst partition-side output (budget 326)  256.9         256.6
-clk skew across levels, SS / FF           73.4 / 44.4   73.5 / 44.5
-aclk skew across levels, SS / FF          8.0 / 1.5     8.0 / 1.5
-clk insertion at SS, min to max           457 to 531    456 to 530
-========================================  ============  ============
+========================================  ============  ============  ============
+Figure (ps)                               F8            F9            F10
+========================================  ============  ============  ============
+setup, SS                                 +10.8         +15.5         +3.7
+hold, FF                                  +8.9          +8.9          +8.9
+worst top-side input (budget 500)         438.6         437.9         455.1
+worst partition-side output (budget 326)  256.9         256.6         261.5
+clk skew across levels, SS / FF           73.4 / 44.4   73.5 / 44.5   69.2 / 43.8
+aclk skew across levels, SS / FF          8.0 / 1.5     8.0 / 1.5     6.7 / 3.4
+clk insertion at SS, min to max           457 to 531    456 to 530    481 to 551
+========================================  ============  ============  ============
 
 The least round-trip stage of F9 is the east request register at +29.7 ps,
-and the egress output port stage reads +110.8 ps.
+and the egress output port stage reads +110.8 ps. In F10 the least stage is
+the same register at +7.3 ps and the port stage reads +132.2 ps. The worst
+setup path of F10 (+3.7 ps) runs from scan_in[41] into an input register of
+u_bank2 in functional timing; the next are the east request registers.
 
 In F3 the widest clock spread was at the top's own sinks (up to 691.8 ps),
 which include the counter macros hung on the register tree; with one macro a

@@ -69,6 +69,8 @@ R19  22286cc   mmu_top        final         +15.5     0.0       +12.4      0    
 F9   22286cc   all            flat, routed  +15.5               +8.9
 T6   22286cc   mmu_top        sign-off
 SC4  22286cc   mmu_top        scan shift                                                              Scan shift and four-state reset runs
+R20  2c93fa3   mmu_top        final         +15.9     0.0       +14.2      0         0    126,841     Top power grid for the banks' drop
+F10  2c93fa3   all            flat, routed  +3.7                +8.9
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
