@@ -103,7 +103,7 @@ M1, M2     0.018      row       rails of the top's cells
 M5         0.12       5.4       top cells; 2.7 over the counter macros
 M6         0.288      5.4       top cells
 M7         0.544      5.4       joins the partitions' M6 supply pins; in VDD
-                                and VSS pairs over the banks
+                                and VSS pairs over the partitions
 M8         1.6        5.714     seven per bump pitch
 M9         2.0        8         five per bump pitch, one under each bump column
 =========  =========  ========  =================================================
@@ -121,8 +121,10 @@ current from the middle of its M6 pins, one point a pin, so at the top the
 drop gathers on the banks' centre lines. With one 1.6 um strap a rail every
 40 um on M8 and M9, run T6 read 4.85% on VDD and 4.92% on VSS, nearly all
 of it between the bumps and those points. Two changes bring it down. M8 and M9
-carry no signals, so their straps are dense, and over each bank the M7 straps
-come in VDD and VSS pairs spaced 0.076 um apart, with one pair astride the
-bank's centre line, so that each point lies 0.31 um from a via of its net.
+carry no signals, so their straps are dense, and over each partition the M7
+straps come in VDD and VSS pairs spaced 0.076 um apart, with one pair astride
+the partition's centre line, so that each point lies 0.31 um from a via of
+its net. The selector's own run measures no power, so the top's analysis
+counts it at the flow's vectorless estimate (36.9 mW at 10% input activity).
 Every drop figure is an estimate, because the macros have no characterized
 power.

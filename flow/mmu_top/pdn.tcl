@@ -35,21 +35,19 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions bring their supplies up on M6
-define_pdn_grid -name selector -voltage_domains CORE -macro -cells {victim_select}
-add_pdn_connect -grid selector -layers {M6 M7} -cut_pitch 0.078
-
-# The drop analysis draws a bank's whole current from the middle of each of
-# its M6 pins, so over the banks the M7 straps come in VDD and VSS pairs with
-# one pair astride the bank's centre line, which keeps that point 0.31 um from
-# a via of each net.
-set bank_master [[ord::get_db] findMaster link_bank]
-set bank_centre [expr {[$bank_master getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set pair_offset [expr {fmod($bank_centre - 0.31, 5.4)}]
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells {link_bank}
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.076 -pitch 5.4 -offset $pair_offset
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
+# The partitions bring their supplies up on M6, and the drop analysis draws a
+# partition's whole current from the middle of each of its M6 pins. Over the
+# partitions the M7 straps therefore come in VDD and VSS pairs, with one pair
+# astride the partition's centre line, which keeps that point 0.31 um from a
+# via of each net.
+foreach master {link_bank victim_select} {
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set centre [expr {$width / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master
+  add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.076 -pitch 5.4 -offset [expr {fmod($centre - 0.31, 5.4)}]
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $master -layers {M7 M8} -cut_pitch 0.078
+}
 
 # Counter macros have their supply bars on M4. The top's M5 pitch would
 # cross each 8.4 um macro once or twice, so the macros get denser M5 straps.
