@@ -173,6 +173,55 @@ banks is the next change, and has not been tried. DRC was still running
 when this record was written.
 
 
+Top static drop
+---------------
+
+The voltage file of T6 shows how the command feeds a partition: its whole
+current enters at one node, which is joined to each of its M6 supply pins at
+the x of the partition's centre. A bank's 65 mA therefore flows in along a
+single line, 4.6 mA at each of its 14 VDD pins, and spreads from there
+through short M6 segments to the nearest M7 vias, up the M7 straps to the
+M8 rows (then 40 um apart) and along M8 to the M9 columns under the bumps.
+Cells of the top right beside that line read 15 to 24 mV, cells 90 um to
+either side under 1 mV. The bank whose centre lies under a VDD M9 column
+(``u_bank0``) read half the VDD drop of the others.
+
+A drop analysis of the floorplan alone (banks at the 45.63 mW of their own
+run, register file macros at 2.5 mW) gave the same 4.85% as T6 on VDD, so
+each change below was judged on the floorplan in about three minutes:
+
+=========================================================  =====  =====
+Top grid                                                   VDD %  VSS %
+=========================================================  =====  =====
+M8 and M9 1.6 um, 40 um a rail (run R19)                   4.85   4.92
+M8 2.0 um every 8 um, M9 as before                         2.32   2.41
+M8 and M9 2.0 um every 8 um                                2.15   2.21
+as above, M7 pairs astride each bank's centre line         1.26   1.70
+M8 1.6 um every 5.714 um, M9 2.0 um every 8 um, pairs      1.17   1.20
+as above, selector at 36.9 mW, no pairs over it            2.97   1.59
+as above, pairs over the selector too (run R21)            1.39   1.63
+=========================================================  =====  =====
+
+M8 and M9 carry no signals, so the dense straps cost no routing. The M7
+pairs keep 0.31 um of M6 between each feed point and a via of its net,
+where the regular straps left up to 2.7 um. The selector's own run measures
+no power, so T6 counted ``u_select`` at 0 W; the top's configuration now
+gives it the flow's vectorless estimate, 36.9 mW at 10% input activity,
+which is likely high for the workload. A first build of the dense grid
+divided the integer bump pitch in Tcl and put the M8 straps 0.4 um apart
+(72 spacing faults in the router's check); the pitches are computed in
+floating point since commit 2c93fa3.
+
+The top routed with 0 faults (runs R20 and R21). In R21 the flow's final
+report reads -1.9 ps at the slow corner on ``scan_in[33]`` into
+``u_bank1``, with all three corners loaded; the routed repair session at
+that corner alone, like sign-off, reads +16.0 ps. Run TS2 (``--only
+slack,electrical`` on R21) passed with +2.1 ps setup and +12.7 ps hold; its
+two worst paths are scan inputs into ``u_bank2`` and ``u_bank1``, which the
+functional constraints time at the main clock so that the flow also closes
+shift. Flat timing F11 reads +8.8 ps setup and +8.9 ps hold with every
+budget met.
+
 Testbench
 ---------
 

@@ -23,7 +23,7 @@ margin and the top to 15 ps (commit 0e1afbb).
 Figure (ps)                                F2           F3
 =========================================  ===========  ===========
 setup, SS                                  -7.1         +4.2
-hold, FF                                   +8.9         +8.9
+hold, FF                                   +8.9         +8.9                      +8.9
 worst top-side input (budget 500)          465.5        459.9
 worst partition-side output (budget 326)   245.0        248.5
 clk insertion at SS, min to max            472 to 621   477 to 692
@@ -94,25 +94,29 @@ Runs F8 (commit ef33bdb, each register file macro on a clock buffer of its
 own) and F9 (commit 22286cc, the top's supply connections mended) are on the
 final layouts of runs R18 and R19. F10 (commit 2c93fa3) is on the top of run
 R20, placed and routed again with the dense M8 and M9 grid, and the same
-partitions:
+partitions. F11 (commit 7eb3cc6) is on run R21, which adds M7 pairs over the
+selector:
 
-========================================  ============  ============  ============
-Figure (ps)                               F8            F9            F10
-========================================  ============  ============  ============
-setup, SS                                 +10.8         +15.5         +3.7
-hold, FF                                  +8.9          +8.9          +8.9
-worst top-side input (budget 500)         438.6         437.9         455.1
-worst partition-side output (budget 326)  256.9         256.6         261.5
-clk skew across levels, SS / FF           73.4 / 44.4   73.5 / 44.5   69.2 / 43.8
-aclk skew across levels, SS / FF          8.0 / 1.5     8.0 / 1.5     6.7 / 3.4
-clk insertion at SS, min to max           457 to 531    456 to 530    481 to 551
-========================================  ============  ============  ============
+========================================  ============  ============  ============  ============
+Figure (ps)                               F8            F9            F10           F11
+========================================  ============  ============  ============  ============
+setup, SS                                 +10.8         +15.5         +3.7          +8.8
+hold, FF                                  +8.9          +8.9          +8.9          +8.9
+worst top-side input (budget 500)         438.6         437.9         455.1         479.3
+worst partition-side output (budget 326)  256.9         256.6         261.5         248.7
+clk skew across levels, SS / FF           73.4 / 44.4   73.5 / 44.5   69.2 / 43.8   67.6 / 39.9
+aclk skew across levels, SS / FF          8.0 / 1.5     8.0 / 1.5     6.7 / 3.4     5.4 / 7.0
+clk insertion at SS, min to max           457 to 531    456 to 530    481 to 551    461 to 528
+========================================  ============  ============  ============  ============
 
 The least round-trip stage of F9 is the east request register at +29.7 ps,
 and the egress output port stage reads +110.8 ps. In F10 the least stage is
 the same register at +7.3 ps and the port stage reads +132.2 ps. The worst
 setup path of F10 (+3.7 ps) runs from scan_in[41] into an input register of
-u_bank2 in functional timing; the next are the east request registers.
+u_bank2 in functional timing; the next are the east request registers. In
+F11 the worst is again a scan input (scan_in[33] into u_bank1, +8.8 ps), the
+least round-trip stage is the east request register at +35.2 ps and the port
+stage reads +85.4 ps.
 
 In F3 the widest clock spread was at the top's own sinks (up to 691.8 ps),
 which include the counter macros hung on the register tree; with one macro a
