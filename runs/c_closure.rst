@@ -186,9 +186,14 @@ Cells of the top right beside that line read 15 to 24 mV, cells 90 um to
 either side under 1 mV. The bank whose centre lies under a VDD M9 column
 (``u_bank0``) read half the VDD drop of the others.
 
-A drop analysis of the floorplan alone (banks at the 45.63 mW of their own
-run, register file macros at 2.5 mW) gave the same 4.85% as T6 on VDD, so
-each change below was judged on the floorplan in about three minutes:
+OpenROAD's drop analyzer, run by hand on the top's floorplan alone with the
+banks at the 45.63 mW of their own run, the register file macros at 2.5 mW,
+the feed points of the configuration and the layer resistances of T6's
+drop log, gave the same 4.85% as T6 on VDD. Each change below was judged that
+way in about three minutes. These runs are design exploration only: their
+script is not part of the project and cannot be repeated from it, and the
+figures compare grids with each other, while the sign-off figure is the
+whole run's.
 
 =========================================================  =====  =====
 Top grid                                                   VDD %  VSS %
