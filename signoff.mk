@@ -67,8 +67,10 @@ handoff: $(foreach level,$(PARTITIONS),gds-$(level) abstract-$(level)) gds-mmu_t
 	@cp $(BUILD)/mmu_top/plan/pin_order_west.txt $(BUILD)/mmu_top/plan/pin_order_east.txt $(HANDOFF_DIR)/mmu_top/
 	@ls -R $(HANDOFF_DIR) | head -40
 
-# the README's picture of the routed top
+# pictures of each level's routed layout, for the README and the run records
 .PHONY: readme-picture
-readme-picture: gds-mmu_top
-	@$(call level_make,mmu_top) small-picture
-	cp $(BUILD)/mmu_top/final_small.png runs/mmu_top_final.png
+readme-picture: $(foreach level,$(LEVELS),gds-$(level))
+	@for level in $(LEVELS); do \
+	  $(call level_make,$$level) small-picture || exit 1; \
+	  cp $(BUILD)/$$level/final_small.png runs/$${level}_final.png; \
+	done

@@ -83,7 +83,8 @@ $(OUT)/eco.odb: $(OUT)/eco.sha
 eco: $(OUT)/eco.odb
 
 # fillers, final checks and parasitics
-FINAL_INPUTS = $(OUT)/$(FINAL_SOURCE).def $(SDC_FILE) $(RCX_RULES) $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/final.tcl $(FLOW_COMMON)/picture.tcl $(LEVEL_DIR)/config.mk \
+FINAL_INPUTS = $(OUT)/$(FINAL_SOURCE).def $(SDC_FILE) $(RCX_RULES) $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/final.tcl \
+  $(FLOW_COMMON)/final_timing.tcl $(FLOW_COMMON)/picture.tcl $(LEVEL_DIR)/config.mk \
   $(EXTRA_LEF_FILES) $(EXTRA_LIB_FILES) $(EXTRA_CORNER_LIB_FILES)
 FINAL_SETTINGS = $(FILL_CELLS) $(PNR_TOOL_VERSION)
 
@@ -93,6 +94,10 @@ $(OUT)/final.sha: $(OUT)/$(FINAL_SOURCE).odb FORCE
 $(OUT)/final.odb: $(OUT)/final.sha
 	@echo "final database of $(DESIGN_NAME)"
 	$(call timed,final,$(call pnr_run,$(FLOW_COMMON)/final.tcl,$(OUT)/logs/final.log) || { rm -f $@; exit 1; })
+	@for figure in slow:max typical:max fast:min; do \
+	  FIGURE_CORNER=$${figure%:*} FIGURE_SIDE=$${figure#*:} \
+	    $(call pnr_run,$(FLOW_COMMON)/final_timing.tcl,$(OUT)/logs/final_timing_$${figure%:*}.log) || { rm -f $@; exit 1; }; \
+	done
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(OUT)/final.def IMAGE_FILE=$(OUT)/final.png IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  openroad -threads $(THREADS) -no_splash -exit $(FLOW_COMMON)/picture.tcl > $(OUT)/logs/final_picture.log 2>&1
 

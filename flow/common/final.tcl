@@ -26,13 +26,8 @@ write_spef $::env(OUT)/final.spef
 read_spef $::env(OUT)/final.spef
 report_stage final
 
+# the slack figures follow from final_timing.tcl, one corner a session
 set figures [open $reports/final_figures.txt w]
-foreach {corner side} {slow max typical max fast min} {
-  set scene [sta::find_scene $corner]
-  puts $figures [format "%s %s worst %.1f tns %.1f" $corner $side \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-}
 puts $figures "router violations $violations"
 
 # slew, load and fanout limits, one corner at a time
