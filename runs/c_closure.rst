@@ -227,6 +227,20 @@ functional constraints time at the main clock so that the flow also closes
 shift. Flat timing F11 reads +8.8 ps setup and +8.9 ps hold with every
 budget met.
 
+Run T7 (commit 7eb3cc6) on the layout of R21 passed lock, size, structure,
+equivalence, design, rtl, bench (16 of 16), gatesim (24 of 24), coverage,
+grid, mutants, placement, power, macros, crossings and LVS, and both drop
+items::
+
+  FAIL  ir           2 of 3 items passed, 3682 s
+          fail pending/*: nothing fails under the pending row mmu_top:ir: remove the row
+
+It read 9.67 mV (1.38%) on VDD and 11.3 mV (1.62%) on VSS, the worst pin
+being ``u_select`` on both nets; the banks' pins read 4.1 to 8.1 mV. The
+row had been left in the configuration of that commit. T7 was stopped while
+its DRC had done 172 of 437 windows, and run T8 started on commit 62d716a
+without the row.
+
 Testbench
 ---------
 

@@ -74,6 +74,7 @@ F10  2c93fa3   all            flat, routed  +3.7                +8.9
 R21  7eb3cc6   mmu_top        final         -1.9      -1.9      +13.0      0         0    126,846     Top power grid for the banks' drop
 F11  7eb3cc6   all            flat, routed  +8.8                +8.9
 TS2  7eb3cc6   mmu_top        sign-off      +2.1                +12.7
+T7   7eb3cc6   mmu_top        sign-off
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
