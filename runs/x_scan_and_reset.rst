@@ -44,3 +44,8 @@ Run SC4 (commit 22286cc) repeated the top's scan shift on the layout of run
 R19::
 
   mmu_top        scan shift: 96 chains, longest 737 flops, 813 edges at 10 ns, 0 chains failed
+
+Run SC5 (commit 055041c) repeated it on the layout of run R21, with the dense
+M8 and M9 grid::
+
+  mmu_top        scan shift: 96 chains, longest 737 flops, 813 edges at 10 ns, 0 chains failed
