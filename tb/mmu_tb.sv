@@ -1386,7 +1386,7 @@ module mmu_tb;
       logic [31:0] free_cells;
       int reached;
 
-      start_bench(14000);
+      start_bench(20000);
       model.allow_pushout = 1;
       reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
 
@@ -1432,6 +1432,7 @@ module mmu_tb;
 
       leftover_requests();
       mark_behind_tail();
+      mark_during_refill();
     endtask
 
     function int last_cell_in(int queue, int bank);
@@ -1444,6 +1445,31 @@ module mmu_tb;
       return -1;
     endfunction
 
+    // each pushed out cell stepped its queue's pointer back
+    function int enqueue_pointer(int queue);
+      return (queue + model.queues[queue].admitted - model.queues[queue].pushed) % BANKS;
+    endfunction
+
+    // packets on the given queues, each ending in the bank, until no entry of it is left
+    task fill_bank(int bank, logic [QUEUES-1:0] mask);
+      int pointer[QUEUES];
+      int left = ENTRIES - model.bank_used[bank];
+      foreach (pointer[q]) pointer[q] = enqueue_pointer(q);
+      for (int round = 0; round < 64 * BANKS && left > 0; round++) begin
+        for (int q = 0; q < QUEUES && left > 0; q++) begin
+          if (mask[q] && (bank - pointer[q] + BANKS) % BANKS == round % BANKS) begin
+            send_packet(q % 2, q, round % BANKS + 1);
+            pointer[q] = (bank + 1) % BANKS;
+            left--;
+          end
+        end
+      end
+      wait_ingress();
+      if (model.bank_used[bank] != ENTRIES) begin
+        fail($sformatf("bank %0d holds %0d cells, not full", bank, model.bank_used[bank]));
+      end
+    endtask
+
     // A truncation mark on a queue with a long sub-list in the bank of its last linked cell writes the
     // next field of the entry before that cell, from the prev pointer of the queue's row. The bank is
     // chosen so that bit 6 of that entry is 0. Queues below the highest class then fill the next bank,
@@ -1452,9 +1478,7 @@ module mmu_tb;
       localparam int MARKED = 47;
       logic [QUEUES-1:0] lower = class_mask(0, CLASSES - 2);
       logic [QUEUES-1:0] marked = '0;
-      int pointer[QUEUES];
       int full;
-      int left;
       int truncations;
 
       reg_write(ADDR_HEADROOM, 0);
@@ -1478,22 +1502,7 @@ module mmu_tb;
       wait_ingress();
 
       full = (model.queues[MARKED].enqueue_bank) % BANKS;
-      left = ENTRIES - model.bank_used[full];
-      // each pushed out cell stepped its queue's pointer back
-      foreach (pointer[q]) pointer[q] = (q + model.queues[q].admitted - model.queues[q].pushed) % BANKS;
-      for (int round = 0; round < 4 * BANKS && left > 0; round++) begin
-        for (int q = 0; q < QUEUES && left > 0; q++) begin
-          if (lower[q] && (full - pointer[q] + BANKS) % BANKS == round % BANKS) begin
-            send_packet(q % 2, q, round % BANKS + 1);
-            pointer[q] = (full + 1) % BANKS;
-            left--;
-          end
-        end
-      end
-      wait_ingress();
-      if (model.bank_used[full] != ENTRIES) begin
-        fail($sformatf("bank %0d holds %0d cells, not full", full, model.bank_used[full]));
-      end
+      fill_bank(full, lower);
 
       truncations = model.truncations;
       send_cell(1, MARKED, 0, 1);
@@ -1505,6 +1514,54 @@ module mmu_tb;
       marked[CLASSES - 1] = 1;
       drain(lower | marked);
       check_counters(marked);
+      check_free_cells();
+    endtask
+
+    // A mark on a sub-list with two or more entries outside the ready slots must leave a refill in
+    // flight alone. Queue 37 gets a long sub-list in bank 0, ending in the start cell of an open packet
+    // linked from enqueue slot 0, and bank 1 is then filled. A dequeue in bank 0 puts a refill in
+    // flight, and the end cell that bank 1 drops two cycles later marks that start cell.
+    task mark_during_refill();
+      localparam int PATCHED = 37;
+      localparam int PATCHED_BANK = 0;
+      localparam int PATCH_DELAY = 2;
+      logic [QUEUES-1:0] lower = class_mask(0, CLASSES - 2);
+      logic [QUEUES-1:0] patched = '0;
+      int full = (PATCHED_BANK + 1) % BANKS;
+      int truncations;
+
+      for (int k = 0; k < 6 * BANKS; k++) send_packet(0, PATCHED, 1);
+      wait_ingress();
+      for (int k = 0; k < BANKS && enqueue_pointer(PATCHED) != PATCHED_BANK; k++) begin
+        send_packet(0, PATCHED, 1);
+        wait_ingress();
+      end
+      send_cell(0, PATCHED, 1, 0);
+      wait_ingress();
+      idle(20);
+      for (int k = 0; k < BANKS && model.next_cell(PATCHED) >> ENTRY_BITS != PATCHED_BANK; k++) begin
+        dequeue(0, PATCHED);
+        wait_egress();
+        idle(12);
+      end
+      if (model.next_cell(PATCHED) >> ENTRY_BITS != PATCHED_BANK) begin
+        fail($sformatf("queue %0d: dequeue pointer never reached bank %0d", PATCHED, PATCHED_BANK));
+      end
+
+      patched[PATCHED] = 1;
+      fill_bank(full, lower & ~patched);
+
+      truncations = model.truncations;
+      dequeue(0, PATCHED);
+      send_gap(0, PATCH_DELAY);
+      send_cell(0, PATCHED, 0, 1);
+      wait_ingress();
+      wait_egress();
+      if (model.truncations != truncations + 1) begin
+        fail($sformatf("queue %0d: the end cell at full bank %0d truncated no packet", PATCHED, full));
+      end
+      drain(lower);
+      check_counters(patched);
       check_free_cells();
     endtask
 
@@ -1724,7 +1781,7 @@ module mmu_tb;
       int cycles;
       int sent;
 
-      start_bench(12000);
+      start_bench(20000);
       model.expect_admit = 1;
       model.strict_bank = 1;
 
@@ -1773,6 +1830,83 @@ module mmu_tb;
       wait_ingress();
       egress_list();
       wait_egress();
+      drain(all);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
+
+      single_macro_burst();
+    endtask
+
+    // After a reset a bank hands out its entries in order. In each round of the fill below queue q
+    // puts one cell into bank (q + round) mod 4, as the (q / 4)-th of the 16 cells that bank takes,
+    // so the queues with q / 4 mod 8 = 7 own every entry of macro 7. Bank 0 is filled to its last
+    // entry, and dequeues on those queues then free only entries of macro 7 there. Links into bank
+    // 0 then have no other entry to take, and a link of such a queue also writes the next field of
+    // its old tail in macro 7. The burst below brings the write queue of macro 7 to 3, 6, 9 and 12
+    // entries before the last link of enqueue slot 0, which must still land within its 16 entries.
+    task single_macro_burst();
+      localparam int MACRO = MACROS - 1;
+      localparam int ROUNDS = ENTRIES * BANKS / QUEUES;
+      localparam int FREED = 30;
+      localparam int OTHER = 0;
+      logic [QUEUES-1:0] all = '1;
+      logic [QUEUES-1:0] owners = '0;
+      int owner_list[$];
+      int misplaced = 0;
+
+      main_reset(10);
+      idle(CLEAR_CYCLES + 4);
+      wait_ready();
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      for (int q = 0; q < QUEUES; q++) begin
+        owners[q] = (q / BANKS) % MACROS == MACRO;
+        if (owners[q]) owner_list.push_back(q);
+      end
+
+      // fill, whose last round also brings queue 0 to bank 0
+      for (int round = 0; round < ROUNDS; round++) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          if (round < ROUNDS - 1 || (q + round) % BANKS == 0 || q == OTHER) send_packet(q % 2, q, 1);
+        end
+      end
+      wait_ingress();
+      if (model.bank_used[0] != ENTRIES) begin
+        fail($sformatf("fill left %0d cells in bank 0", model.bank_used[0]));
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        foreach (model.queues[q].packets[k]) begin
+          int placed = model.queues[q].packets[k].cells[0];
+          misplaced += placed >> ENTRY_BITS == 0 && (placed % MACROS == MACRO) != owners[q];
+        end
+      end
+      if (misplaced > 0) begin
+        fail($sformatf("%0d cells of bank 0 outside the expected macro", misplaced));
+      end
+
+      // free entries of macro 7, bring the owners to bank 0, and let the recycle fifo settle
+      for (int k = 0; k < FREED; k++) begin
+        foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
+      end
+      wait_egress();
+      foreach (owner_list[i]) begin
+        int steps = (BANKS - model.queues[owner_list[i]].enqueue_bank) % BANKS;
+        for (int k = 0; k < steps; k++) send_packet(i % 2, owner_list[i], 1);
+      end
+      wait_ingress();
+      idle(200);
+
+      // burst into bank 0
+      send_packet(0, owner_list[0], 1);
+      send_packet(1, OTHER, 1);
+      for (int i = 1; i < 4; i++) begin
+        send_packet(0, owner_list[i], 1);
+        send_packet(1, owner_list[i + 4], 1);
+      end
+      send_packet(0, owner_list[4], 1);
+      wait_ingress();
+      idle(20);
+      reg_check(ADDR_STATUS, 0, 32'h3);
       drain(all);
       check_free_cells();
       reg_check(ADDR_STATUS, 0, 32'h3);
