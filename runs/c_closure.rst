@@ -261,3 +261,38 @@ writes waiting in one macro, a freed entry reused within a queue's latency)
 or change nothing that an output can show (an unused bit of the upper word's
 write mask, an assignment that repeats the value already there). Their
 reasons are in ``signoff/pending``.
+
+Two directed cases were added later (commit ae819a3). The victims run ends
+with a second truncation mark, on queue 37, after the drain of the first: a
+dequeue puts a refill in flight two cycles before the end cell that a full
+bank drops, and every cell must come back with its own flags. The free list
+run ends with a fill in which a few queues own every entry of macro 7 in
+bank 0, then frees only those entries and sends a burst of links that brings
+macro 7's write queue to 12 entries before the last link of enqueue slot 0.
+Run M3 measured them on every level (``--only
+lock,design,bench,coverage,mutants``, on a branch commit with the same
+testbench)::
+
+  link_bank      OPEN  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught
+  mmu_top        PASS  mutants  2 of 2 items passed
+  victim_select  PASS  mutants  2 of 2 items passed
+
+=============  =======  ========  ===============  =================
+Level          Lines    Branches  Mutants (of 30)  Control (of 20)
+=============  =======  ========  ===============  =================
+link_bank      95.1%    93.1%     25 (83.3%)       16 (80%)
+victim_select  100%     99.5%     27 (90%)         15 (75%)
+mmu_top        97.3%    95.9%     26 (86.7%)       16 (80%)
+=============  =======  ========  ===============  =================
+
+The new cases catch sublist_table.sv:791 (row 37) and link_scheduler.sv:338
+(macro 7). The second catches it only through a stale slot of the write
+queue, whose content comes from the bench's random start state, so the
+catch depends on that start. While looking for traffic that shows
+free_list.sv:396, a burst of 28 single-cell links into bank 0, with every
+free entry of the bank on chain 7 and that chain's prefetch full, ran the
+design itself out of entries (``free_list.sv:442 ... no entry to
+allocate``): with the prefetch full the chain does not count as behind, so
+the ingress hold stays low while the recycle queue and the prefetch drain
+faster than the chain refills. That probe is not in the bench, because it
+fails on the design; the weakness is listed in the README.
