@@ -241,6 +241,29 @@ row had been left in the configuration of that commit. T7 was stopped while
 its DRC had done 172 of 437 windows, and run T8 started on commit 62d716a
 without the row.
 
+Run T8 (commit 62d716a, the same layout) passed every check of the top
+itself, DRC included, and failed the check of its levels::
+
+  PASS  slack        36 of 36 items passed, 1800 s
+  PASS  ir           2 of 2 items passed, 2823 s
+  PASS  lvs          7 of 7 items passed, 4195 s
+  PASS  routing      6 of 6 items passed, 5125 s
+  PASS  drc          3 of 3 items passed, 7576 s
+          note: 623977 markers lie in 15 rules that stock blocks break too, and are not judged
+  FAIL  levels       0 of 2 items passed, 0 s
+          fail victim_select: no run of its own has judged this GDS; see 'signoff help levels'
+          fail link_bank: .../s3_full_link_bank3/report.json says OPEN [open: listed at the block's level]
+  SIGNOFF FAIL mmu_top (not signed off): 28 passed; failed: levels
+
+Setup +2.1 ps, hold +12.7 ps, 233.3 mW at TT on the workload (each bank at
+the 45.63 mW of its own run, the selector at its vectorless 36.9 mW and the
+top's three register file macros at 2.5 mW each, so an estimate), static drop 1.38% on VDD and 1.62% on
+VSS, bench 16 of 16, gatesim 24 of 24, mutants 26 of 30. The levels check
+wants each partition's own run to say PASS on the same GDS. The bank's L4
+judged the bank's present GDS and says OPEN (mutants), which leaves the top
+open. The selector's GDS was streamed again after V3, so no run of the
+selector had judged it; run V4 repeats the selector's whole run on it.
+
 Testbench
 ---------
 
