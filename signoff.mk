@@ -71,6 +71,7 @@ handoff: $(foreach level,$(PARTITIONS),gds-$(level) abstract-$(level)) gds-mmu_t
 .PHONY: readme-picture
 readme-picture: $(foreach level,$(LEVELS),gds-$(level))
 	@for level in $(LEVELS); do \
-	  $(call level_make,$$level) small-picture || exit 1; \
+	  resolution=0.3; [ $$level = mmu_top ] && resolution=0.9; \
+	  $(call level_make,$$level) small-picture SMALL_IMAGE_RESOLUTION=$$resolution || exit 1; \
 	  cp $(BUILD)/$$level/final_small.png runs/$${level}_final.png; \
 	done
