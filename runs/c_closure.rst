@@ -264,6 +264,26 @@ judged the bank's present GDS and says OPEN (mutants), which leaves the top
 open. The selector's GDS was streamed again after V3, so no run of the
 selector had judged it; run V4 repeats the selector's whole run on it.
 
+Run V4 (commit d26efe4, the testbench of M3) on the selector's present GDS::
+
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  power        0 of 1 items passed
+  OPEN  ir           0 of 1 items passed
+  SIGNOFF OPEN victim_select (not signed off): 24 passed; open: power, ir
+
+Setup +32.6 ps and hold +7.4 ps as in V3; power and drop still stop on the
+locked macro power entry. Run TL1 (``--only levels`` of the top, after V4)
+then reads both partitions as open, listed at their own level::
+
+  OPEN  levels       0 of 2 items passed, 47 s
+          fail link_bank: .../s3_full_link_bank3/report.json says OPEN [open: listed at the block's level]
+          fail victim_select: .../s4_full_victim_select/report.json says OPEN [open: listed at the block's level]
+
+So the top's own checks all pass on the layout of R21 (T8), and its verdict
+follows its partitions: open while the bank's mutants and the selector's
+`tool:` rows stay open.
+
 Testbench
 ---------
 

@@ -78,6 +78,8 @@ T7   7eb3cc6   mmu_top        sign-off
 SC5  055041c   mmu_top        scan shift                                                              Scan shift and four-state reset runs
 M3   ae819a3   all            testbench                                                               Closure of the final layouts
 T8   62d716a   mmu_top        sign-off      +2.1                +12.7                0    5,251       Closure of the final layouts
+V4   d26efe4   victim_select  sign-off      +32.6               +7.4                 0    4,399       Closure of the final layouts
+TL1  d26efe4   mmu_top        sign-off                                                                Closure of the final layouts
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
