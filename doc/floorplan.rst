@@ -126,5 +126,6 @@ straps come in VDD and VSS pairs spaced 0.076 um apart, with one pair astride
 the partition's centre line, so that each point lies 0.31 um from a via of
 its net. The selector's own run measures no power, so the top's analysis
 counts it at the flow's vectorless estimate (36.9 mW at 10% input activity).
+Run T8 reads 1.38% on VDD and 1.62% on VSS, worst at the selector's pins.
 Every drop figure is an estimate, because the macros have no characterized
 power.

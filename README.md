@@ -23,24 +23,24 @@ macro) and are estimates in that respect.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | victim_select +32.6 ps and link_bank +12.0 ps (sign-off); mmu_top +15.5 ps (flow, extracted) | V3, L4, R19 |
-| Hold at FF | slack >= 0 | victim_select +7.4 ps and link_bank +9.1 ps (sign-off); mmu_top +12.4 ps (flow) | V3, L4, R19 |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +15.5 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F9 |
-| Clock skew across levels | reported | 73.5 ps at SS, 44.5 ps at FF; insertion 456 to 530 ps at SS | F9 |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to u_bank0 all positive, least +29.7 ps | V3, L4, F9 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | victim_select +32.6 ps, link_bank +12.0 ps and mmu_top +2.1 ps (sign-off) | V4, L4, T8 |
+| Hold at FF | slack >= 0 | victim_select +7.4 ps, link_bank +9.1 ps and mmu_top +12.7 ps (sign-off) | V4, L4, T8 |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +8.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F11 |
+| Clock skew across levels | reported | 67.6 ps at SS, 39.9 ps at FF; insertion 461 to 528 ps at SS | F11 |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to u_bank0 all positive, least +35.2 ps | V3, L4, F11 |
 | Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 | B6, V3, L4 |
 | Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 (2,500 cells in 2,500 cycles) | B6, V3, L4 |
 | Utilization at the floorplan | 62% banks, 60% selector | 62.5% and 59.4% (64% and 64% routed) | R18, V3 |
-| SLVT share | at most 35% of cells | 8.2% bank, 12.8% selector, 8.8% top (routed) | R18, R19 |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 | R19 |
-| Channels between partitions | at most 12 um | 10.368 um | R19 |
-| Cells | about 310,000 | 406,914 synthesized at QUEUES = 64 (4 x 86,408 + 28,182 + 33,100) | R18, R19 |
-| SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R19 |
-| Router DRC | none | 0 at every level; sign-off drc passed on victim_select and link_bank | R18, R19, V3, L4 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.93% VDD, 0.95% VSS (sign-off); victim_select 1.43% and 1.44% (own vectorless estimate, open); mmu_top 4.85% VDD, 4.92% VSS against its 2% (sign-off, open) | L4, I1, T6 |
-| Coverage | 90% lines and branches | bank 95.1/93.1%, selector 100/99.5%, top 97.3/95.9% (T6 passed its coverage check) | L4, V3, M2, T6 |
-| Mutants | 85% of 30, 70% of 20 in control | selector 27 and 15; top 26 and 15; bank 23 and 15 (open) | V3, T6, L4 |
-| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF OPEN on victim_select (power and drop, `tool:` rows) and link_bank (mutants); mmu_top fails the static drop (T6, DRC still running when this table was written) | V3, L4, T6 |
+| SLVT share | at most 35% of cells | 8.2% bank, 12.8% selector, 12.5% top (routed) | R18, R21 |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 | R21 |
+| Channels between partitions | at most 12 um | 10.368 um | R21 |
+| Cells | about 310,000 | 406,914 synthesized at QUEUES = 64 (4 x 86,408 + 28,182 + 33,100) | R18, R21 |
+| SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R21 |
+| Router DRC | none | 0 at every level; sign-off drc passed at every level | R18, R21, V3, L4, T8 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.93% VDD, 0.95% VSS (sign-off); victim_select 1.43% and 1.44% (own vectorless estimate, open); mmu_top 1.38% VDD, 1.62% VSS against its 2% (sign-off, with the selector at its vectorless 36.9 mW) | L4, I1, T8 |
+| Coverage | 90% lines and branches | bank 95.1/93.1%, selector 100/99.5%, top 97.3/95.9% | M3, T8 |
+| Mutants | 85% of 30, 70% of 20 in control | selector 27 and 15; top 26 and 16; bank 25 and 16 (open) | M3 |
+| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF OPEN on victim_select (power and drop, `tool:` rows) and link_bank (mutants); mmu_top passed every check of its own (T8) and its levels check is open on those two (TL1) | V4, L4, T8, TL1 |
 
 ## Building and testing
 
@@ -78,29 +78,33 @@ are listed in `tools/README.rst`.
 ## Open items
 
 - The sign-off command has not given SIGNOFF PASS at any level. The
-  selector's whole run (V3) and the bank's (L4) end SIGNOFF OPEN, every other
-  check passed: the selector's power and drop runs stop on the locked macro
-  power entry, which names a macro the selector does not hold (`tool:` rows
-  in `signoff/pending`, tried again with sign-off 1.6d), and the bank's
-  mutants stand at 23 of 30 against 26. The top's whole run T6 on the final layout passed every check
-  it had reached when this was written (slack 36 of 36, clocks 16 of 16, LVS,
-  mutants 26 of 30, gatesim 24 of 24 among them) except the static drop; its
-  DRC was still running. Earlier top runs (T2 to T5) stopped before the end
-  and are recorded as far as they went.
-- Top static drop: 4.85% on VDD and 4.92% on VSS against the top's 2% share
-  (run T6). The drop sits at the banks' supply pins (15.7 mV at `u_bank0`,
-  30.5 to 34.0 mV at the other three), while the selector's pins see
-  0.09 mV and the median top cell 0.12 mV. Each bank's current reaches the
-  bumps through 16 crossings of the top's M8 and M9 straps; a denser or wider
-  M8 and M9 grid above the banks is the next change, and has not been tried.
-- Bank mutants: the seven survivors need states that no run reaches (9 to
-  11 writes waiting in one macro, a freed entry relinked within a queue's
-  latency, particular ready-slot states of row 37) or change nothing that an
-  output shows; one sits in the ingress hold rule, which no run's traffic
-  needs. Their reasons are in `signoff/pending`.
-- The selector's static drop is measured only by the flow's own vectorless
-  estimate (1.43% against its 1% share, run I1), with 10% input activity
-  rather than the workload's.
+  selector's whole run (V4) ends SIGNOFF OPEN with every other check passed:
+  its power and drop runs stop on the locked macro power entry, which names a
+  macro the selector does not hold (`tool:` rows in `signoff/pending`, tried
+  again with sign-off 1.6d in V4). The bank's run (L4) ends SIGNOFF OPEN on
+  its mutants. The top's whole run T8 on the layout of R21 passed every check
+  of its own, DRC, LVS, slack and the static drop among them, and failed the
+  levels check, since no run of the selector had judged its present GDS; after
+  V4 that check reads both partitions as open (TL1), so the top stays open as
+  long as they do.
+- The top counts the selector at the flow's vectorless 36.9 mW, since the
+  selector's own run measures no power; the selector's static drop is
+  measured only by the flow's own vectorless estimate (1.43% against its 1%
+  share, run I1), with 10% input activity rather than the workload's.
+- Allocation hold weakness (found by a directed probe, not in the
+  testbench): with every free entry of a bank on one chain whose prefetch is
+  full, and fewer than 24 entries ready, that chain does not count as behind,
+  so the ingress hold stays low; a burst of 28 single-cell links into the
+  bank then drains the recycle queue and the prefetch faster than the chain
+  refills, and the design's own assertion reports no entry to allocate. The
+  rule that a chain with a full prefetch does not count was the cure for a
+  hold that never released (specification, Bank); a rule that avoids
+  both needs an RTL change, a new bank layout and new whole runs, and has not
+  been made. The probe is described with run M3 in the run records.
+- Bank mutants: 25 of 30 (run M3). Two survivors change nothing an output
+  shows, two need a prev read within 4 cycles of its write, which the
+  pipeline never issues, and the fifth differs from the design only in the
+  state of the weakness above. Their reasons are in `signoff/pending`.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
