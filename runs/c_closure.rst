@@ -328,6 +328,9 @@ victim_select  100%     99.5%     27 (90%)         15 (75%)
 mmu_top        97.3%    95.9%     26 (86.7%)       16 (80%)
 =============  =======  ========  ===============  =================
 
+The routed netlists of all three levels ran the new testbench in
+``--only gatesim`` runs (commit d654c42): 24 of 24 items passed at each.
+
 The new cases catch sublist_table.sv:791 (row 37) and link_scheduler.sv:338
 (macro 7). The second catches it only through a stale slot of the write
 queue, whose content comes from the bench's random start state, so the
