@@ -7,11 +7,14 @@ import sys
 
 # floorplan and scan targets of each partition
 TARGETS = {
-    "link_bank": {"utilization": 62, "macros": 8, "pin_side": "north", "top_layer": "M6"},
-    "victim_select": {"utilization": 60, "macros": 0, "pin_side": "north", "top_layer": "M6"},
+    "link_bank": {"utilization": 62, "outline": (188.352, 150.12), "macros": 8, "pin_side": "north",
+                  "top_layer": "M6"},
+    "victim_select": {"utilization": 60, "outline": (95.04, 76.14), "macros": 0, "pin_side": "north",
+                      "top_layer": "M6"},
 }
 TOP_TARGETS = {
     "aspect": 1.6,
+    "outline": (585.792, 366.12),
     "partitions": {"link_bank": 4, "victim_select": 1},
     "north_row": ("u_bank2", "u_bank3"),
     "counters": 3,
@@ -128,6 +131,16 @@ class Report:
             self.failures += 1
 
 
+def outline_check(report, settings, die, outline):
+    """The die and the flow's settings keep the outline of the RTL freeze."""
+    lx, ly, ux, uy = die
+    setting = (float(settings.get("DIE_WIDTH", 0)), float(settings.get("DIE_HEIGHT", 0)))
+    report.check(setting == outline, f"DIE_WIDTH x DIE_HEIGHT {setting[0]:g} x {setting[1]:g} um is the frozen "
+                                     f"outline {outline[0]:g} x {outline[1]:g} um")
+    report.check(abs(ux - lx - outline[0]) < 1e-3 and abs(uy - ly - outline[1]) < 1e-3,
+                 f"die {ux - lx:.3f} x {uy - ly:.3f} um is the frozen outline")
+
+
 def edge_of(point, die, tolerance=0.5):
     x, y = point
     lx, ly, ux, uy = die
@@ -200,6 +213,7 @@ def check_top(args):
     # outline
     lx, ly, ux, uy = placed["die"]
     width, height = ux - lx, uy - ly
+    outline_check(report, settings, placed["die"], target["outline"])
     report.check(abs(width / height - target["aspect"]) <= ASPECT_TOLERANCE,
                  f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f} (target {target['aspect']})")
     report.check(settings.get("MAX_ROUTING_LAYER") == target["top_layer"],
@@ -308,8 +322,7 @@ def main():
     report = Report()
 
     # settings against the targets
-    report.check(float(settings.get("CORE_UTILIZATION", 0)) == target["utilization"],
-                 f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')} is the target {target['utilization']}")
+    outline_check(report, settings, placed["die"], target["outline"])
     report.check(settings.get("MAX_ROUTING_LAYER") == target["top_layer"],
                  f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} is {target['top_layer']}")
     report.check(settings.get("PIN_SIDE") == target["pin_side"],

@@ -38,21 +38,31 @@ def load(path):
 
 
 class Outline:
-    def __init__(self, core_width, core_height, margin, die_width_step=None):
+    def __init__(self, core_width, core_height, margin):
         self.margin = margin
         self.core_width = snap(core_width, SITE_WIDTH, up=True)
-        if die_width_step:
-            # the die width becomes a whole number of steps; the step and the
-            # margins are whole sites, so the core stays on the site grid
-            self.core_width = round(snap(self.core_width + 2 * margin, die_width_step, up=True) - 2 * margin, 4)
         self.core_height = snap(core_height, 2 * ROW_HEIGHT, up=True)
         self.core = (margin, margin, margin + self.core_width, margin + self.core_height)
         self.die = (0.0, 0.0, self.core[2] + margin, self.core[3] + margin)
+
+    def core_area(self):
+        return self.core_width * self.core_height
 
     def tcl(self):
         die = " ".join(f"{value:.3f}" for value in self.die)
         core = " ".join(f"{value:.3f}" for value in self.core)
         return f"initialize_floorplan -site $::env(PLACE_SITE) -die_area {{{die}}} -core_area {{{core}}}\n"
+
+
+def frozen_outline():
+    """The outline of the RTL freeze, kept whatever synthesis gives."""
+    margin = setting("CORE_MARGIN")
+    width = setting("DIE_WIDTH")
+    height = setting("DIE_HEIGHT")
+    outline = Outline(width - 2 * margin, height - 2 * margin, margin)
+    if abs(outline.die[2] - width) > 1e-6 or abs(outline.die[3] - height) > 1e-6:
+        raise SystemExit(f"the outline {width:g} x {height:g} um is off the site and row grid")
+    return outline
 
 
 def pins_on_edge(ports, outline, side, layer):

@@ -1,9 +1,7 @@
-# floorplan
-CORE_UTILIZATION = 62
-CORE_ASPECT_RATIO = 0.8
+# floorplan: the outline of the RTL freeze, sized at 62% utilization
+DIE_WIDTH = 188.352
+DIE_HEIGHT = 150.12
 CORE_MARGIN = 1.08
-# whole steps of the top's partition grid, so that the channels there keep their width
-DIE_WIDTH_STEP = 1.728
 MACRO_HALO = 1.5
 MACRO_CHANNEL = 14
 PIN_SIDE = north

@@ -50,29 +50,24 @@ def main():
     design = plan.load(sys.argv[1])
     outline_file, placement_file = sys.argv[2], sys.argv[3]
 
-    utilization = plan.setting("CORE_UTILIZATION") / 100
-    aspect = plan.setting("CORE_ASPECT_RATIO")
-    margin = plan.setting("CORE_MARGIN")
     halo = plan.setting("MACRO_HALO")
     channel = plan.setting("MACRO_CHANNEL")
     side = os.environ.get("PIN_SIDE", "north")
     layer = os.environ.get("PIN_LAYER", "M5")
 
     macros = sorted(design["macros"], key=lambda macro: plan.natural_key(macro["name"]))
-    logic_area = design["stdcell_area"] / utilization
+    outline = plan.frozen_outline()
+    free_area = outline.core_area()
 
     lines = []
     if macros:
         width, pair, pairs = macro_row(macros, channel)
         height = macros[0]["height"]
         row_width = pairs * pair
-        strip_area = row_width * (height + halo)
-        core_width = max(math.sqrt((logic_area + strip_area) / aspect), row_width)
-        core_height = max((logic_area + strip_area) / core_width, height + halo + 5.0)
-    else:
-        core_width = math.sqrt(logic_area / aspect)
-        core_height = logic_area / core_width
-    outline = plan.Outline(core_width, core_height, margin, plan.setting("DIE_WIDTH_STEP", 0.0))
+        if row_width > outline.core_width or height + halo + 5.0 > outline.core_height:
+            raise SystemExit("the macro row does not fit in the frozen outline")
+        free_area -= row_width * (height + halo)
+    utilization = design["stdcell_area"] / free_area
 
     if macros:
         lx, ly, ux, _ = outline.core
@@ -101,7 +96,8 @@ def main():
 
     plan.write(outline_file, [outline.tcl()])
     plan.write(placement_file, lines)
-    print(f"core {outline.core_width:.2f} x {outline.core_height:.2f} um, {len(macros)} macros, {len(ports)} pins")
+    print(f"core {outline.core_width:.2f} x {outline.core_height:.2f} um, utilization {utilization:.1%}, "
+          f"{len(macros)} macros, {len(ports)} pins")
 
 
 if __name__ == "__main__":

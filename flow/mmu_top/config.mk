@@ -1,4 +1,6 @@
-# floorplan
+# floorplan: the outline of the RTL freeze
+DIE_WIDTH = 585.792
+DIE_HEIGHT = 366.12
 MACRO_HALO = 1.08
 FLOORPLAN_PLAN = flow/mmu_top/floorplan.py
 EXTRA_LEF_FILES = $(BUILD)/link_bank/abstract/link_bank.lef $(BUILD)/victim_select/abstract/victim_select.lef

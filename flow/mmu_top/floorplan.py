@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import json
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -210,15 +211,16 @@ def main():
     counter = (counters[0]["width"], counters[0]["height"])
     top_area = design["stdcell_area"]
 
-    for rows in range(4, 8000, 4):
-        height = round(rows * ROW, 4)
-        plan = layout(height, bank, select, counter)
-        area_ok = free_area(plan, counter) * TOP_UTILIZATION >= top_area
-        if all(plan["checks"].values()) and area_ok:
-            break
-    else:
-        raise SystemExit("no die up to 2 mm tall meets the floorplan rules")
+    # the outline of the RTL freeze, kept whatever synthesis gives
+    height = float(os.environ["DIE_HEIGHT"])
+    plan = layout(height, bank, select, counter)
     width = plan["die"][2]
+    if abs(width - float(os.environ["DIE_WIDTH"])) > 1e-6:
+        raise SystemExit(f"a {height:g} um tall die is {width:g} um wide at {ASPECT}:1, not {os.environ['DIE_WIDTH']}")
+    plan["checks"]["top cells within the top utilization"] = free_area(plan, counter) * TOP_UTILIZATION >= top_area
+    failed = [name for name, passed in plan["checks"].items() if not passed]
+    if failed:
+        raise SystemExit("the frozen outline breaks the floorplan rules: " + ", ".join(failed))
     x0, y0, bump_list = bumps(width, height)
 
     record = {key: plan[key] for key in ("die", "core", "hub", "monitor", "north_west", "channels")}

@@ -1,9 +1,7 @@
-# floorplan
-CORE_UTILIZATION = 60
-CORE_ASPECT_RATIO = 0.8
+# floorplan: the outline of the RTL freeze, sized at 60% utilization
+DIE_WIDTH = 95.04
+DIE_HEIGHT = 76.14
 CORE_MARGIN = 1.08
-# whole steps of the top's partition grid, so that the channels there keep their width
-DIE_WIDTH_STEP = 1.728
 PIN_SIDE = north
 PIN_LAYER = M5
 FLOORPLAN_PLAN = flow/victim_select/floorplan.py

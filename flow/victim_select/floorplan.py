@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import math
 import os
 import sys
 
@@ -19,24 +18,20 @@ def main():
     design = plan.load(sys.argv[1])
     outline_file, placement_file = sys.argv[2], sys.argv[3]
 
-    utilization = plan.setting("CORE_UTILIZATION") / 100
-    aspect = plan.setting("CORE_ASPECT_RATIO")
-    margin = plan.setting("CORE_MARGIN")
     side = os.environ.get("PIN_SIDE", "north")
     layer = os.environ.get("PIN_LAYER", "M5")
 
     if design["macros"]:
         raise SystemExit("the selector has no macros; this plan places none")
-    area = design["stdcell_area"] / utilization
-    width = math.sqrt(area / aspect)
-    outline = plan.Outline(width, area / width, margin, plan.setting("DIE_WIDTH_STEP", 0.0))
+    outline = plan.frozen_outline()
+    utilization = design["stdcell_area"] / outline.core_area()
 
     ports = plan.order_ports(plan.signal_ports(design), PIN_GROUPS)
     lines = plan.pins_on_edge(ports, outline, side, layer)
 
     plan.write(outline_file, [outline.tcl()])
     plan.write(placement_file, lines)
-    print(f"core {outline.core_width:.2f} x {outline.core_height:.2f} um, {len(ports)} pins")
+    print(f"core {outline.core_width:.2f} x {outline.core_height:.2f} um, utilization {utilization:.1%}, {len(ports)} pins")
 
 
 if __name__ == "__main__":
