@@ -79,6 +79,9 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # no time stamps in the library and structure records, so that streaming an unchanged
+    # layout again gives the same bytes and the top's level check still matches them
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.output, save)
     print(f"gds: wrote {args.output} with top cell {top.name}, {len(top.called_cells())} cells below it")
