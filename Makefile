@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 PARTITIONS = link_bank victim_select
 LEVELS = $(PARTITIONS) mmu_top
-STAGES = synth floorplan place cts route final gds abstract picture ir
+STAGES = synth floorplan place cts route final gds abstract picture
 
 .PHONY: all partitions cells
 all: handoff

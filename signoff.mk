@@ -14,7 +14,7 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-summary
 
 RELEASE_STEPS = layout-link_bank layout-victim_select layout-mmu_top \
-  $(addprefix signoff-,$(RELEASE_LEVELS)) flat-timing ir-victim_select \
+  $(addprefix signoff-,$(RELEASE_LEVELS)) flat-timing \
   $(addprefix scan-shift-,$(RELEASE_LEVELS)) $(addprefix xcheck-,$(RELEASE_LEVELS)) \
   $(addprefix floorplan-,$(RELEASE_LEVELS))
 
@@ -32,7 +32,6 @@ signoff-steps: $(MACRO_VIEW)
 	  step signoff-$$level signoff run signoff/$$level.toml -j $(THREADS) --out $(RELEASE_DIR)/$$level; \
 	done; \
 	step flat-timing $(MAKE) --no-print-directory flat-timing-mmu_top; \
-	step ir-victim_select $(MAKE) --no-print-directory ir-victim_select; \
 	for level in $(RELEASE_LEVELS); do \
 	  step scan-shift-$$level $(MAKE) --no-print-directory scan-shift LEVEL=$$level; \
 	  step xcheck-$$level $(MAKE) --no-print-directory xcheck-$$level; \

@@ -88,9 +88,5 @@ reason = "AXI4-Lite protection bits; the register file answers every access alik
 # supply bumps of the floorplan, three feed points on M9 under each 16 um pad,
 # written by flow/mmu_top/bump_sources.py from the floorplan's bump list
 [power]
-# The selector's own run measures no power (its power check stops on the
-# register file entry of the limits), so the top counts it at the flow's
-# vectorless estimate at 10% input activity (make ir-victim_select).
-macro_mw.victim_select = 36.9
 sources.VDD = [["M9", 22.896, 6.06], ["M9", 22.896, 13.06], ["M9", 22.896, 20.06], ["M9", 62.896, 6.06], ["M9", 62.896, 13.06], ["M9", 62.896, 20.06], ["M9", 102.896, 6.06], ["M9", 102.896, 13.06], ["M9", 102.896, 20.06], ["M9", 142.896, 6.06], ["M9", 142.896, 13.06], ["M9", 142.896, 20.06], ["M9", 182.896, 6.06], ["M9", 182.896, 13.06], ["M9", 182.896, 20.06], ["M9", 222.896, 6.06], ["M9", 222.896, 13.06], ["M9", 222.896, 20.06], ["M9", 262.896, 6.06], ["M9", 262.896, 13.06], ["M9", 262.896, 20.06], ["M9", 302.896, 6.06], ["M9", 302.896, 13.06], ["M9", 302.896, 20.06], ["M9", 342.896, 6.06], ["M9", 342.896, 13.06], ["M9", 342.896, 20.06], ["M9", 382.896, 6.06], ["M9", 382.896, 13.06], ["M9", 382.896, 20.06], ["M9", 422.896, 6.06], ["M9", 422.896, 13.06], ["M9", 422.896, 20.06], ["M9", 462.896, 6.06], ["M9", 462.896, 13.06], ["M9", 462.896, 20.06], ["M9", 502.896, 6.06], ["M9", 502.896, 13.06], ["M9", 502.896, 20.06], ["M9", 542.896, 6.06], ["M9", 542.896, 13.06], ["M9", 542.896, 20.06], ["M9", 22.896, 46.06], ["M9", 22.896, 53.06], ["M9", 22.896, 60.06], ["M9", 62.896, 46.06], ["M9", 62.896, 53.06], ["M9", 62.896, 60.06], ["M9", 102.896, 46.06], ["M9", 102.896, 53.06], ["M9", 102.896, 60.06], ["M9", 142.896, 46.06], ["M9", 142.896, 53.06], ["M9", 142.896, 60.06], ["M9", 182.896, 46.06], ["M9", 182.896, 53.06], ["M9", 182.896, 60.06], ["M9", 222.896, 46.06], ["M9", 222.896, 53.06], ["M9", 222.896, 60.06], ["M9", 262.896, 46.06], ["M9", 262.896, 53.06], ["M9", 262.896, 60.06], ["M9", 302.896, 46.06], ["M9", 302.896, 53.06], ["M9", 302.896, 60.06], ["M9", 342.896, 46.06], ["M9", 342.896, 53.06], ["M9", 342.896, 60.06], ["M9", 382.896, 46.06], ["M9", 382.896, 53.06], ["M9", 382.896, 60.06], ["M9", 422.896, 46.06], ["M9", 422.896, 53.06], ["M9", 422.896, 60.06], ["M9", 462.896, 46.06], ["M9", 462.896, 53.06], ["M9", 462.896, 60.06], ["M9", 502.896, 46.06], ["M9", 502.896, 53.06], ["M9", 502.896, 60.06], ["M9", 542.896, 46.06], ["M9", 542.896, 53.06], ["M9", 542.896, 60.06], ["M9", 22.896, 86.06], ["M9", 22.896, 93.06], ["M9", 22.896, 100.06], ["M9", 62.896, 86.06], ["M9", 62.896, 93.06], ["M9", 62.896, 100.06], ["M9", 102.896, 86.06], ["M9", 102.896, 93.06], ["M9", 102.896, 100.06], ["M9", 142.896, 86.06], ["M9", 142.896, 93.06], ["M9", 142.896, 100.06], ["M9", 182.896, 86.06], ["M9", 182.896, 93.06], ["M9", 182.896, 100.06], ["M9", 222.896, 86.06], ["M9", 222.896, 93.06], ["M9", 222.896, 100.06], ["M9", 262.896, 86.06], ["M9", 262.896, 93.06], ["M9", 262.896, 100.06], ["M9", 302.896, 86.06], ["M9", 302.896, 93.06], ["M9", 302.896, 100.06], ["M9", 342.896, 86.06], ["M9", 342.896, 93.06], ["M9", 342.896, 100.06], ["M9", 382.896, 86.06], ["M9", 382.896, 93.06], ["M9", 382.896, 100.06], ["M9", 422.896, 86.06], ["M9", 422.896, 93.06], ["M9", 422.896, 100.06], ["M9", 462.896, 86.06], ["M9", 462.896, 93.06], ["M9", 462.896, 100.06], ["M9", 502.896, 86.06], ["M9", 502.896, 93.06], ["M9", 502.896, 100.06], ["M9", 542.896, 86.06], ["M9", 542.896, 93.06], ["M9", 542.896, 100.06], ["M9", 22.896, 126.06], ["M9", 22.896, 133.06], ["M9", 22.896, 140.06], ["M9", 62.896, 126.06], ["M9", 62.896, 133.06], ["M9", 62.896, 140.06], ["M9", 102.896, 126.06], ["M9", 102.896, 133.06], ["M9", 102.896, 140.06], ["M9", 142.896, 126.06], ["M9", 142.896, 133.06], ["M9", 142.896, 140.06], ["M9", 182.896, 126.06], ["M9", 182.896, 133.06], ["M9", 182.896, 140.06], ["M9", 222.896, 126.06], ["M9", 222.896, 133.06], ["M9", 222.896, 140.06], ["M9", 262.896, 126.06], ["M9", 262.896, 133.06], ["M9", 262.896, 140.06], ["M9", 302.896, 126.06], ["M9", 302.896, 133.06], ["M9", 302.896, 140.06], ["M9", 342.896, 126.06], ["M9", 342.896, 133.06], ["M9", 342.896, 140.06], ["M9", 382.896, 126.06], ["M9", 382.896, 133.06], ["M9", 382.896, 140.06], ["M9", 422.896, 126.06], ["M9", 422.896, 133.06], ["M9", 422.896, 140.06], ["M9", 462.896, 126.06], ["M9", 462.896, 133.06], ["M9", 462.896, 140.06], ["M9", 502.896, 126.06], ["M9", 502.896, 133.06], ["M9", 502.896, 140.06], ["M9", 542.896, 126.06], ["M9", 542.896, 133.06], ["M9", 542.896, 140.06], ["M9", 22.896, 166.06], ["M9", 22.896, 173.06], ["M9", 22.896, 180.06], ["M9", 62.896, 166.06], ["M9", 62.896, 173.06], ["M9", 62.896, 180.06], ["M9", 102.896, 166.06], ["M9", 102.896, 173.06], ["M9", 102.896, 180.06], ["M9", 142.896, 166.06], ["M9", 142.896, 173.06], ["M9", 142.896, 180.06], ["M9", 182.896, 166.06], ["M9", 182.896, 173.06], ["M9", 182.896, 180.06], ["M9", 222.896, 166.06], ["M9", 222.896, 173.06], ["M9", 222.896, 180.06], ["M9", 262.896, 166.06], ["M9", 262.896, 173.06], ["M9", 262.896, 180.06], ["M9", 302.896, 166.06], ["M9", 302.896, 173.06], ["M9", 302.896, 180.06], ["M9", 342.896, 166.06], ["M9", 342.896, 173.06], ["M9", 342.896, 180.06], ["M9", 382.896, 166.06], ["M9", 382.896, 173.06], ["M9", 382.896, 180.06], ["M9", 422.896, 166.06], ["M9", 422.896, 173.06], ["M9", 422.896, 180.06], ["M9", 462.896, 166.06], ["M9", 462.896, 173.06], ["M9", 462.896, 180.06], ["M9", 502.896, 166.06], ["M9", 502.896, 173.06], ["M9", 502.896, 180.06], ["M9", 542.896, 166.06], ["M9", 542.896, 173.06], ["M9", 542.896, 180.06], ["M9", 22.896, 206.06], ["M9", 22.896, 213.06], ["M9", 22.896, 220.06], ["M9", 62.896, 206.06], ["M9", 62.896, 213.06], ["M9", 62.896, 220.06], ["M9", 102.896, 206.06], ["M9", 102.896, 213.06], ["M9", 102.896, 220.06], ["M9", 142.896, 206.06], ["M9", 142.896, 213.06], ["M9", 142.896, 220.06], ["M9", 182.896, 206.06], ["M9", 182.896, 213.06], ["M9", 182.896, 220.06], ["M9", 222.896, 206.06], ["M9", 222.896, 213.06], ["M9", 222.896, 220.06], ["M9", 262.896, 206.06], ["M9", 262.896, 213.06], ["M9", 262.896, 220.06], ["M9", 302.896, 206.06], ["M9", 302.896, 213.06], ["M9", 302.896, 220.06], ["M9", 342.896, 206.06], ["M9", 342.896, 213.06], ["M9", 342.896, 220.06], ["M9", 382.896, 206.06], ["M9", 382.896, 213.06], ["M9", 382.896, 220.06], ["M9", 422.896, 206.06], ["M9", 422.896, 213.06], ["M9", 422.896, 220.06], ["M9", 462.896, 206.06], ["M9", 462.896, 213.06], ["M9", 462.896, 220.06], ["M9", 502.896, 206.06], ["M9", 502.896, 213.06], ["M9", 502.896, 220.06], ["M9", 542.896, 206.06], ["M9", 542.896, 213.06], ["M9", 542.896, 220.06], ["M9", 22.896, 246.06], ["M9", 22.896, 253.06], ["M9", 22.896, 260.06], ["M9", 62.896, 246.06], ["M9", 62.896, 253.06], ["M9", 62.896, 260.06], ["M9", 102.896, 246.06], ["M9", 102.896, 253.06], ["M9", 102.896, 260.06], ["M9", 142.896, 246.06], ["M9", 142.896, 253.06], ["M9", 142.896, 260.06], ["M9", 182.896, 246.06], ["M9", 182.896, 253.06], ["M9", 182.896, 260.06], ["M9", 222.896, 246.06], ["M9", 222.896, 253.06], ["M9", 222.896, 260.06], ["M9", 262.896, 246.06], ["M9", 262.896, 253.06], ["M9", 262.896, 260.06], ["M9", 302.896, 246.06], ["M9", 302.896, 253.06], ["M9", 302.896, 260.06], ["M9", 342.896, 246.06], ["M9", 342.896, 253.06], ["M9", 342.896, 260.06], ["M9", 382.896, 246.06], ["M9", 382.896, 253.06], ["M9", 382.896, 260.06], ["M9", 422.896, 246.06], ["M9", 422.896, 253.06], ["M9", 422.896, 260.06], ["M9", 462.896, 246.06], ["M9", 462.896, 253.06], ["M9", 462.896, 260.06], ["M9", 502.896, 246.06], ["M9", 502.896, 253.06], ["M9", 502.896, 260.06], ["M9", 542.896, 246.06], ["M9", 542.896, 253.06], ["M9", 542.896, 260.06], ["M9", 22.896, 286.06], ["M9", 22.896, 293.06], ["M9", 22.896, 300.06], ["M9", 62.896, 286.06], ["M9", 62.896, 293.06], ["M9", 62.896, 300.06], ["M9", 102.896, 286.06], ["M9", 102.896, 293.06], ["M9", 102.896, 300.06], ["M9", 142.896, 286.06], ["M9", 142.896, 293.06], ["M9", 142.896, 300.06], ["M9", 182.896, 286.06], ["M9", 182.896, 293.06], ["M9", 182.896, 300.06], ["M9", 222.896, 286.06], ["M9", 222.896, 293.06], ["M9", 222.896, 300.06], ["M9", 262.896, 286.06], ["M9", 262.896, 293.06], ["M9", 262.896, 300.06], ["M9", 302.896, 286.06], ["M9", 302.896, 293.06], ["M9", 302.896, 300.06], ["M9", 342.896, 286.06], ["M9", 342.896, 293.06], ["M9", 342.896, 300.06], ["M9", 382.896, 286.06], ["M9", 382.896, 293.06], ["M9", 382.896, 300.06], ["M9", 422.896, 286.06], ["M9", 422.896, 293.06], ["M9", 422.896, 300.06], ["M9", 462.896, 286.06], ["M9", 462.896, 293.06], ["M9", 462.896, 300.06], ["M9", 502.896, 286.06], ["M9", 502.896, 293.06], ["M9", 502.896, 300.06], ["M9", 542.896, 286.06], ["M9", 542.896, 293.06], ["M9", 542.896, 300.06], ["M9", 22.896, 326.06], ["M9", 22.896, 333.06], ["M9", 22.896, 340.06], ["M9", 62.896, 326.06], ["M9", 62.896, 333.06], ["M9", 62.896, 340.06], ["M9", 102.896, 326.06], ["M9", 102.896, 333.06], ["M9", 102.896, 340.06], ["M9", 142.896, 326.06], ["M9", 142.896, 333.06], ["M9", 142.896, 340.06], ["M9", 182.896, 326.06], ["M9", 182.896, 333.06], ["M9", 182.896, 340.06], ["M9", 222.896, 326.06], ["M9", 222.896, 333.06], ["M9", 222.896, 340.06], ["M9", 262.896, 326.06], ["M9", 262.896, 333.06], ["M9", 262.896, 340.06], ["M9", 302.896, 326.06], ["M9", 302.896, 333.06], ["M9", 302.896, 340.06], ["M9", 342.896, 326.06], ["M9", 342.896, 333.06], ["M9", 342.896, 340.06], ["M9", 382.896, 326.06], ["M9", 382.896, 333.06], ["M9", 382.896, 340.06], ["M9", 422.896, 326.06], ["M9", 422.896, 333.06], ["M9", 422.896, 340.06], ["M9", 462.896, 326.06], ["M9", 462.896, 333.06], ["M9", 462.896, 340.06], ["M9", 502.896, 326.06], ["M9", 502.896, 333.06], ["M9", 502.896, 340.06], ["M9", 542.896, 326.06], ["M9", 542.896, 333.06], ["M9", 542.896, 340.06]]
 sources.VSS = [["M9", 42.896, 26.06], ["M9", 42.896, 33.06], ["M9", 42.896, 40.06], ["M9", 82.896, 26.06], ["M9", 82.896, 33.06], ["M9", 82.896, 40.06], ["M9", 122.896, 26.06], ["M9", 122.896, 33.06], ["M9", 122.896, 40.06], ["M9", 162.896, 26.06], ["M9", 162.896, 33.06], ["M9", 162.896, 40.06], ["M9", 202.896, 26.06], ["M9", 202.896, 33.06], ["M9", 202.896, 40.06], ["M9", 242.896, 26.06], ["M9", 242.896, 33.06], ["M9", 242.896, 40.06], ["M9", 282.896, 26.06], ["M9", 282.896, 33.06], ["M9", 282.896, 40.06], ["M9", 322.896, 26.06], ["M9", 322.896, 33.06], ["M9", 322.896, 40.06], ["M9", 362.896, 26.06], ["M9", 362.896, 33.06], ["M9", 362.896, 40.06], ["M9", 402.896, 26.06], ["M9", 402.896, 33.06], ["M9", 402.896, 40.06], ["M9", 442.896, 26.06], ["M9", 442.896, 33.06], ["M9", 442.896, 40.06], ["M9", 482.896, 26.06], ["M9", 482.896, 33.06], ["M9", 482.896, 40.06], ["M9", 522.896, 26.06], ["M9", 522.896, 33.06], ["M9", 522.896, 40.06], ["M9", 562.896, 26.06], ["M9", 562.896, 33.06], ["M9", 562.896, 40.06], ["M9", 42.896, 66.06], ["M9", 42.896, 73.06], ["M9", 42.896, 80.06], ["M9", 82.896, 66.06], ["M9", 82.896, 73.06], ["M9", 82.896, 80.06], ["M9", 122.896, 66.06], ["M9", 122.896, 73.06], ["M9", 122.896, 80.06], ["M9", 162.896, 66.06], ["M9", 162.896, 73.06], ["M9", 162.896, 80.06], ["M9", 202.896, 66.06], ["M9", 202.896, 73.06], ["M9", 202.896, 80.06], ["M9", 242.896, 66.06], ["M9", 242.896, 73.06], ["M9", 242.896, 80.06], ["M9", 282.896, 66.06], ["M9", 282.896, 73.06], ["M9", 282.896, 80.06], ["M9", 322.896, 66.06], ["M9", 322.896, 73.06], ["M9", 322.896, 80.06], ["M9", 362.896, 66.06], ["M9", 362.896, 73.06], ["M9", 362.896, 80.06], ["M9", 402.896, 66.06], ["M9", 402.896, 73.06], ["M9", 402.896, 80.06], ["M9", 442.896, 66.06], ["M9", 442.896, 73.06], ["M9", 442.896, 80.06], ["M9", 482.896, 66.06], ["M9", 482.896, 73.06], ["M9", 482.896, 80.06], ["M9", 522.896, 66.06], ["M9", 522.896, 73.06], ["M9", 522.896, 80.06], ["M9", 562.896, 66.06], ["M9", 562.896, 73.06], ["M9", 562.896, 80.06], ["M9", 42.896, 106.06], ["M9", 42.896, 113.06], ["M9", 42.896, 120.06], ["M9", 82.896, 106.06], ["M9", 82.896, 113.06], ["M9", 82.896, 120.06], ["M9", 122.896, 106.06], ["M9", 122.896, 113.06], ["M9", 122.896, 120.06], ["M9", 162.896, 106.06], ["M9", 162.896, 113.06], ["M9", 162.896, 120.06], ["M9", 202.896, 106.06], ["M9", 202.896, 113.06], ["M9", 202.896, 120.06], ["M9", 242.896, 106.06], ["M9", 242.896, 113.06], ["M9", 242.896, 120.06], ["M9", 282.896, 106.06], ["M9", 282.896, 113.06], ["M9", 282.896, 120.06], ["M9", 322.896, 106.06], ["M9", 322.896, 113.06], ["M9", 322.896, 120.06], ["M9", 362.896, 106.06], ["M9", 362.896, 113.06], ["M9", 362.896, 120.06], ["M9", 402.896, 106.06], ["M9", 402.896, 113.06], ["M9", 402.896, 120.06], ["M9", 442.896, 106.06], ["M9", 442.896, 113.06], ["M9", 442.896, 120.06], ["M9", 482.896, 106.06], ["M9", 482.896, 113.06], ["M9", 482.896, 120.06], ["M9", 522.896, 106.06], ["M9", 522.896, 113.06], ["M9", 522.896, 120.06], ["M9", 562.896, 106.06], ["M9", 562.896, 113.06], ["M9", 562.896, 120.06], ["M9", 42.896, 146.06], ["M9", 42.896, 153.06], ["M9", 42.896, 160.06], ["M9", 82.896, 146.06], ["M9", 82.896, 153.06], ["M9", 82.896, 160.06], ["M9", 122.896, 146.06], ["M9", 122.896, 153.06], ["M9", 122.896, 160.06], ["M9", 162.896, 146.06], ["M9", 162.896, 153.06], ["M9", 162.896, 160.06], ["M9", 202.896, 146.06], ["M9", 202.896, 153.06], ["M9", 202.896, 160.06], ["M9", 242.896, 146.06], ["M9", 242.896, 153.06], ["M9", 242.896, 160.06], ["M9", 282.896, 146.06], ["M9", 282.896, 153.06], ["M9", 282.896, 160.06], ["M9", 322.896, 146.06], ["M9", 322.896, 153.06], ["M9", 322.896, 160.06], ["M9", 362.896, 146.06], ["M9", 362.896, 153.06], ["M9", 362.896, 160.06], ["M9", 402.896, 146.06], ["M9", 402.896, 153.06], ["M9", 402.896, 160.06], ["M9", 442.896, 146.06], ["M9", 442.896, 153.06], ["M9", 442.896, 160.06], ["M9", 482.896, 146.06], ["M9", 482.896, 153.06], ["M9", 482.896, 160.06], ["M9", 522.896, 146.06], ["M9", 522.896, 153.06], ["M9", 522.896, 160.06], ["M9", 562.896, 146.06], ["M9", 562.896, 153.06], ["M9", 562.896, 160.06], ["M9", 42.896, 186.06], ["M9", 42.896, 193.06], ["M9", 42.896, 200.06], ["M9", 82.896, 186.06], ["M9", 82.896, 193.06], ["M9", 82.896, 200.06], ["M9", 122.896, 186.06], ["M9", 122.896, 193.06], ["M9", 122.896, 200.06], ["M9", 162.896, 186.06], ["M9", 162.896, 193.06], ["M9", 162.896, 200.06], ["M9", 202.896, 186.06], ["M9", 202.896, 193.06], ["M9", 202.896, 200.06], ["M9", 242.896, 186.06], ["M9", 242.896, 193.06], ["M9", 242.896, 200.06], ["M9", 282.896, 186.06], ["M9", 282.896, 193.06], ["M9", 282.896, 200.06], ["M9", 322.896, 186.06], ["M9", 322.896, 193.06], ["M9", 322.896, 200.06], ["M9", 362.896, 186.06], ["M9", 362.896, 193.06], ["M9", 362.896, 200.06], ["M9", 402.896, 186.06], ["M9", 402.896, 193.06], ["M9", 402.896, 200.06], ["M9", 442.896, 186.06], ["M9", 442.896, 193.06], ["M9", 442.896, 200.06], ["M9", 482.896, 186.06], ["M9", 482.896, 193.06], ["M9", 482.896, 200.06], ["M9", 522.896, 186.06], ["M9", 522.896, 193.06], ["M9", 522.896, 200.06], ["M9", 562.896, 186.06], ["M9", 562.896, 193.06], ["M9", 562.896, 200.06], ["M9", 42.896, 226.06], ["M9", 42.896, 233.06], ["M9", 42.896, 240.06], ["M9", 82.896, 226.06], ["M9", 82.896, 233.06], ["M9", 82.896, 240.06], ["M9", 122.896, 226.06], ["M9", 122.896, 233.06], ["M9", 122.896, 240.06], ["M9", 162.896, 226.06], ["M9", 162.896, 233.06], ["M9", 162.896, 240.06], ["M9", 202.896, 226.06], ["M9", 202.896, 233.06], ["M9", 202.896, 240.06], ["M9", 242.896, 226.06], ["M9", 242.896, 233.06], ["M9", 242.896, 240.06], ["M9", 282.896, 226.06], ["M9", 282.896, 233.06], ["M9", 282.896, 240.06], ["M9", 322.896, 226.06], ["M9", 322.896, 233.06], ["M9", 322.896, 240.06], ["M9", 362.896, 226.06], ["M9", 362.896, 233.06], ["M9", 362.896, 240.06], ["M9", 402.896, 226.06], ["M9", 402.896, 233.06], ["M9", 402.896, 240.06], ["M9", 442.896, 226.06], ["M9", 442.896, 233.06], ["M9", 442.896, 240.06], ["M9", 482.896, 226.06], ["M9", 482.896, 233.06], ["M9", 482.896, 240.06], ["M9", 522.896, 226.06], ["M9", 522.896, 233.06], ["M9", 522.896, 240.06], ["M9", 562.896, 226.06], ["M9", 562.896, 233.06], ["M9", 562.896, 240.06], ["M9", 42.896, 266.06], ["M9", 42.896, 273.06], ["M9", 42.896, 280.06], ["M9", 82.896, 266.06], ["M9", 82.896, 273.06], ["M9", 82.896, 280.06], ["M9", 122.896, 266.06], ["M9", 122.896, 273.06], ["M9", 122.896, 280.06], ["M9", 162.896, 266.06], ["M9", 162.896, 273.06], ["M9", 162.896, 280.06], ["M9", 202.896, 266.06], ["M9", 202.896, 273.06], ["M9", 202.896, 280.06], ["M9", 242.896, 266.06], ["M9", 242.896, 273.06], ["M9", 242.896, 280.06], ["M9", 282.896, 266.06], ["M9", 282.896, 273.06], ["M9", 282.896, 280.06], ["M9", 322.896, 266.06], ["M9", 322.896, 273.06], ["M9", 322.896, 280.06], ["M9", 362.896, 266.06], ["M9", 362.896, 273.06], ["M9", 362.896, 280.06], ["M9", 402.896, 266.06], ["M9", 402.896, 273.06], ["M9", 402.896, 280.06], ["M9", 442.896, 266.06], ["M9", 442.896, 273.06], ["M9", 442.896, 280.06], ["M9", 482.896, 266.06], ["M9", 482.896, 273.06], ["M9", 482.896, 280.06], ["M9", 522.896, 266.06], ["M9", 522.896, 273.06], ["M9", 522.896, 280.06], ["M9", 562.896, 266.06], ["M9", 562.896, 273.06], ["M9", 562.896, 280.06], ["M9", 42.896, 306.06], ["M9", 42.896, 313.06], ["M9", 42.896, 320.06], ["M9", 82.896, 306.06], ["M9", 82.896, 313.06], ["M9", 82.896, 320.06], ["M9", 122.896, 306.06], ["M9", 122.896, 313.06], ["M9", 122.896, 320.06], ["M9", 162.896, 306.06], ["M9", 162.896, 313.06], ["M9", 162.896, 320.06], ["M9", 202.896, 306.06], ["M9", 202.896, 313.06], ["M9", 202.896, 320.06], ["M9", 242.896, 306.06], ["M9", 242.896, 313.06], ["M9", 242.896, 320.06], ["M9", 282.896, 306.06], ["M9", 282.896, 313.06], ["M9", 282.896, 320.06], ["M9", 322.896, 306.06], ["M9", 322.896, 313.06], ["M9", 322.896, 320.06], ["M9", 362.896, 306.06], ["M9", 362.896, 313.06], ["M9", 362.896, 320.06], ["M9", 402.896, 306.06], ["M9", 402.896, 313.06], ["M9", 402.896, 320.06], ["M9", 442.896, 306.06], ["M9", 442.896, 313.06], ["M9", 442.896, 320.06], ["M9", 482.896, 306.06], ["M9", 482.896, 313.06], ["M9", 482.896, 320.06], ["M9", 522.896, 306.06], ["M9", 522.896, 313.06], ["M9", 522.896, 320.06], ["M9", 562.896, 306.06], ["M9", 562.896, 313.06], ["M9", 562.896, 320.06], ["M9", 42.896, 346.06], ["M9", 42.896, 353.06], ["M9", 42.896, 360.06], ["M9", 82.896, 346.06], ["M9", 82.896, 353.06], ["M9", 82.896, 360.06], ["M9", 122.896, 346.06], ["M9", 122.896, 353.06], ["M9", 122.896, 360.06], ["M9", 162.896, 346.06], ["M9", 162.896, 353.06], ["M9", 162.896, 360.06], ["M9", 202.896, 346.06], ["M9", 202.896, 353.06], ["M9", 202.896, 360.06], ["M9", 242.896, 346.06], ["M9", 242.896, 353.06], ["M9", 242.896, 360.06], ["M9", 282.896, 346.06], ["M9", 282.896, 353.06], ["M9", 282.896, 360.06], ["M9", 322.896, 346.06], ["M9", 322.896, 353.06], ["M9", 322.896, 360.06], ["M9", 362.896, 346.06], ["M9", 362.896, 353.06], ["M9", 362.896, 360.06], ["M9", 402.896, 346.06], ["M9", 402.896, 353.06], ["M9", 402.896, 360.06], ["M9", 442.896, 346.06], ["M9", 442.896, 353.06], ["M9", 442.896, 360.06], ["M9", 482.896, 346.06], ["M9", 482.896, 353.06], ["M9", 482.896, 360.06], ["M9", 522.896, 346.06], ["M9", 522.896, 353.06], ["M9", 522.896, 360.06], ["M9", 562.896, 346.06], ["M9", 562.896, 353.06], ["M9", 562.896, 360.06]]

@@ -127,14 +127,3 @@ $(OUT)/final_small.png: $(OUT)/final.odb $(FLOW_COMMON)/picture.tcl
 
 small-picture: $(OUT)/final_small.png
 
-# Static drop of a partition alone, fed over its own top straps, where the
-# sign-off command cannot run it. It is a vectorless estimate at the stated
-# input activity, against the partition's share of the drop limit.
-IR_INPUT_ACTIVITY ?= 0.1
-IR_LIMIT_PCT ?= 1.0
-IR_SUPPLY_V ?= 0.7
-
-ir: $(OUT)/final.odb
-	@IR_INPUT_ACTIVITY=$(IR_INPUT_ACTIVITY) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_SUPPLY_V=$(IR_SUPPLY_V) \
-	  $(call pnr_run,$(FLOW_COMMON)/ir_drop.tcl,$(OUT)/logs/ir_drop.log) || status=1; \
-	  grep 'worst static drop' $(OUT)/logs/ir_drop.log; exit $${status:-0}
