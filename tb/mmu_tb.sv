@@ -1835,6 +1835,16 @@ module mmu_tb;
       reg_check(ADDR_STATUS, 0, 32'h3);
 
       single_macro_burst();
+      allocation_hold_burst();
+    endtask
+
+    // single cells through the other banks, until each enqueue pointer names bank 0
+    task bring_to_bank0(int queue_list[$]);
+      foreach (queue_list[i]) begin
+        int steps = (BANKS - model.queues[queue_list[i]].enqueue_bank) % BANKS;
+        for (int k = 0; k < steps; k++) send_packet(i % 2, queue_list[i], 1);
+      end
+      wait_ingress();
     endtask
 
     // After a reset a bank hands out its entries in order. In each round of the fill below queue q
@@ -1849,7 +1859,6 @@ module mmu_tb;
       localparam int ROUNDS = ENTRIES * BANKS / QUEUES;
       localparam int FREED = 30;
       localparam int OTHER = 0;
-      logic [QUEUES-1:0] all = '1;
       logic [QUEUES-1:0] owners = '0;
       int owner_list[$];
       int misplaced = 0;
@@ -1889,11 +1898,7 @@ module mmu_tb;
         foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
       end
       wait_egress();
-      foreach (owner_list[i]) begin
-        int steps = (BANKS - model.queues[owner_list[i]].enqueue_bank) % BANKS;
-        for (int k = 0; k < steps; k++) send_packet(i % 2, owner_list[i], 1);
-      end
-      wait_ingress();
+      bring_to_bank0(owner_list);
       idle(200);
 
       // burst into bank 0
@@ -1904,6 +1909,27 @@ module mmu_tb;
         send_packet(1, owner_list[i + 4], 1);
       end
       send_packet(0, owner_list[4], 1);
+      wait_ingress();
+      idle(20);
+      reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    // The case above leaves every free entry of bank 0 on the chain of macro 7, and after the settle
+    // its prefetch is full with fewer than 24 entries ready, so the bank raises no ingress hold. Single
+    // cells on 28 queues aligned to bank 0 then link there two a cycle, faster than that chain refills.
+    task allocation_hold_burst();
+      localparam int LINKS = 28;
+      logic [QUEUES-1:0] all = '1;
+      int burst_list[$];
+
+      for (int q = 0; q < QUEUES && burst_list.size() < LINKS; q++) begin
+        if ((q / BANKS) % MACROS != MACROS - 1) burst_list.push_back(q);
+      end
+      bring_to_bank0(burst_list);
+      idle(200);
+
+      $display("allocation hold: %0d links into bank 0 from cycle %0d", LINKS, now);
+      foreach (burst_list[i]) send_packet(i % 2, burst_list[i], 1);
       wait_ingress();
       idle(20);
       reg_check(ADDR_STATUS, 0, 32'h3);
