@@ -276,15 +276,22 @@ ingress link in a later one.
 
 Allocation takes at most two entries a cycle, from the recycled entries first,
 then the per-macro free chains' prefetch, then the watermark of never-used
-entries, which hands them out in macro rotation. The free list is eight chains,
+entries, which hands them out in macro rotation. Both entries of a cycle may
+come from one prefetch when no other prefetch holds one, so that the last free
+entries of a bank still serve two links a cycle. The free list is eight chains,
 one per macro, each with its own prefetch, so that pops in different macros
 run in parallel.
 
-The bank raises ``hold_ingress`` when the entries ready to hand out run low
-while a chain with room in its prefetch still holds entries, or when a write
-queue passes its ingress level. A chain whose prefetch is full holds no
-ingress, since it moves only when allocation takes from that prefetch.
-It raises ``hold_egress`` when a read queue passes its backlog limit or a
+The bank raises ``hold_ingress`` when fewer than 24 entries are ready to hand
+out while a chain still holds entries, or when a write queue passes its
+ingress level. Ready entries are those in the recycle FIFO and the
+prefetches, and up to 24 of the watermark. While the allocation hold is up,
+one chain at a time whose prefetch is full goes on popping into the recycle
+FIFO. The ready count then rises until it reaches 24 or the chains are empty,
+so the hold falls without any allocation, and a chain with a full prefetch
+cannot hold ingress for ever. Entries are appended to the chains only while
+at least 26 are ready, so an append never raises the hold again just after a
+spill has lowered it. It raises ``hold_egress`` when a read queue passes its backlog limit or a
 write queue passes its egress level. The top lowers the matching ready
 outputs. Reads and writes always drain, so neither hold can deadlock. The
 levels leave room for every operation accepted before the ready falls.

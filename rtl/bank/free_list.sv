@@ -65,6 +65,20 @@ module free_list
   logic [ENTRY_BITS:0]               watermark;
   logic [5:0]                        freed_backlog;
 
+  // ready entries, a cycle old
+  logic [7:0]                        ready_total;
+  logic                              chains_behind;
+
+  // spill of a stocked chain into the recycle fifo while ingress is held
+  logic                              spill_busy;
+  logic [2:0]                        spill_macro;
+  logic                              spill_pick_valid;
+  logic [2:0]                        spill_pick;
+  logic [MACROS-1:0]                 spill_land;
+  logic [MACROS-1:0]                 spill_move;
+  logic                              spill_valid;
+  logic [ENTRY_BITS-1:0]             spill_entry;
+
 
   // write queue levels of the last cycle, good enough to steer by
   logic [MACROS-1:0][4:0] write_level;
@@ -78,6 +92,7 @@ module free_list
   logic [MACROS-1:0] write_short;
   logic [1:0]        pick_valid;
   logic [1:0][2:0]   pick_macro;
+  logic              pick_second;
 
   always_comb begin
     logic [MACROS-1:0] taken;
@@ -103,6 +118,15 @@ module free_list
       if (pick_valid[p]) begin
         taken[pick_macro[p]] = 1'b1;
       end
+    end
+
+    // Both picks come from one prefetch when no other macro has an entry ready. Otherwise the
+    // last entries of a bank, all in one prefetch, go out one a cycle against two links.
+    pick_second = 1'b0;
+    if (pick_valid[0] && !pick_valid[1] && prefetch_fill[pick_macro[0]] >= 3'd2) begin
+      pick_valid[1] = 1'b1;
+      pick_macro[1] = pick_macro[0];
+      pick_second = 1'b1;
     end
   end
 
@@ -137,10 +161,10 @@ module free_list
     candidate_valid[1] = recycle_fill >= 7'd2 && !recycle_busy[0] && !recycle_busy[1];
     candidate_entry[0] = recycle[recycle_head];
     candidate_entry[1] = recycle[recycle_head + 6'd1];
-    for (int p = 0; p < 2; p++) begin
-      candidate_valid[2 + p] = pick_valid[p];
-      candidate_entry[2 + p] = {prefetch[pick_macro[p]][prefetch_head[pick_macro[p]]], pick_macro[p]};
-    end
+    candidate_valid[2] = pick_valid[0];
+    candidate_entry[2] = {prefetch[pick_macro[0]][prefetch_head[pick_macro[0]]], pick_macro[0]};
+    candidate_valid[3] = pick_valid[1];
+    candidate_entry[3] = {prefetch[pick_macro[1]][prefetch_head[pick_macro[1]] + 2'(pick_second)], pick_macro[1]};
     candidate_valid[4] = watermark < (ENTRY_BITS + 1)'(ENTRIES);
     candidate_valid[5] = watermark < (ENTRY_BITS + 1)'(ENTRIES - 1);
     candidate_entry[4] = watermark[ENTRY_BITS-1:0];
@@ -230,15 +254,21 @@ module free_list
                          + 2'(candidate_used[7]);
   assign append_candidate = recycle_newest;
   assign append_macro = append_candidate[2:0];
-  assign append_go = recycle_fill > 7'(APPEND_LEVEL) && write_idle[append_macro];
+  // appends wait until two more entries than the hold level are ready, since an append
+  // just after a spill lowered the hold would raise it again
+  assign append_go = recycle_fill > 7'(APPEND_LEVEL) && write_idle[append_macro]
+                     && ready_total >= 8'(READY_LEVEL + 2);
   assign append_valid = append_go && chain_count[append_macro] != '0;
   assign append_entry = {chain_tail[append_macro], append_macro};
   assign append_pointer = append_candidate;
 
-  // freed entries enter the fifo in slot order
+  // freed entries enter the fifo in slot order, a spilled entry last
+  logic [5:0]                 in_valid;
+  logic [5:0][ENTRY_BITS-1:0] in_entry;
   logic [2:0]                 free_total;
-  logic [4:0][2:0]            free_rank;
-  logic [4:0]                 free_kept;
+  logic [2:0]                 freed_total;
+  logic [5:0][2:0]            free_rank;
+  logic [5:0]                 free_kept;
   logic [5:0]                 recycle_tail;
   logic [5:0]                 write_base;
   logic [6:0]                 recycle_space;
@@ -248,19 +278,26 @@ module free_list
   assign recycle_space = 7'(RECYCLE_DEPTH) - 7'(recycle_fill) + 7'(append_go);
   assign write_base = recycle_tail - 6'(append_go);
 
+  assign in_valid = {spill_valid, free_valid};
+  assign in_entry = {spill_entry, free_entry};
+
   always_comb begin
     free_total = '0;
-    for (int i = 0; i < 5; i++) begin
+    freed_total = '0;
+    for (int i = 0; i < 6; i++) begin
       free_rank[i] = free_total;
-      free_kept[i] = free_valid[i] && 7'(free_total) < recycle_space;
-      free_total = free_total + 3'(free_valid[i]);
+      free_kept[i] = in_valid[i] && 7'(free_total) < recycle_space;
+      free_total = free_total + 3'(in_valid[i]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      freed_total = freed_total + 3'(free_valid[i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       if (free_kept[i]) begin
-        recycle[write_base + 6'(free_rank[i])] <= free_entry[i];
+        recycle[write_base + 6'(free_rank[i])] <= in_entry[i];
       end
     end
   end
@@ -284,9 +321,9 @@ module free_list
 
   always_ff @(posedge clk) begin
     if (free_kept != '0) begin
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 6; i++) begin
         if (free_kept[i]) begin
-          recycle_newest <= free_entry[i];
+          recycle_newest <= in_entry[i];
         end
       end
     end else if (append_go) begin
@@ -301,7 +338,7 @@ module free_list
       freed_backlog <= '0;
       freed_count <= '0;
     end else begin
-      backlog = freed_backlog + 6'(free_total);
+      backlog = freed_backlog + 6'(freed_total);
       if (backlog > 6'd3) begin
         freed_count <= 2'd3;
         freed_backlog <= backlog - 6'd3;
@@ -321,25 +358,77 @@ module free_list
     end
   end
 
+  // While ingress is held, one chain at a time whose prefetch is full may still pop, and its
+  // entry goes to the recycle fifo instead. Otherwise a chain that holds the bank's free
+  // entries behind a full prefetch could keep the hold up with nothing left to lower it.
+  always_comb begin
+    spill_pick_valid = 1'b0;
+    spill_pick = '0;
+    for (int m = MACROS - 1; m >= 0; m--) begin
+      if (chain_count[m] != '0 && prefetch_fill[m] == 3'(PREFETCH_DEPTH) && !chain_popping[m]) begin
+        spill_pick_valid = 1'b1;
+        spill_pick = 3'(m);
+      end
+    end
+    spill_pick_valid = spill_pick_valid && allocation_low && !spill_busy;
+  end
+
+  always_comb begin
+    spill_valid = 1'b0;
+    spill_entry = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      if (spill_land[m]) begin
+        spill_valid = 1'b1;
+        spill_entry = {chain_popped[m], 3'(m)};
+      end
+      if (spill_move[m]) begin
+        spill_valid = 1'b1;
+        spill_entry = {chain_head[m], 3'(m)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_busy <= 1'b0;
+    end else if (pop_grant[spill_pick] && spill_pick_valid) begin
+      spill_busy <= 1'b1;
+    end else if (pop_land_valid[spill_macro]) begin
+      spill_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_grant[spill_pick] && spill_pick_valid) begin
+      spill_macro <= spill_pick;
+    end
+  end
+
   // chains and prefetch
   for (genvar m = 0; m < MACROS; m++) begin : g_chain
-    logic pop_taken;
+    logic [1:0] pop_taken;
     logic append_here;
     logic move_last;
+    logic spill_here;
     logic push_prefetch;
     logic [WORD_BITS-1:0] push_word;
 
-    assign pop_taken = (candidate_used[2] && pick_macro[0] == 3'(m))
-                       || (candidate_used[3] && pick_macro[1] == 3'(m));
+    assign pop_taken = 2'(candidate_used[2] && pick_macro[0] == 3'(m))
+                       + 2'(candidate_used[3] && pick_macro[1] == 3'(m));
     assign append_here = append_go && append_macro == 3'(m);
+    assign spill_here = spill_pick_valid && spill_pick == 3'(m);
     assign pop_request[m] = !chain_popping[m] && chain_count[m] >= CHAIN_BITS'(2)
-                            && prefetch_fill[m] < 3'(PREFETCH_DEPTH);
+                            && (prefetch_fill[m] < 3'(PREFETCH_DEPTH) || spill_here);
     assign pop_entry[m] = {chain_head[m], 3'(m)};
 
     // the last entry of a chain needs no read
     assign move_last = !chain_popping[m] && chain_count[m] == CHAIN_BITS'(1) && !append_here
                        && prefetch_fill[m] < 3'(PREFETCH_DEPTH);
-    assign push_prefetch = pop_land_valid[m] || move_last;
+    assign spill_move[m] = spill_here && chain_count[m] == CHAIN_BITS'(1) && !append_here;
+
+    // only a spill pop can land on a full prefetch
+    assign spill_land[m] = pop_land_valid[m] && prefetch_fill[m] == 3'(PREFETCH_DEPTH);
+    assign push_prefetch = (pop_land_valid[m] && !spill_land[m]) || move_last;
     assign push_word = pop_land_valid[m] ? chain_popped[m] : chain_head[m];
 
     always_ff @(posedge clk) begin
@@ -350,13 +439,13 @@ module free_list
         prefetch_fill[m] <= '0;
       end else begin
         chain_count[m] <= chain_count[m] + CHAIN_BITS'(append_here)
-                          - CHAIN_BITS'(pop_grant[m]) - CHAIN_BITS'(move_last);
+                          - CHAIN_BITS'(pop_grant[m]) - CHAIN_BITS'(move_last) - CHAIN_BITS'(spill_move[m]);
         if (pop_grant[m]) begin
           chain_popping[m] <= 1'b1;
         end else if (pop_land_valid[m]) begin
           chain_popping[m] <= 1'b0;
         end
-        prefetch_head[m] <= prefetch_head[m] + 2'(pop_taken);
+        prefetch_head[m] <= prefetch_head[m] + pop_taken;
         prefetch_fill[m] <= prefetch_fill[m] + 3'(push_prefetch) - 3'(pop_taken);
       end
     end
@@ -380,12 +469,7 @@ module free_list
     end
   end
 
-  // Ready entries for the ingress hold, summed into a register first. A chain counts as
-  // behind only while it can still fill its prefetch: one whose prefetch is full moves
-  // only when allocation takes from it, which a hold raised on its account would stop.
-  logic [7:0] ready_total;
-  logic       chains_behind;
-
+  // ready entries for the ingress hold, summed into a register first
   always_ff @(posedge clk) begin
     logic [7:0] ready;
     logic       behind;
@@ -393,8 +477,7 @@ module free_list
     behind = 1'b0;
     for (int m = 0; m < MACROS; m++) begin
       ready = ready + 8'(prefetch_fill[m]);
-      behind = behind || (chain_count[m] != '0 && prefetch_fill[m] < 3'(PREFETCH_DEPTH))
-               || chain_popping[m];
+      behind = behind || chain_count[m] != '0 || chain_popping[m];
     end
     if (watermark <= (ENTRY_BITS + 1)'(ENTRIES - READY_LEVEL)) begin
       ready = ready + 8'(READY_LEVEL);

@@ -701,9 +701,10 @@ module link_bank
   // flight (four a half) can add, 23 in all. The head waits while a tail read has its macro
   // or the landing buffer is full, and those cycles are not covered.
   //
-  // Recycle fifo, 64 deep, egress level 36. Ten batches of two dequeues and one unlink and
-  // the eight held sources of refills in flight add up to 38 to 35, so allocation and
-  // appends must take out at least 9 entries in those cycles. Unlinks are never held.
+  // Recycle fifo, 64 deep, egress level 36. Ten batches of two dequeues and one unlink, the
+  // eight held sources of refills in flight and a free-list spill in flight add up to 39 to
+  // 35, so allocation and appends must take out at least 10 entries in those cycles. Unlinks
+  // are never held.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit0_valid <= 1'b0;
