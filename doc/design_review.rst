@@ -287,3 +287,64 @@ and, for C1 and C2, replayed on a small model of one sub-list.
      - low
      - With pushout disabled, no victim exists for admission.
      - selector unit testbench
+
+Review of the ingress allocation hold
+-------------------------------------
+
+The allocation hold rule of the bank was changed after the RTL freeze, because
+a directed case ran a bank out of entries (all free entries on one chain behind
+a full prefetch, then a burst of 28 single-cell links). The new rule was read
+by a reviewer with no part in it, given the specification, the rule and the
+free list RTL. The reviewer worked the cases below cycle by cycle, with a
+scratch model of the scheduler, the link memory and the hold latency around
+the free list RTL. That model is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A bank whose free entries sit on one chain behind a full prefetch, with
+       19 or 20 entries in the recycle FIFO and no traffic. A spill brings the
+       ready count to 24 and the hold falls, two appends take it back to 22
+       and the hold rises again, every eight cycles. The ingress ready of the
+       whole block was low about three quarters of the time while idle.
+     - medium
+     - Appends wait until 26 entries are ready, two above the hold level.
+     - directed case in ``test=free_list`` (idle bank after the burst)
+   * - H2
+     - Three chains hold 70 entries each behind full prefetches and the
+       recycle FIFO is nearly empty. Only one spill pop runs at a time, so a
+       burst of 200 links is accepted at about 0.33 a cycle.
+     - medium
+     - None. The rate limit applies only while every free entry of a bank
+       sits on the chains and egress is idle, since a dequeue puts its
+       entry in the recycle FIFO. The hold lowers only the ingress ready,
+       which the specification allows, and the sustained workload keeps
+       two enqueues a cycle.
+     - ``test=workload`` (``enqueue_rate``)
+   * - H3
+     - The last free entries of a bank are four in one macro's prefetch and
+       none elsewhere, with the chains empty, so no hold is raised. Two links
+       a cycle arrive within the selector's free count, but the prefetch gave
+       one entry a cycle, and the second link found no entry. The frozen RTL
+       fails the same way.
+     - high
+     - Both entries of a cycle may come from one prefetch when no other
+       prefetch holds one.
+     - directed case in ``test=free_list`` (last entries in one prefetch)
+   * - H4
+     - A spill pop granted on a one-cycle-old ready count can land in the
+       recycle FIFO in the cycle that its count passes the egress level,
+       beside five frees and an append, one entry more than the level's
+       derivation allowed for.
+     - low
+     - The derivation in the bank counts one spill in flight: 39 entries,
+       of which allocation and appends must take out 10.
+     - recycle FIFO overflow assertion and the STATUS overflow bit in every
+       run
