@@ -80,15 +80,15 @@ are on the edge toward the hub. The selector's pins are on its north edge.
 Pins
 ----
 
-=======  ======================================  =======  ===============================
-Edge     Ports                                   Layers   Place
-=======  ======================================  =======  ===============================
-west     ``ing0_*``, ``ing1_*``                  M4, M6   hub band, link 0 north
+=======  ========================================  =======  ===============================
+Edge     Ports                                     Layers   Place
+=======  ========================================  =======  ===============================
+west     ``ing0_*``, ``ing1_*``                    M4, M6   hub band, link 0 north
 east     ``egr0_*``, ``egr1_*``, ``egr_nonempty``  M4, M6   hub band
-north    ``aclk``, ``aresetn``, ``s_axi_*``      M5, M7   west of the counter macros
-south    ``scan_*``, ``clk``, ``rst_n``          M5, M7   each partition's chains below
-                                                          it
-=======  ======================================  =======  ===============================
+north    ``aclk``, ``aresetn``, ``s_axi_*``        M5, M7   west of the counter macros
+south    ``scan_*``, ``clk``, ``rst_n``            M5, M7   each partition's chains below
+                                                            it
+=======  ========================================  =======  ===============================
 
 The flow writes the west and east pin orders (north to south, with layer and
 position) for the neighbouring blocks.
@@ -129,3 +129,85 @@ counts it at the flow's vectorless estimate (36.9 mW at 10% input activity).
 Run T8 reads 1.38% on VDD and 1.62% on VSS, worst at the selector's pins.
 Every drop figure is an estimate, because the macros have no characterized
 power.
+
+Clocking
+--------
+
+``clk`` enters on the south edge beside the selector's scan pins and clocks
+every level. ``aclk`` enters on the north edge with the AXI ports and clocks
+only the AXI side of the register file and its reset synchronizer, both at
+the top. Each level builds its own trees in its own layout. The bank and the
+selector have one tree each, for ``clk``. The top has one tree for ``clk``,
+whose sinks include the clock pins of the five partitions, and one for
+``aclk``.
+
+The register file macros hang on the register tree of their level, the eight
+link macros of each bank and the three counter macros of the top alike, all
+on ``clk``. The tree builder would give the macros a tree of their own, which
+clocked them well ahead of the registers and cost hold buffers, so their
+clock pins are taken off the clock net before the tree is built. Once the
+tree stands, each macro gets a clock buffer of its own
+(``BUFx12f_ASAP7_75t_R``), placed at its clock pin and driven from the net
+that feeds the nearest leaf buffer of the register tree. The macro is so
+clocked at the leaf stage without loading the leaf, and no leaf serves two
+macros. With the clock pins of two counter macros on one leaf, its registers
+missed their minimum pulse width at the slow corner (run T3). With one
+macro's pins on a leaf, the leaf's registers still exceeded the 60 ps clock
+slew limit at the typical corner (run L3).
+
+Every port is registered at the die edge. At the top the 64 ``egr_nonempty``
+registers are placed by the flow rather than the placer. Each register, with
+the buffers and inverters between it and its port, is put level with the
+port and locked, the cell nearest the port 6 um inside the core edge and each
+further cell 6 um further in. Left to the placer, these registers sat in the
+hub 265 um from their ports and missed the east output budget by 30.7 ps in
+flat timing (run F4). The other port registers are placed by the placer. At
+the top the net between each signal port other than the clocks and its first
+buffer is held, so that setup repair cannot remove the buffer.
+
+Balance between the trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's constraints count its port budgets from the mean clock arrival
+at its own registers, and are read again once its tree is built. Each level
+is therefore closed against its own tree, whatever its insertion delay. At
+the top the tree builder counts the insertion delay of every sink when it
+balances a tree, which is its default and is kept. Each partition's clock
+pin is thus balanced with the partition's own insertion, as the clock tree
+path of its timing model gives it. The flow does not check that balance
+itself.
+
+No tree is given an insertion target or a skew limit, and no delay is added
+between the partitions and the top. The one balancing step that the flow
+adds is for ``aclk``. That clock enters on a port of its own, and its tree
+knows nothing of the latency of ``clk``. Buffers (``BUFx2_ASAP7_75t_R``,
+about 25 ps each at the slow corner) are therefore added at the ``aclk``
+root until its mean arrival at the slow corner is within half a buffer of
+that of ``clk``. The flow stops with an error after 40 buffers. The first
+routed top needed 14 buffers and ended 6.6 ps apart (run R12). Paths between
+the two clocks are repaired again on the routed layout.
+
+The skew that remains across levels is measured, not aimed at. Flat timing
+(``make flat-timing-mmu_top``) reads the routed netlist and parasitics of
+every level and reports the clock arrival at each level's registers (least,
+mean and greatest) and the skew from the earliest to the latest register over
+all levels. The record of run F11 keeps only the range over all levels.
+
+======================================  ==================  ====
+Figure                                  Value               Run
+======================================  ==================  ====
+``clk`` arrival at registers, SS        461 to 528 ps       F11
+``clk`` skew across levels, SS          67.6 ps             F11
+``clk`` skew across levels, FF          39.9 ps             F11
+``aclk`` skew (top only), SS and FF     5.4 ps and 7.0 ps   F11
+setup slack SS, hold slack FF           +8.8 ps, +8.9 ps    F11
+======================================  ==================  ====
+
+The setup uncertainty of 25 ps and the margins of the partition budgets
+(Partition port budgets, Derivation) absorb this skew. Where flat timing
+read a level's paths worse than the level alone, its setup repair margin
+after the tree was raised, to 20 ps at the bank and 15 ps at the top (5 ps at
+the selector). Hold is repaired to 10 ps at every level. The skew across
+levels was 214.9 ps at the slow corner while the counter macros shared leaves
+with the top's registers (run F3), 95.0 ps with one macro a leaf (run F7) and
+73.4 ps with a buffer for each macro (run F8).

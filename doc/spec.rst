@@ -354,7 +354,9 @@ Reset
 released through a two-stage synchronizer in their own clock domain. Every
 flip-flop has a synchronous reset or none, because ASAP7 scan flip-flops have
 no asynchronous reset. The partitions receive ``clk`` and a registered copy of
-the synchronized main reset.
+the synchronized main reset. The clock trees of every level and their balance
+against one another are described in the floorplan description
+(Cornetfish-MMU floorplan, Clocking).
 
 A main reset alone empties every queue, resets the configuration registers,
 clears the three counter macros (128 cycles) and then raises the ready
