@@ -1,0 +1,302 @@
+Cornetfish-MMU integration
+==========================
+
+Cornetfish-MMU is integrated as one hard block, ``mmu_top``, with an outline
+of 585.792 x 366.12 um. It holds the four link banks (``u_bank0`` to
+``u_bank3``), the victim selector (``u_select``) and 35 register file
+macros, eight in each bank and three at the top. Signal wiring uses M2 to
+M7. M8 and M9 carry only the supply grid, and the M9 straps are the block's
+supply pins. Every signal port is registered at the die edge.
+
+The block is not signed off. Its open items are listed with the sign-off
+configuration. Each figure below names the run that gave it, as listed in
+the run records (Runs).
+
+Views
+-----
+
+``make handoff`` (also the default target of ``make``) builds every level
+through stream-out and copies its views to ``build/handoff/LEVEL/``, where
+LEVEL is ``mmu_top``, ``link_bank`` or ``victim_select``.
+
+=============  ======================================  ==========================================
+View           File in build/handoff/LEVEL/            Content
+=============  ======================================  ==========================================
+layout         ``final.gds``                           routed layout with filler cells
+abstract       ``LEVEL.lef``                           outline, pins, and obstructions on every
+                                                       layer the level uses
+timing         ``LEVEL_slow.lib``,                     timing model at the SS, TT and FF corners
+               ``LEVEL_typical.lib``,
+               ``LEVEL_fast.lib``
+netlist        ``final.v``                             routed netlist with scan chains
+parasitics     ``final.spef``                          extracted parasitics of the level's own
+                                                       nets
+constraints    ``LEVEL.func.sdc``,                     functional and shift mode
+               ``LEVEL.shift.sdc``
+manifest       in each level's folder                  the files of the hand-off
+pin order      ``pin_order_west.txt``,                 west and east pins of ``mmu_top``, north
+               ``pin_order_east.txt``                  to south, with layer and position
+=============  ======================================  ==========================================
+
+The top's GDS holds the partitions' layouts, so the partitions' own views
+are needed only for timing or checks inside the block. The top's netlist
+instantiates ``link_bank`` and ``victim_select`` as modules, and its
+parasitics cover the top's nets alone. Flat timing of the block therefore
+reads the netlist and parasitics of every level, those of the bank once for
+each of its four instances.
+
+The timing models are written from the routed layout and its parasitics,
+under the functional constraints and with the clock trees built. The clock
+pin of each model carries the level's own insertion delay as its minimum and
+maximum clock tree path.
+
+The register file macro (``fakeregfile_128x64``) comes with the PDK's
+platform as an abstract model only, a LEF and a typical timing view. Its cell
+in every GDS is empty, and the layout of the real macro must be merged in
+its place before a full-chip DRC or LVS.
+
+The constraints source the SDC procedures of the sign-off command, which count
+every budget from the mean clock arrival at the registers (see Edges and
+budgets). They can be read only where that command is installed.
+
+The pin-order files list one pin a line (``pin layer x_um y_um``). West
+pins are ``ing0_*`` north of ``ing1_*``. East pins are ``egr0_*``, then
+``egr1_*``, then ``egr_nonempty`` from bit 0 southwards. Both groups
+alternate between M4 and M6 on a 0.192 um period and are spread over the
+middle of the hub band.
+
+Clocks
+------
+
+The block has two clocks, each on a port of its own.
+
+============  =====  ==========  =========================================================
+Port          Edge   Period      Requirement
+============  =====  ==========  =========================================================
+``clk``       south  851 ps      main clock, 1.175 GHz
+``aclk``      north  1,702 ps    ``clk`` divided by two outside the block, every rising
+                                 edge on a rising edge of ``clk``
+============  =====  ==========  =========================================================
+
+The constraints declare ``aclk`` as generated from the ``clk`` port, so every
+path between the two clocks is timed as synchronous, with no offset between
+the two ports. Any offset that the chip's clock network leaves between them
+adds directly to those paths, which have been among the tightest of the top
+(Clock trees, routing and stream-out, Routed repair at the top). In shift
+mode both ports take the tester's 10 ns clock in phase, and ``aclk`` is not
+divided.
+
+Inside the block each level has its own tree, and the ``aclk`` tree is
+delayed to match the ``clk`` tree (Cornetfish-MMU floorplan, Clocking). Every
+budget at the edge counts from the mean clock arrival at the block's own
+registers, not from the clock port. The chip's clock network must therefore
+clock the neighbours' registers at that arrival, which the top's timing
+model gives as the clock tree path of its clock pins. At the slow corner the
+``clk`` arrival at the registers of all levels runs from 461 to 528 ps
+(run F11).
+
+Edges and budgets
+-----------------
+
+=================================  =====  ========  =====  ===========================
+Ports                              Edge   Layers    Clock  Cornetfish-MMU interface
+=================================  =====  ========  =====  ===========================
+``ing0_*``, ``ing1_*``             west   M4, M6    clk    Ingress links
+``egr0_*``, ``egr1_*``,            east   M4, M6    clk    Egress links
+``egr_nonempty``
+``aclk``, ``aresetn``,             north  M5, M7    aclk   AXI4-Lite slave
+``s_axi_*``
+``clk``, ``rst_n``, ``scan_en``,   south  M5, M7    clk    Clocks and resets, Scan
+``scan_in``, ``scan_out``
+=================================  =====  ========  =====  ===========================
+
+An input budget is the time that the neighbour may take from the clock edge
+to the block's port. An output budget is the time that the neighbour needs
+from the port to its capturing register, setup included. The block takes the
+rest of the period less 25 ps of setup uncertainty. Minimum input and output
+delays are 0 on every port, and hold is checked with 8 ps of uncertainty.
+The constraints drive every input through a ``BUFx4_ASAP7_75t_R`` and load
+every output with 4 fF.
+
+=====  =====  ======  ==============  ==============  ===============
+Edge   Clock  Mode    Input delay     Output delay    Block's share
+=====  =====  ======  ==============  ==============  ===============
+west   clk    both    340 ps          340 ps          486 ps
+east   clk    both    425 ps          425 ps          401 ps
+north  aclk   both    765 ps          765 ps          912 ps
+south  clk    shift   2,000 ps        2,000 ps        7,975 ps
+south  clk    func    200 ps          200 ps          626 ps
+=====  =====  ======  ==============  ==============  ===============
+
+The block's share is given for the functional period. The south figures
+apply to ``scan_en`` (shift mode only), ``scan_in`` and ``scan_out``. In functional mode the chain ports carry no data and their
+200 ps is nominal. ``scan_en`` must then be held low. The resets have no
+budget. Each is bounded to one period from its port to the first stage of its
+synchronizer (851 ps in functional mode, 10 ns in shift mode) and has no
+hold check.
+
+At the slow corner the block's worst setup slack is +2.1 ps and its worst
+hold slack at the fast corner +12.7 ps (sign-off run T8). Flat timing reads
++35.2 ps from the egress request ports to their registers and +85.4 ps from
+the output registers to the egress response ports (run F11).
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are asserted low asynchronously and released
+through a two-stage synchronizer on ``clk`` and ``aclk`` respectively. Every
+reset inside is synchronous, so each clock must run while its reset is low.
+The top's logic leaves the main reset one ``clk`` cycle after the
+synchronizer, and the partitions one cycle later again.
+
+===========  =============================================  =============================================
+Reset alone  Effect                                         Ports
+===========  =============================================  =============================================
+``rst_n``    Every queue is emptied, the configuration and  The link readies fall at ``clk`` edge 4,
+             status registers return to their reset         counting the first edge that samples
+             values, and the three counter macros are       ``rst_n`` low as edge 1. They rise at edge
+             cleared in 128 ``clk`` cycles (STATUS bit 0    132, counting the first edge that samples it
+             is high meanwhile). The AXI handshake state    high as edge 1. The AXI readies follow both
+             is kept.                                       changes within one ``aclk`` cycle, and a
+                                                            transfer that the reset cut is answered with
+                                                            SLVERR.
+``aresetn``  Only the AXI handshake state is cleared. A     The AXI readies fall at ``aclk`` edge 3,
+             write in flight may or may not reach its       counting the first edge that samples
+             register. Queues, configuration and counters   ``aresetn`` low as edge 1, and rise at edge 3
+             are kept.                                      counted in the same way from the release.
+                                                            The link ports are not affected.
+===========  =============================================  =============================================
+
+Each edge can come one cycle later where the first synchronizer stage
+resolves late. A request accepted after ``rst_n`` falls gets no response.
+The edges above are counted in the RTL. The testbench checks that the
+readies stay low from 6 ``clk`` cycles after ``rst_n`` falls until 128
+cycles after it rises (3 ``aclk`` cycles after ``aresetn`` falls, until it
+rises), and that they rise again after the clear. It holds the main reset low
+for 10 to 20 ``clk`` cycles and the AXI reset for 6 ``aclk`` cycles, and
+shorter pulses have not been simulated. Four-state simulation of every
+level's RTL from reset left no control output unknown (run X2).
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS, at the kit's 0.7 V. The drop
+analysis assumes flip-chip bumps on the array below, with 16 um pads, and its
+figures hold for that array only. The floorplan writes the array to
+``build/mmu_top/plan/bumps.csv``.
+
+=====  ================  =============  =========================
+Net    First bump (um)   Pitch (um)     Bumps
+=====  ================  =============  =========================
+VDD    22.896, 13.06     40 in x and y  14 columns by 9 rows, 126
+VSS    42.896, 33.06     40 in x and y  14 columns by 9 rows, 126
+=====  ================  =============  =========================
+
+=====  ===========  ==========  ==========  ==========================================
+Layer  Straps       Width (um)  Pitch (um)  Note
+=====  ===========  ==========  ==========  ==========================================
+M8     east-west    1.6         5.714       per net, seven per bump pitch
+M9     north-south  2.0         8           per net, one strap under each bump column,
+                                            supply pins of the block
+=====  ===========  ==========  ==========  ==========================================
+
+The grid below M8 and the partitions' connection on M6 and M7 are given in
+the floorplan description (Cornetfish-MMU floorplan, Power grid). The static
+drop limit of 3% of the supply is shared as 2% for the top and 1% for each
+partition. The sign-off analysis feeds each bump at three points on M9 under
+its pad, at its centre and 7 um to either side along the strap, and draws
+each partition's current from the middle of its M6 supply pins.
+
+=============  =====  ======  ======  ====  ============================================
+Level          Share  VDD     VSS     Run   Note
+=============  =====  ======  ======  ====  ============================================
+mmu_top        2%     1.38%   1.62%   T8    sign-off, worst at the selector's pins
+link_bank      1%     0.93%   0.95%   L4    sign-off
+victim_select  1%     1.43%   1.44%   I1    the flow's vectorless estimate, over its
+                                            share and open
+=============  =====  ======  ======  ====  ============================================
+
+=============  ==========  ====  ==========================================================
+Level          Power (TT)  Run   Basis
+=============  ==========  ====  ==========================================================
+link_bank      45.6 mW     L4    the workload of the testbench, 21.0 mW of it the eight
+                                 register file macros at 2.5 mW each
+victim_select  36.9 mW     I1    vectorless, every input toggling at 10%
+mmu_top        233.3 mW    T8    the workload, with each bank at 45.63 mW (L4), the selector
+                                 at 36.9 mW (I1) and the three counter macros at 2.5 mW each
+=============  ==========  ====  ==========================================================
+
+The figure of ``mmu_top`` is the whole block. Its own cells take about
+6.4 mW of it, by difference. The selector's own sign-off run has not yet
+measured its power, so the top counts it at the vectorless figure, which is
+likely high for the workload.
+
+Process monitor site
+--------------------
+
+The floorplan keeps a site free for the chip's process monitor, to be
+reached by the sensor network. It lies in the top region at the north-west,
+at 0.30 of the die width and 0.65 of its height, centred on a row boundary.
+
+==================  ==========================================================
+Item                Value
+==================  ==========================================================
+lower-left corner   163.738, 225.87 um
+size                24 x 24 um
+cells               none (placement blockage, rows split around the site, so
+                    no tap or filler cell lies in it)
+blocked layers      M1 to M6, by obstructions
+open layers         M7 to M9, which carry the top's supply straps across the
+                    site, and M7 signal wires may cross it
+clearance           at least 5.184 um to ``u_bank3``, the hub band and the
+                    counter macros
+==================  ==========================================================
+
+The block has no port for the sensor network.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and each partition's chains run
+straight to the top's scan ports with no register at the partition edge.
+Each partition's chain pins lie on the south edge directly below it, so the
+chains of the north banks cross the hub band and the south row on M7.
+
+=================  ===========================================================  ====
+Item               Value                                                        Run
+=================  ===========================================================  ====
+ports              ``scan_en``, ``scan_in[95:0]``, ``scan_out[95:0]``,
+                   south edge, M5 and M7
+chains             96: ``u_bank0`` on 0 to 19, ``u_bank1`` on 20 to 39,
+                   ``u_bank2`` on 40 to 59, ``u_bank3`` on 60 to 79,
+                   ``u_select`` on 80 to 87 and the top on 88 to 95
+longest chain      737 flip-flops                                               SC5
+chain rules        at most 1,000 flip-flops, never mixing ``clk`` and
+                   ``aclk``, never leaving a partition
+shift clock        ``clk`` and ``aclk`` at 10 ns, in phase
+shift budget       2,000 ps in and out at the top's ports (2,500 ps at the
+                   partitions' ports inside)
+``scan_en``        shift enable and test enable of every clock gate, held low
+                   in functional mode
+=================  ===========================================================  ====
+
+Run SC5 shifted a pattern through all 96 chains of the top's routed netlist
+(layout R21, with the partitions' netlists under it) at 10 ns, and no chain
+failed. No test patterns for stuck-at or transition faults have been
+generated for the block.
+
+Estimates
+---------
+
+The register file macros are abstract models, and the figures that rest on
+them are estimates:
+
+* Every timing figure through a register file macro uses its one typical
+  view, derated by 10% at every corner. This matters most at the slow
+  corner, and the block's timing models carry the same view.
+* Every power figure counts each macro at a fixed 2.5 mW, from a view
+  without its internal power.
+* Every static drop figure follows from those power figures.
+
+The selector's power and drop figures are further a vectorless estimate,
+not a measurement on the workload.
