@@ -90,8 +90,26 @@ south    ``scan_*``, ``clk``, ``rst_n``            M5, M7   each partition's cha
                                                             it
 =======  ========================================  =======  ===============================
 
-The flow writes the west and east pin orders (north to south, with layer and
-position) for the neighbouring blocks.
+The floorplan writes the west and east pin orders for the neighbouring
+blocks. Each lists the pins of its edge from north to south, one a row.
+
+==========  =====================================================
+Column      Content
+==========  =====================================================
+port        port name
+bit         bit of a bus, ``-`` for a single-bit port
+direction   ``input`` or ``output``
+layer       pin layer
+x_um        pin centre, on the die edge
+y_um        pin centre along the edge
+pitch_um    distance from the pin above it on the same layer,
+            ``-`` for the first pin of each layer
+==========  =====================================================
+
+The hand-off copies both files, and a check compares every row with the
+routed layout. A pin whose layer, direction or position differs, a pin of the
+edge that is not listed, and a pitch that the positions do not give all fail
+it.
 
 Power grid
 ----------

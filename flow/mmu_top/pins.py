@@ -1,5 +1,7 @@
 import re
 
+import ports
+
 # pins alternate between two layers on a 0.192 um period, a multiple of
 # every track pitch involved
 PERIOD = 0.192
@@ -108,9 +110,18 @@ def tcl(pins):
 
 
 def write_order(path, pins, names):
+    """Pins of one edge from north to south, each with its distance from the
+    pin above it on the same layer."""
+    directions = dict(ports.bits(ports.module_ports("mmu_top")))
     wanted = set(names)
     rows = sorted((pin for pin in pins if pin[0] in wanted), key=lambda pin: -pin[3])
+    edge = "west" if rows[0][2] == 0 else "east"
     with open(path, "w") as handle:
-        handle.write("pin layer x_um y_um\n")
+        handle.write(f"# {edge} edge of mmu_top from north to south, written by the floorplan\n")
+        handle.write("port bit direction layer x_um y_um pitch_um\n")
+        above = {}
         for name, layer, x, y in rows:
-            handle.write(f"{name} {layer} {x:.3f} {y:.3f}\n")
+            port, bit = bit_key(name)
+            pitch = f"{above[layer] - y:.3f}" if layer in above else "-"
+            handle.write(f"{port} {bit if bit >= 0 else '-'} {directions[name]} {layer} {x:.3f} {y:.3f} {pitch}\n")
+            above[layer] = y
