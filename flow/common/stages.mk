@@ -110,7 +110,10 @@ $(OUT)/place.odb: $(OUT)/place.sha
 
 place: $(OUT)/place.odb
 
-# abstract for the level above, from the routed layout, one session a corner
+# abstract for the level above, from the routed layout, one session a corner;
+# a level with partitions reads their views at the same corner
+corner_views = EXTRA_LIB_FILES="$(subst _slow.lib,_$(1).lib,$(EXTRA_LIB_FILES))"
+
 $(OUT)/abstract.sha: $(OUT)/final.odb FORCE
 	$(call write_stamp,$(OUT)/final.def $(OUT)/final.spef $(SDC_FILE) $(FLOW_COMMON)/abstract.tcl,$(PNR_TOOL_VERSION))
 
@@ -118,8 +121,10 @@ $(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract.sha
 	@echo "abstract of $(DESIGN_NAME)"
 	@mkdir -p $(OUT)/abstract
 	$(call timed,abstract_slow,CORNER=slow $(call pnr_run,$(FLOW_COMMON)/abstract.tcl,$(OUT)/logs/abstract_slow.log))
-	$(call timed,abstract_typical,CORNER=typical $(call pnr_run,$(FLOW_COMMON)/abstract.tcl,$(OUT)/logs/abstract_typical.log))
-	$(call timed,abstract_fast,CORNER=fast $(call pnr_run,$(FLOW_COMMON)/abstract.tcl,$(OUT)/logs/abstract_fast.log))
+	$(call timed,abstract_typical,CORNER=typical $(call corner_views,typical) \
+	  $(call pnr_run,$(FLOW_COMMON)/abstract.tcl,$(OUT)/logs/abstract_typical.log))
+	$(call timed,abstract_fast,CORNER=fast $(call corner_views,fast) \
+	  $(call pnr_run,$(FLOW_COMMON)/abstract.tcl,$(OUT)/logs/abstract_fast.log))
 
 abstract: $(OUT)/abstract/$(DESIGN_NAME).lef
 
