@@ -2,7 +2,7 @@ BUILD ?= build
 THREADS ?= 4
 PARTITIONS = link_bank victim_select
 LEVELS = $(PARTITIONS) mmu_top
-STAGES = synth floorplan place cts route final gds abstract picture
+STAGES = synth floorplan place cts route final gds abstract sdc picture
 
 .PHONY: all partitions cells
 all: handoff

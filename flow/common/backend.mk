@@ -28,7 +28,7 @@ EXTRA_CORNER_LIB_FILES = $(foreach corner,typical fast,$(subst _slow.lib,_$(corn
 
 export MACRO_NAMES CLOCK_FOLLOWERS CLOCK_FOLLOWER_BUFFER CLOCK_FOLLOWER_STEP CLOCK_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT RCX_RULES FILL_CELLS
 
-.PHONY: cts route eco final gds backend
+.PHONY: cts route eco final gds sdc backend
 backend: gds
 
 # clock tree, setup and hold repair
@@ -127,3 +127,25 @@ $(OUT)/final_small.png: $(OUT)/final.odb $(FLOW_COMMON)/picture.tcl
 
 small-picture: $(OUT)/final_small.png
 
+# Plain constraints for the hand-off, one file a mode and corner, with the
+# port budgets counted from the clock arrival measured on the routed layout
+SDC_MODES = func shift
+SDC_CORNERS = slow typical fast
+MODE_SDC_FILES = $(foreach mode,$(SDC_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
+PLAIN_SDC = $(OUT)/sdc/$(DESIGN_NAME).func.slow.sdc
+
+$(OUT)/sdc.sha: $(OUT)/final.odb FORCE
+	$(call write_stamp,$(OUT)/final.def $(OUT)/final.spef $(MODE_SDC_FILES) $(FLOW_COMMON)/standalone_sdc.tcl \
+	  $(EXTRA_LIB_FILES) $(EXTRA_CORNER_LIB_FILES),$(SDC_MODES) $(SDC_CORNERS) $(PNR_TOOL_VERSION))
+
+$(PLAIN_SDC): $(OUT)/sdc.sha
+	@echo "plain constraints of $(DESIGN_NAME)"
+	@mkdir -p $(OUT)/sdc
+	$(call timed,sdc,for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
+	  SDC_CORNER=$$corner SDC_SOURCE=constraints/$(DESIGN_NAME).$$mode.sdc SDC_TARGET=$(OUT)/sdc/$(DESIGN_NAME).$$mode.$$corner.sdc \
+	    $(call corner_views,$$corner) \
+	    $(call pnr_run,$(FLOW_COMMON)/standalone_sdc.tcl,$(OUT)/logs/sdc_$${mode}_$$corner.log) \
+	    || { rm -f $(PLAIN_SDC); exit 1; }; \
+	done; done)
+
+sdc: $(PLAIN_SDC)
