@@ -48,23 +48,13 @@ signoff-summary:
 	done | tee $(RELEASE_DIR)/summary.txt; \
 	failed=$$(grep -c "FAIL (" $(RELEASE_DIR)/summary.txt); echo "$$failed steps failed"; test $$failed = 0
 
-# views for chip integration: GDS, LEF, Liberty per corner, netlist, SPEF and
-# constraints of every level
-HANDOFF_CORNERS = slow typical fast
-
-handoff: $(foreach level,$(PARTITIONS),gds-$(level) abstract-$(level)) gds-mmu_top
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in $(RELEASE_LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF_DIR)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	@for level in $(PARTITIONS); do \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF_DIR)/$$level/; \
-	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF_DIR)/$$level/; done; \
-	done
-	@cp $(BUILD)/mmu_top/plan/pin_order_west.txt $(BUILD)/mmu_top/plan/pin_order_east.txt $(HANDOFF_DIR)/mmu_top/
-	@ls -R $(HANDOFF_DIR) | head -40
+# views for chip integration: GDS, abstract LEF, Liberty per corner, netlist,
+# SPEF and plain constraints of every level, the top's edge pin orders checked
+# against its routed layout, and a manifest
+handoff: $(foreach level,$(RELEASE_LEVELS),gds-$(level) abstract-$(level) sdc-$(level))
+	python3 flow/handoff.py --build $(BUILD) --out $(HANDOFF_DIR) $(RELEASE_LEVELS)
+	python3 flow/check_pin_order.py --def $(BUILD)/mmu_top/final.def \
+	  --west $(HANDOFF_DIR)/mmu_top/pin_order_west.txt --east $(HANDOFF_DIR)/mmu_top/pin_order_east.txt
 
 # pictures of each level's routed layout, for the README and the run records
 .PHONY: readme-picture
