@@ -56,6 +56,43 @@ handoff: $(foreach level,$(RELEASE_LEVELS),gds-$(level) abstract-$(level) sdc-$(
 	python3 flow/check_pin_order.py --def $(BUILD)/mmu_top/final.def \
 	  --west $(HANDOFF_DIR)/mmu_top/pin_order_west.txt --east $(HANDOFF_DIR)/mmu_top/pin_order_east.txt
 
+# The plain constraints in static timing on the hand-off views alone, against
+# the project's constraints on the routed layouts, one session a level, mode,
+# corner and set of constraints
+HANDOFF_TIMING_DIR = $(BUILD)/handoff_timing
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+PARTITION_LIBS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_$$corner.lib)
+HANDOFF_PARTITION_LEFS = $(foreach level,$(PARTITIONS),$(HANDOFF_DIR)/$(level)/$(level).lef)
+HANDOFF_PARTITION_LIBS = $(foreach level,$(PARTITIONS),$(HANDOFF_DIR)/$(level)/$(level)_$$corner.lib)
+
+.PHONY: handoff-timing
+handoff-timing: handoff
+	@mkdir -p $(HANDOFF_TIMING_DIR)
+	@for level in $(RELEASE_LEVELS); do \
+	  if [ $$level = mmu_top ]; then above=1; else above=0; fi; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    name=$$level.$$mode.$$corner; echo "static timing of $$name"; \
+	    DESIGN_NAME=$$level TIMING_CORNER=$$corner TIMING_VIEWS=project TIMING_DB=$(BUILD)/$$level/final.odb \
+	      TIMING_LEF_FILES="$$( [ $$above = 1 ] && echo $(PARTITION_LEFS) )" \
+	      TIMING_LIB_FILES="$$( [ $$above = 1 ] && echo $(PARTITION_LIBS) )" \
+	      TIMING_SPEF=$(BUILD)/$$level/final.spef TIMING_SDC=constraints/$$level.$$mode.sdc \
+	      TIMING_FIGURES=$(HANDOFF_TIMING_DIR)/$$name.project.txt TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" \
+	      SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	      $(call pnr_run,flow/handoff_timing.tcl,$(HANDOFF_TIMING_DIR)/$$name.project.log) || exit 1; \
+	    DESIGN_NAME=$$level TIMING_CORNER=$$corner TIMING_VIEWS=handoff TIMING_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v \
+	      TIMING_LEF_FILES="$$( [ $$above = 1 ] && echo $(HANDOFF_PARTITION_LEFS) )" \
+	      TIMING_LIB_FILES="$$( [ $$above = 1 ] && echo $(HANDOFF_PARTITION_LIBS) )" \
+	      TIMING_SPEF=$(HANDOFF_DIR)/$$level/$$level.spef TIMING_SDC=$(HANDOFF_DIR)/$$level/$$name.sdc \
+	      TIMING_FIGURES=$(HANDOFF_TIMING_DIR)/$$name.handoff.txt TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" \
+	      SLOW_LIB_FILES="$(SLOW_LIB_FILES)" TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	      $(call pnr_run,flow/handoff_timing.tcl,$(HANDOFF_TIMING_DIR)/$$name.handoff.log) || exit 1; \
+	  done; done; \
+	done
+	@python3 flow/compare_handoff_timing.py $(HANDOFF_TIMING_DIR) > $(HANDOFF_TIMING_DIR)/summary.txt; \
+	  status=$$?; cat $(HANDOFF_TIMING_DIR)/summary.txt; exit $$status
+
 # pictures of each level's routed layout, for the README and the run records
 .PHONY: readme-picture
 readme-picture: $(foreach level,$(LEVELS),gds-$(level))
