@@ -3,11 +3,14 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(EXTRA_LEF_FILES)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros, pins and wires up to M7; rails, vias and the top's dense M8
-# and M9 straps would hide them
-set hidden {}
-foreach layer {M1 M2 M3 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend hidden -display_option [list Layers/$layer false]
-}
-lappend hidden -display_option {Instances/Physical/* false}
-save_image -resolution $::env(IMAGE_RESOLUTION) {*}$hidden $::env(IMAGE_FILE)
+# cells, macros, blockages and pins only; supply nets on every layer and the
+# signal wiring would cover the cells at this scale
+set shown {}
+lappend shown -display_option {Nets/Power false} -display_option {Nets/Ground false}
+lappend shown -display_option [list "Shape Types/Routing/*" false]
+lappend shown -display_option {Instances/Physical/* false}
+
+# cells are drawn even where they are smaller than a pixel, so that the
+# placed area shows
+lappend shown -display_option [list "Misc/Detailed view" true]
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$shown $::env(IMAGE_FILE)

@@ -59,6 +59,7 @@ its reason. `.ci/run` calls it from a clean checkout.
 |---|---|
 | `make` | every level to GDS, and the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty per corner, netlist, SPEF and plain constraints per mode and corner of every level, the top's edge pin orders checked against its routed layout, and a manifest with the commit, stage stamp and sha256 of each file |
 | `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts (run H1) |
+| `make readme-picture` | pictures of every level's routed layout into `runs/` (cells, macros, blockages and pins, without supply or signal wiring) |
 | `make signoff` | every level from its sources to GDS, the sign-off command on each level, flat timing, the scan shift and four-state runs and the floorplan check |
 | `make gds-LEVEL` | one level through synthesis, floorplan, scan, grid, placement, clock tree, routing, final checks and stream-out |
 | `make flat-timing-mmu_top` | flat timing over every level's netlist and parasitics, clock insertion per level, partition budgets and the dequeue round trip stage by stage |
