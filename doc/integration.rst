@@ -22,21 +22,25 @@ LEVEL is ``mmu_top``, ``link_bank`` or ``victim_select``.
 =============  ======================================  ==========================================
 View           File in build/handoff/LEVEL/            Content
 =============  ======================================  ==========================================
-layout         ``final.gds``                           routed layout with filler cells
+layout         ``LEVEL.gds``                           routed layout with filler cells
 abstract       ``LEVEL.lef``                           outline, pins, and obstructions on every
                                                        layer the level uses
 timing         ``LEVEL_slow.lib``,                     timing model at the SS, TT and FF corners
                ``LEVEL_typical.lib``,
                ``LEVEL_fast.lib``
-netlist        ``final.v``                             routed netlist with scan chains
-parasitics     ``final.spef``                          extracted parasitics of the level's own
+netlist        ``LEVEL.v``                             routed netlist with scan chains
+parasitics     ``LEVEL.spef``                          extracted parasitics of the level's own
                                                        nets
-constraints    ``LEVEL.func.sdc``,                     functional and shift mode
-               ``LEVEL.shift.sdc``
-manifest       in each level's folder                  the files of the hand-off
+constraints    ``LEVEL.MODE.CORNER.sdc``               plain SDC for ``func`` and ``shift`` mode
+                                                       at ``slow``, ``typical`` and ``fast``
 pin order      ``pin_order_west.txt``,                 west and east pins of ``mmu_top``, north
-               ``pin_order_east.txt``                  to south, with layer and position
+               ``pin_order_east.txt``                  to south (``mmu_top`` only)
 =============  ======================================  ==========================================
+
+``build/handoff/manifest.txt`` lists every file of the hand-off with its
+sha256, the build stage that wrote it and the hash of that stage's stamp,
+and the commit of the sources, marked dirty where the work tree held
+uncommitted changes.
 
 The top's GDS holds the partitions' layouts, so the partitions' own views
 are needed only for timing or checks inside the block. The top's netlist
@@ -55,15 +59,31 @@ platform as an abstract model only, a LEF and a typical timing view. Its cell
 in every GDS is empty, and the layout of the real macro must be merged in
 its place before a full-chip DRC or LVS.
 
-The constraints source the SDC procedures of the sign-off command, which count
-every budget from the mean clock arrival at the registers (see Edges and
-budgets). They can be read only where that command is installed.
+The project's own constraints count every port budget from the mean clock
+arrival at the registers through procedures of the sign-off command (see
+Edges and budgets). The hand-off constraints are generated from them and the
+routed layout, and need nothing else. In these files each budget is a
+number. It is the budget plus the clock's arrival at the register nearest
+the mean arrival, measured at that corner, the early arrival for a minimum
+delay and the late arrival for a maximum delay, which is where static timing
+places the edge of a delay with a reference pin. Clocks are propagated.
 
-The pin-order files list one pin a line (``pin layer x_um y_um``). West
+Input paths and paths between registers time alike under both sets of
+constraints. Output paths do not, because a delay counted from a register's
+clock pin gets reconvergence credit for the clock path that the launching
+register shares with it, and a number gets none. The hand-off constraints
+are therefore more pessimistic at the outputs by that credit, up to 16.5 ps
+in the partitions and 41.0 ps at the top, and the worst output path can be
+another one (run H1). The credit is not real for a register outside the
+level.
+
+The pin-order columns are given in Cornetfish-MMU floorplan, Pins. West
 pins are ``ing0_*`` north of ``ing1_*``. East pins are ``egr0_*``, then
 ``egr1_*``, then ``egr_nonempty`` from bit 0 southwards. Both groups
 alternate between M4 and M6 on a 0.192 um period and are spread over the
-middle of the hub band.
+middle of the hub band. ``make handoff`` fails where a listed pin's layer,
+direction or position differs from the routed layout, or a pin of the edge
+is not listed.
 
 Clocks
 ------

@@ -80,9 +80,12 @@ M3   ae819a3   all            testbench                                         
 T8   62d716a   mmu_top        sign-off      +2.1                +12.7                0    5,251       Closure of the final layouts
 V4   d26efe4   victim_select  sign-off      +32.6               +7.4                 0    4,399       Closure of the final layouts
 TL1  d26efe4   mmu_top        sign-off                                                                Closure of the final layouts
+H1   65fd8c4   all            hand-off      +2.1                +8.9                                  Hand-off views and constraints
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
-reports it. Sign-off rows give the command's own setup and hold slack; the
-flat rows the flat timing script's. The commit is the one that holds the
+reports it. Sign-off rows give the command's own setup and hold slack, the
+flat rows the flat timing script's. The hand-off row gives the worst level's
+setup slack at SS and hold slack at FF, which are the same under the
+project's and the plain constraints. The commit is the one that holds the
 sources the run was made from.
