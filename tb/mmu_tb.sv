@@ -1013,7 +1013,7 @@ module mmu_tb;
       int link = 0;
       for (int q = 0; q < QUEUES; q++) begin
         if (mask[q]) begin
-          int steps = (bank - model.queues[q].enqueue_bank + BANKS) % BANKS;
+          int steps = (bank - enqueue_pointer(q) + BANKS) % BANKS;
           for (int k = 0; k < steps; k++) begin
             send_packet(link, q, 1);
             link ^= 1;
@@ -1453,7 +1453,14 @@ module mmu_tb;
     // packets on the given queues, each ending in the bank, until no entry of it is left
     task fill_bank(int bank, logic [QUEUES-1:0] mask);
       int pointer[QUEUES];
-      int left = ENTRIES - model.bank_used[bank];
+      int left;
+
+      // Each queue is stepped to the bank and drained first, so that its first packet is one cell there.
+      // Every later packet also takes an entry in each other bank, and with HEADROOM at 0 a bank that runs
+      // out first drops all later start cells. The step leaves the other banks a margin of one entry per
+      // queue.
+      align_queues(mask, bank);
+      left = ENTRIES - model.bank_used[bank];
       foreach (pointer[q]) pointer[q] = enqueue_pointer(q);
       for (int round = 0; round < 64 * BANKS && left > 0; round++) begin
         for (int q = 0; q < QUEUES && left > 0; q++) begin
@@ -1466,7 +1473,9 @@ module mmu_tb;
       end
       wait_ingress();
       if (model.bank_used[bank] != ENTRIES) begin
-        fail($sformatf("bank %0d holds %0d cells, not full", bank, model.bank_used[bank]));
+        fail($sformatf("bank %0d holds %0d cells, not full (cells in banks 0 to 3: %0d %0d %0d %0d)", bank,
+                       model.bank_used[bank], model.bank_used[0], model.bank_used[1], model.bank_used[2],
+                       model.bank_used[3]));
       end
     endtask
 
