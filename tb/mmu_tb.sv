@@ -696,6 +696,7 @@ module mmu_tb;
   always @(negedge clk) begin
     int choice0;
     int choice1;
+    bit links_idle;
     now++;
     model.now = now;
 
@@ -735,6 +736,9 @@ module mmu_tb;
     egress_drive(0, -1, choice0);
     egress_drive(1, choice0, choice1);
     if (aclk) axi_step();
+    links_idle = !(ing0_req_valid || ing1_req_valid || egr0_req_valid || egr1_req_valid);
+    model.idle_readies(rst_n === 1'b1 && !in_main_reset(0) && links_idle,
+                       ing0_req_ready === 1'b1 && ing1_req_ready === 1'b1, now);
 
     if (window_open && {ing0_req_ready, ing1_req_ready, egr0_req_ready, egr1_req_ready} !== 4'b1111) begin
       if (window_ready_low == 0) begin
@@ -1845,6 +1849,7 @@ module mmu_tb;
 
       single_macro_burst();
       allocation_hold_burst();
+      last_entries_in_prefetch();
     endtask
 
     // single cells through the other banks, until each enqueue pointer names bank 0
@@ -1907,6 +1912,7 @@ module mmu_tb;
         foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
       end
       wait_egress();
+      idle_after_frees();
       bring_to_bank0(owner_list);
       idle(200);
 
@@ -1923,12 +1929,26 @@ module mmu_tb;
       reg_check(ADDR_STATUS, 0, 32'h3);
     endtask
 
+    // Case H1 of the design review (Review of the ingress allocation hold). The dequeues above leave every
+    // free entry of bank 0 on the chain of macro 7 or in the recycle fifo, about 20 there once the chain
+    // has taken the rest behind its full prefetch. No link then has a request, and the readies must settle
+    // within the model's bound and stay high to the end of the window.
+    task idle_after_frees();
+      localparam int WINDOW = 400;
+      int low = model.idle_low;
+
+      idle(WINDOW);
+      $display("idle after frees: ingress ready low in %0d of %0d cycles", model.idle_low - low, WINDOW);
+      if (ing0_req_ready !== 1'b1 || ing1_req_ready !== 1'b1) begin
+        fail("ingress readies low at the end of the idle window after the frees");
+      end
+    endtask
+
     // The case above leaves every free entry of bank 0 on the chain of macro 7, and after the settle
     // its prefetch is full with fewer than 24 entries ready, so the bank raises no ingress hold. Single
     // cells on 28 queues aligned to bank 0 then link there two a cycle, faster than that chain refills.
     task allocation_hold_burst();
       localparam int LINKS = 28;
-      logic [QUEUES-1:0] all = '1;
       int burst_list[$];
 
       for (int q = 0; q < QUEUES && burst_list.size() < LINKS; q++) begin
@@ -1940,6 +1960,40 @@ module mmu_tb;
       $display("allocation hold: %0d links into bank 0 from cycle %0d", LINKS, now);
       foreach (burst_list[i]) send_packet(i % 2, burst_list[i], 1);
       wait_ingress();
+      idle(20);
+      reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    // Case H3 of the design review. After the burst above the free entries of bank 0 are still all of
+    // macro 7. Single links, one at a time, take them from the recycle fifo while the hold spills the
+    // chain into it, until two are left in the ready registers and four in the prefetch of macro 7, with
+    // the chains and the recycle fifo empty. Three pairs of links then arrive in three cycles, each
+    // within the selector's free count, and every one must be linked.
+    task last_entries_in_prefetch();
+      localparam int LEFT = 6;
+      logic [QUEUES-1:0] all = '1;
+      int queue_list[$];
+      int free_entries = ENTRIES - model.bank_used[0];
+
+      for (int steps = 0; steps < BANKS && queue_list.size() < free_entries; steps++) begin
+        for (int q = 0; q < QUEUES && queue_list.size() < free_entries; q++) begin
+          if ((BANKS - model.queues[q].enqueue_bank) % BANKS == steps) queue_list.push_back(q);
+        end
+      end
+      bring_to_bank0(queue_list);
+      idle(20);
+
+      for (int i = 0; i < free_entries - LEFT; i++) begin
+        send_packet(i % 2, queue_list[i], 1);
+        wait_ingress();
+      end
+      idle(100);
+      $display("last entries: %0d links into bank 0 in pairs from cycle %0d", LEFT, now);
+      for (int i = free_entries - LEFT; i < free_entries; i++) send_packet(i % 2, queue_list[i], 1);
+      wait_ingress();
+      if (model.bank_used[0] != ENTRIES) begin
+        fail($sformatf("bank 0 holds %0d cells after the last %0d links, not full", model.bank_used[0], LEFT));
+      end
       idle(20);
       reg_check(ADDR_STATUS, 0, 32'h3);
       drain(all);

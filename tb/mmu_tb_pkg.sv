@@ -65,6 +65,20 @@ package mmu_tb_pkg;
     int now;
     int errors;
 
+    // With no request on any link and no pushout able to run, an allocation hold must fall within
+    // SETTLE_CYCLES of the last request and the ingress readies then stay high. The last request is
+    // linked at edge 6, the chains then spill at most one entry every 4 cycles until 24 are ready, and
+    // the bank's hold reaches the readies 4 cycles after its ready count. Pushout is left out, because
+    // its unlinks and walks read the macros ahead of the free list.
+    localparam int LINK_EDGE = 6;
+    localparam int READY_LEVEL = 24;
+    localparam int SPILL_CYCLES = 4;
+    localparam int HOLD_LATENCY = 4;
+    localparam int SETTLE_CYCLES = LINK_EDGE + READY_LEVEL * SPILL_CYCLES + HOLD_LATENCY;
+    int idle_since;
+    int idle_low;
+    bit idle_failed;
+
     function new();
       allow_pushout = 0;
       expect_admit = 0;
@@ -87,6 +101,8 @@ package mmu_tb_pkg;
       parity_allowance = 0;
       parity_seen = 0;
       truncations = 0;
+      idle_since = -1;
+      idle_low = 0;
     endfunction
 
     function void fail(string text);
@@ -114,6 +130,26 @@ package mmu_tb_pkg;
         record.empty_since = cycle;
       end
       record.dequeueable = count;
+    endfunction
+
+    // ingress readies while every link is idle
+    function void idle_readies(bit idle, bit ready, int cycle);
+      if (!idle || allow_pushout) begin
+        idle_since = -1;
+        idle_failed = 0;
+        return;
+      end
+      if (idle_since < 0) begin
+        idle_since = cycle;
+      end
+      if (!ready) begin
+        idle_low++;
+        if (cycle - idle_since > SETTLE_CYCLES && !idle_failed) begin
+          fail($sformatf("ingress ready low %0d cycles into an idle stretch, above the settle bound of %0d",
+                         cycle - idle_since, SETTLE_CYCLES));
+          idle_failed = 1;
+        end
+      end
     endfunction
 
     // cell ownership
