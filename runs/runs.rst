@@ -81,6 +81,7 @@ T8   62d716a   mmu_top        sign-off      +2.1                +12.7           
 V4   d26efe4   victim_select  sign-off      +32.6               +7.4                 0    4,399       Closure of the final layouts
 TL1  d26efe4   mmu_top        sign-off                                                                Closure of the final layouts
 H1   65fd8c4   all            hand-off      +2.1                +8.9                                  Hand-off views and constraints
+Q1   79bbb30   all            equivalence                                                             Equivalence x values and a seeded fault
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
