@@ -49,6 +49,7 @@ victim_select,excepted_endpoints,0
 victim_select,exceptions,2
 victim_select,hold_slack_ns,0.007423
 victim_select,period_ns,0.851
+victim_select,power_mw,5.7495
 victim_select,setup_slack_ns,0.032592
 victim_select,synth_cells,28182
 victim_select,timed_endpoints,17320
