@@ -1165,10 +1165,11 @@ module mmu_tb;
       end
     endtask
 
-    // heads of many queues in one bank macro, then one of them hammered by both links
-    task macro_round(int bank);
+    // heads of many queues in one bank macro, then one of them hammered by both links. A lane of 0 or 1
+    // takes the macro from the lower or upper four, whose refills land in that lane
+    task macro_round(int bank, int lane = -1);
       int count[MACROS];
-      int best = 0;
+      int best = -1;
       int chosen[$];
       for (int m = 0; m < MACROS; m++) count[m] = 0;
       for (int q = 0; q < QUEUES; q++) begin
@@ -1178,8 +1179,8 @@ module mmu_tb;
           count[later % MACROS]++;
         end
       end
-      for (int m = 1; m < MACROS; m++) begin
-        if (count[m] > count[best]) best = m;
+      for (int m = 0; m < MACROS; m++) begin
+        if ((lane < 0 || m / 4 == lane) && (best < 0 || count[m] > count[best])) best = m;
       end
       for (int q = 0; q < QUEUES && chosen.size() < 8; q++) begin
         int head = model.next_cell(q);
@@ -1227,6 +1228,9 @@ module mmu_tb;
       for (int round = 0; round < 8; round++) begin
         macro_round(round % BANKS);
       end
+      for (int round = 0; round < 2 * BANKS; round++) begin
+        macro_round(round % BANKS, round / BANKS);
+      end
 
       // both ingress links on one queue, dequeued by both egress links in the same cycles
       for (int k = 0; k < 40; k++) begin
@@ -1239,6 +1243,28 @@ module mmu_tb;
       end
       wait_ingress();
       wait_egress();
+
+      // Three deep queues take a cell on each ingress link and give one to each egress link every cycle,
+      // each link naming them in turn, in short bursts from idle. A refill landing then often meets an
+      // operation on its own queue in two cycles running while the next landing of its lane arrives, so
+      // landings are held two deep, in a different bank and lane from one burst to the next
+      for (int k = 0; k < 120; k++) begin
+        send_packet(0, 21 + k % 3, 1);
+        send_packet(1, 21 + (k + 1) % 3, 1);
+      end
+      wait_ingress();
+      idle(20);
+      for (int burst = 0; burst < 12; burst++) begin
+        for (int k = 0; k < 37; k++) begin
+          send_packet(0, 21 + k % 3, 1);
+          send_packet(1, 21 + (k + 1) % 3, 1);
+          dequeue(0, 21 + k % 3);
+          dequeue(1, 21 + (k + 2) % 3);
+        end
+        wait_ingress();
+        wait_egress();
+        idle(20);
+      end
 
       // cells of link 1 inside a packet of link 0 break the rule and are dropped
       send_packet(0, 9, 4);
@@ -1265,6 +1291,9 @@ module mmu_tb;
       checked[5] = 1;
       checked[9] = 1;
       checked[13] = 1;
+      checked[21] = 1;
+      checked[22] = 1;
+      checked[23] = 1;
       checked[QUEUES - 1] = 1;
       check_counters(checked);
       check_free_cells();
