@@ -95,6 +95,28 @@ if {[llength $detached] > 0} {
   if {[llength $leaves] == 0} {
     error "no leaf of the register tree is left for the register file clock pins"
   }
+  # The buffer goes in the rows just past the macro's nearer end, not beside
+  # it, where the rails stop at the halo and are fed from one side only. A
+  # buffer of this size beside the pin drew the bank's worst static drop.
+  proc macro_buffer_row {macro pin_y} {
+    set box [$macro getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set row [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set height [$row getHeight]
+    set above [expr {[$box yMax] + $halo}]
+    set below [expr {[$box yMin] - $halo - $height}]
+    set fits_above [expr {$above + $height <= [$core yMax]}]
+    set fits_below [expr {$below >= [$core yMin]}]
+    if {$fits_above && (!$fits_below || [$box yMax] - $pin_y <= $pin_y - [$box yMin])} {
+      return $above
+    }
+    if {$fits_below} {
+      return $below
+    }
+    return [expr {int($pin_y)}]
+  }
+
   # Each macro gets a buffer of its own beside the leaf buffer it is nearest
   # to, on the same parent net, so it is clocked at the leaf's stage without
   # loading the leaf. Hung on a leaf, two macros' clock pins slowed its
@@ -136,7 +158,7 @@ if {[llength $detached] > 0} {
       $net setSigType CLOCK
       [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+      $buffer setLocation [expr {int($pin_x)}] [macro_buffer_row [$iterm getInst] $pin_y]
       $buffer setPlacementStatus PLACED
       dict set macro_nets $macro $net
     }
