@@ -28,9 +28,10 @@ signoff-steps: $(MACRO_VIEW)
 	step layout-link_bank $(MAKE) --no-print-directory gds-link_bank abstract-link_bank; \
 	step layout-victim_select $(MAKE) --no-print-directory gds-victim_select abstract-victim_select; \
 	step layout-mmu_top $(MAKE) --no-print-directory gds-mmu_top; \
-	for level in $(RELEASE_LEVELS); do \
+	for level in $(PARTITIONS); do \
 	  step signoff-$$level signoff run signoff/$$level.toml -j $(THREADS) --out $(RELEASE_DIR)/$$level; \
 	done; \
+	step signoff-mmu_top signoff run signoff/mmu_top.toml -j $(THREADS) -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top; \
 	step flat-timing $(MAKE) --no-print-directory flat-timing-mmu_top; \
 	for level in $(RELEASE_LEVELS); do \
 	  step scan-shift-$$level $(MAKE) --no-print-directory scan-shift LEVEL=$$level; \

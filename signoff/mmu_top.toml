@@ -2,6 +2,10 @@ include = "signoff/mmu_top.limits.toml"
 design = "designs/mmu_top.json"
 related_clocks = [["clk", "aclk"]]
 
+# where the partitions' whole runs are, whose verdict, GDS and power the top takes
+[vars]
+partition_runs = "build/signoff_work"
+
 [files]
 synth = "build/mmu_top/synth/mmu_top.v"
 def = "build/mmu_top/final.def"
@@ -61,12 +65,14 @@ name = "link_bank"
 lef = "build/link_bank/abstract/link_bank.lef"
 gds = "build/link_bank/final.gds"
 lib = { slow = "build/link_bank/abstract/link_bank_slow.lib", typical = "build/link_bank/abstract/link_bank_typical.lib", fast = "build/link_bank/abstract/link_bank_fast.lib" }
+report = "$partition_runs/link_bank/report.json"
 
 [[macro]]
 name = "victim_select"
 lef = "build/victim_select/abstract/victim_select.lef"
 gds = "build/victim_select/final.gds"
 lib = { slow = "build/victim_select/abstract/victim_select_slow.lib", typical = "build/victim_select/abstract/victim_select_typical.lib", fast = "build/victim_select/abstract/victim_select_fast.lib" }
+report = "$partition_runs/victim_select/report.json"
 
 [[crossing]]
 scheme = "reset"
