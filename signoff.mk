@@ -1,5 +1,7 @@
 RELEASE_DIR = build/signoff_work/release
 RELEASE_LEVELS = link_bank victim_select mmu_top
+# --record after a change that moves the main figures, whose table is then committed
+SIGNOFF_ARGS ?=
 HANDOFF_DIR = build/handoff
 
 .PHONY: signoff signoff-layouts signoff-steps signoff-summary handoff
@@ -29,9 +31,9 @@ signoff-steps: $(MACRO_VIEW)
 	step layout-victim_select $(MAKE) --no-print-directory gds-victim_select abstract-victim_select; \
 	step layout-mmu_top $(MAKE) --no-print-directory gds-mmu_top; \
 	for level in $(PARTITIONS); do \
-	  step signoff-$$level signoff run signoff/$$level.toml -j $(THREADS) --out $(RELEASE_DIR)/$$level; \
+	  step signoff-$$level signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE_DIR)/$$level; \
 	done; \
-	step signoff-mmu_top signoff run signoff/mmu_top.toml -j $(THREADS) -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top; \
+	step signoff-mmu_top signoff run signoff/mmu_top.toml $(SIGNOFF_ARGS) -j $(THREADS) -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top; \
 	step flat-timing $(MAKE) --no-print-directory flat-timing-mmu_top; \
 	for level in $(RELEASE_LEVELS); do \
 	  step scan-shift-$$level $(MAKE) --no-print-directory scan-shift LEVEL=$$level; \
