@@ -15,6 +15,14 @@ if {$port_registers} {
   source $::env(FLOW_COMMON)/port_registers.tcl
 }
 
+# registers that feed a partition's inputs are held beside the pins they
+# drive, where the placer left them near their own inputs and the
+# partition's input budget ran short
+set partition_registers [expr {[info exists ::env(PARTITION_REGISTERS)] && $::env(PARTITION_REGISTERS) ne ""}]
+if {$partition_registers} {
+  source $::env(FLOW_COMMON)/partition_registers.tcl
+}
+
 # scan chains by location
 source $::env(SCAN_DIR)/stitch.tcl
 
@@ -22,6 +30,11 @@ source $::env(SCAN_DIR)/stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 if {$port_registers} {
   foreach inst $::port_register_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {$partition_registers} {
+  foreach inst $::partition_register_cells {
     $inst setPlacementStatus PLACED
   }
 }

@@ -25,6 +25,11 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.70
 PORT_REGISTERS = egr_nonempty*
 
+# the configuration copies for the selector sit in the register file's corner
+# unless held, and flat timing found alpha 11 ps over the selector's input
+# budget from there
+PARTITION_REGISTERS = select_alpha* select_headroom* select_pushout_enable*
+
 # setup repair removed the buffer of rst_n, which sign-off's port buffer
 # check wants at every port, so the port nets are held
 KEEP_PORT_BUFFERS = 1
