@@ -165,8 +165,11 @@ on ``clk``. The tree builder would give the macros a tree of their own, which
 clocked them well ahead of the registers and cost hold buffers, so their
 clock pins are taken off the clock net before the tree is built. Once the
 tree stands, each macro gets a clock buffer of its own
-(``BUFx12f_ASAP7_75t_R``), placed at its clock pin and driven from the net
-that feeds the nearest leaf buffer of the register tree. The macro is so
+(``BUFx12f_ASAP7_75t_R``), driven from the net that feeds the nearest leaf
+buffer of the register tree. The buffer is placed in the rows just past the
+macro's nearer end, level with its clock pin, not in the channel beside the
+pin, where the rails stop at the macro halo and are fed from one strap only.
+At the pin it took the bank's worst static drop to 1.11% (run L7). The macro is so
 clocked at the leaf stage without loading the leaf, and no leaf serves two
 macros. With the clock pins of two counter macros on one leaf, its registers
 missed their minimum pulse width at the slow corner (run T3). With one
@@ -182,6 +185,12 @@ hub 265 um from their ports and missed the east output budget by 30.7 ps in
 flat timing (run F4). The other port registers are placed by the placer. At
 the top the net between each signal port other than the clocks and its first
 buffer is held, so that setup repair cannot remove the buffer.
+
+The top registers the configuration once more on its way to the selector.
+These 44 registers (alpha, headroom and the pushout enable) are also placed
+by the flow, each just outside the selector's halo and level with the pin it
+drives. Left to the placer, they sat beside the register file, and alpha
+reached the selector 11 ps over its input budget in flat timing (run F13a).
 
 Balance between the trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,17 +218,19 @@ The skew that remains across levels is measured, not aimed at. Flat timing
 (``make flat-timing-mmu_top``) reads the routed netlist and parasitics of
 every level and reports the clock arrival at each level's registers (least,
 mean and greatest) and the skew from the earliest to the latest register over
-all levels. The record of run F11 keeps only the range over all levels.
+all levels. Run F13 was made on the final layouts, built from commit b0638f5.
 
-======================================  ==================  ====
-Figure                                  Value               Run
-======================================  ==================  ====
-``clk`` arrival at registers, SS        461 to 528 ps       F11
-``clk`` skew across levels, SS          67.6 ps             F11
-``clk`` skew across levels, FF          39.9 ps             F11
-``aclk`` skew (top only), SS and FF     5.4 ps and 7.0 ps   F11
-setup slack SS, hold slack FF           +8.8 ps, +8.9 ps    F11
-======================================  ==================  ====
+========================================  ========================  ====
+Figure                                    Value                     Run
+========================================  ========================  ====
+``clk`` arrival, top registers, SS        500.4 to 554.5 ps         F13
+``clk`` arrival, ``u_bank0`` to 3, SS     489.0 to 537.1 ps         F13
+``clk`` arrival, ``u_select``, SS         516.5 to 540.7 ps         F13
+``clk`` arrival, all levels, FF           238.7 to 272.1 ps         F13
+``clk`` skew across levels, SS and FF     65.5 ps and 33.4 ps       F13
+``aclk`` skew (top only), SS and FF       10.9 ps and 2.3 ps        F13
+setup slack SS, hold slack FF             +15.8 ps, +8.9 ps         F13
+========================================  ========================  ====
 
 The setup uncertainty of 25 ps and the margins of the partition budgets
 (Partition port budgets, Derivation) absorb this skew. Where flat timing

@@ -82,6 +82,25 @@ V4   d26efe4   victim_select  sign-off      +32.6               +7.4            
 TL1  d26efe4   mmu_top        sign-off                                                                Closure of the final layouts
 H1   65fd8c4   all            hand-off      +2.1                +8.9                                  Hand-off views and constraints
 Q1   79bbb30   all            equivalence                                                             Equivalence x values and a seeded fault
+B7   2772086   mmu_top        testbench                                                               Allocation hold rework
+B8   fb26520   mmu_top        testbench
+G1   963a02d   victim_select  stream-out
+V5   963a02d   victim_select  sign-off
+R22  fb26520   link_bank      final         +0.3      0.0       +9.8       0         0    17,866
+R23  fb26520   mmu_top        final         +15.6     0.0       +12.4      0         0    126,798
+L5   fb26520   link_bank      sign-off      +4.6                +9.5
+F12  fb26520   all            flat, routed  +15.6               +8.9
+T9   fb26520   mmu_top        sign-off      +18.6               +12.3                0
+L6   2e3ee9d   link_bank      sign-off      +4.6                +9.5                 0    15,498
+V6   2e3ee9d   victim_select  sign-off      +32.6               +7.4                 0    4,399
+M4   ad2fe0c   mmu_top        testbench                                                               Top mutants, macro clock buffers and the release run
+M5   163e6fb   mmu_top        testbench
+L7   467ff47   link_bank      sign-off
+R24  3a73572   link_bank      final         +3.7      0.0       +8.9       0         0
+R25  3a73572   mmu_top        final         +15.1     0.0       +13.3      0         0
+F13a 3a73572   all            flat, routed  +15.1               +8.9
+R26  b0638f5   mmu_top        final         +15.1     0.0       +13.5      0         0
+F13  b0638f5   all            flat, routed  +15.8               +8.9
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -1,0 +1,143 @@
+Top mutants, macro clock buffers and the release run
+====================================================
+
+This record covers the last closure pass: a testbench case for the top's
+mutants, the bank's static drop at the register file clock buffers, and the
+run of ``make signoff`` from a clean checkout on which release 1.0 rests.
+
+Top mutants
+-----------
+
+The CI run on commit ad2fe0c failed on the top's mutants, and run M4
+(``--only lock,design,bench,coverage,mutants`` on that commit) gave the same
+figure::
+
+  FAIL  mutants      1 of 2 items passed, 1116 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The RTL change of the allocation hold rework had changed the draw. The five
+survivors of the general draw were read in the RTL.
+
+* Survivor 13, bank 2's refill landing buffer of lane 1 with bit 0 of its
+  head stuck at 1, misreads a landing only when two landings are held at
+  once. A probe counted the held landings in every run: only the collide run
+  ever held two, once, in bank 0. A landing is held while its queue has an
+  operation in the same cycle, so two are held when a queue's sub-list has
+  operations in two cycles running while the next landing of the lane
+  arrives. The collide run now has twelve short bursts in which three deep
+  queues take a cell on each ingress link and give one to each egress link
+  every cycle, each link naming them in turn, and macro rounds limited to the
+  upper or lower four macros of a bank. Landings are then held two deep in
+  several banks and lanes, bank 2's lane 1 among them, and the mutant,
+  written into a copy of the RTL, fails the run with cells lost while
+  no pushout can run. All twelve runs pass on the design.
+* Survivor 28 is equivalent. It inverts one select bit of the row read of
+  refill landing 0 in bit 47 of the row, which is in ready slot 1, and that
+  landing reads only the count and control groups, so the bit is masked out
+  in the same expression.
+* Survivor 1 lets a mark in bank 2 raise the bank's enqueue response. The
+  queue table counts a response only with its ready bit, which a mark never
+  sets, and the crossbar reads the response of the bank that took its link.
+  The victims run was tried once with its mark moved into bank 2 (which no
+  run marks otherwise), with the mutation written into a copy of the RTL,
+  and it passed. The
+  mutant also flags an overflow when bank 2 has no entry at the mark, which
+  needs bank 2 and the bank after it both full while a packet is open into
+  bank 2. No run builds that state, and that case was not added.
+* Survivor 7 holds bit 4 of the walk turn at 0, which changes the order in
+  which queues waiting for a walk are taken when the queue after the last
+  walked one has bit 4 set and another queue waits below it. The outputs
+  show the order only when an arrival finds a victim between the two walks.
+  No case was written for it.
+* Survivor 10 starts bank 3's walk from the count left by earlier walks
+  instead of the sub-list's count. Read from the RTL, that count never rises
+  again after power-up, so the walk that the walks run places one step deep
+  in bank 3 is cut short only if the register powers up at 0 or 1. No case
+  was written for it.
+
+The control draw's survivors (94, 97, 103 and 108) were not read, since that
+draw is over its bar. Run M5 on commit 163e6fb::
+
+  PASS  bench        16 of 16 items passed, 178 s
+          note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
+  PASS  coverage     3 of 3 items passed, 262 s
+  PASS  mutants      2 of 2 items passed, 1105 s
+
+The top now catches 26 of 30 (16 of 20 in control logic). The runs take 61 s
+instead of 45 s, and the mutant check took 1105 s against 1116 s before.
+
+Bank drop at the macro clock buffers
+------------------------------------
+
+Run L7 (``--only power,ir`` on the bank's layout R22, commit 467ff47) gave
+the figure of L6 again::
+
+  PASS  power        3 of 3 items passed, 2810 s
+  OPEN  ir           1 of 2 items passed, 3280 s
+          fail drop/VDD: 1.1104 % (at most 1), 7.77 mV at clkbuf_macro_2 (63.342, 33.75)
+
+Its voltage file shows where the drop builds up. Every point over 5 mV lies
+in the row of the macro clock buffers, in the channels beside the macros.
+There, the rails stop at the macro halo and reach an M5 strap only on the
+other side, 3.4 um away. Along that stub the drop climbs from 1.7 mV at the
+strap to 7.7 mV at the macro edge, where the BUFx12f that drives the macro's
+clock pins sits:
+
+=================  ==========  ===========
+x (um), y 33.75    VDD drop    Place
+=================  ==========  ===========
+66.15              2.18 mV     strap
+64.53              5.32 mV     rail stub
+63.34              7.77 mV     clkbuf_macro_2
+=================  ==========  ===========
+
+The clock tree step placed each macro's buffer at its clock pin and left the
+legalizer to find a site, so it landed on the stub. It now places the buffer
+in the rows just past the macro's nearer end (commit 3a73572), where the
+rails are fed from straps on both sides, 3.5 um from the pin. Run R24 laid
+the bank out again with it, and run R25 the top on the new bank:
+
+=============  ============  ==========  ==========
+Level          Setup SS      Hold FF     Router DRC
+=============  ============  ==========  ==========
+link_bank      +3.7 ps       +8.9 ps     0
+mmu_top        +15.1 ps      +13.3 ps    0
+=============  ============  ==========  ==========
+
+The buffers now sit at y = 37.26 um, above the macro row. As a first look,
+the command's own drop script of L7 was run once more on the new layout's
+database with L7's instance power: the worst point fell to 3.79 mV (0.54%),
+at clkbuf_macro_6. The grid was left as it is. The figure of record is the
+command's run on the new layout (below).
+
+Selector input budget
+---------------------
+
+Flat timing on R24 and R25 (run F13a, ``make flat-timing-mmu_top``) closed
+at +15.1 ps setup and +8.9 ps hold, but failed one partition budget::
+
+  FAIL u_select: 1 of 249 boundary pins over their budget
+  u_select budgets over 249 pins: top side of inputs 510.9 ps (budget 500.0) at u_select/alpha[9], ...
+
+The top registers the configuration once more on its way to the selector, so
+that the copies can sit beside the selector's pins. The placer had left them
+beside the register file in the north-west corner, about 290 um away, and
+alpha[9] crossed that distance through seven buffers. The selector's side of
+the path had 72 ps of slack, so the top's own timing, which sees the
+selector through its timing view, passed. The top's placement now holds
+every register that feeds a partition input and matches
+``PARTITION_REGISTERS`` (alpha, headroom and the pushout enable, 44
+registers) just outside the partition, level with its pin (commit b0638f5).
+
+Run R26 laid the top out again with it, on the bank of R24: +15.1 ps setup
+at SS, +13.5 ps hold at FF, no router violation. Flat timing F13 on R24, R26
+and the selector::
+
+  slow worst setup slack 15.8 ps
+  fast worst hold slack 8.9 ps
+  clk skew across levels 65.5 ps (SS), 33.4 ps (FF)
+  u_select budgets over 249 pins: top side of inputs 434.3 ps (budget 500.0) at u_select/walk2_depth[10], ... 0 over
+
+Every partition pin is within its budget, and the stages of the dequeue
+round trip to ``u_bank0`` have from +68.7 ps (east edge request register) to
++583.1 ps of setup slack at the slow corner.
