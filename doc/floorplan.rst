@@ -190,7 +190,7 @@ The top registers the configuration once more on its way to the selector.
 These 44 registers (alpha, headroom and the pushout enable) are also placed
 by the flow, each just outside the selector's halo and level with the pin it
 drives. Left to the placer, they sat beside the register file, and alpha
-reached the selector 11 ps over its input budget in flat timing (run F13a).
+reached the selector 11 ps over its input budget in flat timing (run F13).
 
 Balance between the trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,18 +218,18 @@ The skew that remains across levels is measured, not aimed at. Flat timing
 (``make flat-timing-mmu_top``) reads the routed netlist and parasitics of
 every level and reports the clock arrival at each level's registers (least,
 mean and greatest) and the skew from the earliest to the latest register over
-all levels. Run F13 was made on the final layouts, built from commit b0638f5.
+all levels. Run F14 was made on the final layouts, built from commit b0638f5.
 
 ========================================  ========================  ====
 Figure                                    Value                     Run
 ========================================  ========================  ====
-``clk`` arrival, top registers, SS        500.4 to 554.5 ps         F13
-``clk`` arrival, ``u_bank0`` to 3, SS     489.0 to 537.1 ps         F13
-``clk`` arrival, ``u_select``, SS         516.5 to 540.7 ps         F13
-``clk`` arrival, all levels, FF           238.7 to 272.1 ps         F13
-``clk`` skew across levels, SS and FF     65.5 ps and 33.4 ps       F13
-``aclk`` skew (top only), SS and FF       10.9 ps and 2.3 ps        F13
-setup slack SS, hold slack FF             +15.8 ps, +8.9 ps         F13
+``clk`` arrival, top registers, SS        500.4 to 554.5 ps         F14
+``clk`` arrival, ``u_bank0`` to 3, SS     489.0 to 537.1 ps         F14
+``clk`` arrival, ``u_select``, SS         516.5 to 540.7 ps         F14
+``clk`` arrival, all levels, FF           238.7 to 272.1 ps         F14
+``clk`` skew across levels, SS and FF     65.5 ps and 33.4 ps       F14
+``aclk`` skew (top only), SS and FF       10.9 ps and 2.3 ps        F14
+setup slack SS, hold slack FF             +15.8 ps, +8.9 ps         F14
 ========================================  ========================  ====
 
 The setup uncertainty of 25 ps and the margins of the partition budgets

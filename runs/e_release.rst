@@ -113,7 +113,7 @@ command's run on the new layout (below).
 Selector input budget
 ---------------------
 
-Flat timing on R24 and R25 (run F13a, ``make flat-timing-mmu_top``) closed
+Flat timing on R24 and R25 (run F13, ``make flat-timing-mmu_top``) closed
 at +15.1 ps setup and +8.9 ps hold, but failed one partition budget::
 
   FAIL u_select: 1 of 249 boundary pins over their budget
@@ -130,7 +130,7 @@ every register that feeds a partition input and matches
 registers) just outside the partition, level with its pin (commit b0638f5).
 
 Run R26 laid the top out again with it, on the bank of R24: +15.1 ps setup
-at SS, +13.5 ps hold at FF, no router violation. Flat timing F13 on R24, R26
+at SS, +13.5 ps hold at FF, no router violation. Flat timing F14 on R24, R26
 and the selector::
 
   slow worst setup slack 15.8 ps
