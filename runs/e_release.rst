@@ -141,3 +141,15 @@ and the selector::
 Every partition pin is within its budget, and the stages of the dequeue
 round trip to ``u_bank0`` have from +68.7 ps (east edge request register) to
 +583.1 ps of setup slack at the slow corner.
+
+Run L8 (``--only power,ir`` on R24, with the sources of commit 3a73572 and
+the pending list of commit 467ff47, which still held the bank's drop row)::
+
+  PASS  power        3 of 3 items passed, 2742 s
+  FAIL  ir           2 of 3 items passed, 3139 s
+          fail pending/*: nothing fails under the pending row link_bank:ir: remove the row
+  figures: power_mw=45.836 ... ir_drop_pct=0.5416 ir_drop_mv=3.791
+
+The drop is 0.54% against the bank's 1% share, at clkbuf_macro_6, and the row
+was removed from the pending list (commit 91ff506). The bank's power on the
+workload is 45.84 mW, 21.04 mW of it the eight register file macros.

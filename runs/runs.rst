@@ -98,6 +98,7 @@ M5   163e6fb   mmu_top        testbench
 L7   467ff47   link_bank      sign-off
 R24  3a73572   link_bank      final         +3.7      0.0       +8.9       0         0
 R25  3a73572   mmu_top        final         +15.1     0.0       +13.3      0         0
+L8   3a73572   link_bank      sign-off
 F13  3a73572   all            flat, routed  +15.1               +8.9
 R26  b0638f5   mmu_top        final         +15.1     0.0       +13.5      0         0
 F14  b0638f5   all            flat, routed  +15.8               +8.9
