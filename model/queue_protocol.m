@@ -14,11 +14,15 @@ const
   REFILL_CANCEL: true;
   CREDIT_DEBT: true;
 
+  -- walks also start on an idle queue, for the walk configuration
+  WALKS_FROM_IDLE: false;
+
 type
   queue_t: 0..QUEUES-1;
   bank_t: 0..BANKS-1;
   entry_t: scalarset(ENTRIES);
   depth_t: 0..ENTRIES;
+  limit_t: 1..ENTRIES+1;
   position_t: 0..ENTRIES-1;
   cell_count_t: 0..CELLS;
   cell_index_t: 0..CELLS-1;
@@ -338,24 +342,82 @@ begin
 end;
 
 
--- the selector combines the answers in the cycle the last one arrives
-procedure combine_walk(q: queue_t);
-var best: 0..ENTRIES*BANKS;
-var position: 0..ENTRIES*BANKS;
-var found: boolean;
+-- walk answers and limits
+
+function offset_of(q: queue_t; b: bank_t): 0..BANKS-1;
 begin
-  alias s: selector[q] do
-    found := false;
-    best := ENTRIES*BANKS;
-    for b: bank_t do
-      if s.answer[b].found then
-        position := (s.answer[b].depth - 1) * BANKS + (s.eptr + BANKS - 1 - b) % BANKS + 1;
-        if position <= best then
-          best := position;
-        end;
-        found := true;
+  return (selector[q].eptr + BANKS - 1 - b) % BANKS;
+end;
+
+function walk_found(q: queue_t): boolean;
+begin
+  return exists b: bank_t do selector[q].answer[b].done & selector[q].answer[b].found end;
+end;
+
+-- position of the nearest start cell reported so far
+function nearest_start(q: queue_t): 1..ENTRIES*BANKS;
+var best: 1..ENTRIES*BANKS;
+var position: 1..ENTRIES*BANKS;
+begin
+  best := ENTRIES*BANKS;
+  for b: bank_t do
+    if selector[q].answer[b].done & selector[q].answer[b].found then
+      position := (selector[q].answer[b].depth - 1) * BANKS + offset_of(q, b) + 1;
+      if position < best then
+        best := position;
       end;
     end;
+  end;
+  return best;
+end;
+
+-- first depth at which bank b can no longer beat the nearest start cell
+function limit_for(q: queue_t; b: bank_t): limit_t;
+var d: 0..ENTRIES*BANKS;
+begin
+  d := (nearest_start(q) + BANKS - 2 - offset_of(q, b)) / BANKS + 1;
+  if d > ENTRIES + 1 then
+    return ENTRIES + 1;
+  end;
+  return d;
+end;
+
+-- start index of the tail packet in the expected list, len if none
+function tail_start(q: queue_t): cell_count_t;
+var k: cell_count_t;
+begin
+  k := ghost[q].len;
+  for i := 0 to CELLS-1 do
+    if i < ghost[q].len then
+      if ghost[q].cells[i].flags.sop then
+        k := i;
+      end;
+    end;
+  end;
+  return k;
+end;
+
+-- the selector combines the answers in the cycle the last one arrives
+procedure combine_walk(q: queue_t);
+var best: 1..ENTRIES*BANKS;
+var found: boolean;
+var k: cell_count_t;
+begin
+  alias s: selector[q] do
+    found := walk_found(q);
+    best := nearest_start(q);
+
+    -- a start cell that has left since its bank answered leaves a length
+    -- longer than the queue, which the queue table refuses
+    if !s.walk_aborted then
+      k := tail_start(q);
+      if k < ghost[q].len then
+        assert found & best = ghost[q].len - k "walk learned a wrong tail length";
+      else
+        assert !found | best > ghost[q].len "walk learned a length the queue can still cover";
+      end;
+    end;
+
     if !s.walk_aborted & found then
       s.tail_len := best;
       s.tail_known := true;
@@ -615,6 +677,18 @@ end;
 end;
 
 ruleset q: queue_t do
+  rule "walk from idle"
+    WALKS_FROM_IDLE
+    & selector[q].state = PO_IDLE
+    & tail_complete(q)
+    & selector[q].occupancy > 0
+  ==>
+  begin
+    selector[q].state := PO_WALK_START;
+    selector[q].tail_known := false;
+    selector[q].walk_aborted := false;
+  end;
+
   rule "unlink sent"
     selector[q].state = PO_UNLINK & op_count < OPS
   ==>
@@ -899,9 +973,15 @@ end;
 
 -- bank: walk reads, one entry a step
 
-ruleset b: bank_t do
+-- Once a start cell is known, each bank still walking is sent the first depth
+-- of no use. The limit reaches the bank after any number of its steps, so a
+-- step at or past that depth may stop the walk or go on. It takes no place in
+-- the channel, because a limit that finds the walk answered is dropped.
+ruleset b: bank_t; stop: boolean do
   rule "walk step"
     bank[b].walk.active
+    & (stop -> (walk_found(bank[b].walk.queue)
+                & bank[b].walk.depth + 1 >= limit_for(bank[b].walk.queue, b)))
   ==>
   var q: queue_t;
   var e: entry_t;
@@ -934,7 +1014,7 @@ ruleset b: bank_t do
         elsif bank[b].flags[e].sop then
           done := true;
           found := true;
-        elsif k = 0 | d = ENTRIES then
+        elsif k = 0 | d = ENTRIES | stop then
           done := true;
         else
           bank[b].walk.entry := s.entries[k - 1];
@@ -986,13 +1066,12 @@ begin
     undefine bank[b].walk.depth;
   end;
 
-  -- the last bank has one entry fewer, which still lets a sub-list reach
-  -- three entries while keeping the buffer at five cells
+  -- entries of the last bank beyond the buffer size are spare
   for e: entry_t do
-    if free_count[BANKS-1] = ENTRIES then
+    if free_count[BANKS-1] > CELLS - (BANKS-1) * ENTRIES then
       bank[BANKS-1].free[e] := false;
       bank[BANKS-1].spare[e] := true;
-      free_count[BANKS-1] := ENTRIES - 1;
+      free_count[BANKS-1] := free_count[BANKS-1] - 1;
     end;
   end;
 
@@ -1058,4 +1137,6 @@ liveness "buffer drains"
   & forall q: queue_t do
       ghost[q].len = 0 & !selector[q].open & selector[q].state = PO_IDLE
     end
-  & forall b: bank_t do free_count[b] + (BANKS - 1 = b ? 1 : 0) = ENTRIES end;
+  & forall b: bank_t do
+      free_count[b] + (BANKS - 1 = b ? BANKS * ENTRIES - CELLS : 0) = ENTRIES
+    end;
