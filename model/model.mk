@@ -4,7 +4,16 @@ MODEL_TIMEOUT ?= 300
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
 
-MODEL_NAMES := queue_protocol bank_pipeline
+MODEL_NAMES := queue_protocol queue_walk bank_pipeline
+
+# Packets of three cells and two entries a bank, with walks also started on
+# an idle queue, so that a tail start cell lies past the first depth of every
+# bank. The full buffer with such packets runs far past the time limit.
+QUEUE_WALK_SET := \
+	PACKET:3 \
+	ENTRIES:2 \
+	CELLS:4 \
+	WALKS_FROM_IDLE:true
 
 # each proposed rule, switched off, must give a counterexample
 MODEL_FAULTS := \
@@ -22,6 +31,20 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 $(MODEL_BUILD)/%.c: model/%.m
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --colour off --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) --colour off --output $@ $<
+
+# every constant must be found, or the run would check the wrong model
+$(MODEL_BUILD)/queue_walk.m: model/queue_protocol.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@.tmp
+	@for setting in $(QUEUE_WALK_SET); do \
+	  name=$${setting%%:*}; value=$${setting##*:}; \
+	  grep -q "^  $$name: .*;" $@.tmp || { echo "queue_walk: no constant $$name"; exit 1; }; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $@.tmp; \
+	done
+	mv $@.tmp $@
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
