@@ -939,15 +939,15 @@ begin
          + (other_link ? 1 : 0);
 end;
 
--- The second enqueue slot links cells of other queues, since the bank
--- rotation never sends two links of one queue to one bank in a cycle.
--- Ingress, marks included, stops while the hold is up.
 function other_in(m: macro_t): boolean;
 begin
   return exists e: entry_t do in_other[e] & entry_macro[e] = m end;
 end;
 
--- a dequeue or unlink of the same cycle makes room in the sub-list first
+-- The second enqueue slot links cells of other queues, since the bank
+-- rotation never sends two links of one queue to one bank in a cycle.
+-- Ingress, marks included, stops while the hold is up, and a dequeue or
+-- unlink of the same cycle makes room in the sub-list first.
 function cycle_allowed(unlink: boolean; dequeue: boolean; enq: enq_kind_t;
                        other_link: boolean; other_free: other_free_t;
                        busy0: boolean; busy1: boolean): boolean;
