@@ -1094,47 +1094,44 @@ begin
 end;
 
 
--- places that hold an entry: the sub-list, other queues, held, a ready
--- register, the recycle FIFO, a prefetch, a chain or its pop, and unused
-function places(e: entry_t): 0..3*ENTRIES;
-var n: 0..3*ENTRIES;
+-- every entry is in exactly one place: the sub-list, other queues, held, a
+-- ready register, the recycle FIFO, a prefetch, a chain or its pop, or unused
+function owned_once(): boolean;
+var n: array[entry_t] of 0..3*ENTRIES;
 var x: entry_t;
 var ok: boolean;
 begin
-  n := 0;
-  for i: index_t do
-    if i < ghost_len then
-      if ghost[i].entry = e then
-        n := n + 1;
-      end;
+  for e: entry_t do
+    n[e] := 0;
+    if in_other[e] then
+      n[e] := n[e] + 1;
+    end;
+    if held[e] then
+      n[e] := n[e] + 1;
+    end;
+    if unused[e] then
+      n[e] := n[e] + 1;
     end;
   end;
-  if in_other[e] then
-    n := n + 1;
-  end;
-  if held[e] then
-    n := n + 1;
+  for i: index_t do
+    if i < ghost_len then
+      n[ghost[i].entry] := n[ghost[i].entry] + 1;
+    end;
   end;
   for k: slot_index_t do
     if ready[k].valid then
-      if ready[k].entry = e then
-        n := n + 1;
-      end;
+      n[ready[k].entry] := n[ready[k].entry] + 1;
     end;
   end;
   for i: position_t do
     if i < recycle_fill then
-      if recycle[i] = e then
-        n := n + 1;
-      end;
+      n[recycle[i]] := n[recycle[i]] + 1;
     end;
   end;
   for m: macro_t do
     for i := 0 to PREFETCH-1 do
       if i < prefetch_fill[m] then
-        if prefetch[m][i] = e then
-          n := n + 1;
-        end;
+        n[prefetch[m][i]] := n[prefetch[m][i]] + 1;
       end;
     end;
   end;
@@ -1144,9 +1141,7 @@ begin
   for m: macro_t do
     ok := chain[m].count > 0;
     if chain[m].popping then
-      if chain[m].head = e then
-        n := n + 1;
-      end;
+      n[chain[m].head] := n[chain[m].head] + 1;
       if ok then
         if isundefined(ram[chain[m].head].next) then
           ok := false;
@@ -1159,9 +1154,7 @@ begin
     end;
     for i := 0 to ENTRIES/MACROS-1 do
       if ok & i < chain[m].count then
-        if x = e then
-          n := n + 1;
-        end;
+        n[x] := n[x] + 1;
         if i + 1 < chain[m].count then
           if isundefined(ram[x].next) then
             ok := false;
@@ -1173,10 +1166,7 @@ begin
     end;
   end;
 
-  if unused[e] then
-    n := n + 1;
-  end;
-  return n;
+  return forall e: entry_t do n[e] = 1 end;
 end;
 
 
@@ -1311,7 +1301,7 @@ invariant "entry lost"
   end;
 
 invariant "entry lost or handed out twice"
-  forall e: entry_t do places(e) = 1 end;
+  owned_once();
 
 invariant "held entry not free"
   forall e: entry_t do held[e] -> free[e] end;
