@@ -28,7 +28,7 @@ BANK_HOLD_SET := \
 	OTHER:7 \
 	UNLINK_GAP:1 \
 	DEQUEUE_GAP:1 \
-	BUSY_LIMIT:1 \
+	BUSY_LIMIT:0 \
 	PUSHOUT:false \
 	DRAIN:false
 
