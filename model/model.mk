@@ -101,7 +101,7 @@ model-faults: $(MODEL_BUILD)/queue_walk.m $(MODEL_BUILD)/bank_hold.m
 	  if grep -q "violated:" $$base.log; then \
 	    message=$$(grep -m1 "violated:" $$base.log); \
 	  else \
-	    message=$$(grep -m1 -A1 "error trace for" $$base.log | tail -1); \
+	    message=$$(grep -m1 -A2 "error trace for" $$base.log | tail -1); \
 	  fi; \
 	  echo "$$name $$rule: $$(echo $$message | sed 's/^[[:space:]]*//')"; \
 	done
