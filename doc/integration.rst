@@ -112,8 +112,8 @@ budget at the edge counts from the mean clock arrival at the block's own
 registers, not from the clock port. The chip's clock network must therefore
 clock the neighbours' registers at that arrival, which the top's timing
 model gives as the clock tree path of its clock pins. At the slow corner the
-``clk`` arrival at the registers of all levels runs from 461 to 528 ps
-(run F11).
+``clk`` arrival at the registers of all levels runs from 489 to 555 ps
+(run F14).
 
 Edges and budgets
 -----------------
@@ -155,10 +155,12 @@ budget. Each is bounded to one period from its port to the first stage of its
 synchronizer (851 ps in functional mode, 10 ns in shift mode) and has no
 hold check.
 
-At the slow corner the block's worst setup slack is +2.1 ps and its worst
-hold slack at the fast corner +12.7 ps (sign-off run T8). Flat timing reads
-+35.2 ps from the egress request ports to their registers and +85.4 ps from
-the output registers to the egress response ports (run F11).
+At the slow corner the block's worst setup slack is +15.1 ps and its worst
+hold slack at the fast corner +13.5 ps in the flow's final report (run R26);
+the sign-off figures of the final top were not measured (record of run
+RS1). Flat timing reads
++68.7 ps from the egress request ports to their registers and +81.3 ps from
+the output registers to the egress response ports (run F14).
 
 Resets
 ------
@@ -227,29 +229,30 @@ partition. The sign-off analysis feeds each bump at three points on M9 under
 its pad, at its centre and 7 um to either side along the strap, and draws
 each partition's current from the middle of its M6 supply pins.
 
-=============  =====  ======  ======  ====  ============================================
-Level          Share  VDD     VSS     Run   Note
-=============  =====  ======  ======  ====  ============================================
-mmu_top        2%     1.38%   1.62%   T8    sign-off, worst at the selector's pins
-link_bank      1%     0.93%   0.95%   L4    sign-off
-victim_select  1%     1.43%   1.44%   I1    the flow's vectorless estimate, over its
-                                            share and open
-=============  =====  ======  ======  ====  ============================================
+=============  =====  =======  ====  ============================================
+Level          Share  Worst    Run   Note
+=============  =====  =======  ====  ============================================
+mmu_top        2%     1.30%    T9    previous layout, partitions counted at nothing
+link_bank      1%     0.54%    L9    at a macro clock buffer
+victim_select  1%     0.39%    V7
+=============  =====  =======  ====  ============================================
+
+The worst figure is the larger of the VDD and VSS drops. The partitions'
+runs were made on the final layouts (commit b0638f5) by ``make signoff``,
+and the top's figure comes from its previous layout.
 
 =============  ==========  ====  ==========================================================
 Level          Power (TT)  Run   Basis
 =============  ==========  ====  ==========================================================
-link_bank      45.6 mW     L4    the workload of the testbench, 21.0 mW of it the eight
+link_bank      45.8 mW     L9    the workload of the testbench, 21.0 mW of it the eight
                                  register file macros at 2.5 mW each
-victim_select  36.9 mW     I1    vectorless, every input toggling at 10%
-mmu_top        233.3 mW    T8    the workload, with each bank at 45.63 mW (L4), the selector
-                                 at 36.9 mW (I1) and the three counter macros at 2.5 mW each
+victim_select  5.75 mW     V7    the workload of the testbench
+mmu_top        not run     T10   the whole run of the final top was stopped before its power
+                                 check (record of run RS1)
 =============  ==========  ====  ==========================================================
 
-The figure of ``mmu_top`` is the whole block. Its own cells take about
-6.4 mW of it, by difference. The selector's own sign-off run has not yet
-measured its power, so the top counts it at the vectorless figure, which is
-likely high for the workload.
+The top's power and drop on the final layout, with each bank at 45.8 mW and
+the selector at 5.75 mW, have not been measured.
 
 Process monitor site
 --------------------
@@ -317,6 +320,3 @@ them are estimates:
 * Every power figure counts each macro at a fixed 2.5 mW, from a view
   without its internal power.
 * Every static drop figure follows from those power figures.
-
-The selector's power and drop figures are further a vectorless estimate,
-not a measurement on the workload.

@@ -153,3 +153,105 @@ the pending list of commit 467ff47, which still held the bank's drop row)::
 The drop is 0.54% against the bank's 1% share, at clkbuf_macro_6, and the row
 was removed from the pending list (commit 91ff506). The bank's power on the
 workload is 45.84 mW, 21.04 mW of it the eight register file macros.
+
+Release run
+-----------
+
+Run RS1 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone
+of commit b0638f5, with an empty build folder. It rebuilt every level; the
+final DEF and GDS of each level were byte-identical to those of R24, R26 and
+the selector's earlier layout, on which F14 was run. ``--record`` wrote each
+level's main figures into the clone's run table, whose rows were then
+committed, so the record check reads those figures as recorded.
+
+The bank (run L9)::
+
+  PASS  slack        36 of 36 items passed, 1660 s
+  PASS  mutants      2 of 2 items passed, 3669 s
+  PASS  power        3 of 3 items passed, 3898 s
+  PASS  ir           2 of 2 items passed, 4161 s
+  SIGNOFF PASS link_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The selector (run V7)::
+
+  SIGNOFF PASS victim_select: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+=============  ========  =======  ========  =====  =====  ========  =======  =======
+Level          Setup SS  Hold FF  Power     Drop   Lines  Branches  Mutants  Control
+=============  ========  =======  ========  =====  =====  ========  =======  =======
+link_bank      +7.0 ps   +9.4 ps  45.84 mW  0.54%  95.3%  93.3%     26/30    15/20
+victim_select  +32.6 ps  +7.4 ps  5.75 mW   0.39%  100%   99.5%     27/30    15/20
+=============  ========  =======  ========  =====  =====  ========  =======  =======
+
+Both partitions' runs passed every check they hold. The selector's
+``signoff run --release`` on the same build and the recorded table (run V8)
+gave::
+
+  SIGNOFF PASS victim_select: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's run (T10) was stopped 25 minutes in, during its mutant check, by
+the machine's memory limit, after eight checks had passed (size, structure,
+design, equivalence, rtl, bench, coverage and gatesim)::
+
+  PASS  gatesim      24 of 24 items passed, 882 s
+  Killed
+
+The kernel log names the sign-off process, at 20 GB, as the one it stopped.
+A trial of the CI script ran on the same machine at that time (below), which
+is why the memory ran out. ``make signoff`` went on with the project's own
+scripts, and its summary reads::
+
+  signoff-link_bank          70 min  pass  SIGNOFF PASS link_bank: 28 passed; ...
+  signoff-victim_select      25 min  pass  SIGNOFF PASS victim_select: 27 passed; ...
+  signoff-mmu_top            25 min  FAIL (137)
+  flat-timing                 1 min  pass
+  scan-shift-link_bank        1 min  pass
+  scan-shift-victim_select    1 min  pass
+  scan-shift-mmu_top          1 min  pass
+  xcheck-link_bank            1 min  pass
+  xcheck-victim_select        1 min  pass
+  xcheck-mmu_top              1 min  pass
+  floorplan-link_bank         1 min  pass
+  floorplan-victim_select     1 min  pass
+  floorplan-mmu_top           1 min  pass
+  1 steps failed
+
+Flat timing in RS1 gave the figures of F14 exactly. The scan shift passed
+through 20 chains of the bank, 8 of the selector and all 96 of the top
+(longest 737 flops, no chain failed), and the four-state runs left no
+control output unknown at any level. The floorplan check read 63.0% and
+59.4% floorplan utilization in the frozen outlines and an SLVT share of 8.6%
+(bank), 12.8% (selector) and 11.4% (top).
+
+The top's whole run was started again on the same build with fourteen
+threads and nothing else running (run T11), with the partitions' runs of RS1
+as its levels. It had not finished when this record was written.
+
+Because the top's run did not finish, its power and its static drop on the
+final layout, with the partitions at their measured power, are not known,
+and so neither is the drop at the selector's worst node at the top. The
+selector's own worst drop is 0.39% (V7); at the top the last figure is
+1.30% on the previous layout with the partitions counted at nothing (T9).
+
+Hand-off and CI trial
+---------------------
+
+``make handoff`` on the final layouts (run H2, from a build of commit
+b0638f5's layout sources) wrote 41 views of the three levels with their
+manifest, and the pin-order check read 54 west and 120 east pins with 0
+differences from the routed top. The plain-constraint comparison of H1 was
+not run again.
+
+A trial of ``.ci/run`` from a clean clone of commit f15c739, with an empty
+``HOME`` and two steps of three threads (``CHECK_JOBS=2 CHECK_THREADS=3``),
+passed all 16 steps in 5,116 s, beside RS1::
+
+  signoff-link_bank              28 min  pass
+  signoff-victim_select          21 min  pass
+  signoff-mmu_top                29 min  pass
+  early-link_bank                22 min  pass
+  early-mmu_top                  22 min  pass
+  equiv-mmu_top                   2 min  pass
+  16 passed, 0 failed
+
+The last CI run on record, at three steps of five threads, took 1,675 s.

@@ -102,6 +102,13 @@ L8   3a73572   link_bank      sign-off
 F13  3a73572   all            flat, routed  +15.1               +8.9
 R26  b0638f5   mmu_top        final         +15.1     0.0       +13.5      0         0
 F14  b0638f5   all            flat, routed  +15.8               +8.9
+RS1  b0638f5   all            sign-off
+L9   b0638f5   link_bank      sign-off      +7.0                +9.4                 0    15,479
+V7   b0638f5   victim_select  sign-off      +32.6               +7.4                 0    4,399
+T10  b0638f5   mmu_top        sign-off
+V8   b0638f5   victim_select  release       +32.6               +7.4                 0    4,399
+T11  b0638f5   mmu_top        sign-off
+H2   b0638f5   all            hand-off
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

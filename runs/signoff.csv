@@ -5,18 +5,18 @@ link_bank,bench_dequeued_cell_rate,1
 link_bank,bench_enqueue_rate,2
 link_bank,bench_free_list_enqueue_rate,2
 link_bank,bench_pushout_rate,1
-link_bank,cell_area_um2,15497.9
+link_bank,cell_area_um2,15478.8
 link_bank,core_area_um2,27549
 link_bank,die_area_um2,28275.4
 link_bank,excepted_endpoints,0
 link_bank,exceptions,2
-link_bank,hold_slack_ns,0.009532
+link_bank,hold_slack_ns,0.009443
 link_bank,period_ns,0.851
-link_bank,power_mw,46.066
-link_bank,setup_slack_ns,0.004648
+link_bank,power_mw,45.836
+link_bank,setup_slack_ns,0.007045
 link_bank,synth_cells,87153
 link_bank,timed_endpoints,62132
-link_bank,wire_length_um,893242
+link_bank,wire_length_um,871618
 mmu_top,bench_dequeue_latency_cycles,9
 mmu_top,bench_dequeue_rate,2
 mmu_top,bench_dequeued_cell_rate,1
@@ -49,7 +49,7 @@ victim_select,excepted_endpoints,0
 victim_select,exceptions,2
 victim_select,hold_slack_ns,0.007423
 victim_select,period_ns,0.851
-victim_select,power_mw,5.7495
+victim_select,power_mw,5.74952
 victim_select,setup_slack_ns,0.032592
 victim_select,synth_cells,28182
 victim_select,timed_endpoints,17320

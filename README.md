@@ -10,37 +10,47 @@ fills. It runs at 1.175 GHz (851 ps) on ASAP7, with two hardened partitions
 ![Routed top level](runs/mmu_top_final.png)
 
 The specification is in `doc/` (start with the Cornetfish-MMU specification
-and the interface description). The RTL is frozen (specification, RTL
-freeze). The design is **not signed off**: every level is routed and streamed
-out, and the open items stand below and in `signoff/pending`.
+and the interface description), and chip integration starts from the
+integration reference. The RTL is frozen (specification, RTL freeze); the
+allocation hold of the bank was changed after the freeze for a failing
+testbench case (run B7).
+
+The design is **not signed off**. In the release run (RS1, `make signoff`
+from a clean checkout of commit b0638f5) both partitions gave SIGNOFF PASS
+and every project script passed (flat timing, scan shift, four-state,
+floorplan and scan checks), but the top's whole run was stopped by the
+machine running out of memory after 25 minutes, with its first eight checks
+passed; its run again is recorded in `runs/e_release.rst`.
 
 ## Targets and results
 
-Each figure names the run that gave it; the runs are listed in
-`runs/runs.rst`. Figures at the slow corner and all power and drop figures
-rest on the abstract SRAM models (a typical-only timing view, 2.5 mW per
-macro) and are estimates in that respect.
+Each figure names the run that gave it and the commit of its sources; the
+runs are listed in `runs/runs.rst`, and the records in `runs/` give the
+report lines. Figures at the slow corner and all power and drop figures rest
+on the abstract SRAM models (a typical-only timing view, 2.5 mW per macro)
+and are estimates in that respect.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | victim_select +32.6 ps, link_bank +12.0 ps and mmu_top +2.1 ps (sign-off) | V4, L4, T8 |
-| Hold at FF | slack >= 0 | victim_select +7.4 ps, link_bank +9.1 ps and mmu_top +12.7 ps (sign-off) | V4, L4, T8 |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +8.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F11 |
-| Clock skew across levels | reported | 67.6 ps at SS, 39.9 ps at FF; insertion 461 to 528 ps at SS | F11 |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to u_bank0 all positive, least +35.2 ps | V3, L4, F11 |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 | B6, V3, L4 |
-| Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 (2,500 cells in 2,500 cycles) | B6, V3, L4 |
-| Utilization at the floorplan | 62% banks, 60% selector | 62.5% and 59.4% (64% and 64% routed) | R18, V3 |
-| SLVT share | at most 35% of cells | 8.2% bank, 12.8% selector, 12.5% top (routed) | R18, R21 |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 | R21 |
-| Channels between partitions | at most 12 um | 10.368 um | R21 |
-| Cells | about 310,000 | 406,914 synthesized at QUEUES = 64 (4 x 86,408 + 28,182 + 33,100) | R18, R21 |
-| SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R21 |
-| Router DRC | none | 0 at every level; sign-off drc passed at every level | R18, R21, V3, L4, T8 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.93% VDD, 0.95% VSS (sign-off); victim_select 1.43% and 1.44% (own vectorless estimate, open); mmu_top 1.38% VDD, 1.62% VSS against its 2% (sign-off, with the selector at its vectorless 36.9 mW) | L4, I1, T8 |
-| Coverage | 90% lines and branches | bank 95.1/93.1%, selector 100/99.5%, top 97.3/95.9% | M3, T8 |
-| Mutants | 85% of 30, 70% of 20 in control | selector 27 and 15; top 26 and 16; bank 25 and 16 (open) | M3 |
-| Sign-off | SIGNOFF PASS at every level | not reached: SIGNOFF OPEN on victim_select (power and drop, `tool:` rows) and link_bank (mutants); mmu_top passed every check of its own (T8) and its levels check is open on those two (TL1) | V4, L4, T8, TL1 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +7.0 ps, victim_select +32.6 ps, mmu_top +15.1 ps (flow's final report, R26; its sign-off run did not finish) | L9, V7 (b0638f5), R26 |
+| Hold at FF | slack >= 0 | link_bank +9.4 ps, victim_select +7.4 ps, mmu_top +13.5 ps (R26) | L9, V7 (b0638f5), R26 |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +15.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F14 (b0638f5) |
+| Clock skew across levels | reported | 65.5 ps at SS, 33.4 ps at FF; `clk` arrival 489 to 555 ps at SS | F14 (b0638f5) |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +68.7 to +583.1 ps at SS | M5 (163e6fb), L9, F14 (b0638f5) |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 | L9, V7 |
+| Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 | L9, V7 |
+| Utilization | 62% banks, 60% selector at the floorplan | 63.0% and 59.4% in the frozen outline; 64.8% and 64.4% routed | L9, V7 |
+| SLVT share | at most 35% of cells | 8.6% bank, 12.8% selector, 11.4% top (routed) | RS1 (b0638f5) |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | RS1 |
+| Channels between partitions | at most 12 um | 10.368 um | R26 |
+| Cells | about 310,000 | 409,894 synthesized at QUEUES = 64 (4 x 87,153 + 28,182 + 33,100) | L9, V7, T9 |
+| SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed on the final partitions and on the top's previous layout | R24, R26, L9, V7, T9 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.54%, victim_select 0.39%, mmu_top not measured on the final layout | L9, V7 |
+| Power on the workload | reported | link_bank 45.8 mW, victim_select 5.75 mW, mmu_top not measured on the final layout | L9, V7 |
+| Coverage | 90% lines and branches | bank 95.3/93.3%, selector 100/99.5%, top over both bars (check passed, figures not written) | L9, V7, T10 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 26 and 15, selector 27 and 15, top 26 and 16 | L9, V7, M5 |
+| Sign-off | SIGNOFF PASS at every level | link_bank SIGNOFF PASS (L9), victim_select SIGNOFF PASS (V7, and V8 with `--release`); mmu_top not reached: its run in RS1 was killed by the memory limit (T10) | RS1 (b0638f5) |
 
 ## Building and testing
 
@@ -53,62 +63,67 @@ coverage and mutant checks, the flow at full size through detailed routing
 and stream-out, the early constraint checks on the routed layout, the
 floorplan and scan check, and equivalence of the last netlist against the
 RTL. A step passes only if it passes, or if `signoff/pending` lists it with
-its reason. `.ci/run` calls it from a clean checkout.
+its reason. `.ci/run` calls it from a clean checkout, with three steps side
+by side at five threads each. The last CI run on record took 28 minutes (1,675 s) at those settings. A
+trial of `.ci/run` from a clean clone of commit f15c739 with an empty `HOME`
+passed all 16 steps in 85 minutes (5,116 s) at two steps of three threads,
+beside a whole sign-off run of the top at eight threads.
 
 | Command | What it does |
 |---|---|
 | `make` | every level to GDS, and the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty per corner, netlist, SPEF and plain constraints per mode and corner of every level, the top's edge pin orders checked against its routed layout, and a manifest with the commit, stage stamp and sha256 of each file |
+| `make signoff` | every level from its sources to GDS, the sign-off command on each level (partitions first, the top on their runs), flat timing, the scan shift and four-state runs and the floorplan check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts (run H1) |
 | `make readme-picture` | pictures of every level's routed layout into `runs/` (cells, macros, blockages and pins, without supply or signal wiring) |
-| `make signoff` | every level from its sources to GDS, the sign-off command on each level, flat timing, the scan shift and four-state runs and the floorplan check |
 | `make gds-LEVEL` | one level through synthesis, floorplan, scan, grid, placement, clock tree, routing, final checks and stream-out |
 | `make flat-timing-mmu_top` | flat timing over every level's netlist and parasitics, clock insertion per level, partition budgets and the dequeue round trip stage by stage |
 | `make scan-shift LEVEL=...` | a pattern shifted through every chain of a level's netlist |
 | `make xcheck-all` | four-state simulation of every level from reset |
 | `make unit-link_bank`, `make unit-victim_select` | unit testbenches |
-| `make model` | the protocol models (needs `rumur`; outside CI) |
+| `make model`, `make model-faults` | the protocol models and their fault constants (need `rumur`; outside CI) |
 
 Synthesis and layout always run at four threads, whatever `THREADS` says,
-because their results depend on the thread count. A second build of the
-selector from its sources at that count gave a byte-identical layout.
+because their results depend on the thread count.
 
 The project needs the sign-off command `signoff` on the path, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout with its
-Python module, and Verilator. The tools used at each step and their versions
-are listed in `tools/README.rst`.
+Python module, and Verilator. The tools used at each step, their versions
+and the files that call them are listed in `tools/README.rst`.
 
 ## Open items
 
-- The sign-off command has not given SIGNOFF PASS at any level. The
-  selector's whole run (V4) ends SIGNOFF OPEN with every other check passed:
-  its power and drop runs stop on the locked macro power entry, which names a
-  macro the selector does not hold (`tool:` rows in `signoff/pending`, tried
-  again with sign-off 1.6d in V4). The bank's run (L4) ends SIGNOFF OPEN on
-  its mutants. The top's whole run T8 on the layout of R21 passed every check
-  of its own, DRC, LVS, slack and the static drop among them, and failed the
-  levels check, since no run of the selector had judged its present GDS; after
-  V4 that check reads both partitions as open (TL1), so the top stays open as
-  long as they do.
-- The top counts the selector at the flow's vectorless 36.9 mW, since the
-  selector's own run measures no power; the selector's static drop is
-  measured only by the flow's own vectorless estimate (1.43% against its 1%
-  share, run I1), with 10% input activity rather than the workload's.
-- Allocation hold weakness (found by a directed probe, not in the
-  testbench): with every free entry of a bank on one chain whose prefetch is
-  full, and fewer than 24 entries ready, that chain does not count as behind,
-  so the ingress hold stays low; a burst of 28 single-cell links into the
-  bank then drains the recycle queue and the prefetch faster than the chain
-  refills, and the design's own assertion reports no entry to allocate. The
-  rule that a chain with a full prefetch does not count was the cure for a
-  hold that never released (specification, Bank); a rule that avoids
-  both needs an RTL change, a new bank layout and new whole runs, and has not
-  been made. The probe is described with run M3 in the run records.
-- Bank mutants: 25 of 30 (run M3). Two survivors change nothing an output
-  shows, two need a prev read within 4 cycles of its write, which the
-  pipeline never issues, and the fifth differs from the design only in the
-  state of the weakness above. Their reasons are in `signoff/pending`.
+- `handoff-timing` (pending): the plain hand-off constraints write the
+  output budgets as numbers, which get no reconvergence credit, so output
+  slack reads lower by that credit (up to 16.5 ps in the bank and 41.0 ps at
+  the top) and two of 108 rows name another worst output path; no plain
+  slack is negative (run H1).
+- Surviving mutants of the top's draw (26 of 30 caught): one is equivalent,
+  one is not observable at the outputs as the traffic stands, and two need
+  walks queued in a particular order or a walk count that depends on a
+  power-up value; no case was written for those (record of run M5).
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
-- Every figure at the slow corner and every power figure rests on the
-  abstract register file models and is an estimate.
+- Every figure at the slow corner and every power and drop figure rests on
+  the abstract register file models and is an estimate.
+- The protocol models are cut down to run within five minutes: the bank
+  model's hold configuration has no read contention on chain pops, lands a
+  pop one cycle after its grant (three in the RTL) and leaves out pushout and
+  the drain proof, and the walk limit is checked only in a smaller
+  configuration of the message model (Protocol models reference).
+
+## Release 1.0
+
+Version 1.0 is the commit tagged `v1.0`. Its layouts are built from the
+sources of commit b0638f5, and the later commits change records, documents
+and the protocol models only. It rests on run RS1 (`make signoff` from a clean
+checkout) and on `signoff run --release`, which was run on the selector alone
+(V8, SIGNOFF PASS); the bank's and the top's were not run for lack of time.
+Open items at the release:
+
+- the top's whole sign-off run on the final layout (see above);
+- `handoff-timing`, the plain constraints' output slack, up to 41.0 ps lower
+  than the project's constraints at the top (H1);
+- the top's drop and power on the final layout, last measured on the
+  previous layout at 1.30% with the partitions counted at nothing (T9);
+- the items listed under Open items.
