@@ -225,7 +225,27 @@ control output unknown at any level. The floorplan check read 63.0% and
 
 The top's whole run was started again on the same build with fourteen
 threads and nothing else running (run T11), with the partitions' runs of RS1
-as its levels. It had not finished when this record was written.
+as its levels. It passed every check it reached in 80 minutes, and was
+still in its power and DRC checks (136 of the top's DRC windows done) when
+the session's time ran out, so it has no verdict::
+
+  PASS  size         2 of 2 items passed, 147 s
+  PASS  structure    7 of 7 items passed, 155 s
+  PASS  design       14 of 14 items passed, 193 s
+  PASS  equiv        6 of 6 items passed, 219 s
+  PASS  bench        16 of 16 items passed, 327 s
+  PASS  coverage     3 of 3 items passed, 444 s
+  PASS  rtl          7 of 7 items passed, 463 s
+  PASS  gatesim      24 of 24 items passed, 522 s
+  PASS  grid         7 of 7 items passed, 1530 s
+  PASS  mutants      2 of 2 items passed, 1977 s
+  PASS  placement    4 of 4 items passed, 2419 s
+  PASS  crossings    3 of 3 items passed, 4506 s
+
+Not reached: macros, routing, LVS, power, drop, DRC, corners, parasitics,
+slack, clocks, electrical, constraint checks, levels, goals and record. On
+the previous layout of the top (T9) the same layout checks took two hours
+and ten minutes, DRC on 437 windows the longest of them.
 
 Because the top's run did not finish, its power and its static drop on the
 final layout, with the partitions at their measured power, are not known,

@@ -20,7 +20,11 @@ from a clean checkout of commit b0638f5) both partitions gave SIGNOFF PASS
 and every project script passed (flat timing, scan shift, four-state,
 floorplan and scan checks), but the top's whole run was stopped by the
 machine running out of memory after 25 minutes, with its first eight checks
-passed; its run again is recorded in `runs/e_release.rst`.
+passed. A second run of the top on the same build (T11) passed the twelve
+checks it reached, the testbench, coverage, mutants, equivalence and
+crossings among them, and had not reached its layout checks' verdict when
+the work stopped. The top therefore has no sign-off verdict on its final
+layout (release record).
 
 ## Targets and results
 
@@ -48,9 +52,9 @@ and are estimates in that respect.
 | DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed on the final partitions and on the top's previous layout | R24, R26, L9, V7, T9 |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.54%, victim_select 0.39%, mmu_top not measured on the final layout | L9, V7 |
 | Power on the workload | reported | link_bank 45.8 mW, victim_select 5.75 mW, mmu_top not measured on the final layout | L9, V7 |
-| Coverage | 90% lines and branches | bank 95.3/93.3%, selector 100/99.5%, top over both bars (check passed, figures not written) | L9, V7, T10 |
+| Coverage | 90% lines and branches | bank 95.3/93.3%, selector 100/99.5%, top over both bars (check passed, figures not written) | L9, V7, T11 |
 | Mutants | 85% of 30, 70% of 20 in control | bank 26 and 15, selector 27 and 15, top 26 and 16 | L9, V7, M5 |
-| Sign-off | SIGNOFF PASS at every level | link_bank SIGNOFF PASS (L9), victim_select SIGNOFF PASS (V7, and V8 with `--release`); mmu_top not reached: its run in RS1 was killed by the memory limit (T10) | RS1 (b0638f5) |
+| Sign-off | SIGNOFF PASS at every level | link_bank SIGNOFF PASS (L9), victim_select SIGNOFF PASS (V7, and V8 with `--release`); mmu_top not reached: its run in RS1 was killed by the memory limit (T10), and its second run (T11) ended without a verdict | RS1 (b0638f5) |
 
 ## Building and testing
 
@@ -121,7 +125,8 @@ checkout) and on `signoff run --release`, which was run on the selector alone
 (V8, SIGNOFF PASS); the bank's and the top's were not run for lack of time.
 Open items at the release:
 
-- the top's whole sign-off run on the final layout (see above);
+- the top's whole sign-off run on the final layout (T10 and T11 ended
+  without a verdict);
 - `handoff-timing`, the plain constraints' output slack, up to 41.0 ps lower
   than the project's constraints at the top (H1);
 - the top's drop and power on the final layout, last measured on the
