@@ -2,6 +2,9 @@ RELEASE_DIR = build/signoff_work/release
 RELEASE_LEVELS = link_bank victim_select mmu_top
 # --record after a change that moves the main figures, whose table is then committed
 SIGNOFF_ARGS ?=
+# the specification's static drop limit, shared between the levels
+SUPPLY_VOLTS = 0.7
+DROP_LIMIT_PCT = 3
 HANDOFF_DIR = build/handoff
 
 .PHONY: signoff signoff-layouts signoff-steps signoff-summary handoff
@@ -16,7 +19,7 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-summary
 
 RELEASE_STEPS = layout-link_bank layout-victim_select layout-mmu_top \
-  $(addprefix signoff-,$(RELEASE_LEVELS)) flat-timing \
+  $(addprefix signoff-,$(RELEASE_LEVELS)) flat-timing drop-sum \
   $(addprefix scan-shift-,$(RELEASE_LEVELS)) $(addprefix xcheck-,$(RELEASE_LEVELS)) \
   $(addprefix floorplan-,$(RELEASE_LEVELS))
 
@@ -35,6 +38,8 @@ signoff-steps: $(MACRO_VIEW)
 	done; \
 	step signoff-mmu_top signoff run signoff/mmu_top.toml $(SIGNOFF_ARGS) -j $(THREADS) -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top; \
 	step flat-timing $(MAKE) --no-print-directory flat-timing-mmu_top; \
+	step drop-sum python3 flow/check_drop_sum.py --def $(BUILD)/mmu_top/final.def --runs $(RELEASE_DIR) \
+	  --levels $(PARTITIONS) --supply $(SUPPLY_VOLTS) --limit $(DROP_LIMIT_PCT); \
 	for level in $(RELEASE_LEVELS); do \
 	  step scan-shift-$$level $(MAKE) --no-print-directory scan-shift LEVEL=$$level; \
 	  step xcheck-$$level $(MAKE) --no-print-directory xcheck-$$level; \
