@@ -7,7 +7,15 @@ SUPPLY_VOLTS = 0.7
 DROP_LIMIT_PCT = 3
 HANDOFF_DIR = build/handoff
 
-.PHONY: signoff signoff-layouts signoff-steps signoff-summary handoff
+.PHONY: signoff signoff-steps signoff-summary handoff
+
+# threads of each level's sign-off run, and steps side by side: the top's run
+# waits for the partitions' runs, which its levels check reads, and then has
+# most of the machine to itself
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS_link_bank ?= 8
+SIGNOFF_THREADS_victim_select ?= 4
+SIGNOFF_THREADS_mmu_top ?= 14
 
 # Every level from its sources to GDS, partitions first, then the sign-off
 # command on each level and the project's own checks. Every step runs and is
@@ -15,7 +23,7 @@ HANDOFF_DIR = build/handoff
 signoff:
 	rm -rf $(RELEASE_DIR)
 	@mkdir -p $(RELEASE_DIR)
-	@$(MAKE) --no-print-directory signoff-steps
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target signoff-steps
 	@$(MAKE) --no-print-directory signoff-summary
 
 RELEASE_STEPS = layout-link_bank layout-victim_select layout-mmu_top \
@@ -23,28 +31,45 @@ RELEASE_STEPS = layout-link_bank layout-victim_select layout-mmu_top \
   $(addprefix scan-shift-,$(RELEASE_LEVELS)) $(addprefix xcheck-,$(RELEASE_LEVELS)) \
   $(addprefix floorplan-,$(RELEASE_LEVELS))
 
-signoff-steps: $(MACRO_VIEW)
-	@step() { \
-	  name=$$1; shift; echo "== $$name"; start=$$(date +%s); \
-	  "$$@" > $(RELEASE_DIR)/$$name.log 2>&1; status=$$?; \
-	  echo "$$status $$(( ($$(date +%s) - start + 59) / 60 ))" > $(RELEASE_DIR)/$$name.status; \
-	  tail -3 $(RELEASE_DIR)/$$name.log; \
-	}; \
-	step layout-link_bank $(MAKE) --no-print-directory gds-link_bank abstract-link_bank; \
-	step layout-victim_select $(MAKE) --no-print-directory gds-victim_select abstract-victim_select; \
-	step layout-mmu_top $(MAKE) --no-print-directory gds-mmu_top; \
-	for level in $(PARTITIONS); do \
-	  step signoff-$$level signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(THREADS) --out $(RELEASE_DIR)/$$level; \
-	done; \
-	step signoff-mmu_top signoff run signoff/mmu_top.toml $(SIGNOFF_ARGS) -j $(THREADS) -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top; \
-	step flat-timing $(MAKE) --no-print-directory flat-timing-mmu_top; \
-	step drop-sum python3 flow/check_drop_sum.py --def $(BUILD)/mmu_top/final.def --runs $(RELEASE_DIR) \
-	  --levels $(PARTITIONS) --supply $(SUPPLY_VOLTS) --limit $(DROP_LIMIT_PCT); \
-	for level in $(RELEASE_LEVELS); do \
-	  step scan-shift-$$level $(MAKE) --no-print-directory scan-shift LEVEL=$$level; \
-	  step xcheck-$$level $(MAKE) --no-print-directory xcheck-$$level; \
-	  step floorplan-$$level python3 flow/check_floorplan.py --level $$level --build $(BUILD) --def $(BUILD)/$$level/final.def; \
-	done
+# $(1): step name, $(2): command; its exit status and minutes are kept for the
+# summary, and a failed step never stops the others
+define release_step
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	bash -c '$(2)' > $(RELEASE_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "$$status $$(( ($$(date +%s) - start + 59) / 60 ))" > $(RELEASE_DIR)/$(1).status; \
+	tail -3 $(RELEASE_DIR)/$(1).log
+endef
+
+signoff-steps: $(addprefix release-,$(RELEASE_STEPS))
+
+.PHONY: $(addprefix release-,$(RELEASE_STEPS))
+release-layout-link_bank:
+	$(call release_step,layout-link_bank,$(MAKE) --no-print-directory gds-link_bank abstract-link_bank)
+release-layout-victim_select:
+	$(call release_step,layout-victim_select,$(MAKE) --no-print-directory gds-victim_select abstract-victim_select)
+release-layout-mmu_top: release-layout-link_bank release-layout-victim_select
+	$(call release_step,layout-mmu_top,$(MAKE) --no-print-directory gds-mmu_top)
+
+release-signoff-link_bank release-signoff-victim_select: release-signoff-%: release-layout-% $(MACRO_VIEW)
+	$(call release_step,signoff-$*,signoff run signoff/$*.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS_$*) --out $(RELEASE_DIR)/$*)
+release-signoff-mmu_top: release-layout-mmu_top $(addprefix release-signoff-,$(PARTITIONS)) $(MACRO_VIEW)
+	$(call release_step,signoff-mmu_top,signoff run signoff/mmu_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS_mmu_top) \
+	  -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top)
+
+release-flat-timing: release-layout-mmu_top
+	$(call release_step,flat-timing,$(MAKE) --no-print-directory flat-timing-mmu_top)
+release-drop-sum: release-signoff-mmu_top
+	$(call release_step,drop-sum,python3 flow/check_drop_sum.py --def $(BUILD)/mmu_top/final.def --runs $(RELEASE_DIR) \
+	  --levels $(PARTITIONS) --supply $(SUPPLY_VOLTS) --limit $(DROP_LIMIT_PCT))
+
+# the top's scan shift runs the partitions' netlists under it
+release-scan-shift-link_bank release-scan-shift-victim_select release-scan-shift-mmu_top: release-scan-shift-%: release-layout-%
+	$(call release_step,scan-shift-$*,$(MAKE) --no-print-directory scan-shift LEVEL=$*)
+$(addprefix release-xcheck-,$(RELEASE_LEVELS)): release-xcheck-%:
+	$(call release_step,xcheck-$*,$(MAKE) --no-print-directory xcheck-$*)
+release-floorplan-link_bank release-floorplan-victim_select release-floorplan-mmu_top: release-floorplan-%: release-layout-%
+	$(call release_step,floorplan-$*,python3 flow/check_floorplan.py --level $* --build $(BUILD) --def $(BUILD)/$*/final.def)
 
 signoff-summary:
 	@failed=0; for step in $(RELEASE_STEPS); do \
