@@ -13,8 +13,8 @@ HANDOFF_DIR = build/handoff
 # waits for the partitions' runs, which its levels check reads, and then has
 # most of the machine to itself
 SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS_link_bank ?= 8
-SIGNOFF_THREADS_victim_select ?= 4
+SIGNOFF_THREADS_link_bank ?= 6
+SIGNOFF_THREADS_victim_select ?= 3
 SIGNOFF_THREADS_mmu_top ?= 14
 
 # Every level from its sources to GDS, partitions first, then the sign-off
@@ -45,11 +45,11 @@ signoff-steps: $(addprefix release-,$(RELEASE_STEPS))
 
 .PHONY: $(addprefix release-,$(RELEASE_STEPS))
 release-layout-link_bank:
-	$(call release_step,layout-link_bank,$(MAKE) --no-print-directory gds-link_bank abstract-link_bank)
+	$(call release_step,layout-link_bank,$(MAKE) --no-print-directory -j1 gds-link_bank abstract-link_bank)
 release-layout-victim_select:
-	$(call release_step,layout-victim_select,$(MAKE) --no-print-directory gds-victim_select abstract-victim_select)
+	$(call release_step,layout-victim_select,$(MAKE) --no-print-directory -j1 gds-victim_select abstract-victim_select)
 release-layout-mmu_top: release-layout-link_bank release-layout-victim_select
-	$(call release_step,layout-mmu_top,$(MAKE) --no-print-directory gds-mmu_top)
+	$(call release_step,layout-mmu_top,$(MAKE) --no-print-directory -j1 gds-mmu_top)
 
 release-signoff-link_bank release-signoff-victim_select: release-signoff-%: release-layout-% $(MACRO_VIEW)
 	$(call release_step,signoff-$*,signoff run signoff/$*.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS_$*) --out $(RELEASE_DIR)/$*)
@@ -58,16 +58,16 @@ release-signoff-mmu_top: release-layout-mmu_top $(addprefix release-signoff-,$(P
 	  -D partition_runs=$(RELEASE_DIR) --out $(RELEASE_DIR)/mmu_top)
 
 release-flat-timing: release-layout-mmu_top
-	$(call release_step,flat-timing,$(MAKE) --no-print-directory flat-timing-mmu_top)
+	$(call release_step,flat-timing,$(MAKE) --no-print-directory -j1 flat-timing-mmu_top)
 release-drop-sum: release-signoff-mmu_top
 	$(call release_step,drop-sum,python3 flow/check_drop_sum.py --def $(BUILD)/mmu_top/final.def --runs $(RELEASE_DIR) \
 	  --levels $(PARTITIONS) --supply $(SUPPLY_VOLTS) --limit $(DROP_LIMIT_PCT))
 
 # the top's scan shift runs the partitions' netlists under it
 release-scan-shift-link_bank release-scan-shift-victim_select release-scan-shift-mmu_top: release-scan-shift-%: release-layout-%
-	$(call release_step,scan-shift-$*,$(MAKE) --no-print-directory scan-shift LEVEL=$*)
+	$(call release_step,scan-shift-$*,$(MAKE) --no-print-directory -j1 scan-shift LEVEL=$*)
 $(addprefix release-xcheck-,$(RELEASE_LEVELS)): release-xcheck-%:
-	$(call release_step,xcheck-$*,$(MAKE) --no-print-directory xcheck-$*)
+	$(call release_step,xcheck-$*,$(MAKE) --no-print-directory -j1 xcheck-$*)
 release-floorplan-link_bank release-floorplan-victim_select release-floorplan-mmu_top: release-floorplan-%: release-layout-%
 	$(call release_step,floorplan-$*,python3 flow/check_floorplan.py --level $* --build $(BUILD) --def $(BUILD)/$*/final.def)
 
