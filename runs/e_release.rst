@@ -275,3 +275,190 @@ passed all 16 steps in 5,116 s, beside RS1::
   16 passed, 0 failed
 
 The last CI run on record, at three steps of five threads, took 1,675 s.
+
+Recorded figures and the bank's release run
+-------------------------------------------
+
+``signoff run --release`` compares each level's main figures with the
+recorded ones and refuses ``--record``, so the top's figures were recorded
+first, in a run of their own on the build of RS1 (run T12, ``signoff run
+signoff/mmu_top.toml --record --only bench,size,placement,routing,power,timing
+-j 8`` with the partitions' runs of RS1 as its levels). It passed the 13
+checks it ran, and wrote the top's 19 figures into the run table (commit
+4686015): setup +20.2 ps at SS (``scan_in[46]`` to ``u_bank2/scan_in[6]``,
+functional timing), hold +13.4 ps at FF (``u_queue_table/increment_share[14]``
+to ``increment_share[7]``'s scan input), 202.8 mW on the workload with the
+partitions at the power of their own runs (45.84 mW a bank, 5.75 mW the
+selector), 435,237 um of wire, 33,422
+cells, 0 router violations, opens or shorts, and 9 cycles in the testbench.
+The clock tree reached the top's sinks in 514 ps with 60.8 ps of skew, and
+the port registers' skew was 26.1 ps (limit 42.55 ps). The output ports had
++120.4 ps of setup slack. The run's reports were lost with the machine it
+ran on; the figures above are those of the run table and of the notes taken
+from its report at the time.
+
+The bank's ``signoff run --release`` on the same build (run L10, commit
+30afdfe's pending list and table)::
+
+  SIGNOFF PASS link_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its record check at 20 of 20 figures and the figures of L9. The top's
+``--release`` run on the build of RS1 (T13, commit 4686015) was stopped
+after about twenty minutes when the machine was restarted, and has no
+verdict.
+
+Second release run
+------------------
+
+Run RS2 is ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
+commit ed7b448 with an empty build folder, so that every level's run is the
+command's release run: a whole run, the comparison with the recorded
+figures and nothing left pending. ``make signoff`` now runs its steps three
+at a time (commits 78d1233 and ed7b448): the partitions' layouts together,
+each partition's run as soon as its layout is done (the bank at six
+threads, the selector at three), and the top's run, at fourteen threads,
+once both partitions' runs have ended, since its levels check reads them.
+The layouts' sources are those of commit b0638f5. Each level's layout took
+two to five minutes, and flat timing gave F14's figures exactly (run F15:
++15.8 ps setup at SS, +8.9 ps hold at FF, skew across levels 65.5 ps and
+33.4 ps, every partition pin within its budget, round-trip stages to
+``u_bank0`` from +68.7 ps to +583.1 ps).
+
+The bank (run L11, 40 minutes)::
+
+  PASS  ir           2 of 2 items passed, 2198 s
+  PASS  mutants      2 of 2 items passed, 2374 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS link_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The selector (run V9, 26 minutes)::
+
+  PASS  mutants      2 of 2 items passed, 1538 s
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS victim_select: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Both record checks found every figure equal to the recorded one (RS1's), so
+the rebuilt layouts measure as those of RS1.
+
+The top (run T14, 105 minutes at fourteen threads, with L11 and V9 as its
+levels)::
+
+  PASS  mutants      2 of 2 items passed, 626 s
+  PASS  slack        36 of 36 items passed, 1454 s
+  PASS  power        4 of 4 items passed, 2064 s
+  PASS  ir           2 of 2 items passed, 3446 s
+  PASS  lvs          7 of 7 items passed, 4359 s
+  PASS  clocks       16 of 16 items passed, 4613 s
+  PASS  routing      6 of 6 items passed, 5374 s
+  PASS  drc          3 of 3 items passed, 6255 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the summary of ``make signoff``::
+
+  layout-link_bank            5 min  pass
+  layout-victim_select        2 min  pass
+  layout-mmu_top              4 min  pass
+  signoff-link_bank          40 min  pass  SIGNOFF PASS link_bank: 29 passed; ...
+  signoff-victim_select      26 min  pass  SIGNOFF PASS victim_select: 28 passed; ...
+  signoff-mmu_top           105 min  pass  SIGNOFF PASS mmu_top: 30 passed; ...
+  flat-timing                 1 min  pass
+  drop-sum                    1 min  pass
+  (scan shift, four-state and floorplan steps of each level: pass)
+  0 steps failed
+
+``make signoff`` took 163 minutes from start to end. The check lines and
+verdicts of the three runs, the drop sum and the whole summary are in
+``runs/rs2_signoff_excerpt.txt``. The top's run is the first to reach a
+verdict on the final top layout; T10, T11 and T13 had ended without one.
+
+Its figures, beside the partitions' (L11, V9 and T14):
+
+=============  ========  ========  =========  ======  =====  ========  =======  =======
+Level          Setup SS  Hold FF   Power TT   Drop    Lines  Branches  Mutants  Control
+=============  ========  ========  =========  ======  =====  ========  =======  =======
+link_bank      +7.0 ps   +9.4 ps   45.84 mW   0.54%   95.3%  93.3%     26/30    16/20
+victim_select  +32.6 ps  +7.4 ps   5.75 mW    0.39%   100%   99.5%     27/30    15/20
+mmu_top        +20.2 ps  +13.4 ps  202.76 mW  1.20%   97.4%  95.9%     26/30    16/20
+=============  ========  ========  =========  ======  =====  ========  =======  =======
+
+The bank's control draw counts 16 of 20 caught in L11, one more than in L9
+on the same sources; L9's mutant list was not kept, so the two draws were
+not compared. The top's power counts each bank at the 45.84 mW and the selector at the
+5.75 mW of their own runs (189.1 mW in all). Of the other 13.7 mW, the
+top's own cells draw 5.8 mW (2.29 mW in the clock tree, 2.71 mW sequential,
+0.77 mW combinational) and its three register file macros 7.9 mW. The top's drop is 1.163% on VDD
+(8.14 mV, at ``u_bank3``'s supply pins) and 1.198% on VSS (8.38 mV, at
+``u_bank0``'s), against its 2% share. DRC ran its 258 rules on 437 of the
+die's 2,183 windows with 0 violations; the tracing LVS found 0 shorts and 0
+of 43,563 nets open. The port registers' clock skew was 26.1 ps at SS (limit
+42.55 ps) and the clock slew at most 31.6 ps.
+
+What limits each level
+~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the timing reports of L11, V9 and T14 (worst path of every group,
+functional mode):
+
+=============  =====  ========  =====================================================================
+Level          Check  Slack     Path
+=============  =====  ========  =====================================================================
+link_bank      setup  +7.0 ps   ``push_queue[1]`` to ``in_select[0]``
+link_bank      hold   +9.4 ps   ``u_walker/walk_depth[6]`` to ``g_refill[0].u_buffer/held[1][31]``, scan input
+victim_select  setup  +32.6 ps  ``alpha_q[7]`` to ``u_threshold/past_limit[27]``
+victim_select  hold   +7.4 ps   ``u_admission/dec0_select[4]`` to ``u_occupancy/g_queue[44].bank[0]``, scan input
+mmu_top        setup  +20.2 ps  ``scan_in[46]`` to ``u_bank2``'s ``scan_in[6]`` pin, functional timing
+mmu_top        hold   +13.4 ps  ``u_queue_table/increment_share[14]`` to ``increment_share[7]``, scan input
+=============  =====  ========  =====================================================================
+
+At the top the worst setup path is a scan input timed in functional mode
+against the port's budget (in shift mode the same input has +7.37 ns). The
+worst register-to-register path of the top's own logic is the queue table's
+share increment into a queue's count, ``u_queue_table/increment_share[10]``
+to ``g_row[23].count[3]``, at +22.7 ps; flat timing (F15) finds the same
+path as its worst, at +15.8 ps, with the clock arrivals of every level
+propagated together. Every hold minimum sits on a scan input, where the
+shift path from one flop to the next has no logic.
+
+Drop shared between levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop-sum step of ``make signoff`` (run D1) adds, for each partition
+instance, the top's worst drop at its supply terminals to the partition's
+own worst drop, against the specification's 3%::
+
+  instance   level           top VDD  top VSS    own    sum
+  u_bank0    link_bank        0.581%   1.198%  0.54%  1.74%  pass
+  u_bank1    link_bank        1.109%   0.778%  0.54%  1.65%  pass
+  u_bank2    link_bank        1.153%   0.780%  0.54%  1.69%  pass
+  u_bank3    link_bank        1.163%   0.827%  0.54%  1.70%  pass
+  u_select   victim_select    0.217%   0.254%  0.39%  0.64%  pass
+  limit 3.0% of 0.7 V; 0 of 5 over it
+
+At the selector the worst node is 0.39% in its own run (V9) and 0.25% at
+its terminals in the top's (T14), 0.64% in all. The largest sum is 1.74%,
+at bank 0. The script was run once more (run D2) on a copy of the top's
+voltages in which the selector's VDD terminal was set to 0.680 V, and
+failed as it should::
+
+  u_select   victim_select    2.857%   0.254%  0.39%  3.25%  FAIL
+  limit 3.0% of 0.7 V; 1 of 5 over it
+
+exiting with status 1.
+
+Hand-off from the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` on the build of RS2 (run H3, commit ed7b448) wrote the 41
+views of the three levels and their manifest, which names commit ed7b448
+with a clean checkout::
+
+  41 views of link_bank victim_select mmu_top in build/handoff, commit ed7b4484f4ce (clean)
+  pin orders against build/mmu_top/final.def: west 54 pins, east 120 pins, 0 differences
+
+The plain-constraint comparison (``make handoff-timing``, H1) was not run
+again.

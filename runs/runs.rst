@@ -109,6 +109,17 @@ T10  b0638f5   mmu_top        sign-off
 V8   b0638f5   victim_select  release       +32.6               +7.4                 0    4,399
 T11  b0638f5   mmu_top        sign-off
 H2   b0638f5   all            hand-off
+T12  30afdfe   mmu_top        record        +20.2               +13.4                0
+L10  30afdfe   link_bank      release       +7.0                +9.4                 0    15,479
+T13  4686015   mmu_top        release
+RS2  ed7b448   all            release
+L11  ed7b448   link_bank      release       +7.0                +9.4                 0    15,479
+V9   ed7b448   victim_select  release       +32.6               +7.4                 0    4,399
+T14  ed7b448   mmu_top        release       +20.2               +13.4                0
+F15  ed7b448   all            flat, routed  +15.8               +8.9
+D1   ed7b448   all            drop sum
+D2   ed7b448   all            drop sum
+H3   ed7b448   all            hand-off
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -15,16 +15,15 @@ integration reference. The RTL is frozen (specification, RTL freeze); the
 allocation hold of the bank was changed after the freeze for a failing
 testbench case (run B7).
 
-The design is **not signed off**. In the release run (RS1, `make signoff`
-from a clean checkout of commit b0638f5) both partitions gave SIGNOFF PASS
-and every project script passed (flat timing, scan shift, four-state,
-floorplan and scan checks), but the top's whole run was stopped by the
-machine running out of memory after 25 minutes, with its first eight checks
-passed. A second run of the top on the same build (T11) passed the twelve
-checks it reached, the testbench, coverage, mutants, equivalence and
-crossings among them, and had not reached its layout checks' verdict when
-the work stopped. The top therefore has no sign-off verdict on its final
-layout (release record).
+The design is signed off. In the release run RS2 (`make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit ed7b448, whose
+layout sources are those of commit b0638f5) the sign-off command's release
+run gave SIGNOFF PASS at `link_bank` (L11), `victim_select` (V9) and
+`mmu_top` (T14), each with its figures equal to the recorded ones and
+nothing pending, and every project script passed: flat timing with the
+dequeue round trip stage by stage, the scan shift and four-state runs of
+every level, the floorplan, scan, utilization and SLVT check, and the static
+drop summed across levels (release record).
 
 ## Targets and results
 
@@ -36,25 +35,25 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +7.0 ps, victim_select +32.6 ps, mmu_top +15.1 ps (flow's final report, R26; its sign-off run did not finish) | L9, V7 (b0638f5), R26 |
-| Hold at FF | slack >= 0 | link_bank +9.4 ps, victim_select +7.4 ps, mmu_top +13.5 ps (R26) | L9, V7 (b0638f5), R26 |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +15.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F14 (b0638f5) |
-| Clock skew across levels | reported | 65.5 ps at SS, 33.4 ps at FF; `clk` arrival 489 to 555 ps at SS | F14 (b0638f5) |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +68.7 to +583.1 ps at SS | M5 (163e6fb), L9, F14 (b0638f5) |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 | L9, V7 |
-| Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 | L9, V7 |
-| Utilization | 62% banks, 60% selector at the floorplan | 63.0% and 59.4% in the frozen outline; 64.8% and 64.4% routed | L9, V7 |
-| SLVT share | at most 35% of cells | 8.6% bank, 12.8% selector, 11.4% top (routed) | RS1 (b0638f5) |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | RS1 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +7.0 ps, victim_select +32.6 ps, mmu_top +20.2 ps | L11, V9, T14 (ed7b448) |
+| Hold at FF | slack >= 0 | link_bank +9.4 ps, victim_select +7.4 ps, mmu_top +13.4 ps | L11, V9, T14 (ed7b448) |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +15.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F15 (ed7b448) |
+| Clock skew across levels | reported | 65.5 ps at SS, 33.4 ps at FF; `clk` arrival 489 to 555 ps at SS | F15 (ed7b448) |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +68.7 to +583.1 ps at SS | L11, T14, F15 (ed7b448) |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 at every level | L11, V9, T14 |
+| Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 at every level | L11, V9, T14 |
+| Utilization | 62% banks, 60% selector at the floorplan | 63.0% and 59.4% in the frozen outline; 68.1% and 64.0% placed | RS2 (ed7b448) |
+| SLVT share | at most 35% of cells | 8.6% bank, 12.8% selector, 11.4% top (routed) | RS2 (ed7b448) |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T14 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 409,894 synthesized at QUEUES = 64 (4 x 87,153 + 28,182 + 33,100) | L9, V7, T9 |
+| Cells | about 310,000 | 409,595 at QUEUES = 64, as the top's levels check counts them (4 x 87,153 synthesized per bank, 28,182 selector, 33,431 top) | L11, V9, T14 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed on the final partitions and on the top's previous layout | R24, R26, L9, V7, T9 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.54%, victim_select 0.39%, mmu_top not measured on the final layout | L9, V7 |
-| Power on the workload | reported | link_bank 45.8 mW, victim_select 5.75 mW, mmu_top not measured on the final layout | L9, V7 |
-| Coverage | 90% lines and branches | bank 95.3/93.3%, selector 100/99.5%, top over both bars (check passed, figures not written) | L9, V7, T11 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 26 and 15, selector 27 and 15, top 26 and 16 | L9, V7, M5 |
-| Sign-off | SIGNOFF PASS at every level | link_bank SIGNOFF PASS (L9), victim_select SIGNOFF PASS (V7, and V8 with `--release`); mmu_top not reached: its run in RS1 was killed by the memory limit (T10), and its second run (T11) ended without a verdict | RS1 (b0638f5) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations; at the top on 437 of 2,183 windows, the command's sample) and LVS (0 shorts, 0 opens) passed at every level | L11, V9, T14 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.54%, victim_select 0.39%, mmu_top 1.20%; summed across levels at most 1.74% (bank 0), 0.64% at the selector | L11, V9, T14, D1 |
+| Power on the workload | reported | link_bank 45.8 mW, victim_select 5.75 mW, mmu_top 202.8 mW with the partitions at those figures | L11, V9, T14 |
+| Coverage | 90% lines and branches | bank 95.3/93.3%, selector 100/99.5%, top 97.4/95.9% | L11, V9, T14 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 26 and 16, selector 27 and 15, top 26 and 16 | L11, V9, T14 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at link_bank, victim_select and mmu_top in the command's release runs, from one `make signoff` | RS2: L11, V9, T14 (ed7b448) |
 
 ## Building and testing
 
@@ -76,7 +75,7 @@ beside a whole sign-off run of the top at eight threads.
 | Command | What it does |
 |---|---|
 | `make` | every level to GDS, and the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty per corner, netlist, SPEF and plain constraints per mode and corner of every level, the top's edge pin orders checked against its routed layout, and a manifest with the commit, stage stamp and sha256 of each file |
-| `make signoff` | every level from its sources to GDS, the sign-off command on each level (partitions first, the top on their runs), flat timing, the scan shift and four-state runs and the floorplan check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
+| `make signoff` | every level from its sources to GDS, the sign-off command on each level (partitions first, the top on their runs), flat timing, the static drop summed across levels, the scan shift and four-state runs and the floorplan check, three steps side by side; `SIGNOFF_ARGS=--release` makes each level's run the command's release run, and `SIGNOFF_ARGS=--record` (in a run of its own) renews `runs/signoff.csv` after a change that moves the main figures |
 | `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts (run H1) |
 | `make readme-picture` | pictures of every level's routed layout into `runs/` (cells, macros, blockages and pins, without supply or signal wiring) |
 | `make gds-LEVEL` | one level through synthesis, floorplan, scan, grid, placement, clock tree, routing, final checks and stream-out |
@@ -104,10 +103,14 @@ and the files that call them are listed in `tools/README.rst`.
 - Surviving mutants of the top's draw (26 of 30 caught): one is equivalent,
   one is not observable at the outputs as the traffic stands, and two need
   walks queued in a particular order or a walk count that depends on a
-  power-up value; no case was written for those (record of run M5).
+  power-up value; no case was written for those (record of run M5; the
+  same four survive in T14).
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
+- The top's sign-off DRC runs its deck on 437 of the die's 2,183 windows,
+  the sample the command draws; the other windows were not checked by the
+  deck (T14). The router reported 0 violations over the whole die.
 - Every figure at the slow corner and every power and drop figure rests on
   the abstract register file models and is an estimate.
 - The protocol models are cut down to run within five minutes: the bank
@@ -118,17 +121,13 @@ and the files that call them are listed in `tools/README.rst`.
 
 ## Release 1.0
 
-Version 1.0 is the commit tagged `v1.0`. Its layouts are built from the
-sources of commit b0638f5, and the later commits change records, documents
-and the protocol models only. It rests on run RS1 (`make signoff` from a clean
-checkout) and on `signoff run --release`, which was run on the selector alone
-(V8, SIGNOFF PASS); the bank's and the top's were not run for lack of time.
-Open items at the release:
-
-- the top's whole sign-off run on the final layout (T10 and T11 ended
-  without a verdict);
-- `handoff-timing`, the plain constraints' output slack, up to 41.0 ps lower
-  than the project's constraints at the top (H1);
-- the top's drop and power on the final layout, last measured on the
-  previous layout at 1.30% with the partitions counted at nothing (T9);
-- the items listed under Open items.
+Version 1.0 is the commit tagged `v1.0`, which holds the records of run RS2.
+Its layouts are built from the sources of commit b0638f5; the later commits
+change `make signoff`, the drop-sum script, records and documents, and the
+protocol models, none of which a layout reads. It rests on run RS2: one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+ed7b448, in which the command's release run gave SIGNOFF PASS at every level
+and every project script passed (release record, second release run). The
+hand-off views were written by `make handoff` from the build of RS2 (run
+H3). Open items at the release are those listed
+under Open items.
