@@ -19,8 +19,8 @@ The design is signed off. In the release run RS2 (`make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of commit ed7b448, whose
 layout sources are those of commit b0638f5) the sign-off command's release
 run gave SIGNOFF PASS at `link_bank` (L11), `victim_select` (V9) and
-`mmu_top` (T14), each with its figures equal to the recorded ones and
-nothing pending, and every project script passed: flat timing with the
+`mmu_top` (T14), each with its figures equal to the recorded ones and none
+of the command's checks pending, and every project script passed: flat timing with the
 dequeue round trip stage by stage, the scan shift and four-state runs of
 every level, the floorplan, scan, utilization and SLVT check, and the static
 drop summed across levels (release record).
