@@ -72,9 +72,10 @@ Input paths and paths between registers time alike under both sets of
 constraints. Output paths do not, because a delay counted from a register's
 clock pin gets reconvergence credit for the clock path that the launching
 register shares with it, and a number gets none. The hand-off constraints
-are therefore more pessimistic at the outputs by that credit, up to 16.5 ps
-in the partitions and 41.0 ps at the top, and the worst output path can be
-another one (run H1). The credit is not real for a register outside the
+are therefore more pessimistic at the outputs by that credit, up to 16.7 ps
+in the partitions and 63.1 ps at the top (at the hold check of the ``aclk``
+outputs), and the worst output path can be another one (run H4, on the
+final layouts). The credit is not real for a register outside the
 level.
 
 The pin-order columns are given in Cornetfish-MMU floorplan, Pins. West

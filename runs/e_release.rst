@@ -460,5 +460,37 @@ with a clean checkout::
   41 views of link_bank victim_select mmu_top in build/handoff, commit ed7b4484f4ce (clean)
   pin orders against build/mmu_top/final.def: west 54 pins, east 120 pins, 0 differences
 
-The plain-constraint comparison (``make handoff-timing``, H1) was not run
-again.
+The plain-constraint comparison was then run on the same build (run H4,
+``make handoff-timing``). It fails on 7 of its 108 rows, where H1, on an
+earlier layout of the top, failed on 2::
+
+  mmu_top.func.slow          min  outputs    120.614    57.517  63.097  DIFFERENT: u_axi_register_file/s_axi_bresp[1]$_DFFE_PP_ to s_axi_bresp[1], +28.864 ps  (u_dequeue_front/egr0_rsp_valid$_SDFF_PP0_ to egr0_rsp_valid)
+  mmu_top.shift.fast         max  all       7667.749  7667.692   0.057  DIFFERENT: u_bank2 to scan_out[41], +0.057 ps  (scan_in[46] to u_bank2)
+  18 runs, 7 differences
+
+The cause is the one H1 found. An output delay with a reference pin gets
+reconvergence credit for the clock path its launching register shares with
+the reference register, and the plain files, which write the budget as a
+number, give none. At the top's hold check that credit is 63.1 ps on the
+``aclk`` outputs at SS, whose tree runs through the delay buffers, against
+a few picoseconds on the ``clk`` outputs, so under the plain constraints an
+AXI write response becomes the worst output path in place of an egress
+response; the same happens in both modes at all three corners (six rows).
+The seventh row is shift mode at FF, where two setup paths 0.06 ps apart
+change places. Inputs and register paths agree in every session, and no
+plain slack is negative (the least is +4.2 ps, bank hold). The pending row
+for ``make handoff-timing`` now gives these figures.
+
+CI trial
+~~~~~~~~
+
+A trial of ``.ci/run`` from a clean clone of commit ed7b448 with an empty
+``HOME``, at its own settings (three steps of five threads) and with nothing
+else running (run C1), passed in 1,464 s::
+
+  signoff-link_bank              11 min  pass
+  signoff-mmu_top                13 min  pass
+  early-link_bank                 9 min  pass
+  early-mmu_top                  10 min  pass
+  0 failed steps are listed as pending
+  16 passed, 0 failed

@@ -120,6 +120,8 @@ F15  ed7b448   all            flat, routed  +15.8               +8.9
 D1   ed7b448   all            drop sum
 D2   ed7b448   all            drop sum
 H3   ed7b448   all            hand-off
+C1   ed7b448   all            CI trial
+H4   ed7b448   all            hand-off
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
