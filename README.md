@@ -46,7 +46,7 @@ and are estimates in that respect.
 | SLVT share | at most 35% of cells | 8.6% bank, 12.8% selector, 11.4% top (routed) | RS2 (ed7b448) |
 | Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T14 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 409,595 at QUEUES = 64, as the top's levels check counts them (4 x 87,153 synthesized per bank, 28,182 selector, 33,431 top) | L11, V9, T14 |
+| Cells | about 310,000 | 409,595 at QUEUES = 64 as the top's levels check counts them; 410,225 synthesized (4 x 87,153 per bank, 28,182 selector, 33,431 top) | L11, V9, T14 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
 | DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations; at the top on 437 of 2,183 windows, the command's sample) and LVS (0 shorts, 0 opens) passed at every level | L11, V9, T14 |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.54%, victim_select 0.39%, mmu_top 1.20%; summed across levels at most 1.74% (bank 0), 0.64% at the selector | L11, V9, T14, D1 |
