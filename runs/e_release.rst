@@ -450,6 +450,13 @@ failed as it should::
 
 exiting with status 1.
 
+Layout pictures
+~~~~~~~~~~~~~~~
+
+``make readme-picture`` on the build of RS2 drew the three levels' pictures
+again; each is byte-identical to the one in ``runs/``, which were therefore
+drawn from the same final layouts.
+
 Hand-off from the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
