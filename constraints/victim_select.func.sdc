@@ -19,10 +19,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers
-set main_clock [at_mean_arrival clk]
+# with one corner loaded, as in sign-off, the arrival is a number, because a
+# register outside the block shares none of the block's clock tree and earns
+# no reconvergence credit, and where the layout's repair loads every corner at
+# once, only a reference register's clock pin is right at each corner
+if {[info exists ::all_corners_loaded] && $::all_corners_loaded} {
+  set main_clock [at_mean_arrival clk]
+  set main_arrival 0
+} else {
+  set main_clock {-clock clk}
+  set main_arrival [mean_clock_arrival clk]
+}
 
 # the top's side of every boundary path takes 500 ps, wire included
-set_input_delay {*}$main_clock -max 500 [all_inputs -no_clocks]
-set_input_delay {*}$main_clock -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$main_clock -max 500 [all_outputs]
-set_output_delay {*}$main_clock -min 0 [all_outputs]
+set_input_delay {*}$main_clock -max [expr {500 + $main_arrival}] [all_inputs -no_clocks]
+set_input_delay {*}$main_clock -min [expr {0 + $main_arrival}] [all_inputs -no_clocks]
+set_output_delay {*}$main_clock -max [expr {500 - $main_arrival}] [all_outputs]
+set_output_delay {*}$main_clock -min [expr {0 - $main_arrival}] [all_outputs]

@@ -12,12 +12,6 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design mmu_top
 
-# with the trees built, the port budgets count from the mean clock arrival
-if {$::env(FLAT_PROPAGATED)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(SDC_FILE)
-
 # the top's parasitics, then one file per partition copy
 foreach {instance spef} $::env(FLAT_SPEF_$corner) {
   if {$instance eq "top"} {
@@ -26,6 +20,13 @@ foreach {instance spef} $::env(FLAT_SPEF_$corner) {
     read_spef -path $instance $spef
   }
 }
+
+# with the trees built, the port budgets count from the mean clock arrival,
+# which the constraints measure on these parasitics
+if {$::env(FLAT_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
 if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }

@@ -10,19 +10,25 @@ foreach lib [concat $::env([string toupper $corner]_LIB_FILES) \
   read_liberty $lib
 }
 read_db $::env(OUT)/$::env(ECO_FROM).odb
+read_spef $::env(OUT)/$::env(ECO_FROM).spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_layers
 set reports $::env(OUT)/reports
-read_spef $::env(OUT)/$::env(ECO_FROM).spef
 
 global_route -start_incremental
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 } else {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+  # where no endpoint misses the margin, the repair pads those that meet it
+  # narrowly, and this session cannot see the setup slack at the slow corner
+  # that the padding costs, so it runs only for an endpoint that misses
+  if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
 }
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -36,6 +42,8 @@ save_stage $::env(ECO_TO)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT)/$::env(ECO_TO).spef
 read_spef $::env(OUT)/$::env(ECO_TO).spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage $::env(ECO_TO)
 
 set figures [open $reports/$::env(ECO_TO)_figures.txt w]

@@ -1,9 +1,8 @@
 source $::env(FLOW_COMMON)/load.tcl
 
 # One corner a session, as sign-off times it. With every corner loaded, the
-# port budgets' reference register is chosen over all corners at once, and the
-# top read 1.9 ps of negative setup slack at SS on a scan input that the slow
-# corner alone times at +16 ps.
+# port budgets take the slow and fast arrivals only, and a divided clock's
+# latency mixes the corners.
 set corner $::env(FIGURE_CORNER)
 set side $::env(FIGURE_SIDE)
 foreach lib [concat $::env([string toupper $corner]_LIB_FILES) \
@@ -11,10 +10,10 @@ foreach lib [concat $::env([string toupper $corner]_LIB_FILES) \
   read_liberty $lib
 }
 read_db $::env(OUT)/final.odb
+read_spef $::env(OUT)/final.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(OUT)/final.spef
 
 set reports $::env(OUT)/reports
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 1 \

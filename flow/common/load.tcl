@@ -43,6 +43,7 @@ proc report_stage {name} {
 # at the fast one, and the typical corner is there for the clock slew limit
 proc read_corner_libraries {} {
   define_corners slow typical fast
+  set ::all_corners_loaded 1
   foreach corner {slow typical fast} {
     set libs $::env([string toupper $corner]_LIB_FILES)
     foreach lib $::env(EXTRA_LIB_FILES) {

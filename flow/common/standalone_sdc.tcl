@@ -7,8 +7,8 @@ set target_sdc $::env(SDC_TARGET)
 read_libraries $corner
 read_db $::env(OUT)/final.odb
 
-# parasitics before constraints, as sign-off reads them, so that the
-# reference registers are chosen on the extracted layout
+# parasitics before constraints, as sign-off reads them, so that the clock
+# arrivals are measured on the extracted layout
 read_spef $::env(OUT)/final.spef
 set ::clock_tree_built 1
 read_sdc $source_sdc
@@ -19,32 +19,37 @@ set handle [open $source_sdc]
 set text [string map [list "\\\n" " "] [read $handle]]
 close $handle
 
-# Each port budget is rewritten against the clock's arrival at the reference
-# register that the constraints chose, early for -min and late for -max, which
-# is where static timing places the edge of a -reference_pin delay.
+# The block that chooses how the port budgets count from the clock arrival is
+# left out. The words it set in this session, with one corner loaded, are
+# written in its place, and each budget's sum is worked out.
 set output {}
-set arrivals {}
 set values {}
+set depth 0
 foreach line [split $text \n] {
   if {[regexp {^\s*source\s+/opt/signoff/} $line]} {
     continue
   }
-  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
-    set words [set ::$name]
-    set pin [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]
-    if {[lsearch $words -reference_pin] < 0} {
-      error "$clock has no reference register at $corner; is its tree built?"
+  if {$depth == 0 && [regexp {^\s*if\s.*all_corners_loaded} $line]} {
+    set depth 1
+    set block {}
+    continue
+  }
+  if {$depth > 0} {
+    append block $line \n
+    if {[info complete $block] && [regexp {^\s*\}\s*$} $line]} {
+      set depth 0
+      foreach name [regexp -all -inline {set\s+\w+} $block] {
+        set name [lindex $name 1]
+        dict set values $name [set ::$name]
+      }
+      foreach clock [all_clocks] {
+        set arrival [mean_clock_arrival [get_name $clock]]
+        if {$arrival == 0.0} {
+          error "[get_name $clock] has no clock arrival at $corner; is its tree built?"
+        }
+        lappend output [format "# %s reaches its registers at %.3f ps on average" [get_name $clock] $arrival]
+      }
     }
-    set pin_name [get_full_name $pin]
-    with_output_to_variable report [list report_arrival -digits 6 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
-      error "no rising arrival of $clock at $pin_name: $report"
-    }
-    set rise [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
-    set early [expr {$early - [sta::time_sta_ui $rise]}]
-    set late [expr {$late - [sta::time_sta_ui $rise]}]
-    dict set arrivals $name [list $clock $early $late]
-    lappend output [format "# %s reaches %s at %.3f ps early and %.3f ps late" $clock $pin_name $early $late]
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+(.*)$} $line -> name value]} {
@@ -52,27 +57,18 @@ foreach line [split $text \n] {
     continue
   }
   foreach name [lsort -decreasing [dict keys $values]] {
-    set line [string map [list \$$name [dict get $values $name]] $line]
+    set line [string map [list "\{*\}\$$name" [dict get $values $name] \$$name [dict get $values $name]] $line]
   }
-  if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(min|max)\s+([-0-9.]+)\s+(.*)$} \
-    $line -> indent command name side budget ports]} {
-    if {![dict exists $arrivals $name]} {
-      error "unknown clock reference \$$name in: $line"
-    }
-    lassign [dict get $arrivals $name] clock early late
-    if {$command eq "set_input_delay"} {
-      set latency [expr {$side eq "max" ? $late : $early}]
-      set delay [expr {$budget + $latency}]
-    } else {
-      set latency [expr {$side eq "max" ? $early : $late}]
-      set delay [expr {$budget - $latency}]
-    }
-    set line [format "%s%s -clock %s -%s %.3f %s" $indent $command $clock $side $delay $ports]
+  while {[regexp {\[expr \{([-+0-9.e ]+)\}\]} $line whole sum]} {
+    set line [string map [list $whole [format %.3f [expr $sum]]] $line]
   }
-  if {![regexp {^\s*#} $line] && [regexp {\$|\{\*\}|at_mean_arrival|mean_clock_arrival|^\s*source\M} $line]} {
+  if {![regexp {^\s*#} $line] && [regexp {\$|\{\*\}|\[expr|at_mean_arrival|mean_clock_arrival|-reference_pin|^\s*source\M} $line]} {
     error "no plain SDC for: $line"
   }
   lappend output $line
+}
+if {$depth > 0} {
+  error "$source_sdc: the port budget block does not end"
 }
 
 # the budgets above count from the built tree
