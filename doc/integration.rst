@@ -60,23 +60,22 @@ in every GDS is empty, and the layout of the real macro must be merged in
 its place before a full-chip DRC or LVS.
 
 The project's own constraints count every port budget from the mean clock
-arrival at the registers through procedures of the sign-off command (see
-Edges and budgets). The hand-off constraints are generated from them and the
-routed layout, and need nothing else. In these files each budget is a
-number. It is the budget plus the clock's arrival at the register nearest
-the mean arrival, measured at that corner, the early arrival for a minimum
-delay and the late arrival for a maximum delay, which is where static timing
-places the edge of a delay with a reference pin. Clocks are propagated.
+arrival at the level's registers, which a procedure of the sign-off command
+measures on the layout as the constraints are read (see Edges and budgets).
+With one corner loaded, as in sign-off and static timing, the arrival is a
+number. An input delay is the budget plus that arrival, and an output delay
+the budget less it. A register outside the level shares none of the level's
+clock tree, so no reconvergence credit is taken at the ports. The layout's
+repair loads every corner at once, and there the budgets count from the
+clock pin of the register nearest the mean arrival, which static timing
+places right at each corner.
 
-Input paths and paths between registers time alike under both sets of
-constraints. Output paths do not, because a delay counted from a register's
-clock pin gets reconvergence credit for the clock path that the launching
-register shares with it, and a number gets none. The hand-off constraints
-are therefore more pessimistic at the outputs by that credit, up to 16.7 ps
-in the partitions and 63.1 ps at the top (at the hold check of the ``aclk``
-outputs), and the worst output path can be another one (run H4, on the
-final layouts). The credit is not real for a register outside the
-level.
+The hand-off constraints are generated from the project's and the routed
+layout at each corner, with the measured arrivals written in as numbers,
+and need nothing else. Clocks are propagated. ``make handoff-timing`` reads
+both sets on the final layouts, one session for each level, mode and corner,
+and finds the same worst path with the same slack in every session
+(run H5).
 
 The pin-order columns are given in Cornetfish-MMU floorplan, Pins. West
 pins are ``ing0_*`` north of ``ing1_*``. East pins are ``egr0_*``, then

@@ -13,7 +13,7 @@ link_bank,exceptions,2
 link_bank,hold_slack_ns,0.009443
 link_bank,period_ns,0.851
 link_bank,power_mw,45.836
-link_bank,setup_slack_ns,0.007045
+link_bank,setup_slack_ns,0.02999
 link_bank,synth_cells,87153
 link_bank,timed_endpoints,62132
 link_bank,wire_length_um,871618
@@ -28,11 +28,11 @@ mmu_top,core_area_um2,210377
 mmu_top,die_area_um2,214470
 mmu_top,excepted_endpoints,8
 mmu_top,exceptions,6
-mmu_top,hold_slack_ns,0.013434
+mmu_top,hold_slack_ns,0.009833
 mmu_top,max_delays_ns,10.851
 mmu_top,period_ns,0.851
 mmu_top,power_mw,202.76
-mmu_top,setup_slack_ns,0.020176
+mmu_top,setup_slack_ns,0.02272
 mmu_top,synth_cells,33431
 mmu_top,timed_endpoints,20896
 mmu_top,wire_length_um,435237

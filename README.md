@@ -75,7 +75,7 @@ passed all 16 steps in 24 minutes (1,464 s; release record, run C1).
 |---|---|
 | `make` | every level to GDS, and the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty per corner, netlist, SPEF and plain constraints per mode and corner of every level, the top's edge pin orders checked against its routed layout, and a manifest with the commit, stage stamp and sha256 of each file |
 | `make signoff` | every level from its sources to GDS, the sign-off command on each level (partitions first, the top on their runs), flat timing, the static drop summed across levels, the scan shift and four-state runs and the floorplan check, three steps side by side; `SIGNOFF_ARGS=--release` makes each level's run the command's release run, and `SIGNOFF_ARGS=--record` (in a run of its own) renews `runs/signoff.csv` after a change that moves the main figures |
-| `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts (run H4) |
+| `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts: the same worst path and slack in all 108 rows (run H5) |
 | `make readme-picture` | pictures of every level's routed layout into `runs/` (cells, macros, blockages and pins, without supply or signal wiring) |
 | `make gds-LEVEL` | one level through synthesis, floorplan, scan, grid, placement, clock tree, routing, final checks and stream-out |
 | `make flat-timing-mmu_top` | flat timing over every level's netlist and parasitics, clock insertion per level, partition budgets and the dequeue round trip stage by stage |
@@ -94,12 +94,6 @@ and the files that call them are listed in `tools/README.rst`.
 
 ## Open items
 
-- `handoff-timing` (pending): the plain hand-off constraints write the
-  output budgets as numbers, which get no reconvergence credit, so output
-  slack reads lower by that credit (up to 16.7 ps in the bank and 63.1 ps
-  at the top, on the `aclk` outputs) and seven of 108 rows name another
-  worst output path; no plain slack is negative (run H4, on the final
-  layouts).
 - Surviving mutants of the top's draw (26 of 30 caught): one is equivalent,
   one is not observable at the outputs as the traffic stands, and two need
   walks queued in a particular order or a walk count that depends on a
