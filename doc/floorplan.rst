@@ -218,18 +218,18 @@ The skew that remains across levels is measured, not aimed at. Flat timing
 (``make flat-timing-mmu_top``) reads the routed netlist and parasitics of
 every level and reports the clock arrival at each level's registers (least,
 mean and greatest) and the skew from the earliest to the latest register over
-all levels. Run F14 was made on the final layouts, built from commit b0638f5.
+all levels. Run F17 was made on the final layouts, built from commit 33731ca.
 
 ========================================  ========================  ====
 Figure                                    Value                     Run
 ========================================  ========================  ====
-``clk`` arrival, top registers, SS        500.4 to 554.5 ps         F14
-``clk`` arrival, ``u_bank0`` to 3, SS     489.0 to 537.1 ps         F14
-``clk`` arrival, ``u_select``, SS         516.5 to 540.7 ps         F14
-``clk`` arrival, all levels, FF           238.7 to 272.1 ps         F14
-``clk`` skew across levels, SS and FF     65.5 ps and 33.4 ps       F14
-``aclk`` skew (top only), SS and FF       10.9 ps and 2.3 ps        F14
-setup slack SS, hold slack FF             +15.8 ps, +8.9 ps         F14
+``clk`` arrival, top registers, SS        500.4 to 554.5 ps         F17
+``clk`` arrival, ``u_bank0`` to 3, SS     489.0 to 537.1 ps         F17
+``clk`` arrival, ``u_select``, SS         516.5 to 540.7 ps         F17
+``clk`` arrival, all levels, FF           238.7 to 272.1 ps         F17
+``clk`` skew across levels, SS and FF     65.5 ps and 33.4 ps       F17
+``aclk`` skew (top only), SS and FF       10.9 ps and 2.3 ps        F17
+setup slack SS, hold slack FF             +15.8 ps, +8.9 ps         F17
 ========================================  ========================  ====
 
 The setup uncertainty of 25 ps and the margins of the partition budgets

@@ -75,7 +75,7 @@ layout at each corner, with the measured arrivals written in as numbers,
 and need nothing else. Clocks are propagated. ``make handoff-timing`` reads
 both sets on the final layouts, one session for each level, mode and corner,
 and finds the same worst path with the same slack in every session
-(run H5).
+(runs H5 and H6).
 
 The pin-order columns are given in Cornetfish-MMU floorplan, Pins. West
 pins are ``ing0_*`` north of ``ing1_*``. East pins are ``egr0_*``, then
@@ -113,7 +113,7 @@ registers, not from the clock port. The chip's clock network must therefore
 clock the neighbours' registers at that arrival, which the top's timing
 model gives as the clock tree path of its clock pins. At the slow corner the
 ``clk`` arrival at the registers of all levels runs from 489 to 555 ps
-(runs F14 and F15).
+(run F17).
 
 Edges and budgets
 -----------------
@@ -155,11 +155,11 @@ budget. Each is bounded to one period from its port to the first stage of its
 synchronizer (851 ps in functional mode, 10 ns in shift mode) and has no
 hold check.
 
-At the slow corner the block's worst setup slack is +20.2 ps and its worst
-hold slack at the fast corner +13.4 ps in the sign-off run of the final top
-(run T14, release record). Flat timing reads
-+68.7 ps from the egress request ports to their registers and +81.3 ps from
-the output registers to the egress response ports (runs F14 and F15).
+At the slow corner the block's worst setup slack is +22.7 ps and its worst
+hold slack at the fast corner +9.8 ps in the sign-off run of the final top
+(run T16, record of the port budgets). Flat timing reads
++118.8 ps from the egress request ports to their registers and +103.8 ps
+from the output registers to the egress response ports (run F17).
 
 Resets
 ------
@@ -231,24 +231,24 @@ each partition's current from the middle of its M6 supply pins.
 =============  =====  =======  ====  ============================================
 Level          Share  Worst    Run   Note
 =============  =====  =======  ====  ============================================
-mmu_top        2%     1.20%    T14   at bank 0's supply pins, partitions at their power
-link_bank      1%     0.54%    L11   at a macro clock buffer
-victim_select  1%     0.39%    V9
+mmu_top        2%     1.20%    T16   at bank 0's supply pins, partitions at their power
+link_bank      1%     0.54%    L13   at a macro clock buffer
+victim_select  1%     0.39%    V10
 =============  =====  =======  ====  ============================================
 
 The worst figure is the larger of the VDD and VSS drops. All three runs
-were made on the final layouts by ``make signoff`` (run RS2). Summed for
+were made on the final layouts by ``make signoff`` (run RS3). Summed for
 each partition instance, the top's drop at its supply pins and the
 partition's own worst drop reach at most 1.74% (bank 0) and 0.64% at the
-selector, against the 3% of the supply (run D1).
+selector, against the 3% of the supply (run D3).
 
 =============  ==========  ====  ==========================================================
 Level          Power (TT)  Run   Basis
 =============  ==========  ====  ==========================================================
-link_bank      45.8 mW     L11   the workload of the testbench, 21.0 mW of it the eight
+link_bank      45.8 mW     L13   the workload of the testbench, 21.0 mW of it the eight
                                  register file macros at 2.5 mW each
-victim_select  5.75 mW     V9    the workload of the testbench
-mmu_top        202.8 mW    T14   the workload of the testbench, with each bank and the
+victim_select  5.75 mW     V10   the workload of the testbench
+mmu_top        202.8 mW    T16   the workload of the testbench, with each bank and the
                                  selector at the figures above; the top's own cells draw
                                  5.8 mW and its three register file macros 7.9 mW
 =============  ==========  ====  ==========================================================

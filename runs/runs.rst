@@ -122,6 +122,18 @@ D2   ed7b448   all            drop sum
 H3   ed7b448   all            hand-off
 C1   ed7b448   all            CI trial
 H4   ed7b448   all            hand-off
+L12  33731ca   link_bank      record        +30.0               +9.4                                  Port budgets as numbers and the third release run
+T15  33731ca   mmu_top        record        +22.7               +9.8
+F16  33731ca   all            flat, routed  +15.8               +8.9
+H5   33731ca   all            hand-off      +15.8               +8.9
+RS3  adf9dab   all            release
+L13  adf9dab   link_bank      release       +30.0               +9.4                 0    15,479
+V10  adf9dab   victim_select  release       +32.6               +7.4                 0    4,399
+T16  adf9dab   mmu_top        release       +22.7               +9.8                 0
+F17  adf9dab   all            flat, routed  +15.8               +8.9
+D3   adf9dab   all            drop sum
+H6   adf9dab   all            hand-off      +15.8               +8.9
+C2   adf9dab   all            CI trial
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
