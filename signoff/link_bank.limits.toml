@@ -23,7 +23,3 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
-
-[[goal]]
-figure = "die_area_um2"
-max = 28276

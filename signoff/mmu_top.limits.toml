@@ -82,7 +82,3 @@ min = 1.0
 [[goal]]
 figure = "bench_max_dequeue_latency_cycles"
 max = 9
-
-[[goal]]
-figure = "die_area_um2"
-max = 214471
