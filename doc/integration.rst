@@ -164,7 +164,7 @@ from the output registers to the egress response ports (run F17).
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are asserted low asynchronously and released
+``rst_n`` and ``aresetn`` may change at any time, and both edges pass
 through a two-stage synchronizer on ``clk`` and ``aclk`` respectively. Every
 reset inside is synchronous, so each clock must run while its reset is low.
 The top's logic leaves the main reset one ``clk`` cycle after the

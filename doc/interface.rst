@@ -13,12 +13,12 @@ Clocks and resets
 Port          Dir   Description
 ============  ====  =========================================================
 ``clk``       in    main clock, 851 ps
-``rst_n``     in    main reset, asserted low asynchronously, released through
-                    a two-stage synchronizer on ``clk``
+``rst_n``     in    main reset, active low; may change at any time, and both
+                    edges pass through a two-stage synchronizer on ``clk``
 ``aclk``      in    AXI clock, ``clk`` divided by two outside the block; each
                     rising edge is aligned with a rising edge of ``clk``
-``aresetn``   in    AXI reset, asserted low asynchronously, released through
-                    a two-stage synchronizer on ``aclk``
+``aresetn``   in    AXI reset, active low; may change at any time, and both
+                    edges pass through a two-stage synchronizer on ``aclk``
 ============  ====  =========================================================
 
 Ingress links (west edge)
@@ -37,7 +37,8 @@ Port                   Dir   Bits   Description
 ``ingN_rsp_valid``     out   1      response, exactly 10 cycles after the
                                     request was accepted
 ``ingN_rsp_admit``     out   1      the cell was linked; 0 when dropped
-``ingN_rsp_cell``      out   13     buffer cell (bank, entry); 0 when dropped
+``ingN_rsp_cell``      out   13     buffer cell (bits 12:11 bank, bits 10:0
+                                    entry); 0 when dropped
 =====================  ====  =====  ==========================================
 
 A packet is its start cell, any middle cells and its end cell, in order, on
@@ -47,7 +48,7 @@ that breaks this rule is dropped and counted and changes no list.
 
 ``ingN_req_ready`` is low during a main reset, during the counter clear after
 it, and while a bank holds ingress. A request with a queue number at or above
-``QUEUES`` is dropped.
+``QUEUES`` is dropped and counted nowhere.
 
 Egress links (east edge)
 ------------------------
@@ -70,14 +71,16 @@ Port                        Dir   Bits     Description
 ==========================  ====  =======  ====================================
 
 A dequeued cell is free from that moment and may be handed to an ingress link
-in a later cycle. ``egrN_req_ready`` is low during a main reset, during the
-counter clear, and while a bank holds egress.
+in a later cycle than the egress response that returned it.
+``egrN_req_ready`` is low during a main reset, during the counter clear, and
+while a bank holds egress.
 
 Queue q is dequeueable when it holds a cell that may leave (the newest cell
 of an unfinished packet may not) and its bank has that cell's pointer ready.
 ``egr_nonempty`` may therefore be low for a short time while a queue holds
 cells. A request to a queue that is not dequeueable, or whose number is at or
-above ``QUEUES``, is answered with ``rsp_empty`` and no cell.
+above ``QUEUES``, is answered with ``rsp_empty``, and cell, start, end and
+error 0.
 
 AXI4-Lite slave (north edge)
 ----------------------------
@@ -92,8 +95,10 @@ write and one read may be outstanding.
 
 The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
 while ``aresetn`` or the main reset is asserted and while the counter clear
-runs. It answers every transfer it accepted. A transfer that a main reset cut
-is answered with SLVERR. A read response comes at most 8 ``aclk`` cycles after
+runs. Otherwise each ready is high while its channel has no transfer in
+progress. It answers every transfer it accepted. A transfer that a main reset
+cut is answered with SLVERR, and a write cut in this way leaves its register at
+the reset value. A read response comes at most 8 ``aclk`` cycles after
 the read address was accepted, counters included.
 
 Registers
@@ -117,7 +122,7 @@ Offset          Name          Access  Reset     Content
 0x0000          ID            RO      434D4D55  block identifier
 0x0004          CONTROL       RW      1         bit 0: pushout enable
 0x0008          HEADROOM      RW      32        bits 10:0: free entries per bank
-                                                below which pushout runs
+                                                at or below which pushout runs
 0x000C          ALPHA         RW      66666666  bits 4c+3:4c: k for class c,
                                                 alpha = 2^(k - 6), k from 0 to 9
 0x0010          STATUS        RO      0         bit 0: counter clear running;
@@ -126,7 +131,9 @@ Offset          Name          Access  Reset     Content
 0x0014          FREE_CELLS    RO      8192      free cells in the buffer
 0x0018          PARITY_ERRS   RO      0         link parity errors seen
 0x001C          INJECT        WO      0         bit b: invert the parity bit of
-                                                bank b's next field write
+                                                the next next field that a link
+                                                or a mark writes in bank b;
+                                                reads as 0
 0x0020          PUSHOUTS_ALL  RO      0         cells pushed out of every queue
 0x1000 + 4q     DROPS0[q]     RO      0         cells of queue q dropped on
                                                 ingress link 0
@@ -135,7 +142,14 @@ Offset          Name          Access  Reset     Content
 0x1800 + 4q     PUSHOUTS[q]   RO      0         cells of queue q pushed out
 ==============  ============  ======  ========  ================================
 
-Counters are 32 bits and wrap. An ALPHA field above 9 is taken as 9.
+DROPS0, DROPS1 and PUSHOUTS exist for q from 0 to ``QUEUES`` - 1 only, and
+their other offsets are not listed. Bits that the table does not name read as
+0 and ignore writes. Counters are 32 bits and wrap. An ALPHA field above 9 is
+stored as 9.
+
+A parity error injected through INJECT is seen only when the corrupted field
+is read again (by a refill or a free-list pop), so a field that is overwritten
+first is never counted.
 
 Scan (south edge)
 -----------------

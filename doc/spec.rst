@@ -23,7 +23,7 @@ Name                    Value     Note
 ======================  ========  =============================================
 ``QUEUES``              64        localparam in ``mmu_pkg``; see Sizing
 ``CLASSES``             8         queue q has class q mod 8 and port q / 8
-cells                   8,192     cell address = bank (2 bits), entry (11 bits)
+cells                   8,192     cell number: bits 12:11 bank, bits 10:0 entry
 entries per bank        2,048     entry = word (7), half (1), macro (3)
 link macros per bank    8         ``fakeregfile_128x64``, one read and one
                                   write port, bit write mask
@@ -186,12 +186,13 @@ mark operation to the bank of the last linked cell, which sets end and
 truncated on it, and every later cell of the packet is dropped. If no cell of
 the packet was linked, nothing is marked. A violation never changes a list.
 
-The class threshold is alpha times the free cells of the whole buffer, with
-alpha = 2^(k - 6) for the register value k (0 to 9: 1/64 to 8). Thresholds
-are computed from free counts three cycles old, so a threshold lags a change
-of the free count by three cycles. The free counts themselves may lag the
-banks by up to three entries per bank, which only makes admission more
-careful.
+The class threshold is alpha times the free cells of the whole buffer, rounded
+down to a whole cell, with alpha = 2^(k - 6) for the register value k (0 to 9:
+1/64 to 8). Thresholds are computed from free counts three cycles old, so a
+threshold lags a change of the free count by three cycles. The free counts
+themselves may lag the banks by up to three entries per bank while frees are
+being reported, which only makes admission more careful. FREE_CELLS is exact
+once no link request has been accepted for 30 cycles.
 
 The register file lies far from the partitions, so the top registers the
 configuration (CONTROL, HEADROOM, ALPHA and INJECT) once more on its way to
@@ -203,8 +204,9 @@ Pushout
 
 A queue is a victim when its tail packet is complete and its length known,
 no packet of it is being linked, its occupancy exceeds its class threshold,
-it is not under pushout or length walk, and pushout is enabled. The excess
-tree ranks victims by excess within each class and combines classes by
+it is not under pushout or length walk, and pushout is enabled. A queue's
+excess is its occupancy minus its class threshold. The excess tree ranks
+victims by excess within each class and combines classes by
 prefix, so the best victim of every class below c is ready each cycle,
 three cycles behind the per-queue state. Ties go to the lower port within a
 class and to the lower class across classes.
@@ -231,7 +233,9 @@ start cell, each to bank (enqueue pointer - 1), and claims the next victim
 while it unlinks. A claim's answer reaches the selector five cycles after
 the claim is decided, so unlinks continue at one a cycle across packets of
 five cells or more. Each
-unlinked cell is counted as pushed out.
+unlinked cell is counted as pushed out. A claimed packet is unlinked whole,
+whatever CONTROL and HEADROOM become meanwhile. A truncated packet is complete
+from its mark, with the length of its linked cells.
 
 When the unlinks end, the sequencer asks all four banks to walk the queue's
 sub-list back from its tail, reading prev pointers and own flags, to the first
@@ -357,8 +361,8 @@ Edge    Place       Step
 Reset
 -----
 
-``rst_n`` (main) and ``aresetn`` (AXI) are asserted asynchronously and
-released through a two-stage synchronizer in their own clock domain. Every
+``rst_n`` (main) and ``aresetn`` (AXI) may change at any time, and both
+edges pass through a two-stage synchronizer on their own clock. Every
 flip-flop has a synchronous reset or none, because ASAP7 scan flip-flops have
 no asynchronous reset. The partitions receive ``clk`` and a registered copy of
 the synchronized main reset. The clock trees of every level and their balance
