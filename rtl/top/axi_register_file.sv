@@ -5,6 +5,7 @@ module axi_register_file
   input  logic                    aclk,
   input  logic                    main_reset_n,
   input  logic                    axi_reset_n,
+  input  logic                    main_fence,
   input  logic                    clear_running,
 
   // AXI4-Lite slave
@@ -63,7 +64,10 @@ module axi_register_file
   localparam logic [15:0] ADDRESS_PUSHOUTS_ALL = 16'h0020;
 
   logic                   main_blocked;
-  logic                   main_blocked_clk;
+
+  logic                   ar_ready;
+  logic                   aw_ready;
+  logic                   w_ready;
 
   logic                   read_wait;
   logic                   read_toggle;
@@ -105,16 +109,20 @@ module axi_register_file
   logic [4*CLASSES-1:0]   alpha_written;
 
   // main side blocked, seen by the AXI side
-  assign main_blocked_clk = ~main_reset_n | clear_running;
-
   always_ff @(posedge clk) begin
-    main_blocked <= main_blocked_clk;
+    main_blocked <= main_fence;
   end
+
+  // the ready registers leave the reset with the logic behind them, so each port is also
+  // gated with the reset itself and is low in the cycle before the reset's first edge
+  assign s_axi_arready = ar_ready & axi_reset_n;
+  assign s_axi_awready = aw_ready & axi_reset_n;
+  assign s_axi_wready = w_ready & axi_reset_n;
 
   // AXI read channel
   always_ff @(posedge aclk) begin
     if (!axi_reset_n) begin
-      s_axi_arready <= 1'b0;
+      ar_ready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESP_OKAY;
@@ -122,7 +130,7 @@ module axi_register_file
       read_toggle <= 1'b0;
     end else begin
       if (s_axi_arvalid && s_axi_arready) begin
-        s_axi_arready <= 1'b0;
+        ar_ready <= 1'b0;
         read_wait <= 1'b1;
         read_toggle <= ~read_toggle;
       end else if (read_wait && main_blocked) begin
@@ -137,9 +145,9 @@ module axi_register_file
         s_axi_rresp <= read_result_resp;
       end else if (s_axi_rvalid && s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
-        s_axi_arready <= ~main_blocked;
+        ar_ready <= ~main_fence;
       end else if (!read_wait && !s_axi_rvalid) begin
-        s_axi_arready <= ~main_blocked;
+        ar_ready <= ~main_fence;
       end
     end
   end
@@ -153,8 +161,8 @@ module axi_register_file
   // AXI write channels
   always_ff @(posedge aclk) begin
     if (!axi_reset_n) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
       aw_held <= 1'b0;
@@ -165,16 +173,16 @@ module axi_register_file
     end else begin
       if (s_axi_awvalid && s_axi_awready) begin
         aw_held <= 1'b1;
-        s_axi_awready <= 1'b0;
+        aw_ready <= 1'b0;
       end else if (!aw_held) begin
-        s_axi_awready <= ~main_blocked;
+        aw_ready <= ~main_fence;
       end
 
       if (s_axi_wvalid && s_axi_wready) begin
         w_held <= 1'b1;
-        s_axi_wready <= 1'b0;
+        w_ready <= 1'b0;
       end else if (!w_held) begin
-        s_axi_wready <= ~main_blocked;
+        w_ready <= ~main_fence;
       end
 
       // a main reset between the address and the data cuts the transfer
@@ -203,8 +211,8 @@ module axi_register_file
         aw_held <= 1'b0;
         w_held <= 1'b0;
         write_cut <= 1'b0;
-        s_axi_awready <= ~main_blocked;
-        s_axi_wready <= ~main_blocked;
+        aw_ready <= ~main_fence;
+        w_ready <= ~main_fence;
       end
     end
   end
@@ -292,7 +300,7 @@ module axi_register_file
       read_served <= 1'b0;
       read_busy <= 1'b0;
       counter_read_request <= 1'b0;
-    end else if (main_blocked_clk) begin
+    end else if (main_fence) begin
       read_served <= read_toggle;
       read_busy <= 1'b0;
       counter_read_request <= 1'b0;
@@ -326,7 +334,7 @@ module axi_register_file
   end
 
   // write decode
-  assign write_request = (write_toggle != write_served) & ~main_blocked_clk & axi_reset_n;
+  assign write_request = (write_toggle != write_served) & ~main_fence & axi_reset_n;
 
   // read-only and unlisted addresses both answer SLVERR
   always_comb begin
@@ -351,7 +359,7 @@ module axi_register_file
   always_ff @(posedge clk) begin
     if (!axi_reset_n) begin
       write_served <= 1'b0;
-    end else if (main_blocked_clk) begin
+    end else if (main_fence) begin
       write_served <= write_toggle;
     end else if (write_request) begin
       write_served <= write_toggle;

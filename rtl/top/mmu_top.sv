@@ -80,6 +80,8 @@ module mmu_top
 
   logic                              main_reset_sync_n;
   logic                              main_reset_n;
+  logic                              top_reset_n;
+  logic                              main_fence;
   logic                              axi_reset_n;
   logic                              clear_running;
   logic                              port_enable;
@@ -249,12 +251,19 @@ module mmu_top
     .reset_out_n (axi_reset_n)
   );
 
-  // one registered copy for the top and the partitions alike
+  // the partitions register their reset port once more, so the top's logic takes a second
+  // copy and is in reset in the same cycles as they are, even for a pulse of one cycle
   always_ff @(posedge clk) begin
     main_reset_n <= main_reset_sync_n;
+    top_reset_n <= main_reset_n;
   end
 
+  // link readies fall a cycle ahead of the logic behind them
   assign port_enable = main_reset_n & ~clear_running;
+
+  // an AXI ready can only fall at an aclk edge, so the AXI side is fenced from the
+  // synchronizer's output on. every stage is included to leave no gap after a one-cycle reset
+  assign main_fence = ~main_reset_sync_n | ~main_reset_n | ~top_reset_n | clear_running;
 
   // the top's own chains are stitched in the flow
   assign scan_out[TOP_SCAN +: TOP_CHAINS] = '0;
@@ -262,7 +271,7 @@ module mmu_top
   // west edge
   enqueue_front u_enqueue_front (
     .clk             (clk),
-    .rst_n           (main_reset_n),
+    .rst_n           (top_reset_n),
     .port_enable     (port_enable),
     .hold_ingress    (hold_ingress),
     .ing0_req_valid  (ing0_req_valid),
@@ -300,7 +309,7 @@ module mmu_top
   // east edge
   dequeue_front u_dequeue_front (
     .clk             (clk),
-    .rst_n           (main_reset_n),
+    .rst_n           (top_reset_n),
     .port_enable     (port_enable),
     .hold_egress     (hold_egress),
     .egr0_req_valid  (egr0_req_valid),
@@ -348,7 +357,7 @@ module mmu_top
   // hub
   queue_table u_queue_table (
     .clk              (clk),
-    .rst_n            (main_reset_n),
+    .rst_n            (top_reset_n),
     .scan_en          (scan_en),
     .request0_valid   (request0_valid),
     .request0_queue   (request0_queue),
@@ -392,7 +401,7 @@ module mmu_top
 
   bank_crossbar u_bank_crossbar (
     .clk                 (clk),
-    .rst_n               (main_reset_n),
+    .rst_n               (top_reset_n),
     .scan_en             (scan_en),
     .dec0_valid          (dec0_valid),
     .dec0_op             (dec0_op),
@@ -487,7 +496,7 @@ module mmu_top
   // north edge
   event_counters u_event_counters (
     .clk           (clk),
-    .rst_n         (main_reset_n),
+    .rst_n         (top_reset_n),
     .scan_en       (scan_en),
     .event_valid   ({pushout_event_valid, dec1_valid & dec1_drop, dec0_valid & dec0_drop}),
     .event_queue   ({pushout_event_queue, dec1_queue, dec0_queue}),
@@ -502,8 +511,9 @@ module mmu_top
   axi_register_file u_axi_register_file (
     .clk                  (clk),
     .aclk                 (aclk),
-    .main_reset_n         (main_reset_n),
+    .main_reset_n         (top_reset_n),
     .axi_reset_n          (axi_reset_n),
+    .main_fence           (main_fence),
     .clear_running        (clear_running),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),
