@@ -78,7 +78,7 @@ report = "$partition_runs/victim_select/report.json"
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "asserted asynchronously at the pins and released through reset_sync in its own clock domain"
+reason = "both edges of rst_n and aresetn pass through reset_sync in their own clock domain"
 
 [[inserted]]
 hold = { scan_en = 0 }
