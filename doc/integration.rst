@@ -167,36 +167,36 @@ Resets
 ``rst_n`` and ``aresetn`` may change at any time, and both edges pass
 through a two-stage synchronizer on ``clk`` and ``aclk`` respectively. Every
 reset inside is synchronous, so each clock must run while its reset is low.
-The top's logic leaves the main reset one ``clk`` cycle after the
-synchronizer, and the partitions one cycle later again.
+The top registers the synchronized main reset once for the partitions, which
+register it again, and twice for its own logic, so every level is in reset in
+the same cycles. A main reset that one ``clk`` edge samples is a full reset of
+every level.
+
+In the table, edge 1 is the first edge that samples the reset low, and edge
+1' the first that samples it high again.
 
 ===========  =============================================  =============================================
 Reset alone  Effect                                         Ports
 ===========  =============================================  =============================================
-``rst_n``    Every queue is emptied, the configuration and  The link readies fall at ``clk`` edge 4,
-             status registers return to their reset         counting the first edge that samples
-             values, and the three counter macros are       ``rst_n`` low as edge 1. They rise at edge
-             cleared in 128 ``clk`` cycles (STATUS bit 0    132, counting the first edge that samples it
-             is high meanwhile). The AXI handshake state    high as edge 1. The AXI readies follow both
-             is kept.                                       changes within one ``aclk`` cycle, and a
-                                                            transfer that the reset cut is answered with
-                                                            SLVERR.
-``aresetn``  Only the AXI handshake state is cleared. A     The AXI readies fall at ``aclk`` edge 3,
-             write in flight may or may not reach its       counting the first edge that samples
-             register. Queues, configuration and counters   ``aresetn`` low as edge 1, and rise at edge 3
-             are kept.                                      counted in the same way from the release.
-                                                            The link ports are not affected.
+``rst_n``    Every level is in reset from ``clk`` edge 5    The link readies fall at ``clk`` edge 4 and
+             to edge 4'. Every queue is emptied, the        rise at edge 133'. The AXI readies fall at
+             configuration and status registers return to   the first ``aclk`` edge from ``clk`` edge 3
+             their reset values, and the three counter      on, and rise at the first ``aclk`` edge from
+             macros are cleared from edge 5' to edge 132'   ``clk`` edge 133' on. A transfer that the
+             (STATUS bit 0 is high meanwhile). The AXI      reset cut is answered with SLVERR.
+             handshake state is kept.
+``aresetn``  Only the AXI handshake state is cleared. A     The AXI readies fall at ``aclk`` edge 2 and
+             write in flight may or may not reach its       rise at ``aclk`` edge 3'. The link ports are
+             register. Queues, configuration and counters   not affected.
+             are kept.
 ===========  =============================================  =============================================
 
-Each edge can come one cycle later where the first synchronizer stage
-resolves late. A request accepted after ``rst_n`` falls gets no response.
-The edges above are counted in the RTL. The testbench checks that the
-readies stay low from 6 ``clk`` cycles after ``rst_n`` falls until 128
-cycles after it rises (3 ``aclk`` cycles after ``aresetn`` falls, until it
-rises), and that they rise again after the clear. It holds the main reset low
-for 10 to 20 ``clk`` cycles and the AXI reset for 6 ``aclk`` cycles, and
-shorter pulses have not been simulated. Four-state simulation of every
-level's RTL from reset left no control output unknown (run X2).
+Every ready is low in the cycle before each edge at which the logic behind it
+is reset, so no transfer is accepted by logic in reset. A link response due
+at ``clk`` edge 5 or later is not given, so requests accepted in the last
+cycles before the readies fall get none. Each edge can come one cycle later
+where the first synchronizer stage resolves late. The edges above are counted
+in the RTL.
 
 Supplies
 --------

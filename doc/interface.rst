@@ -21,6 +21,14 @@ Port          Dir   Description
                     edges pass through a two-stage synchronizer on ``aclk``
 ============  ====  =========================================================
 
+Count the first edge that samples a reset low as edge 1 and the first that
+samples it high again as edge 1'. After ``rst_n``, the link readies fall at
+``clk`` edge 4 and rise at edge 133', and the AXI readies fall at the first
+``aclk`` edge from ``clk`` edge 3 on and rise at the first ``aclk`` edge from
+``clk`` edge 133' on. After ``aresetn``, the AXI readies fall at ``aclk`` edge
+2 and rise at edge 3'. Every ready is low in the cycle before each edge at
+which the logic behind it is reset, whatever the pulse width.
+
 Ingress links (west edge)
 -------------------------
 

@@ -361,13 +361,16 @@ Edge    Place       Step
 Reset
 -----
 
-``rst_n`` (main) and ``aresetn`` (AXI) may change at any time, and both
-edges pass through a two-stage synchronizer on their own clock. Every
-flip-flop has a synchronous reset or none, because ASAP7 scan flip-flops have
-no asynchronous reset. The partitions receive ``clk`` and a registered copy of
-the synchronized main reset. The clock trees of every level and their balance
-against one another are described in the floorplan description
-(Cornetfish-MMU floorplan, Clocking).
+``rst_n`` (main) and ``aresetn`` (AXI) may change at any time, and both edges
+pass through a two-stage synchronizer on their own clock. Every flip-flop has
+a synchronous reset or none, because ASAP7 scan flip-flops have no
+asynchronous reset. The partitions receive ``clk`` and a registered copy of
+the synchronized main reset, which they register again, and the top's own
+logic takes that copy registered once more. Every level is therefore in reset
+in the same cycles, and a main reset that one ``clk`` edge samples resets all
+of them. The clock trees of every level and their balance against one another
+are described in the floorplan description (Cornetfish-MMU floorplan,
+Clocking).
 
 A main reset alone empties every queue, resets the configuration registers,
 clears the three counter macros (128 cycles) and then raises the ready
