@@ -220,6 +220,10 @@ module mmu_tb;
   int axi_reset_rise;
   int ignore_until;
 
+  // acceptance cycles of requests that a main reset may cut (ingress 0 and 1, egress 0 and 1): those in
+  // flight when rst_n falls and those taken while it is low. each is answered at its latency or never
+  int cut_cycles[4][$];
+
   // egr_nonempty history, indexed by cycle
   logic [QUEUES-1:0] nonempty_history[32];
 
@@ -249,6 +253,7 @@ module mmu_tb;
   int          read_accepts;
   bit          read_valid_seen;
   int          write_accepts;
+  int          write_accept_cycle;
   bit          axi_random_ready;
   int          stray_until;
 
@@ -273,11 +278,22 @@ module mmu_tb;
     return count;
   endfunction
 
+  function automatic bit cut_answered(int index, int latency, logic valid);
+    while (cut_cycles[index].size() > 0 && now - cut_cycles[index][0] > latency) begin
+      void'(cut_cycles[index].pop_front());
+    end
+    if (valid === 1'b1 && cut_cycles[index].size() > 0 && now - cut_cycles[index][0] == latency) begin
+      void'(cut_cycles[index].pop_front());
+      return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit in_main_reset(int margin);
     if (!rst_n) begin
       return now >= reset_fall + margin;
     end
-    return now < reset_rise + CLEAR_CYCLES;
+    return now >= reset_fall + margin && now < reset_rise + CLEAR_CYCLES;
   endfunction
 
   // ingress monitor
@@ -288,6 +304,9 @@ module mmu_tb;
     int size = link == 0 ? ingress_pending0.size() : ingress_pending1.size();
     ingress_pending_t oldest;
 
+    if (cut_answered(link, INGRESS_LATENCY, valid)) begin
+      return;
+    end
     if (size > 0) begin
       oldest = link == 0 ? ingress_pending0[0] : ingress_pending1[0];
     end
@@ -340,6 +359,9 @@ module mmu_tb;
     int latency;
     int bank;
 
+    if (cut_answered(2 + link, EGRESS_LATENCY, valid)) begin
+      return;
+    end
     if (size > 0) begin
       oldest = link == 0 ? egress_pending0[0] : egress_pending1[0];
     end
@@ -451,6 +473,7 @@ module mmu_tb;
         void'(ingress_fifo1.pop_front());
         if (rst_n) ingress_pending1.push_back(entry);
       end
+      if (!rst_n) cut_cycles[link].push_back(now);
       ingress_accepted[link]++;
       ingress_stall[link] = 0;
       if (window_open) window_ingress++;
@@ -530,6 +553,7 @@ module mmu_tb;
       entry.queue = queue;
       if (rst_n && link == 0) egress_pending0.push_back(entry);
       if (rst_n && link == 1) egress_pending1.push_back(entry);
+      if (!rst_n) cut_cycles[2 + link].push_back(now);
       egress_holding[link] = 0;
       egress_accepted[link]++;
       egress_stall[link] = 0;
@@ -574,7 +598,8 @@ module mmu_tb;
     end
 
     // readies fenced by either reset and the counter clear
-    if ((!aresetn && acycle >= axi_reset_fall + AXI_RESET_SETTLE) || (aresetn && acycle <= axi_reset_rise) ||
+    if ((!aresetn && acycle >= axi_reset_fall + AXI_RESET_SETTLE) ||
+        (aresetn && acycle <= axi_reset_rise && acycle >= axi_reset_fall + AXI_RESET_SETTLE) ||
         in_main_reset(RESET_SETTLE)) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
         fail($sformatf("AXI readies %b during a reset or the counter clear",
@@ -635,19 +660,23 @@ module mmu_tb;
       read_done = 1;
     end
 
-    // request channels, each after its own delay; valids stay low in the AXI reset
+    // request channels, each after its own delay. valids stay low in the AXI reset and rise at the
+    // earliest after the first edge that samples aresetn high (AMBA AXI, A3.1.2)
     if (aw_pending && aw_delay > 0) aw_delay--;
     if (w_pending && w_delay > 0) w_delay--;
-    s_axi_awvalid = aresetn && aw_pending && aw_delay == 0;
+    s_axi_awvalid = aresetn && acycle > axi_reset_rise && aw_pending && aw_delay == 0;
     s_axi_awaddr = aw_address;
-    s_axi_wvalid = aresetn && w_pending && w_delay == 0;
+    s_axi_wvalid = aresetn && acycle > axi_reset_rise && w_pending && w_delay == 0;
     s_axi_wdata = w_data;
     s_axi_wstrb = w_strobe;
-    s_axi_arvalid = aresetn && ar_pending;
+    s_axi_arvalid = aresetn && acycle > axi_reset_rise && ar_pending;
     s_axi_araddr = ar_address;
     if (s_axi_awvalid && s_axi_awready === 1'b1) aw_pending = 0;
     if (s_axi_wvalid && s_axi_wready === 1'b1) w_pending = 0;
-    if ((s_axi_awvalid || s_axi_wvalid) && !aw_pending && !w_pending && write_outstanding) write_accepts++;
+    if ((s_axi_awvalid || s_axi_wvalid) && !aw_pending && !w_pending && write_outstanding) begin
+      write_accepts++;
+      write_accept_cycle = now;
+    end
     if (s_axi_arvalid && s_axi_arready === 1'b1) begin
       ar_pending = 0;
       read_valid_seen = 0;
@@ -706,6 +735,10 @@ module mmu_tb;
         reset_fall = now;
         ignore_until = now + RESET_SETTLE;
         model.reset(now);
+        foreach (ingress_pending0[k]) cut_cycles[0].push_back(ingress_pending0[k].cycle);
+        foreach (ingress_pending1[k]) cut_cycles[1].push_back(ingress_pending1[k].cycle);
+        foreach (egress_pending0[k]) cut_cycles[2].push_back(egress_pending0[k].cycle);
+        foreach (egress_pending1[k]) cut_cycles[3].push_back(egress_pending1[k].cycle);
         ingress_pending0.delete();
         ingress_pending1.delete();
         egress_pending0.delete();
@@ -2253,6 +2286,170 @@ module mmu_tb;
       end
     endtask
 
+    // traffic around short resets
+    bit axi_looping;
+    int settled_from;
+    int late_reads;
+    int late_writes;
+    logic [31:0] headroom_last;
+
+    // both ingress links at full rate, link 0 on even queues and link 1 on odd ones
+    task full_traffic(int queues, int cells);
+      for (int link = 0; link < 2; link++) begin
+        int sent = 0;
+        while (sent < cells) begin
+          int length = 1 + random_below(4);
+          send_packet(link, 2 * random_below(queues / 2) + link, length);
+          sent += length;
+        end
+      end
+    endtask
+
+    // SLVERR is a valid answer only for a transfer that a main reset cut
+    function bit main_reset_cut(int accepted);
+      return accepted < reset_fall || rst_n !== 1'b1 || accepted < reset_rise + CLEAR_CYCLES;
+    endfunction
+
+    // reads of ID back to back. a transfer in progress when aresetn falls is abandoned, and one whose
+    // answer never came has failed already
+    task axi_read_loop();
+      logic [31:0] data;
+      logic [1:0] response;
+      int fall;
+      while (axi_looping) begin
+        fall = axi_reset_fall;
+        axi_read(ADDR_ID, data, response);
+        if (axi_reset_fall != fall || !read_valid_seen) begin
+          continue;
+        end
+        if (response === OKAY) begin
+          if (data !== 32'h434D_4D55) begin
+            fail($sformatf("read of ID accepted in cycle %0d gave 0x%08h", read_accept_cycle, data));
+          end
+          if (read_accept_cycle >= settled_from) late_reads++;
+        end else if (response !== SLVERR || !main_reset_cut(read_accept_cycle)) begin
+          fail($sformatf("read of ID accepted in cycle %0d answered %b", read_accept_cycle, response));
+        end
+      end
+    endtask
+
+    task axi_write_loop(logic [31:0] base);
+      logic [31:0] value;
+      logic [1:0] response;
+      int fall;
+      for (int k = 0; axi_looping; k++) begin
+        value = base + 32'(k % 32);
+        fall = axi_reset_fall;
+        axi_write(ADDR_HEADROOM, value, 4'hF, response);
+        if (axi_reset_fall != fall) begin
+          continue;
+        end
+        if (response === OKAY) begin
+          headroom_last = value;
+          if (write_accept_cycle >= settled_from) late_writes++;
+        end else if (response !== SLVERR || !main_reset_cut(write_accept_cycle)) begin
+          fail($sformatf("write to HEADROOM accepted in cycle %0d answered %b", write_accept_cycle, response));
+        end
+      end
+    endtask
+
+    // every port busy around a main reset of the given width. requests held through the reset are
+    // taken in the first cycles after the clear, and every one of them is admitted
+    task main_reset_in_traffic(int width, int lead);
+      logic [QUEUES-1:0] all = '1;
+      axi_looping = 1;
+      settled_from = cycle_limit;
+      late_reads = 0;
+      late_writes = 0;
+      full_traffic(QUEUES, lead + 2 * RESET_SETTLE);
+      egress_auto(EGRESS_SWEEP, all);
+      fork
+        axi_read_loop();
+        axi_write_loop(HEADROOM_RESET);
+        begin
+          idle(lead);
+          main_reset(width);
+          idle(1);
+          settled_from = reset_rise + CLEAR_CYCLES;
+          while (now < reset_fall + RESET_SETTLE) @(posedge clk);
+          ingress_fifo0.delete();
+          ingress_fifo1.delete();
+          model.expect_admit = 1;
+          full_traffic(QUEUES, 8);
+          wait_ready();
+          while (late_reads < 2 || late_writes < 2) @(posedge clk);
+          axi_looping = 0;
+        end
+      join
+      wait_ingress();
+      model.expect_admit = 0;
+      drain(all);
+      reg_check(ADDR_HEADROOM, headroom_last, 32'h7FF);
+      check_free_cells();
+      $display("main reset of %0d cycles in traffic: done at cycle %0d", width, now);
+    endtask
+
+    // every bank filled through one open packet a queue; one cell more for every queue then finds no
+    // entry, so it is dropped and its packet truncated. four queues are drained to see the marks
+    task fill_past_full();
+      logic [QUEUES-1:0] probe = '0;
+      reg_write(ADDR_CONTROL, 0);
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, 32'h9999_9999);
+      idle(4);
+      model.expect_admit = 1;
+      for (int k = 0; k < CELLS / QUEUES; k++) begin
+        for (int q = 0; q < QUEUES; q++) send_cell(q % 2, q, k == 0, 0);
+      end
+      wait_ingress();
+      model.expect_admit = 0;
+      if (model.cells_used() != CELLS) begin
+        fail($sformatf("%0d of %0d cells linked by the fill", model.cells_used(), CELLS));
+      end
+      check_free_cells();
+
+      for (int q = 0; q < QUEUES; q++) send_cell(q % 2, q, 0, 0);
+      for (int q = 0; q < QUEUES; q++) send_cell(q % 2, q, 0, 1);
+      wait_ingress();
+      for (int q = 0; q < QUEUES; q++) begin
+        if (model.queues[q].packets.size() != 1 || !model.queues[q].packets[0].truncated) begin
+          fail($sformatf("queue %0d: packet not truncated with the buffer full", q));
+          break;
+        end
+      end
+      check_free_cells();
+      for (int q = 0; q < BANKS; q++) probe[q] = 1;
+      drain(probe);
+      check_free_cells();
+    endtask
+
+    // every port busy around an AXI reset of the given width
+    task axi_reset_in_traffic(int width, int lead, logic [QUEUES-1:0] used, logic [31:0] base);
+      axi_looping = 1;
+      settled_from = cycle_limit;
+      late_reads = 0;
+      late_writes = 0;
+      full_traffic(32, lead + 4 * width + 40);
+      egress_auto(EGRESS_SWEEP, used);
+      fork
+        axi_read_loop();
+        axi_write_loop(base);
+        begin
+          idle(lead);
+          @(posedge aclk);
+          #(period_ns / 4.0);
+          aresetn = 0;
+          repeat (width) @(posedge aclk);
+          #(period_ns / 4.0);
+          aresetn = 1;
+          settled_from = now;
+          while (late_reads < 2 || late_writes < 2) @(posedge clk);
+          axi_looping = 0;
+        end
+      join
+      reg_check(ADDR_HEADROOM, headroom_last, 32'h7FF);
+    endtask
+
     task run_main_reset();
       logic [QUEUES-1:0] used = '0;
       logic [1:0] write_result;
@@ -2262,7 +2459,7 @@ module mmu_tb;
       int finished;
       int accepts;
 
-      start_bench(9000);
+      start_bench(16000);
       for (int q = 0; q < 32; q++) used[q] = 1;
       used[40] = 1;
       used[41] = 1;
@@ -2359,6 +2556,13 @@ module mmu_tb;
       wait_ingress();
       drain('1);
       check_free_cells();
+
+      // main resets of one to three cycles and a longer one, each in traffic on every port
+      main_reset_in_traffic(1, 300);
+      fill_past_full();
+      main_reset_in_traffic(2, 40);
+      main_reset_in_traffic(3, 40);
+      main_reset_in_traffic(8, 40);
     endtask
 
     task run_axi_reset();
@@ -2373,6 +2577,20 @@ module mmu_tb;
       start_bench(6000);
       for (int q = 0; q < 32; q++) used[q] = 1;
       used[40] = 1;
+
+      // AXI reset of one cycle on an idle block, then a read and a write from the first cycle allowed
+      @(posedge aclk);
+      #(period_ns / 4.0);
+      aresetn = 0;
+      @(posedge aclk);
+      #(period_ns / 4.0);
+      aresetn = 1;
+      fork
+        reg_check(ADDR_ID, 32'h434D_4D55);
+        reg_write(ADDR_HEADROOM, 77);
+      join
+      reg_check(ADDR_HEADROOM, 77, 32'h7FF);
+
       reg_write(ADDR_HEADROOM, 700);
       reg_write(ADDR_ALPHA, 32'h7777_7777);
 
@@ -2412,6 +2630,12 @@ module mmu_tb;
       end
       reg_check(counter_address(ADDR_DROPS1, 40), 3);
       reg_write(ADDR_CONTROL, 1);
+
+      // AXI resets of one to three cycles and a longer one, with reads, writes and link traffic
+      axi_reset_in_traffic(1, 17, used, 680);
+      axi_reset_in_traffic(2, 22, used, 680);
+      axi_reset_in_traffic(3, 27, used, 680);
+      axi_reset_in_traffic(6, 40, used, 680);
 
       wait_ingress();
       drain(used);
@@ -3162,6 +3386,7 @@ module mmu_tb;
     read_accepts = 0;
     read_valid_seen = 0;
     write_accepts = 0;
+    write_accept_cycle = 0;
     axi_random_ready = 0;
     bound_link = 0;
     bound_low = 0;
