@@ -15,6 +15,7 @@ module mmu_tb;
   // rst_n passes two synchronizer stages and the top's registered copy, and each partition registers it once
   // more, so outputs and responses are judged again only six cycles after rst_n falls
   localparam int RESET_SETTLE = 6;
+  localparam int RESET_CUT = 5;
   localparam int AXI_RESET_SETTLE = 3;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -221,7 +222,7 @@ module mmu_tb;
   int ignore_until;
 
   // acceptance cycles of requests that a main reset may cut (ingress 0 and 1, egress 0 and 1): those in
-  // flight when rst_n falls and those taken while it is low. each is answered at its latency or never
+  // flight when rst_n falls and those taken before the readies fall. each is answered at its latency or never
   int cut_cycles[4][$];
 
   // egr_nonempty history, indexed by cycle
@@ -287,6 +288,13 @@ module mmu_tb;
       return 1;
     end
     return 0;
+  endfunction
+
+  // The link readies fall at the fourth edge from the one that first samples rst_n low, so a
+  // request taken before then may be cut even where rst_n was high again (one-cycle pulse). One
+  // cycle of margin covers a late synchronizer.
+  function automatic bit reset_cut();
+    return rst_n !== 1'b1 || now - reset_fall < RESET_CUT;
   endfunction
 
   function automatic bit in_main_reset(int margin);
@@ -468,12 +476,12 @@ module mmu_tb;
       entry.item = item;
       if (link == 0) begin
         void'(ingress_fifo0.pop_front());
-        if (rst_n) ingress_pending0.push_back(entry);
+        if (!reset_cut()) ingress_pending0.push_back(entry);
       end else begin
         void'(ingress_fifo1.pop_front());
-        if (rst_n) ingress_pending1.push_back(entry);
+        if (!reset_cut()) ingress_pending1.push_back(entry);
       end
-      if (!rst_n) cut_cycles[link].push_back(now);
+      if (reset_cut()) cut_cycles[link].push_back(now);
       ingress_accepted[link]++;
       ingress_stall[link] = 0;
       if (window_open) window_ingress++;
@@ -551,9 +559,9 @@ module mmu_tb;
     if (ready === 1'b1) begin
       entry.cycle = now;
       entry.queue = queue;
-      if (rst_n && link == 0) egress_pending0.push_back(entry);
-      if (rst_n && link == 1) egress_pending1.push_back(entry);
-      if (!rst_n) cut_cycles[2 + link].push_back(now);
+      if (!reset_cut() && link == 0) egress_pending0.push_back(entry);
+      if (!reset_cut() && link == 1) egress_pending1.push_back(entry);
+      if (reset_cut()) cut_cycles[2 + link].push_back(now);
       egress_holding[link] = 0;
       egress_accepted[link]++;
       egress_stall[link] = 0;
