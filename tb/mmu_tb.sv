@@ -1879,6 +1879,7 @@ module mmu_tb;
       single_macro_burst();
       allocation_hold_burst();
       last_entries_in_prefetch();
+      single_macro_stream();
     endtask
 
     // single cells through the other banks, until each enqueue pointer names bank 0
@@ -2000,7 +2001,6 @@ module mmu_tb;
     // within the selector's free count, and every one must be linked.
     task last_entries_in_prefetch();
       localparam int LEFT = 6;
-      logic [QUEUES-1:0] all = '1;
       int queue_list[$];
       int free_entries = ENTRIES - model.bank_used[0];
 
@@ -2025,6 +2025,82 @@ module mmu_tb;
       end
       idle(20);
       reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    // Bank 0 is full after the case above, and the owners of macro 7 now give up enough cells for three
+    // passes, so every free entry of bank 0 lies in macro 7. Every queue that has linked into bank 0 since
+    // the first frees has its tail there in macro 7 as well. Up to 32 of them are brought round to bank 0
+    // and take one cell each, two a cycle, so that each batch writes both new entries and both old tails
+    // in macro 7 while the allocation and write-queue holds lower and raise the ingress readies. No write
+    // may be lost, and the drain at the end checks every list.
+    task single_macro_stream();
+      localparam int MACRO = MACROS - 1;
+      localparam int STREAM = 32;
+      localparam int PASSES = 3;
+      localparam int OWNER_CELLS = 56;
+      localparam int MARGIN = 8;
+      logic [QUEUES-1:0] all = '1;
+      int owner_list[$];
+      int stream_list[$];
+      int free_entries;
+
+      // free entries of macro 7 in every bank
+      for (int q = 0; q < QUEUES; q++) begin
+        if ((q / BANKS) % MACROS == MACRO) owner_list.push_back(q);
+      end
+      for (int k = 0; k < OWNER_CELLS; k++) begin
+        foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
+      end
+      wait_egress();
+      idle(20);
+
+      // queues whose tail in bank 0 lies in macro 7, as many as the free entries of every bank allow
+      free_entries = ENTRIES;
+      for (int b = 0; b < BANKS; b++) begin
+        if (ENTRIES - model.bank_used[b] < free_entries) free_entries = ENTRIES - model.bank_used[b];
+      end
+      for (int q = 0; q < QUEUES && stream_list.size() < STREAM; q++) begin
+        int tail = last_cell_in(q, 0);
+        if (tail >= 0 && tail % MACROS == MACRO && PASSES * (stream_list.size() + 1) + MARGIN <= free_entries) begin
+          stream_list.push_back(q);
+        end
+      end
+      $display("macro stream: %0d entries free in bank 0, at least %0d in every bank, %0d queues with their tail in macro %0d",
+               ENTRIES - model.bank_used[0], free_entries, stream_list.size(), MACRO);
+      if (stream_list.size() < STREAM / 2) begin
+        fail($sformatf("only %0d queues for the macro stream", stream_list.size()));
+      end
+
+      for (int pass = 0; pass < PASSES; pass++) begin
+        int start;
+        int low = 0;
+        int falls = 0;
+        bit ready = 1;
+
+        bring_to_bank0(stream_list);
+        idle(40);
+        start = now;
+        foreach (stream_list[i]) send_packet(i % 2, stream_list[i], 1);
+        while (ingress_fifo0.size() > 0 || ingress_fifo1.size() > 0) begin
+          @(posedge clk);
+          if (ing0_req_ready !== 1'b1 || ing1_req_ready !== 1'b1) low++;
+          if (ready && ing0_req_ready !== 1'b1) falls++;
+          ready = ing0_req_ready === 1'b1;
+        end
+        wait_ingress();
+        $display("macro stream pass %0d: %0d links into bank 0 in %0d cycles, ingress ready low in %0d, fell %0d times",
+                 pass, stream_list.size(), now - start, low, falls);
+        foreach (stream_list[i]) begin
+          int tail = last_cell_in(stream_list[i], 0);
+          if (tail < 0 || tail % MACROS != MACRO) begin
+            fail($sformatf("macro stream: queue %0d linked cell %0d in bank 0 outside macro %0d", stream_list[i], tail,
+                           MACRO));
+          end
+        end
+      end
+      idle(20);
+      reg_check(ADDR_STATUS, 0, 32'h2);
+
       drain(all);
       check_free_cells();
       reg_check(ADDR_STATUS, 0, 32'h3);
