@@ -1060,11 +1060,30 @@ module mmu_tb;
       sampled = read_accept_cycle;
     endtask
 
+    function int tails_left(packet_record tails[$]);
+      int left = 0;
+      foreach (tails[k]) left += !tails[k].removed;
+      return left;
+    endfunction
+
     task run_workload();
+      localparam int VICTIM_CELLS = 8;
+      localparam int VICTIM_DEPTH = 128;
+      localparam int TOP_PACKETS = 4000;
+      localparam int TAIL_LIMIT = 4000;
+      localparam int SETTLE_LIMIT = 3000;
+      localparam int SETTLE_SAMPLE = 64;
       logic [QUEUES-1:0] class7 = class_mask(CLASSES - 1, CLASSES - 1);
       logic [QUEUES-1:0] checked = '0;
       int victim_list[$];
+      packet_record known_tails[$];
+      int victim_cells = VICTIM_CELLS;
+      int victim_packets;
       int top_packets;
+      int headroom_cycle;
+      int settle_start;
+      longint settle_total;
+      int settle_sampled;
       logic [31:0] free_cells;
       int cycles;
       longint pushed_before;
@@ -1077,6 +1096,12 @@ module mmu_tb;
 
       start_bench(16000);
       model.allow_pushout = 1;
+      void'($value$plusargs("victim_cells=%d", victim_cells));
+      if (victim_cells < 1 || victim_cells > VICTIM_DEPTH) begin
+        fail($sformatf("victim packets of %0d cells", victim_cells));
+        return;
+      end
+      victim_packets = VICTIM_DEPTH / victim_cells;
 
       // victims: classes 0 to 6 of ports 0 to 7, queue 6 left empty for the idle egress link
       for (int q = 0; q < 64; q++) begin
@@ -1085,13 +1110,14 @@ module mmu_tb;
         end
       end
 
-      // fill to a little above the headroom, victims with long complete packets, while every threshold is high
-      top_packets = (CELLS - BANKS * (HEADROOM_RESET + 16) - 4 * 32 * victim_list.size()) / (QUEUES / CLASSES) / 4;
+      // fill to a little above the headroom, victims with complete packets, while every threshold is high
+      top_packets = (CELLS - BANKS * (HEADROOM_RESET + 16) - victim_packets * victim_cells * victim_list.size())
+                    / (QUEUES / CLASSES) / 4;
       reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
       model.expect_admit = 1;
-      for (int round = 0; round < 4 || round < top_packets; round++) begin
+      for (int round = 0; round < victim_packets || round < top_packets; round++) begin
         foreach (victim_list[k]) begin
-          if (round < 4) send_packet(k % 2, victim_list[k], 32);
+          if (round < victim_packets) send_packet(k % 2, victim_list[k], victim_cells);
         end
         for (int q = CLASSES - 1; q < QUEUES; q += CLASSES) begin
           if (round < top_packets) send_packet((q / CLASSES) % 2, q, 4);
@@ -1100,6 +1126,9 @@ module mmu_tb;
       wait_ingress();
       idle(20);
       model.expect_admit = 0;
+      foreach (victim_list[k]) begin
+        known_tails.push_back(model.queues[victim_list[k]].packets[$]);
+      end
 
       // low classes become victims, high-class packets keep arriving
       reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
@@ -1107,12 +1136,12 @@ module mmu_tb;
       egress_mode[0] = EGRESS_NONEMPTY;
       egress_fixed[1] = 6;
       egress_mode[1] = EGRESS_FIXED;
-      for (int k = 0; k < 2200; k++) begin
+      for (int k = 0; k < TOP_PACKETS; k++) begin
         send_packet(0, top_queue(0, k), 2);
         send_packet(1, top_queue(1, k), 2);
       end
 
-      // the window opens once the buffer is down to the headroom
+      // pushout starts once the buffer is down to the headroom
       for (int k = 0; k < 100; k++) begin
         reg_read(ADDR_FREE_CELLS, free_cells);
         if (free_cells <= BANKS * (HEADROOM_RESET + 8)) break;
@@ -1121,7 +1150,34 @@ module mmu_tb;
       if (free_cells > BANKS * (HEADROOM_RESET + 8)) begin
         fail($sformatf("the workload never filled the buffer, %0d cells free", free_cells));
       end
-      idle(100);
+      headroom_cycle = now;
+
+      // The selector knows the length of each victim's tail packet from its end cell, and of no packet
+      // behind it. The window therefore opens only once every one of those tails has been pushed out, so
+      // that each victim inside it had its length walked.
+      while (tails_left(known_tails) > 0 && now - headroom_cycle < TAIL_LIMIT) @(posedge clk);
+      if (tails_left(known_tails) > 0) begin
+        fail($sformatf("%0d victim tails of known length still linked %0d cycles after the buffer filled",
+                       tails_left(known_tails), TAIL_LIMIT));
+      end
+      $display("victim packets of %0d cells, buffer at the headroom in cycle %0d, known tails pushed out by cycle %0d",
+               victim_cells, headroom_cycle, now);
+
+      // Walks that ended while those tails went out leave victims of walked length waiting, and these go out
+      // back to back at first. The window therefore opens once pushout has waited for a walk, seen as fewer
+      // cells pushed out than three quarters of the cycles in a sample, or after SETTLE_LIMIT cycles.
+      settle_start = now;
+      read_pushouts(settle_total, settle_sampled);
+      while (now - settle_start < SETTLE_LIMIT) begin
+        longint total;
+        int sampled;
+        idle(SETTLE_SAMPLE);
+        read_pushouts(total, sampled);
+        if (4 * (total - settle_total) < 3 * (sampled - settle_sampled)) break;
+        settle_total = total;
+        settle_sampled = sampled;
+      end
+      $display("pushout settled in cycle %0d", now);
 
       // measured window, pushout total read at its start and its end; entry numbering keeps every ready high
       open_window();
