@@ -1101,11 +1101,30 @@ module mmu_tb;
       sampled = read_accept_cycle;
     endtask
 
+    function int tails_left(packet_record tails[$]);
+      int left = 0;
+      foreach (tails[k]) left += !tails[k].removed;
+      return left;
+    endfunction
+
     task run_workload();
+      localparam int VICTIM_CELLS = 8;
+      localparam int VICTIM_DEPTH = 128;
+      localparam int TOP_PACKETS = 4000;
+      localparam int TAIL_LIMIT = 4000;
+      localparam int SETTLE_LIMIT = 3000;
+      localparam int SETTLE_SAMPLE = 64;
       logic [QUEUES-1:0] class7 = class_mask(CLASSES - 1, CLASSES - 1);
       logic [QUEUES-1:0] checked = '0;
       int victim_list[$];
+      packet_record known_tails[$];
+      int victim_cells = VICTIM_CELLS;
+      int victim_packets;
       int top_packets;
+      int headroom_cycle;
+      int settle_start;
+      longint settle_total;
+      int settle_sampled;
       logic [31:0] free_cells;
       int cycles;
       longint pushed_before;
@@ -1118,6 +1137,12 @@ module mmu_tb;
 
       start_bench(16000);
       model.allow_pushout = 1;
+      void'($value$plusargs("victim_cells=%d", victim_cells));
+      if (victim_cells < 1 || victim_cells > VICTIM_DEPTH) begin
+        fail($sformatf("victim packets of %0d cells", victim_cells));
+        return;
+      end
+      victim_packets = VICTIM_DEPTH / victim_cells;
 
       // victims: classes 0 to 6 of ports 0 to 7, queue 6 left empty for the idle egress link
       for (int q = 0; q < 64; q++) begin
@@ -1126,13 +1151,14 @@ module mmu_tb;
         end
       end
 
-      // fill to a little above the headroom, victims with long complete packets, while every threshold is high
-      top_packets = (CELLS - BANKS * (HEADROOM_RESET + 16) - 4 * 32 * victim_list.size()) / (QUEUES / CLASSES) / 4;
+      // fill to a little above the headroom, victims with complete packets, while every threshold is high
+      top_packets = (CELLS - BANKS * (HEADROOM_RESET + 16) - victim_packets * victim_cells * victim_list.size())
+                    / (QUEUES / CLASSES) / 4;
       reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
       model.expect_admit = 1;
-      for (int round = 0; round < 4 || round < top_packets; round++) begin
+      for (int round = 0; round < victim_packets || round < top_packets; round++) begin
         foreach (victim_list[k]) begin
-          if (round < 4) send_packet(k % 2, victim_list[k], 32);
+          if (round < victim_packets) send_packet(k % 2, victim_list[k], victim_cells);
         end
         for (int q = CLASSES - 1; q < QUEUES; q += CLASSES) begin
           if (round < top_packets) send_packet((q / CLASSES) % 2, q, 4);
@@ -1141,6 +1167,9 @@ module mmu_tb;
       wait_ingress();
       idle(20);
       model.expect_admit = 0;
+      foreach (victim_list[k]) begin
+        known_tails.push_back(model.queues[victim_list[k]].packets[$]);
+      end
 
       // low classes become victims, high-class packets keep arriving
       reg_write(ADDR_ALPHA, alpha_word(0, 9, CLASSES - 1));
@@ -1148,12 +1177,12 @@ module mmu_tb;
       egress_mode[0] = EGRESS_NONEMPTY;
       egress_fixed[1] = 6;
       egress_mode[1] = EGRESS_FIXED;
-      for (int k = 0; k < 2200; k++) begin
+      for (int k = 0; k < TOP_PACKETS; k++) begin
         send_packet(0, top_queue(0, k), 2);
         send_packet(1, top_queue(1, k), 2);
       end
 
-      // the window opens once the buffer is down to the headroom
+      // pushout starts once the buffer is down to the headroom
       for (int k = 0; k < 100; k++) begin
         reg_read(ADDR_FREE_CELLS, free_cells);
         if (free_cells <= BANKS * (HEADROOM_RESET + 8)) break;
@@ -1162,7 +1191,34 @@ module mmu_tb;
       if (free_cells > BANKS * (HEADROOM_RESET + 8)) begin
         fail($sformatf("the workload never filled the buffer, %0d cells free", free_cells));
       end
-      idle(100);
+      headroom_cycle = now;
+
+      // The selector knows the length of each victim's tail packet from its end cell, and of no packet
+      // behind it. The window therefore opens only once every one of those tails has been pushed out, so
+      // that each victim inside it had its length walked.
+      while (tails_left(known_tails) > 0 && now - headroom_cycle < TAIL_LIMIT) @(posedge clk);
+      if (tails_left(known_tails) > 0) begin
+        fail($sformatf("%0d victim tails of known length still linked %0d cycles after the buffer filled",
+                       tails_left(known_tails), TAIL_LIMIT));
+      end
+      $display("victim packets of %0d cells, buffer at the headroom in cycle %0d, known tails pushed out by cycle %0d",
+               victim_cells, headroom_cycle, now);
+
+      // Walks that ended while those tails went out leave victims of walked length waiting, and these go out
+      // back to back at first. The window therefore opens once pushout has waited for a walk, seen as fewer
+      // cells pushed out than three quarters of the cycles in a sample, or after SETTLE_LIMIT cycles.
+      settle_start = now;
+      read_pushouts(settle_total, settle_sampled);
+      while (now - settle_start < SETTLE_LIMIT) begin
+        longint total;
+        int sampled;
+        idle(SETTLE_SAMPLE);
+        read_pushouts(total, sampled);
+        if (4 * (total - settle_total) < 3 * (sampled - settle_sampled)) break;
+        settle_total = total;
+        settle_sampled = sampled;
+      end
+      $display("pushout settled in cycle %0d", now);
 
       // measured window, pushout total read at its start and its end; entry numbering keeps every ready high
       open_window();
@@ -1920,6 +1976,7 @@ module mmu_tb;
       single_macro_burst();
       allocation_hold_burst();
       last_entries_in_prefetch();
+      single_macro_stream();
     endtask
 
     // single cells through the other banks, until each enqueue pointer names bank 0
@@ -2041,7 +2098,6 @@ module mmu_tb;
     // within the selector's free count, and every one must be linked.
     task last_entries_in_prefetch();
       localparam int LEFT = 6;
-      logic [QUEUES-1:0] all = '1;
       int queue_list[$];
       int free_entries = ENTRIES - model.bank_used[0];
 
@@ -2066,6 +2122,82 @@ module mmu_tb;
       end
       idle(20);
       reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    // Bank 0 is full after the case above, and the owners of macro 7 now give up enough cells for three
+    // passes, so every free entry of bank 0 lies in macro 7. Every queue that has linked into bank 0 since
+    // the first frees has its tail there in macro 7 as well. Up to 32 of them are brought round to bank 0
+    // and take one cell each, two a cycle, so that each batch writes both new entries and both old tails
+    // in macro 7 while the allocation and write-queue holds lower and raise the ingress readies. No write
+    // may be lost, and the drain at the end checks every list.
+    task single_macro_stream();
+      localparam int MACRO = MACROS - 1;
+      localparam int STREAM = 32;
+      localparam int PASSES = 3;
+      localparam int OWNER_CELLS = 56;
+      localparam int MARGIN = 8;
+      logic [QUEUES-1:0] all = '1;
+      int owner_list[$];
+      int stream_list[$];
+      int free_entries;
+
+      // free entries of macro 7 in every bank
+      for (int q = 0; q < QUEUES; q++) begin
+        if ((q / BANKS) % MACROS == MACRO) owner_list.push_back(q);
+      end
+      for (int k = 0; k < OWNER_CELLS; k++) begin
+        foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
+      end
+      wait_egress();
+      idle(20);
+
+      // queues whose tail in bank 0 lies in macro 7, as many as the free entries of every bank allow
+      free_entries = ENTRIES;
+      for (int b = 0; b < BANKS; b++) begin
+        if (ENTRIES - model.bank_used[b] < free_entries) free_entries = ENTRIES - model.bank_used[b];
+      end
+      for (int q = 0; q < QUEUES && stream_list.size() < STREAM; q++) begin
+        int tail = last_cell_in(q, 0);
+        if (tail >= 0 && tail % MACROS == MACRO && PASSES * (stream_list.size() + 1) + MARGIN <= free_entries) begin
+          stream_list.push_back(q);
+        end
+      end
+      $display("macro stream: %0d entries free in bank 0, at least %0d in every bank, %0d queues with their tail in macro %0d",
+               ENTRIES - model.bank_used[0], free_entries, stream_list.size(), MACRO);
+      if (stream_list.size() < STREAM / 2) begin
+        fail($sformatf("only %0d queues for the macro stream", stream_list.size()));
+      end
+
+      for (int pass = 0; pass < PASSES; pass++) begin
+        int start;
+        int low = 0;
+        int falls = 0;
+        bit ready = 1;
+
+        bring_to_bank0(stream_list);
+        idle(40);
+        start = now;
+        foreach (stream_list[i]) send_packet(i % 2, stream_list[i], 1);
+        while (ingress_fifo0.size() > 0 || ingress_fifo1.size() > 0) begin
+          @(posedge clk);
+          if (ing0_req_ready !== 1'b1 || ing1_req_ready !== 1'b1) low++;
+          if (ready && ing0_req_ready !== 1'b1) falls++;
+          ready = ing0_req_ready === 1'b1;
+        end
+        wait_ingress();
+        $display("macro stream pass %0d: %0d links into bank 0 in %0d cycles, ingress ready low in %0d, fell %0d times",
+                 pass, stream_list.size(), now - start, low, falls);
+        foreach (stream_list[i]) begin
+          int tail = last_cell_in(stream_list[i], 0);
+          if (tail < 0 || tail % MACROS != MACRO) begin
+            fail($sformatf("macro stream: queue %0d linked cell %0d in bank 0 outside macro %0d", stream_list[i], tail,
+                           MACRO));
+          end
+        end
+      end
+      idle(20);
+      reg_check(ADDR_STATUS, 0, 32'h2);
+
       drain(all);
       check_free_cells();
       reg_check(ADDR_STATUS, 0, 32'h3);
