@@ -131,8 +131,8 @@ module free_list
   end
 
   // Candidates in order: recycle fifo, prefetch, watermark, then the recycle fifo again. An
-  // entry whose macro has a long write queue is passed over at first, because the new entry and
-  // later its successor's link write both go to that macro.
+  // entry whose macro has a long write queue is passed over at first, because the link that
+  // follows it in its queue writes that macro.
   localparam int CANDIDATES = 8;
   localparam int BUSY_LEVEL = 2;
   logic [CANDIDATES-1:0]                 candidate_valid;

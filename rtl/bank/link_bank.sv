@@ -230,12 +230,13 @@ module link_bank
   logic                              append_valid;
   logic [ENTRY_BITS-1:0]             append_entry;
   logic [ENTRY_BITS-1:0]             append_pointer;
-  logic [3:0]                        write_valid_now;
-  logic [3:0][ENTRY_BITS-1:0]        write_entry_now;
-  logic [3:0][2:0]                   write_fields_now;
-  logic [3:0][ENTRY_BITS-1:0]        write_pointer_now;
-  logic [3:0][2:0]                   write_link_flags_now;
-  logic [3:0][2:0]                   write_own_flags_now;
+  logic [1:0]                        write_valid_now;
+  logic [1:0][ENTRY_BITS-1:0]        write_entry_now;
+  logic [1:0]                        write_own_now;
+  logic [1:0][ENTRY_BITS-1:0]        write_pointer_now;
+  logic [1:0][2:0]                   write_link_flags_now;
+  logic [1:0][ENTRY_BITS-1:0]        write_prev_now;
+  logic [1:0]                        write_start_now;
   logic [3:0]                        refill_issue_valid;
   logic [3:0][QUEUE_BITS-1:0]        refill_issue_queue;
   logic [3:0][ENTRY_BITS-1:0]        refill_issue_source;
@@ -247,13 +248,14 @@ module link_bank
   logic [4:0]                        free_valid;
   logic [4:0][ENTRY_BITS-1:0]        free_entry;
 
-  logic [4:0]                        write_valid;
-  logic [4:0][ENTRY_BITS-1:0]        write_entry;
-  logic [4:0][2:0]                   write_fields;
-  logic [4:0][ENTRY_BITS-1:0]        write_pointer;
-  logic [4:0][2:0]                   write_link_flags;
-  logic [4:0][2:0]                   write_own_flags;
-  logic [4:0][2:0]                   write_parity;
+  logic [2:0]                        write_valid;
+  logic [2:0][ENTRY_BITS-1:0]        write_entry;
+  logic [2:0]                        write_own;
+  logic [2:0][ENTRY_BITS-1:0]        write_pointer;
+  logic [2:0][2:0]                   write_link_flags;
+  logic [2:0][ENTRY_BITS-1:0]        write_prev;
+  logic [2:0]                        write_start;
+  logic [2:0][1:0]                   write_parity;
 
   logic                              walk_start_valid;
   logic [ENTRY_BITS:0]               walk_start_count;
@@ -349,10 +351,11 @@ module link_bank
     .free_entry          (free_entry_now),
     .write_valid         (write_valid_now),
     .write_entry         (write_entry_now),
-    .write_fields        (write_fields_now),
+    .write_own           (write_own_now),
     .write_pointer       (write_pointer_now),
     .write_link_flags    (write_link_flags_now),
-    .write_own_flags     (write_own_flags_now),
+    .write_prev          (write_prev_now),
+    .write_start         (write_start_now),
     .walk_start_valid    (walk_start_valid),
     .walk_start_count    (walk_start_count),
     .walk_start_flags    (walk_start_flags),
@@ -375,10 +378,10 @@ module link_bank
       free_valid <= '0;
       write_valid <= '0;
     end else begin
-      write_valid[4] <= append_valid;
+      write_valid[2] <= append_valid;
       refill_issue_valid <= refill_issue_valid_now;
       free_valid <= free_valid_now;
-      write_valid[3:0] <= write_valid_now;
+      write_valid[1:0] <= write_valid_now;
     end
   end
 
@@ -387,24 +390,25 @@ module link_bank
     refill_issue_source <= refill_issue_source_now;
     refill_issue_epoch <= refill_issue_epoch_now;
     free_entry <= free_entry_now;
-    write_entry[3:0] <= write_entry_now;
-    write_entry[4] <= append_entry;
-    write_pointer[4] <= append_pointer;
-    write_fields[3:0] <= write_fields_now;
-    write_pointer[3:0] <= write_pointer_now;
-    write_link_flags[3:0] <= write_link_flags_now;
-    write_own_flags[3:0] <= write_own_flags_now;
-    for (int i = 0; i < 4; i++) begin
-      write_parity[i] <= {^write_own_flags_now[i], ^write_pointer_now[i],
-                          ^{write_link_flags_now[i], write_pointer_now[i]}};
+    write_entry[1:0] <= write_entry_now;
+    write_entry[2] <= append_entry;
+    write_pointer[2] <= append_pointer;
+    write_own[1:0] <= write_own_now;
+    write_pointer[1:0] <= write_pointer_now;
+    write_link_flags[1:0] <= write_link_flags_now;
+    write_prev[1:0] <= write_prev_now;
+    write_start[1:0] <= write_start_now;
+    for (int i = 0; i < 2; i++) begin
+      write_parity[i] <= {^write_prev_now[i], ^{write_link_flags_now[i], write_pointer_now[i]}};
     end
-    write_parity[4] <= {1'b0, ^append_pointer, ^append_pointer};
+    write_parity[2] <= {1'b0, ^append_pointer};
   end
 
-  // the chain append is the fifth write; field parity is taken before the register
-  assign write_fields[4] = 3'b001;
-  assign write_link_flags[4] = 3'b000;
-  assign write_own_flags[4] = 3'b000;
+  // the chain append is the third write; field parity is taken before the register
+  assign write_own[2] = 1'b0;
+  assign write_link_flags[2] = 3'b000;
+  assign write_prev[2] = '0;
+  assign write_start[2] = 1'b0;
 
   free_list u_free (
     .clk               (clk),
@@ -450,10 +454,11 @@ module link_bank
     .pop_grant           (pop_grant),
     .write_valid         (write_valid),
     .write_entry         (write_entry),
-    .write_fields        (write_fields),
+    .write_own           (write_own),
     .write_pointer       (write_pointer),
     .write_link_flags    (write_link_flags),
-    .write_own_flags     (write_own_flags),
+    .write_prev          (write_prev),
+    .write_start         (write_start),
     .write_parity        (write_parity),
     .tail_next_queue     (tail_next_queue),
     .refill_next_valid   (refill_next_valid),
@@ -686,14 +691,12 @@ module link_bank
   // read queue counts at e+3, so a count that passes its level in cycle c still takes 10
   // enqueue batches or 9 dequeue batches. Each queue drains one entry a cycle.
   //
-  // Write queue, 16 deep, ingress level 4. With at most two writes into one macro a batch,
-  // it holds at most 5 in the cycle it passes the level (3 + 2 + 1 append - 1 drained),
-  // gains 10 x (2 - 1) after it and one more append that was decided before the count rose,
-  // 16 in all. A batch can put four writes into one macro: both old tails and both new
-  // entries, or two marks whose tails and prevs share it. Allocation steers new entries
-  // away from a busy macro while it has an entry elsewhere, so this needs an allocation
-  // without choice or a run of marks, but nothing rules it out. The overflow is counted
-  // and the write is lost.
+  // Write queue, 16 deep, ingress level 4. A link writes only its old tail and a mark only
+  // its prev, so a batch writes at most two entries, whatever allocation had to choose from.
+  // The chain append adds a third, and only into a queue that was empty two cycles before.
+  // Unlinks, dequeues and walks write nothing. A queue holds at most 5 in the cycle it passes
+  // the level (3 + 2 + 1 append - 1 drained), and gains 10 x (2 - 1) from the batches still
+  // to come and one append decided while it was empty, 16 in all.
   //
   // Refill queue of a half, 24 deep, backlog level 6. Two dequeue reads a batch, served one
   // a cycle, give 6 in the crossing cycle and 9 x (2 - 1) after it. A refill that lands on a

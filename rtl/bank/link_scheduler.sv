@@ -20,14 +20,15 @@ module link_scheduler
   input  logic [MACROS-1:0][ENTRY_BITS-1:0]    pop_entry,
   output logic [MACROS-1:0]                    pop_grant,
 
-  // field writes: four from the enqueue slots, then the chain append
-  input  logic [4:0]                           write_valid,
-  input  logic [4:0][ENTRY_BITS-1:0]           write_entry,
-  input  logic [4:0][2:0]                      write_fields,
-  input  logic [4:0][ENTRY_BITS-1:0]           write_pointer,
-  input  logic [4:0][2:0]                      write_link_flags,
-  input  logic [4:0][2:0]                      write_own_flags,
-  input  logic [4:0][2:0]                      write_parity,
+  // field writes: one from each enqueue slot, then the chain append
+  input  logic [2:0]                           write_valid,
+  input  logic [2:0][ENTRY_BITS-1:0]           write_entry,
+  input  logic [2:0]                           write_own,
+  input  logic [2:0][ENTRY_BITS-1:0]           write_pointer,
+  input  logic [2:0][2:0]                      write_link_flags,
+  input  logic [2:0][ENTRY_BITS-1:0]           write_prev,
+  input  logic [2:0]                           write_start,
+  input  logic [2:0][1:0]                      write_parity,
 
   // landings, with their queues two cycles ahead
   output logic [QUEUE_BITS-1:0]                tail_next_queue,
@@ -61,7 +62,7 @@ module link_scheduler
 
   localparam int WRITE_DEPTH = 16;
   localparam int READ_DEPTH = 24;
-  localparam int WRITES = 5;
+  localparam int WRITES = 3;
   localparam int ISSUES = 4;
   localparam int WORD_BITS = 7;
 
@@ -70,13 +71,25 @@ module link_scheduler
   localparam logic [1:0] KIND_WALK = 2'd2;
   localparam logic [1:0] KIND_POP = 2'd3;
 
-  // field images within one 32-bit half: next 14:0, prev 26:15, flags 30:27
+  // Field images within one 32-bit half: next 14:0, prev 26:15, flags 30:27. Every write
+  // carries the next field, and the own fields when own is set. Own flags hold only start,
+  // so that field is rebuilt from it at the port.
   typedef struct packed {
     logic [WORD_BITS-1:0] word;
     logic                 half;
-    logic [2:0]           fields;
-    logic [15:0]          data;
+    logic                 own;
+    logic                 start;
+    logic [11:0]          prev;
+    logic [14:0]          next;
   } write_t;
+
+  function automatic logic [2:0] write_fields(input write_t slot);
+    return {slot.own, slot.own, 1'b1};
+  endfunction
+
+  function automatic logic [30:0] write_image(input write_t slot);
+    return {slot.start, 2'b00, slot.start, slot.prev, slot.next};
+  endfunction
 
   typedef struct packed {
     logic [QUEUE_BITS-1:0]   queue;
@@ -91,22 +104,18 @@ module link_scheduler
 
   always_comb begin
     logic armed;
-    logic [14:0] next_field;
-    logic [11:0] prev_field;
-    logic [3:0]  flags_field;
     armed = inject_armed;
     for (int i = 0; i < WRITES; i++) begin
-      inject_here[i] = armed && i < 4 && write_valid[i] && write_fields[i][0];
+      inject_here[i] = armed && i < 2 && write_valid[i];
       if (inject_here[i]) begin
         armed = 1'b0;
       end
-      next_field = {write_parity[i][0] ^ inject_here[i], write_link_flags[i], write_pointer[i]};
-      prev_field = {write_parity[i][1], write_pointer[i]};
-      flags_field = {write_parity[i][2], write_own_flags[i]};
       incoming[i].word = write_entry[i][ENTRY_BITS-1:4];
       incoming[i].half = write_entry[i][3];
-      incoming[i].fields = write_fields[i];
-      incoming[i].data = write_fields[i][0] ? {1'b0, next_field} : {flags_field, prev_field};
+      incoming[i].own = write_own[i];
+      incoming[i].start = write_start[i];
+      incoming[i].prev = {write_parity[i][1], write_prev[i]};
+      incoming[i].next = {write_parity[i][0] ^ inject_here[i], write_link_flags[i], write_pointer[i]};
     end
   end
 
@@ -299,7 +308,7 @@ module link_scheduler
     logic                     port_write;
     logic [WORD_BITS-1:0]     port_write_word;
     logic [5:0]               port_write_mask;
-    logic [15:0]              port_write_data;
+    logic [30:0]              port_write_data;
 
     assign write_pop = write_fill != '0;
     assign write_kept = write_fill - 5'(write_pop);
@@ -342,8 +351,9 @@ module link_scheduler
       end
       if (write_pop) begin
         port_write_word <= write_slot[0].word;
-        port_write_mask <= write_slot[0].half ? {write_slot[0].fields, 3'b000} : {3'b000, write_slot[0].fields};
-        port_write_data <= write_slot[0].data;
+        port_write_mask <= write_slot[0].half ? {write_fields(write_slot[0]), 3'b000}
+                                              : {3'b000, write_fields(write_slot[0])};
+        port_write_data <= write_image(write_slot[0]);
       end
     end
 
@@ -414,8 +424,8 @@ module link_scheduler
       later = '0;
       for (int e = WRITE_DEPTH - 1; e >= 0; e--) begin
         for (int f = 0; f < 3; f++) begin
-          newest[f][e] = same[e] && write_slot[e].fields[f] && !later[f];
-          later[f] = later[f] || (same[e] && write_slot[e].fields[f]);
+          newest[f][e] = same[e] && (f == 0 || write_slot[e].own) && !later[f];
+          later[f] = later[f] || (same[e] && (f == 0 || write_slot[e].own));
         end
       end
       for (int f = 0; f < 3; f++) begin
@@ -426,12 +436,12 @@ module link_scheduler
       forward_prev_valid = newest[1] != '0;
       forward_flags_valid = newest[2] != '0;
       forward_next = newest[0][WRITE_DEPTH] ? port_write_data[14:0] : '0;
-      forward_prev = newest[1][WRITE_DEPTH] ? port_write_data[11:0] : '0;
-      forward_flags = newest[2][WRITE_DEPTH] ? port_write_data[15:12] : '0;
+      forward_prev = newest[1][WRITE_DEPTH] ? port_write_data[26:15] : '0;
+      forward_flags = newest[2][WRITE_DEPTH] ? port_write_data[30:27] : '0;
       for (int e = 0; e < WRITE_DEPTH; e++) begin
-        forward_next = forward_next | (newest[0][e] ? write_slot[e].data[14:0] : '0);
-        forward_prev = forward_prev | (newest[1][e] ? write_slot[e].data[11:0] : '0);
-        forward_flags = forward_flags | (newest[2][e] ? write_slot[e].data[15:12] : '0);
+        forward_next = forward_next | (newest[0][e] ? write_slot[e].next : '0);
+        forward_prev = forward_prev | (newest[1][e] ? write_slot[e].prev : '0);
+        forward_flags = forward_flags | (newest[2][e] ? {write_slot[e].start, 2'b00, write_slot[e].start} : '0);
       end
     end
 
@@ -478,7 +488,7 @@ module link_scheduler
       .read_data     (macro_data),
       .write_enable  (port_write),
       .write_address (port_write_word),
-      .write_data    ({2{1'b0, port_write_data[15:12], port_write_data[11:0], port_write_data[14:0]}}),
+      .write_data    ({2{1'b0, port_write_data}}),
       .write_mask    (port_mask)
     );
 

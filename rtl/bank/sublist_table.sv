@@ -67,13 +67,14 @@ module sublist_table
   output logic [4:0]                           free_valid,
   output logic [4:0][ENTRY_BITS-1:0]           free_entry,
 
-  // field writes: two per enqueue slot
-  output logic [3:0]                           write_valid,
-  output logic [3:0][ENTRY_BITS-1:0]           write_entry,
-  output logic [3:0][2:0]                      write_fields,
-  output logic [3:0][ENTRY_BITS-1:0]           write_pointer,
-  output logic [3:0][2:0]                      write_link_flags,
-  output logic [3:0][2:0]                      write_own_flags,
+  // field writes, one per enqueue slot: the next field, with the own fields when they are due
+  output logic [1:0]                           write_valid,
+  output logic [1:0][ENTRY_BITS-1:0]           write_entry,
+  output logic [1:0]                           write_own,
+  output logic [1:0][ENTRY_BITS-1:0]           write_pointer,
+  output logic [1:0][2:0]                      write_link_flags,
+  output logic [1:0][ENTRY_BITS-1:0]           write_prev,
+  output logic [1:0]                           write_start,
 
   // walk start and tail updates seen by the walk
   output logic                                 walk_start_valid,
@@ -133,9 +134,6 @@ module sublist_table
   localparam logic [1:0] SOURCE_HELD = 2'd3;
 
   localparam logic [2:0] MARK_FLAGS = 3'b110;
-  localparam logic [2:0] FIELD_NEXT = 3'b001;
-  localparam logic [2:0] FIELD_OWN = 3'b110;
-  localparam logic [2:0] FIELD_FLAGS = 3'b100;
 
   typedef struct packed {
     logic [ENTRY_BITS-1:0] pointer;
@@ -153,9 +151,12 @@ module sublist_table
     logic       patch;
   } control_t;
 
-  // only the start flag of the tail is kept, because a mark always sets end and truncated
+  // Only the start flag of the tail is kept, because a mark always sets end and truncated.
+  // The own fields of a linked tail (prev and start) stay in the row until the next link
+  // writes them together with its next field, so that a link writes one entry.
   typedef struct packed {
     logic pending;
+    logic unwritten;
     logic start;
   } tail_state_t;
 
@@ -434,10 +435,11 @@ module sublist_table
     free_entry = '0;
     write_valid = '0;
     write_entry = '0;
-    write_fields = '0;
+    write_own = '0;
     write_pointer = '0;
     write_link_flags = '0;
-    write_own_flags = '0;
+    write_prev = '0;
+    write_start = '0;
     walk_start_valid = 1'b0;
     walk_start_count = '0;
     walk_start_flags = '0;
@@ -580,6 +582,7 @@ module sublist_table
           after[k].control = control;
           after[k].tail = state.prev;
           after[k].tstate.pending = count_many;
+          after[k].tstate.unwritten = 1'b0;
           after[k].tstate.start = 1'b0;
           written[k][G_CONTROL] = 1'b1;
           written[k][G_TAIL] = 1'b1;
@@ -650,17 +653,14 @@ module sublist_table
           loaded.error = 1'b0;
           enq_rsp_entry[index] = link_entry[index];
 
-          // own fields of the new entry, then the old tail's next field
-          write_valid[2 * index] = 1'b1;
-          write_entry[2 * index] = link_entry[index];
-          write_fields[2 * index] = FIELD_OWN;
-          write_pointer[2 * index] = count_zero ? '0 : state.tail;
-          write_own_flags[2 * index] = loaded.flags;
-          write_valid[2 * index + 1] = !count_zero;
-          write_entry[2 * index + 1] = state.tail;
-          write_fields[2 * index + 1] = FIELD_NEXT;
-          write_pointer[2 * index + 1] = link_entry[index];
-          write_link_flags[2 * index + 1] = loaded.flags;
+          // the old tail's next field, and its own fields if still in the row
+          write_valid[index] = !count_zero;
+          write_entry[index] = state.tail;
+          write_own[index] = state.tstate.unwritten;
+          write_pointer[index] = link_entry[index];
+          write_link_flags[index] = loaded.flags;
+          write_prev[index] = state.prev;
+          write_start[index] = state.tstate.start;
 
           if (spare_zero && state.control.ready < 2'd2) begin
             enq_rsp_ready[index] = state.control.debt == 2'd0;
@@ -679,25 +679,23 @@ module sublist_table
             after[k].delta = state.delta + 3'sd1;
             written[k][G_COUNT] = 1'b1;
           end
-          after[k].prev = state.tail;
+          after[k].prev = count_zero ? '0 : state.tail;
           after[k].tail = link_entry[index];
           after[k].tstate.pending = 1'b0;
+          after[k].tstate.unwritten = 1'b1;
           after[k].tstate.start = enq_start[index];
           written[k][G_PREV] = 1'b1;
           written[k][G_TAIL] = 1'b1;
           written[k][G_TSTATE] = 1'b1;
         end
         if (op_valid[k] && enq_op[index] == ENQ_OP_MARK && !count_zero) begin
+          // Only the link flags in the prev's next field change. The tail's own end and
+          // truncated flags are never read back, since tail and walk reads take only start.
           mark_flags = {MARK_FLAGS[2:1], state.tstate.start};
-          write_valid[2 * index] = 1'b1;
-          write_entry[2 * index] = state.tail;
-          write_fields[2 * index] = FIELD_FLAGS;
-          write_own_flags[2 * index] = mark_flags;
-          write_valid[2 * index + 1] = count_many;
-          write_entry[2 * index + 1] = state.prev;
-          write_fields[2 * index + 1] = FIELD_NEXT;
-          write_pointer[2 * index + 1] = state.tail;
-          write_link_flags[2 * index + 1] = mark_flags;
+          write_valid[index] = count_many;
+          write_entry[index] = state.prev;
+          write_pointer[index] = state.tail;
+          write_link_flags[index] = mark_flags;
           if (spare_zero) begin
             if (state.control.ready == 2'd1) begin
               after[k].slot0.flags = state.slot0.flags | MARK_FLAGS;
