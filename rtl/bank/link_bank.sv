@@ -700,9 +700,9 @@ module link_bank
   //
   // Refill queue of a half, 24 deep, backlog level 6. Two dequeue reads a batch, served one
   // a cycle, give 6 in the crossing cycle and 9 x (2 - 1) after it. A refill that lands on a
-  // sub-list with both slots empty reads on for the next slot, which the eight refills in
-  // flight (four a half) can add, 23 in all. The head waits while a tail read has its macro
-  // or the landing buffer is full, and those cycles are not covered.
+  // sub-list with both slots empty reads on for the next slot. Any refill queued or in flight
+  // at the crossing can do so, not only the eight in flight, and the head waits while a tail
+  // read has its macro or the landing buffer is full. Neither is covered by this level.
   //
   // Recycle fifo, 64 deep, egress level 36. Ten batches of two dequeues and one unlink, the
   // eight held sources of refills in flight and a free-list spill in flight add up to 39 to
