@@ -253,8 +253,11 @@ and, for C1 and C2, replayed on a small model of one sub-list.
        trip, so pushout falls below one cell a cycle.
      - medium
      - A walk request uses a bank's slot only in a cycle without an unlink
-       to it; claims are made ahead; the rate target holds for victim
-       packets at least as long as a claim's round trip.
+       to it, and claims are made ahead. The rate target holds only while
+       the victims' lengths are known from their end cells. With lengths
+       from walks, which run one at a time, pushout frees one packet a walk
+       (0.266 cells a cycle with 8-cell packets, run W1). Not met, and
+       listed as open.
      - ``test=workload`` (``pushout_rate``)
    * - C11
      - QUEUES = 64 was chosen from a bank whose scheduler was still to be

@@ -207,6 +207,9 @@ Constant                       bank_pipeline    bank_hold
 ``bank_pipeline`` checks the sub-list table at its earlier size, with
 allocation through the ready registers and the recycle FIFO. Four entries
 never reach six ready, so its chains stay empty and its hold never rises.
+The model writes a linked entry's own fields in its link cycle. The RTL keeps
+them in the sub-list row until the next link of the sub-list, and the model
+does not check that.
 
 ``bank_hold`` checks the free list and the hold. Other queues can take every
 entry that the sub-list does not hold, and give them back in any order. Cells

@@ -33,8 +33,9 @@ counter macros          3         at the top, one per event source
 Entry e of a bank lies in macro e[2:0], word e[10:4], half e[3]. Consecutive
 entries therefore rotate over the eight macros.
 
-A link entry is 32 bits, two to a macro word. Each field is written alone
-through the write mask, so each carries its own even parity bit.
+A link entry is 32 bits, two to a macro word. Fields are written through the
+write mask, alone or the next field together with the own fields, so each
+carries its own even parity bit.
 
 =========  =====  =========================================================
 Field      Bits   Content
@@ -42,7 +43,8 @@ Field      Bits   Content
 next       14:0   next entry of the sub-list (11), flags of that entry (3),
                   parity (1)
 prev       26:15  previous entry of the sub-list (11), parity (1)
-flags      30:27  own flags: start, end, truncated (3), parity (1)
+flags      30:27  own flags: start, then end and truncated written as 0
+                  (3), parity (1)
 (unused)   31     written as 0
 =========  =====  =========================================================
 
@@ -100,7 +102,8 @@ Each bank keeps, for every sub-list, in flip-flops:
 * the entry count (0 to 2,048),
 * up to two ready pointers: the head and the entry after it, each with its
   flags and a parity-error bit,
-* the tail, the entry before the tail, and the tail's own flags,
+* the tail, the entry before the tail, and the tail's own flags, with its
+  own fields (prev and start) until the next link writes them,
 * whether a refill read is in flight, whether that refill must be marked as
   a truncated end on arrival (patch), and whether it was cancelled by an
   unlink of the entry it will deliver (cancel).
@@ -232,8 +235,7 @@ acceptance the sequencer sends one unlink a cycle, from the tail back to the
 start cell, each to bank (enqueue pointer - 1), and claims the next victim
 while it unlinks. A claim's answer reaches the selector five cycles after
 the claim is decided, so unlinks continue at one a cycle across packets of
-five cells or more. Each
-unlinked cell is counted as pushed out. A claimed packet is unlinked whole,
+five cells or more while the victims' lengths are known. Each unlinked cell is counted as pushed out. A claimed packet is unlinked whole,
 whatever CONTROL and HEADROOM become meanwhile. A truncated packet is complete
 from its mark, with the length of its linked cells.
 
@@ -251,8 +253,15 @@ walk therefore ends a few steps past the nearest start cell, also when every
 start cell of the queue lies in the same banks. A new start cell on the queue
 ends the walk early, a link on the sub-list ends that bank's walk, and a walk
 that finds no start cell leaves the length unknown, so a tail packet longer
-than 64 cells is never a victim again. One walk runs
-at a time, and the next starts only after all four banks have answered.
+than 64 cells is never a victim again. One walk runs at a time, and the next
+starts only after all four banks have answered.
+
+A queue whose tail packet was pushed out is a victim again only when its walk
+ends. Once every victim's length must come from a walk, pushout therefore
+frees one packet a walk, which is well below one cell a cycle for short
+packets. The sustained workload measured 0.266 cells a cycle with 8-cell
+victim packets and 0.538 with 32-cell ones (runs W1 and W2), against the
+target of 1.0 (Throughput).
 
 Bank
 ----
@@ -267,6 +276,13 @@ Macro reads, by priority: the read of the new tail's prev after an unlink
 (the next unlink of that sub-list is four cycles later), refill reads,
 walk reads, and free-list pops. Writes wait in a per-macro queue and are
 forwarded to later reads of the same field.
+
+A link writes one entry, its old tail: the next field, together with the
+tail's own fields (prev and start) while those are still in the sub-list row.
+The new entry's own fields stay in the row until the next link of the
+sub-list. A mark writes only the link flags in the next field of the entry
+before the marked one. Unlinks, dequeues and walks write nothing, so a batch
+writes at most two entries, whatever allocation had to choose from.
 
 A read can be overtaken by the list it reads. The read after an unlink
 carries the tail it was issued for, and its result is used only while that
@@ -288,17 +304,26 @@ run in parallel.
 
 The bank raises ``hold_ingress`` when fewer than 24 entries are ready to hand
 out while a chain still holds entries, or when a write queue passes its
-ingress level. Ready entries are those in the recycle FIFO and the
-prefetches, and up to 24 of the watermark. While the allocation hold is up,
-one chain at a time whose prefetch is full goes on popping into the recycle
-FIFO. The ready count then rises until it reaches 24 or the chains are empty,
-so the hold falls without any allocation, and a chain with a full prefetch
-cannot hold ingress for ever. Entries are appended to the chains only while
-at least 26 are ready, so an append never raises the hold again just after a
-spill has lowered it. It raises ``hold_egress`` when a read queue passes its backlog limit or a
-write queue passes its egress level. The top lowers the matching ready
-outputs. Reads and writes always drain, so neither hold can deadlock. The
-levels leave room for every operation accepted before the ready falls.
+ingress level. Ready entries are those in the recycle FIFO and the prefetches,
+and up to 24 of the watermark. While the allocation hold is up, one chain at a
+time whose prefetch is full goes on popping into the recycle FIFO. The ready
+count then rises until it reaches 24 or the chains are empty, so the hold
+falls without any allocation, and a chain with a full prefetch cannot hold
+ingress for ever. Entries are appended to the chains only while at least 26
+are ready, so an append never raises the hold again just after a spill has
+lowered it. It raises ``hold_egress`` when a read queue passes its backlog
+limit or a write queue passes its egress level. The top lowers the matching
+ready outputs. Reads and writes always drain, so neither hold can deadlock.
+The levels leave room for every operation accepted before the ready falls.
+
+A hold register set at edge c + 1 lowers the top's ready in port cycle c + 3,
+so a queue count that passes its level in cycle c still takes 10 enqueue
+batches or 9 dequeue batches. Each queue drains one entry a cycle. A write
+queue is 16 deep with an ingress level of 4 and an egress level of 6. The
+chain append adds a third write to a macro in a cycle, and only to a queue
+that was empty two cycles before. A write queue therefore holds at most
+3 + 2 + 1 - 1 = 5 entries in the cycle it passes the ingress level, and at
+most 5 + 10 x (2 - 1) + 1 = 16 in all.
 
 Parity is checked on every field read, and every error is counted in the
 register file. A refill with a parity error marks its pointer, and the
@@ -390,13 +415,15 @@ enable on ``scan_en``.
 Throughput
 ----------
 
-Each link accepts one request a cycle. The sustained workload of the
-testbench measures, over a window in which the buffer is full and pushout
-runs: ingress requests accepted per cycle on both links (target 2.0), egress
-requests accepted per cycle on both links (target 2.0), and cells pushed out
-per cycle (target 1.0). Cells are conserved, so while pushout frees one cell a
-cycle and both ingress links are admitted, only about one egress request a
-cycle can return a cell. The run also reports the dequeued cells per cycle.
+Each link accepts one request a cycle. The sustained workload of the testbench
+measures, over a window in which the buffer is full and pushout runs: ingress
+requests accepted per cycle on both links (target 2.0), egress requests
+accepted per cycle on both links (target 2.0), and cells pushed out per cycle
+(target 1.0). Its victims hold 8-cell packets, and the window opens once every
+victim's length comes from a length walk. Cells are conserved, so while
+pushout frees one cell a cycle and both ingress links are admitted, only about
+one egress request a cycle can return a cell. The run also reports the
+dequeued cells per cycle.
 
 RTL freeze
 ----------
