@@ -667,18 +667,37 @@ module link_bank
     enq1_rsp_queue <= up_enq_queue[1];
   end
 
+  // Refill reads issued and not landed, stale ones included. Issues are taken from their
+  // register and landings a cycle late to match, to keep the count off the update path. The
+  // hold compares the next count, so that it is no later than a count of the table's issues.
+  logic [1:0] refill_landed;
+  logic [5:0] refill_flight;
+  logic [5:0] refill_flight_next;
+
+  assign refill_flight_next = refill_flight + 6'(refill_issue_valid[0]) + 6'(refill_issue_valid[1])
+                              + 6'(refill_issue_valid[2]) + 6'(refill_issue_valid[3])
+                              - 6'(refill_landed[0]) - 6'(refill_landed[1]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refill_landed <= '0;
+      refill_flight <= '0;
+    end else begin
+      refill_landed <= refill_land_valid;
+      refill_flight <= refill_flight_next;
+    end
+  end
+
   // credits, holds and errors
   logic read_backlog;
   logic write_ingress_level;
   logic write_egress_level;
 
+  assign read_backlog = refill_flight_next >= 6'd7;
+
   always_comb begin
-    read_backlog = 1'b0;
     write_ingress_level = 1'b0;
     write_egress_level = 1'b0;
-    for (int t = 0; t < 2; t++) begin
-      read_backlog = read_backlog || read_queue_count[t] >= 5'd6;
-    end
     for (int m = 0; m < MACROS; m++) begin
       write_ingress_level = write_ingress_level || write_queue_count[m] >= 5'd4;
       write_egress_level = write_egress_level || write_queue_count[m] >= 5'd6;
@@ -698,16 +717,20 @@ module link_bank
   // the level (3 + 2 + 1 append - 1 drained), and gains 10 x (2 - 1) from the batches still
   // to come and one append decided while it was empty, 16 in all.
   //
-  // Refill queue of a half, 24 deep, backlog level 6. Two dequeue reads a batch, served one
-  // a cycle, give 6 in the crossing cycle and 9 x (2 - 1) after it. A refill that lands on a
-  // sub-list with both slots empty reads on for the next slot. Any refill queued or in flight
-  // at the crossing can do so, not only the eight in flight, and the head waits while a tail
-  // read has its macro or the landing buffer is full. Neither is covered by this level.
+  // Refill reads in flight, egress level 7. A refill read is counted from its issue to its
+  // landing, stale ones included, so the count bounds the fill of either refill queue of 24.
+  // Only a dequeue adds to it: a landing that reads on for the next slot replaces itself, and
+  // unlinks, walks and pops issue no refill. Stalls of a queue head (a tail read on its macro,
+  // a full landing buffer) therefore cannot raise it. The next count is a stage ahead of the
+  // read queue counts, so 8 dequeue batches follow the cycle it passes the level, and it
+  // stays within 6 + 2 + 8 x 2 = 24.
   //
-  // Recycle fifo, 64 deep, egress level 36. Ten batches of two dequeues and one unlink, the
-  // eight held sources of refills in flight and a free-list spill in flight add up to 39 to
-  // 35, so allocation and appends must take out at least 10 entries in those cycles. Unlinks
-  // are never held.
+  // Recycle fifo, 64 deep, egress level 36. This level is not derived. Up to 6 entries come
+  // in the crossing cycle, 2 with each of the 9 dequeue batches, one with each unlink and one
+  // with the landing of each counted refill that holds its source, more than the 28 above the
+  // level. Allocation takes entries only for links, and appends of one macro's entries wait
+  // for its write queue to be idle, so they run at one every two cycles. Unlinks are never
+  // held, and those of one macro's entries at one a cycle with no links fill the fifo.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit0_valid <= 1'b0;
@@ -733,5 +756,25 @@ module link_bank
 
   // chains are stitched after synthesis
   assign scan_out = '0;
+
+`ifndef SYNTHESIS
+  logic       reset_seen = 1'b0;
+  logic [3:0] reset_low_cycles = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n !== 1'b0) begin
+      reset_low_cycles <= 4'd0;
+    end else if (reset_low_cycles != 4'd7) begin
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // every queued refill read is counted in flight
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    int'(read_queue_count[0]) + int'(read_queue_count[1]) <= int'(refill_flight))
+    else $error("refill read queued but not counted in flight");
+`endif
 
 endmodule
