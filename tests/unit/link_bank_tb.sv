@@ -344,7 +344,7 @@ module link_bank_tb;
     cover_walk_wait += int'(u_dut.u_walker.state == u_dut.u_walker.WAIT_TAIL);
     cover_forward += int'(u_dut.u_scheduler.g_macro[0].macro_valid && u_dut.u_scheduler.g_macro[0].macro_forward_valid != '0);
     cover_forward += int'(u_dut.u_scheduler.g_macro[5].macro_valid && u_dut.u_scheduler.g_macro[5].macro_forward_valid != '0);
-    cover_append += int'(u_dut.write_valid[4]);
+    cover_append += int'(u_dut.write_valid[2]);
     cover_pop += $countones(u_dut.pop_grant);
     cover_held_back += $countones(u_dut.offer_valid & u_dut.offer_blocked);
     for (int m = 0; m < MACROS; m++) begin
