@@ -311,19 +311,38 @@ count then rises until it reaches 24 or the chains are empty, so the hold
 falls without any allocation, and a chain with a full prefetch cannot hold
 ingress for ever. Entries are appended to the chains only while at least 26
 are ready, so an append never raises the hold again just after a spill has
-lowered it. It raises ``hold_egress`` when a read queue passes its backlog
-limit or a write queue passes its egress level. The top lowers the matching
-ready outputs. Reads and writes always drain, so neither hold can deadlock.
-The levels leave room for every operation accepted before the ready falls.
+lowered it. It raises ``hold_egress`` when 7 or more refill reads are in
+flight, when a write queue passes its egress level, or when the recycle FIFO
+holds 36 of its 64 entries. The top lowers the matching ready outputs. Reads
+and writes always drain, so neither hold can deadlock. The write queue and
+refill read levels leave room for every operation accepted before the ready
+falls.
 
 A hold register set at edge c + 1 lowers the top's ready in port cycle c + 3,
 so a queue count that passes its level in cycle c still takes 10 enqueue
 batches or 9 dequeue batches. Each queue drains one entry a cycle. A write
 queue is 16 deep with an ingress level of 4 and an egress level of 6. The
 chain append adds a third write to a macro in a cycle, and only to a queue
-that was empty two cycles before. A write queue therefore holds at most
+that was empty when the append was decided. A write queue therefore holds at most
 3 + 2 + 1 - 1 = 5 entries in the cycle it passes the ingress level, and at
 most 5 + 10 x (2 - 1) + 1 = 16 in all.
+
+Refill reads are counted from their issue to their landing, stale reads
+(whose refill an unlink dropped) included, and every queued refill read is
+counted, so the count bounds each half's 24-deep refill read queue. Only
+dequeues raise it. A landing that reads on for the next slot replaces
+itself, and unlinks, walks and free-list pops issue no refill, so stalls of a
+queue head (a tail read on its macro, a full landing buffer) cannot raise
+it. The hold compares the next count, so 8 dequeue batches follow the cycle
+in which it reaches 7, and it stays within 6 + 2 + 8 x 2 = 24.
+
+The recycle FIFO's level is not derived. After it is passed, frees can still
+come from 9 dequeue batches, from unlinks, which are never held, and from
+refill landings that hold their source. Allocation takes entries only for
+links, and appends of one macro's entries run at one every two cycles. A
+bank driven alone with unlinks of one macro's entries at one a cycle and no
+links overflows the FIFO, and whether the top can send such a run was not
+shown.
 
 Parity is checked on every field read, and every error is counted in the
 register file. A refill with a parity error marks its pointer, and the
