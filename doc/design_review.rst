@@ -351,3 +351,53 @@ the free list RTL. That model is not part of the project.
        of which allocation and appends must take out 10.
      - recycle FIFO overflow assertion and the STATUS overflow bit in every
        run
+
+Review of the bank's link writes and the reset timing
+-----------------------------------------------------
+
+After release 1.0 the bank's links were changed to write one entry each, and
+the top's logic was given the partitions' reset cycles. Both changes were
+read by a reviewer with no part in them, given the specification, the
+integration notes and the RTL. The reviewer traced the cases below by hand
+and ran the bank unit testbench and directed cases on scratch copies of the
+RTL. Cases that held include an unlink of a tail whose own fields are still
+in its sub-list row, the read after an unlink one batch after the link,
+walks from such a tail, sub-lists emptied and linked again, marks of such a
+tail, parity injection, and main and AXI resets of 1 to 5 cycles against
+register accesses. The levels' derivation gave case K3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The bank unit testbench counts chain appends on the table's fifth
+       write port, which no longer exists, so it reports 0 appends and a
+       lost or doubled append would go unseen.
+     - low
+     - The count reads the third write port, where the append now sits.
+     - bank unit testbench (append count)
+   * - K2
+     - A write queue empty for three cycles, an append entering in each of
+       the next three and two enqueue writes every cycle reach exactly 16
+       entries, the queue's depth.
+     - low
+     - None. The bound holds with no margin.
+     - write queue overflow assertion and STATUS bit 1 in every run
+   * - K3
+     - The recycle FIFO's level assumed that allocation and appends take out
+       10 entries after it is passed (case H4). With no links nothing is
+       allocated, appends of one macro's entries run at one every two
+       cycles, and unlinks are never held. A bank driven alone with unlinks
+       of one macro's entries at one a cycle overflows the FIFO.
+     - medium
+     - None yet. The top's sequencer rotates a packet's unlinks over the
+       banks, and no top-level case that overflows the FIFO was found or
+       ruled out. Listed as open.
+     - recycle FIFO overflow assertion and the STATUS overflow bit in every
+       run
