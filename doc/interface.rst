@@ -85,10 +85,19 @@ while a bank holds egress.
 
 Queue q is dequeueable when it holds a cell that may leave (the newest cell
 of an unfinished packet may not) and its bank has that cell's pointer ready.
-``egr_nonempty`` may therefore be low for a short time while a queue holds
-cells. A request to a queue that is not dequeueable, or whose number is at or
-above ``QUEUES``, is answered with ``rsp_empty``, and cell, start, end and
-error 0.
+``egr_nonempty`` may therefore be low while a queue holds cells. With both
+links dequeuing one queue back to back and no other traffic it is low for 8
+cycles at a time (7 with one link), and one cycle longer for each cycle that a
+refill read waits in the bank. A directed stress kept it low for 33 cycles
+(run N1). No upper bound is derived, because the landing of a cancelled
+refill can be held back for as long as operations on its queue reach the
+bank. A cell linked into an empty queue by a request in cycle 0 is returned
+by a dequeue requested from cycle 8 on, and ``egr_nonempty`` shows the queue
+from cycle 10. A held cell that a request in cycle 0 releases (by a later
+cell of its packet) is returned from cycle 4, and shown from cycle 6.
+
+A request to a queue that is not dequeueable, or whose number is at or above
+``QUEUES``, is answered with ``rsp_empty``, and cell, start, end and error 0.
 
 AXI4-Lite slave (north edge)
 ----------------------------
