@@ -23,10 +23,12 @@ if {$corner eq "slow"} {
 } else {
   unset_case_analysis [get_ports scan_en]
 
-  # where no endpoint misses the margin, the repair pads those that meet it
-  # narrowly, and this session cannot see the setup slack at the slow corner
-  # that the padding costs, so it runs only for an endpoint that misses
-  if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
+  # the repair pads every endpoint that meets hold narrowly, not only those
+  # under the margin, and this session cannot see the setup slack at the slow
+  # corner that the padding costs. the clock tree and global route repairs
+  # already aim at the margin, so here it runs only where routing left an
+  # endpoint missing hold itself
+  if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   }
 }
