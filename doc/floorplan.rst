@@ -218,18 +218,18 @@ The skew that remains across levels is measured, not aimed at. Flat timing
 (``make flat-timing-mmu_top``) reads the routed netlist and parasitics of
 every level and reports the clock arrival at each level's registers (least,
 mean and greatest) and the skew from the earliest to the latest register over
-all levels. Run F17 was made on the final layouts, built from commit 33731ca.
+all levels. Run F18 was made on the final layouts, built from commit 2422d27.
 
 ========================================  ========================  ====
 Figure                                    Value                     Run
 ========================================  ========================  ====
-``clk`` arrival, top registers, SS        500.4 to 554.5 ps         F17
-``clk`` arrival, ``u_bank0`` to 3, SS     489.0 to 537.1 ps         F17
-``clk`` arrival, ``u_select``, SS         516.5 to 540.7 ps         F17
-``clk`` arrival, all levels, FF           238.7 to 272.1 ps         F17
-``clk`` skew across levels, SS and FF     65.5 ps and 33.4 ps       F17
-``aclk`` skew (top only), SS and FF       10.9 ps and 2.3 ps        F17
-setup slack SS, hold slack FF             +15.8 ps, +8.9 ps         F17
+``clk`` arrival, top registers, SS        487.5 to 552.6 ps         F18
+``clk`` arrival, ``u_bank0`` to 3, SS     483.5 to 528.7 ps         F18
+``clk`` arrival, ``u_select``, SS         485.7 to 509.9 ps         F18
+``clk`` arrival, all levels, FF           235.8 to 271.9 ps         F18
+``clk`` skew across levels, SS and FF     69.0 ps and 36.1 ps       F18
+``aclk`` skew (top only), SS and FF       5.1 ps and 6.4 ps         F18
+setup slack SS, hold slack FF             +16.8 ps, +8.9 ps         F18
 ========================================  ========================  ====
 
 The setup uncertainty of 25 ps and the margins of the partition budgets

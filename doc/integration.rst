@@ -112,8 +112,8 @@ budget at the edge counts from the mean clock arrival at the block's own
 registers, not from the clock port. The chip's clock network must therefore
 clock the neighbours' registers at that arrival, which the top's timing
 model gives as the clock tree path of its clock pins. At the slow corner the
-``clk`` arrival at the registers of all levels runs from 489 to 555 ps
-(run F17).
+``clk`` arrival at the registers of all levels runs from 484 to 553 ps
+(run F18).
 
 Edges and budgets
 -----------------

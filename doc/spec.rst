@@ -358,25 +358,25 @@ A request on the east port in cycle 0 is sampled at edge 1, and its response
 is on the port in cycle 9. The pipeline has nine registers for every bank.
 The slack column is the worst setup path into each stage's registers on the
 way to ``u_bank0``, the farthest bank, at the slow corner in flat timing on
-the final layouts (run F17).
+the final layouts (run F18).
 
 ======  =========  ============================================================  =========
 Edge    Place      Step                                                          Slack
 ======  =========  ============================================================  =========
-1       east edge  request registered                                            +118.8 ps
-2       hub        queue table: bank pointer, dequeueable count, credit, issue   +80.3 ps
-3       hub        crossbar request register                                     +300.1 ps
-4       bank edge  bank input register                                           +180.0 ps
-5       bank       head and flags from flip-flops; refill read issued            +88.0 ps
-6       bank edge  bank output register                                          +117.5 ps
-7       hub        crossbar response register                                    +103.0 ps
-8       hub east   return register                                               +570.0 ps
-9       east edge  output register                                               +583.1 ps
+1       east edge  request registered                                            +133.6 ps
+2       hub        queue table: bank pointer, dequeueable count, credit, issue   +59.9 ps
+3       hub        crossbar request register                                     +363.0 ps
+4       bank edge  bank input register                                           +191.2 ps
+5       bank       head and flags from flip-flops; refill read issued            +93.7 ps
+6       bank edge  bank output register                                          +137.7 ps
+7       hub        crossbar response register                                    +73.6 ps
+8       hub east   return register                                               +596.2 ps
+9       east edge  output register                                               +596.1 ps
 ======  =========  ============================================================  =========
 
-The output port itself has +103.8 ps. In the testbench every run measures the
+The output port itself has +67.5 ps. In the testbench every run measures the
 round trip to each of the four banks, and each measured 9 cycles on the final
-RTL (run M5).
+RTL (run T17).
 
 A request that finds its queue not dequeueable is answered from the hub at the
 same latency.
