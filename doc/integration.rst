@@ -73,9 +73,9 @@ places right at each corner.
 The hand-off constraints are generated from the project's and the routed
 layout at each corner, with the measured arrivals written in as numbers,
 and need nothing else. Clocks are propagated. ``make handoff-timing`` reads
-both sets on the final layouts, one session for each level, mode and corner,
-and finds the same worst path with the same slack in every session
-(runs H5 and H6).
+both sets, one session for each level, mode and corner. On the layouts of
+release 1.0 it found the same worst path with the same slack in every
+session (runs H5 and H6). It has not been run on the current layouts.
 
 The pin-order columns are given in Cornetfish-MMU floorplan, Pins. West
 pins are ``ing0_*`` north of ``ing1_*``. East pins are ``egr0_*``, then
@@ -157,9 +157,9 @@ hold check.
 
 At the slow corner the block's worst setup slack is +22.7 ps and its worst
 hold slack at the fast corner +9.8 ps in the sign-off run of the final top
-(run T16, record of the port budgets). Flat timing reads
-+118.8 ps from the egress request ports to their registers and +103.8 ps
-from the output registers to the egress response ports (run F17).
+(run T17). Flat timing reads +133.6 ps from the egress request ports to
+their registers and +67.5 ps from the output registers to the egress
+response ports (run F18).
 
 Resets
 ------

@@ -134,6 +134,22 @@ F17  adf9dab   all            flat, routed  +15.8               +8.9
 D3   adf9dab   all            drop sum
 H6   adf9dab   all            hand-off      +15.8               +8.9
 C2   adf9dab   all            CI trial
+B9   067a21b   mmu_top        testbench                                                               Reset and write queue repairs after release 1.0
+B10  067a21b   mmu_top        testbench
+R27  067a21b   link_bank      final         +27.1     0.0       +9.3       0         0
+R28  067a21b   victim_select  final         +24.9     0.0       +8.9       0         0    4,427
+R29  067a21b   mmu_top        final         +29.5     0.0       +10.5      0         0
+W1   067a21b   mmu_top        testbench                                                               Pushout rate with victim lengths from walks
+W2   067a21b   mmu_top        testbench
+B11  22ff74c   all            testbench                                                               Reset and write queue repairs after release 1.0
+N1   22ff74c   mmu_top        testbench                                                               Egress nonempty timing
+R30  22ff74c   link_bank      final         +29.2     0.0       +10.5      0         0    18,221      Reset and write queue repairs after release 1.0
+R31  22ff74c   mmu_top        final         -33.4     -60.4     +14.1      0         0
+R32  2422d27   mmu_top        final         +16.8     0.0       +9.4       0         0    126,814
+RS4  2422d27   all            sign-off
+L14  2422d27   link_bank      sign-off      +35.1               +10.0                0    15,852
+V11  2422d27   victim_select  sign-off      +32.6               +7.4                 0    4,399
+F18  2422d27   all            flat, routed  +16.8               +8.9
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

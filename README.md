@@ -13,17 +13,25 @@ The specification is in `doc/` (start with the Cornetfish-MMU specification
 and the interface description), and chip integration starts from the
 integration reference. The RTL is frozen (specification, RTL freeze); the
 allocation hold of the bank was changed after the freeze for a failing
-testbench case (run B7).
+testbench case (run B7), and after release 1.0 the reset timing of every
+level, the bank's link writes and its refill read hold were changed for
+failing testbench cases (runs B9 and B10, record of the reset and write
+queue repairs). Every level was laid out again from that RTL, in one new
+layout run each, and no ECO script or patch serves the current layouts.
 
-The design is signed off. In the release run RS3 (`make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit adf9dab, whose
-layout sources are those of commit 33731ca) the sign-off command's release
-run gave SIGNOFF PASS at `link_bank` (L13), `victim_select` (V10) and
-`mmu_top` (T16), each with its figures equal to the recorded ones and none
-of the command's checks pending, and every project script passed: flat timing with the
-dequeue round trip stage by stage, the scan shift and four-state runs of
-every level, the floorplan, scan, utilization and SLVT check, and the static
-drop summed across levels (release record).
+The design is not signed off. Run RS4 (`make signoff
+SIGNOFF_ARGS=--record` on commit 2422d27, layouts built from that commit)
+gave SIGNOFF PASS at `victim_select` (V11) and SIGNOFF FAIL at `link_bank`
+(L14) on its mutant check alone: 23 of 30 mutants and 12 of 20 in control
+were caught, against 85% and 70%, on the changed bank RTL's new draw, and
+no better testbench case has been written for the survivors. Both misses
+stand in `signoff/pending` with their figures. The top's sign-off run of RS4 has no recorded result, so the top's figures below are those of its routed layout (R32) where given. The pushout rate goal
+misses: with victims whose lengths come from length walks the sustained
+workload pushes out 0.266 cells a cycle against at least 1.0 (run W1). The
+project's own steps of RS4 passed: flat timing with the dequeue round trip
+stage by stage (F18), the scan shift and four-state runs of every level, the
+floorplan, scan, utilization and SLVT check, and the static drop summed
+across levels (D4).
 
 ## Targets and results
 
@@ -35,25 +43,25 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +30.0 ps, victim_select +32.6 ps, mmu_top +22.7 ps | L13, V10, T16 (adf9dab) |
-| Hold at FF | slack >= 0 | link_bank +9.4 ps, victim_select +7.4 ps, mmu_top +9.8 ps | L13, V10, T16 (adf9dab) |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +15.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F17 (adf9dab) |
-| Clock skew across levels | reported | 65.5 ps at SS, 33.4 ps at FF; `clk` arrival 489 to 555 ps at SS | F17 (adf9dab) |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +80.3 to +583.1 ps at SS | L13, T16, F17 (adf9dab) |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 at every level | L13, V10, T16 |
-| Pushout rate alongside | at least 1.0 cell a cycle | 1.0000 at every level | L13, V10, T16 |
-| Utilization | 62% banks, 60% selector at the floorplan | 63.0% and 59.4% in the frozen outline; 68.1% and 64.0% placed | RS3 (adf9dab) |
-| SLVT share | at most 35% of cells | 8.6% bank, 12.8% selector, 11.5% top (routed) | RS3 (adf9dab) |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T16 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +35.1 ps, victim_select +32.6 ps, mmu_top +16.8 ps (flow, R32) | L14, V11, R32 (2422d27) |
+| Hold at FF | slack >= 0 | link_bank +10.0 ps, victim_select +7.4 ps, mmu_top +9.4 ps (flow, R32) | L14, V11, R32 (2422d27) |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +16.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F18 (2422d27) |
+| Clock skew across levels | reported | 69.0 ps at SS, 36.1 ps at FF; `clk` arrival 484 to 553 ps at SS | F18 (2422d27) |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +59.9 to +596.2 ps at SS | L14, T17, F18 (2422d27) |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 at every level | L14, V11, T17 |
+| Pushout rate alongside | at least 1.0 cell a cycle | not met: 0.266 with 8-cell victim packets whose lengths come from walks, 0.538 with 32-cell ones; 1.0000 while victims' lengths are known from their end cells (32-cell packets, T16) | W1, W2 (067a21b), T16 |
+| Utilization | 62% banks, 60% selector at the floorplan | 64.3% and 59.4% in the frozen outline; 69.7% and 64.0% placed | RS4 (2422d27) |
+| SLVT share | at most 35% of cells | 5.7% bank, 12.8% selector, 7.1% top (routed) | RS4 (2422d27) |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T17 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 409,595 at QUEUES = 64 as the top's levels check counts them; 410,225 synthesized (4 x 87,153 per bank, 28,182 selector, 33,431 top) | L13, V10, T16 |
+| Cells | about 310,000 | 87,298 per bank (synthesized), 28,182 selector; the top's count is not recorded for this RTL | L14, V11, T17 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations; at the top on 437 of 2,183 windows, the command's sample) and LVS (0 shorts, 0 opens) passed at every level | L13, V10, T16 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.54%, victim_select 0.39%, mmu_top 1.20%; summed across levels at most 1.74% (bank 0), 0.64% at the selector | L13, V10, T16, D3 |
-| Power on the workload | reported | link_bank 45.8 mW, victim_select 5.75 mW, mmu_top 202.8 mW with the partitions at those figures | L13, V10, T16 |
-| Coverage | 90% lines and branches | bank 95.3/93.3%, selector 100/99.5%, top 97.4/95.9% | L13, V10, T16 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 26 and 16, selector 27 and 15, top 26 and 16 | L13, V10, T16 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at link_bank, victim_select and mmu_top in the command's release runs, from one `make signoff` | RS3: L13, V10, T16 (adf9dab) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations at the partitions; the top's sign-off DRC not recorded) and LVS passed at every level | L14, V11, T17 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%, mmu_top not recorded | L14, V11, T17, D4 |
+| Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW, mmu_top not recorded | L14, V11, T17 |
+| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top not recorded | L14, V11, T17 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 23 and 12 (not met), selector 26 and 14, top not recorded | L14, V11, T17 |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, FAIL at link_bank (mutants), no result at mmu_top | RS4: L14, V11, T17 (2422d27) |
 
 ## Building and testing
 
@@ -76,7 +84,7 @@ run C2).
 |---|---|
 | `make` | every level to GDS, and the hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty per corner, netlist, SPEF and plain constraints per mode and corner of every level, the top's edge pin orders checked against its routed layout, and a manifest with the commit, stage stamp and sha256 of each file |
 | `make signoff` | every level from its sources to GDS, the sign-off command on each level (partitions first, the top on their runs), flat timing, the static drop summed across levels, the scan shift and four-state runs and the floorplan check, three steps side by side; `SIGNOFF_ARGS=--release` makes each level's run the command's release run, and `SIGNOFF_ARGS=--record` (in a run of its own) renews `runs/signoff.csv` after a change that moves the main figures |
-| `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts: the same worst path and slack in all 108 rows (run H5) |
+| `make handoff-timing` | the plain constraints in static timing on the hand-off views alone, against the project's constraints on the routed layouts: the same worst path and slack in all 108 rows on the layouts of release 1.0 (run H5), not run on the current layouts |
 | `make readme-picture` | pictures of every level's routed layout into `runs/` (cells, macros, blockages and pins, without supply or signal wiring) |
 | `make gds-LEVEL` | one level through synthesis, floorplan, scan, grid, placement, clock tree, routing, final checks and stream-out |
 | `make flat-timing-mmu_top` | flat timing over every level's netlist and parasitics, clock insertion per level, partition budgets and the dequeue round trip stage by stage |
@@ -95,11 +103,30 @@ and the files that call them are listed in `tools/README.rst`.
 
 ## Open items
 
-- Surviving mutants of the top's draw (26 of 30 caught): one is equivalent,
-  one is not observable at the outputs as the traffic stands, and two need
-  walks queued in a particular order or a walk count that depends on a
-  power-up value; no case was written for those (record of run M5; the
-  same four survive in T16).
+- The pushout rate target of 1.0 cell a cycle is met only while victims'
+  lengths are known from their end cells. With lengths from length walks,
+  which run one at a time, the sustained workload pushes out 0.266 cells a
+  cycle with 8-cell victim packets and 0.538 with 32-cell ones (runs W1 and
+  W2, record of the pushout rate). The goal stands in `signoff/pending`.
+- The bank's mutant draw on the changed RTL leaves 7 of 30 and 8 of 20 in
+  control alive (L14), mostly in the forwarding of queued own-field writes,
+  the write slot selection, the write mask and the hold levels. No better
+  testbench case has been written, and the check stands in
+  `signoff/pending`. The selector's draw leaves 4 of 30 and 6 of 20 in
+  control alive (V11), within its limits, also without new cases.
+- The bank's recycle FIFO level (36 of 64) is not derived. A bank driven
+  alone with unlinks of one macro's entries at one a cycle and no links
+  overflows it, and whether the top can send such a run was not shown
+  (specification, Bank; design review, case K3).
+- No upper bound is derived for how long `egr_nonempty` can be low while a
+  queue holds a cell that may leave: the landing of a cancelled refill can
+  be held back for as long as operations on its queue reach the bank, and
+  the landings behind it wait too. A directed stress reached 33 cycles
+  (run N1, interface description, Egress links).
+- The write queue's bound of 16 entries holds with no margin (design
+  review, case K2), and the testbench never brings a queue near it.
+- The 12 testbench runs take 51 to 55 s together in the sign-off runs,
+  above the sign-off command's guidance of 40 s.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
@@ -126,5 +153,12 @@ third release run). The hand-off views were written by `make handoff` from
 the build of RS3, and `make handoff-timing` on them found the plain and the
 project's constraints alike in all 108 rows (run H6). The earlier release
 run RS2 (commit ed7b448) also passed, on constraints whose output budgets
-took reconvergence credit from the level's own clock tree. Open items at
-the release are those listed under Open items.
+took reconvergence credit from the level's own clock tree.
+
+The commits after `v1.0` repair its RTL (the reset timing of every level,
+the bank's link writes and its refill read hold), after testbench cases in
+which release 1.0 fails: a one-cycle AXI reset left a read and a write
+unanswered, a one-cycle main reset in traffic raised the free count above
+the banks' and handed out a linked cell again, and a bank write queue
+overflowed on legal enqueues (runs B9 and B10). They are not a release.
+The figures above and the open items are those of the current commit.
