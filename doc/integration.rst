@@ -196,7 +196,12 @@ is reset, so no transfer is accepted by logic in reset. A link response due
 at ``clk`` edge 5 or later is not given, so requests accepted in the last
 cycles before the readies fall get none. Each edge can come one cycle later
 where the first synchronizer stage resolves late. The edges above are counted
-in the RTL.
+in the RTL. The testbench holds the main reset low for 1, 2, 3, 8, 10 and
+12 ``clk`` cycles and the AXI reset for 1, 2, 3 and 6 ``aclk`` cycles, each
+alone and in traffic on every port, with accesses from the first cycle
+after each reset ends (``test=main_reset`` and ``test=axi_reset``).
+Four-state simulation of every level's RTL from reset left no control
+output unknown (run X2).
 
 Supplies
 --------
