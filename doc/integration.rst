@@ -201,7 +201,7 @@ in the RTL. The testbench holds the main reset low for 1, 2, 3, 8, 10 and
 alone and in traffic on every port, with accesses from the first cycle
 after each reset ends (``test=main_reset`` and ``test=axi_reset``).
 Four-state simulation of every level's RTL from reset left no control
-output unknown (run X2).
+output unknown (run RS4).
 
 Supplies
 --------
