@@ -1992,9 +1992,9 @@ module mmu_tb;
     // puts one cell into bank (q + round) mod 4, as the (q / 4)-th of the 16 cells that bank takes,
     // so the queues with q / 4 mod 8 = 7 own every entry of macro 7. Bank 0 is filled to its last
     // entry, and dequeues on those queues then free only entries of macro 7 there. Links into bank
-    // 0 then have no other entry to take, and a link of such a queue also writes the next field of
-    // its old tail in macro 7. The burst below brings the write queue of macro 7 to 3, 6, 9 and 12
-    // entries before the last link of enqueue slot 0, which must still land within its 16 entries.
+    // 0 then have no other entry to take, and the next link of such a queue writes its old tail in
+    // macro 7. The burst below puts the writes of both enqueue slots into macro 7, and the last link
+    // of enqueue slot 0 must still land within its 16 entries.
     task single_macro_burst();
       localparam int MACRO = MACROS - 1;
       localparam int ROUNDS = ENTRIES * BANKS / QUEUES;
