@@ -149,6 +149,7 @@ R32  2422d27   mmu_top        final         +16.8     0.0       +9.4       0    
 RS4  2422d27   all            sign-off
 L14  2422d27   link_bank      sign-off      +35.1               +10.0                0    15,852
 V11  2422d27   victim_select  sign-off      +32.6               +7.4                 0    4,399
+T17  2422d27   mmu_top        sign-off      +16.0               +9.1
 F18  2422d27   all            flat, routed  +16.8               +8.9
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 

@@ -19,19 +19,27 @@ failing testbench cases (runs B9 and B10, record of the reset and write
 queue repairs). Every level was laid out again from that RTL, in one new
 layout run each, and no ECO script or patch serves the current layouts.
 
-The design is not signed off. Run RS4 (`make signoff
-SIGNOFF_ARGS=--record` on commit 2422d27, layouts built from that commit)
-gave SIGNOFF PASS at `victim_select` (V11) and SIGNOFF FAIL at `link_bank`
-(L14) on its mutant check alone: 23 of 30 mutants and 12 of 20 in control
-were caught, against 85% and 70%, on the changed bank RTL's new draw, and
-no better testbench case has been written for the survivors. Both misses
-stand in `signoff/pending` with their figures. The top's sign-off run of RS4 has no recorded result, so the top's figures below are those of its routed layout (R32) where given. The pushout rate goal
-misses: with victims whose lengths come from length walks the sustained
+The design is not signed off. Run RS4 (`make signoff SIGNOFF_ARGS=--record`
+on commit 2422d27, layouts built from that commit) gave SIGNOFF PASS at
+`victim_select` (V11) and SIGNOFF FAIL at `link_bank` (L14) on its mutant
+check alone: 23 of 30 mutants and 12 of 20 in control were caught, against
+85% and 70%, on the changed bank RTL's new draw, and no better testbench
+case has been written for the survivors. Both misses stand in
+`signoff/pending` with their figures. The top's sign-off run of RS4 (T17)
+had not finished its DRC, drop, LVS, routing, levels, goals and record
+checks when these records were written, so it has no verdict here. Its
+finished checks passed, among them timing at every corner in both modes
+(setup +16.0 ps at SS, hold +9.1 ps at FF), the testbench on RTL and
+netlists, coverage and mutants (26 of 30 and 15 of 20 caught), and power.
+Its levels check cannot pass while the bank's run fails. The pushout rate
+goal misses: with victims whose lengths come from length walks the sustained
 workload pushes out 0.266 cells a cycle against at least 1.0 (run W1). The
-project's own steps of RS4 passed: flat timing with the dequeue round trip
-stage by stage (F18), the scan shift and four-state runs of every level, the
-floorplan, scan, utilization and SLVT check, and the static drop summed
-across levels (D4).
+project's own steps of RS4 that ran passed: flat timing with the dequeue
+round trip stage by stage (F18), the scan shift and four-state runs of every
+level, and the floorplan, scan, utilization and SLVT check. The static drop
+summed across levels waits for the top's drop analysis and has not run on
+these layouts. Equivalence of every level's final netlist with its RTL and
+the early constraint checks of every level passed on the same layouts.
 
 ## Targets and results
 
@@ -43,8 +51,8 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +35.1 ps, victim_select +32.6 ps, mmu_top +16.8 ps (flow, R32) | L14, V11, R32 (2422d27) |
-| Hold at FF | slack >= 0 | link_bank +10.0 ps, victim_select +7.4 ps, mmu_top +9.4 ps (flow, R32) | L14, V11, R32 (2422d27) |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +35.1 ps, victim_select +32.6 ps, mmu_top +16.0 ps | L14, V11, T17 (2422d27) |
+| Hold at FF | slack >= 0 | link_bank +10.0 ps, victim_select +7.4 ps, mmu_top +9.1 ps | L14, V11, T17 (2422d27) |
 | Flat timing across the hierarchy | closes with extracted parasitics | setup +16.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F18 (2422d27) |
 | Clock skew across levels | reported | 69.0 ps at SS, 36.1 ps at FF; `clk` arrival 484 to 553 ps at SS | F18 (2422d27) |
 | Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +59.9 to +596.2 ps at SS | L14, T17, F18 (2422d27) |
@@ -54,14 +62,14 @@ and are estimates in that respect.
 | SLVT share | at most 35% of cells | 5.7% bank, 12.8% selector, 7.1% top (routed) | RS4 (2422d27) |
 | Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T17 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 87,298 per bank (synthesized), 28,182 selector; the top's count is not recorded for this RTL | L14, V11, T17 |
+| Cells | about 310,000 | 410,807 synthesized at QUEUES = 64 (4 x 87,298 per bank, 28,182 selector, 33,433 top) | L14, V11, R32 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations at the partitions; the top's sign-off DRC not recorded) and LVS passed at every level | L14, V11, T17 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%, mmu_top not recorded | L14, V11, T17, D4 |
-| Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW, mmu_top not recorded | L14, V11, T17 |
-| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top not recorded | L14, V11, T17 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 23 and 12 (not met), selector 26 and 14, top not recorded | L14, V11, T17 |
-| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, FAIL at link_bank (mutants), no result at mmu_top | RS4: L14, V11, T17 (2422d27) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations at the partitions; the top's sign-off DRC and LVS not finished in T17) and LVS passed at every level | L14, V11, T17 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%; the top's and the summed drop not finished in RS4 (1.20% and at most 1.74% on the layouts of release 1.0, T16, D3) | L14, V11 |
+| Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW; the top's figure is not recorded (202.8 mW on the layouts of release 1.0, T16) | L14, V11 |
+| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top passed (figure not recorded) | L14, V11, T17 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 23 and 12 (not met), selector 26 and 14, top 26 and 15 | L14, V11, T17 |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, FAIL at link_bank (mutants), no verdict at mmu_top (T17 unfinished) | RS4: L14, V11, T17 (2422d27) |
 
 ## Building and testing
 
@@ -132,7 +140,8 @@ and the files that call them are listed in `tools/README.rst`.
   Sizing).
 - The top's sign-off DRC runs its deck on 437 of the die's 2,183 windows,
   the sample the command draws; the other windows were not checked by the
-  deck (T16). The router reported 0 violations over the whole die.
+  deck (T16). T17 draws the same 437 windows and had not finished them. The
+  router reported 0 violations over the whole die.
 - Every figure at the slow corner and every power and drop figure rests on
   the abstract register file models and is an estimate.
 - The protocol models are cut down to run within five minutes: the bank
