@@ -112,11 +112,11 @@ Level          Setup SS  Hold FF   Power     IR drop   Mutants       Verdict
 =============  ========  ========  ========  ========  ============  ===============
 link_bank      +35.1 ps  +10.0 ps  47.2 mW   0.55%     23/30, 12/20  FAIL (mutants)
 victim_select  +32.6 ps  +7.4 ps   5.78 mW   0.38%     26/30, 14/20  PASS
-mmu_top        +16.0 ps  +9.1 ps   passed    open      26/30, 15/20  not finished
+mmu_top        +16.0 ps  +9.1 ps   passed    open      26/30, 15/20  stopped
 =============  ========  ========  ========  ========  ============  ===============
 
-The top's run (T17) had not finished its DRC (on 437 sampled windows), drop,
-LVS, routing, levels, goals and record checks when this record was written;
+The top's run (T17) was stopped before its DRC (80 of 437 sampled windows
+done), drop, LVS, routing, levels, goals and record checks finished;
 its power check passed, and its figure is in its report only at the end. The
 levels check needs the bank's run to pass, so the top cannot give SIGNOFF
 OPEN from this run. The static drop summed across levels (D4) waits for the
@@ -133,4 +133,5 @@ the early constraint checks of every level passed on these layouts.
 
 Not done: better cases for the surviving mutants, a derivation or repair of
 the recycle FIFO level, a bound on the landing holds of cancelled refills,
-the hand-off views and hand-off timing on these layouts, and a release run.
+the hand-off views and hand-off timing on these layouts, the rest of the
+top's sign-off run, the summed drop, and a release run.

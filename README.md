@@ -26,9 +26,9 @@ check alone: 23 of 30 mutants and 12 of 20 in control were caught, against
 85% and 70%, on the changed bank RTL's new draw, and no better testbench
 case has been written for the survivors. Both misses stand in
 `signoff/pending` with their figures. The top's sign-off run of RS4 (T17)
-had not finished its DRC, drop, LVS, routing, levels, goals and record
-checks when these records were written, so it has no verdict here. Its
-finished checks passed, among them timing at every corner in both modes
+was stopped before its DRC, drop, LVS, routing, levels, goals and record
+checks finished (80 of its 437 DRC windows were done), so it has no verdict.
+Its finished checks passed, among them timing at every corner in both modes
 (setup +16.0 ps at SS, hold +9.1 ps at FF), the testbench on RTL and
 netlists, coverage and mutants (26 of 30 and 15 of 20 caught), and power.
 Its levels check cannot pass while the bank's run fails. The pushout rate
@@ -64,12 +64,12 @@ and are estimates in that respect.
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
 | Cells | about 310,000 | 410,807 synthesized at QUEUES = 64 (4 x 87,298 per bank, 28,182 selector, 33,433 top) | L14, V11, R32 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations at the partitions; the top's sign-off DRC and LVS not finished in T17) and LVS passed at every level | L14, V11, T17 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%; the top's and the summed drop not finished in RS4 (1.20% and at most 1.74% on the layouts of release 1.0, T16, D3) | L14, V11 |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations at the partitions; the top's sign-off DRC and LVS unfinished in T17, which was stopped) and LVS passed at every level | L14, V11, T17 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%; the top's and the summed drop not finished in RS4, whose top run was stopped (1.20% and at most 1.74% on the layouts of release 1.0, T16, D3) | L14, V11 |
 | Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW; the top's figure is not recorded (202.8 mW on the layouts of release 1.0, T16) | L14, V11 |
 | Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top passed (figure not recorded) | L14, V11, T17 |
 | Mutants | 85% of 30, 70% of 20 in control | bank 23 and 12 (not met), selector 26 and 14, top 26 and 15 | L14, V11, T17 |
-| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, FAIL at link_bank (mutants), no verdict at mmu_top (T17 unfinished) | RS4: L14, V11, T17 (2422d27) |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, FAIL at link_bank (mutants), no verdict at mmu_top (T17 stopped before its last checks) | RS4: L14, V11, T17 (2422d27) |
 
 ## Building and testing
 
@@ -140,7 +140,7 @@ and the files that call them are listed in `tools/README.rst`.
   Sizing).
 - The top's sign-off DRC runs its deck on 437 of the die's 2,183 windows,
   the sample the command draws; the other windows were not checked by the
-  deck (T16). T17 draws the same 437 windows and had not finished them. The
+  deck (T16). T17 draws the same 437 windows and was stopped after 80. The
   router reported 0 violations over the whole die.
 - Every figure at the slow corner and every power and drop figure rests on
   the abstract register file models and is an estimate.
