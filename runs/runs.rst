@@ -151,6 +151,7 @@ L14  2422d27   link_bank      sign-off      +35.1               +10.0           
 V11  2422d27   victim_select  sign-off      +32.6               +7.4                 0    4,399
 T17  2422d27   mmu_top        sign-off      +16.0               +9.1
 F18  2422d27   all            flat, routed  +16.8               +8.9
+C3   d08e4d8   all            CI trial
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -83,10 +83,9 @@ and stream-out, the early constraint checks on the routed layout, the
 floorplan and scan check, and equivalence of the last netlist against the
 RTL. A step passes only if it passes, or if `signoff/pending` lists it with
 its reason. `.ci/run` calls it from a clean checkout, with three steps side
-by side at five threads each. A trial of `.ci/run` from a clean clone of
-commit adf9dab with an empty `HOME`, alone on the machine at those settings,
-passed all 16 steps in 21 minutes (1,282 s; record of the port budgets,
-run C2).
+by side at five threads each. A trial of `.ci/run`
+from a clean clone of commit d08e4d8 with an empty `HOME`, beside no other
+run, passed all 16 steps in 49 minutes (run C3).
 
 | Command | What it does |
 |---|---|
