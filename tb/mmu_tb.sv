@@ -1919,8 +1919,9 @@ module mmu_tb;
       logic [QUEUES-1:0] all = '1;
       int cycles;
       int sent;
+      int stream_macros[$] = '{2, 3, 4, 5, 0};
 
-      start_bench(20000);
+      start_bench(40000);
       model.expect_admit = 1;
       model.strict_bank = 1;
 
@@ -1977,6 +1978,10 @@ module mmu_tb;
       allocation_hold_burst();
       last_entries_in_prefetch();
       single_macro_stream();
+      foreach (stream_macros[i]) macro_stream_with_frees(stream_macros[i]);
+      drain(all);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
     endtask
 
     // single cells through the other banks, until each enqueue pointer names bank 0
@@ -2197,10 +2202,57 @@ module mmu_tb;
       end
       idle(20);
       reg_check(ADDR_STATUS, 0, 32'h2);
+    endtask
 
-      drain(all);
-      check_free_cells();
-      reg_check(ADDR_STATUS, 0, 32'h3);
+    // Bank 0 is full again after the stream above. The owners of one more macro give up cells, which
+    // frees only entries of that macro in bank 0, and single cells then link there two a cycle while
+    // the same owners keep dequeuing. Old tails and chain appends then meet in that macro's write
+    // queue, and the drain at the end checks every list.
+    task macro_stream_with_frees(int macro);
+      localparam int STREAM = 20;
+      localparam int OWNER_CELLS = 40;
+      localparam int LATE_PASSES = 2;
+      localparam int LATE_CELLS = 2;
+      localparam int MARGIN = 4;
+      int owner_list[$];
+      int stream_list[$];
+      int pass = 0;
+
+      for (int q = 0; q < QUEUES; q++) begin
+        if ((q / BANKS) % MACROS == macro) owner_list.push_back(q);
+        else if (stream_list.size() < STREAM && (q / BANKS) % MACROS != MACROS - 1) stream_list.push_back(q);
+      end
+      for (int k = 0; k < OWNER_CELLS; k++) begin
+        foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
+      end
+      wait_egress();
+      idle(20);
+
+      // passes until bank 0 is full again
+      while (ENTRIES - model.bank_used[0] > MARGIN) begin
+        int links = ENTRIES - model.bank_used[0] - MARGIN;
+        int start;
+        int pass_list[$];
+
+        if (links > STREAM) links = STREAM;
+        for (int i = 0; i < links; i++) pass_list.push_back(stream_list[i]);
+        bring_to_bank0(pass_list);
+        idle(40);
+        start = now;
+        foreach (pass_list[i]) send_packet(i % 2, pass_list[i], 1);
+        if (pass < LATE_PASSES) begin
+          for (int k = 0; k < LATE_CELLS; k++) begin
+            foreach (owner_list[i]) dequeue(i % 2, owner_list[i]);
+          end
+        end
+        wait_ingress();
+        wait_egress();
+        $display("macro %0d stream pass %0d: %0d links into bank 0 in %0d cycles, %0d entries free there", macro, pass,
+                 links, now - start, ENTRIES - model.bank_used[0]);
+        pass++;
+      end
+      idle(20);
+      reg_check(ADDR_STATUS, 0, 32'h2);
     endtask
 
     // drop counter read during traffic, between the drops seen before it and those possibly decided after
