@@ -3331,6 +3331,8 @@ module mmu_tb;
       localparam int SECOND = 10;
       localparam int ARRIVAL = 15;
       localparam int PARITY_QUEUE = 30;
+      localparam int CUT_WALK = 24;
+      localparam int CUT_UNLINK = 32;
       int interrupted[2] = '{17, 25};
       int tail_length[2] = '{80, 78};
       logic [QUEUES-1:0] all = '1;
@@ -3412,7 +3414,11 @@ module mmu_tb;
       end
       reg_check(ADDR_PARITY_ERRS, parity_before + 1);
 
+      walk_under_unlinks();
+
       drain(all);
+      checked[CUT_WALK] = 1;
+      checked[CUT_UNLINK] = 1;
       checked[FIRST] = 1;
       checked[FIRST + 1] = 1;
       checked[SECOND] = 1;
@@ -3423,6 +3429,48 @@ module mmu_tb;
       checked[QUEUES - 1] = 1;
       check_counters(checked);
       check_free_cells();
+    endtask
+
+    // Queue 24 loses its 4-cell tail packet and walks the 24-cell packet before it, whose start cell lies
+    // five steps deep in bank 0. Queue 32 is claimed next, and its 40 unlinks reach bank 0 during that
+    // walk. Unlinks carry no walk limit, so the walk must still find the start cell and queue 24 then
+    // lose the 24 cells as well. Neither queue's first packet lies within the walk's reach of 64 cells.
+    task walk_under_unlinks();
+      localparam int WALKED = 24;
+      localparam int UNLINKED = 32;
+      localparam int ARRIVAL = 15;
+      int steps;
+
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      idle(20);
+      steps = (BANKS - (model.queues[WALKED].enqueue_bank + 300) % BANKS) % BANKS;
+      send_packet(0, WALKED, 300 + steps);
+      send_packet(0, WALKED, 24);
+      send_packet(0, WALKED, 4);
+      send_packet(1, UNLINKED, 110);
+      send_packet(1, UNLINKED, 40);
+      wait_ingress();
+      if (model.cell_at(WALKED, 300 + steps) >> ENTRY_BITS != 0) begin
+        fail($sformatf("queue %0d: packet starts at cell %0d, outside bank 0", WALKED, model.cell_at(WALKED, 300 + steps)));
+      end
+      idle(20);
+
+      // two arrivals of class 7 in a row claim both tails, and a third the packet that the walk found
+      reg_write(ADDR_ALPHA, 32'h9999_9990);
+      reg_write(ADDR_HEADROOM, ENTRIES - 1);
+      idle(20);
+      send_packet(1, ARRIVAL, 1);
+      send_packet(1, ARRIVAL, 1);
+      wait_ingress();
+      idle(300);
+      send_packet(1, ARRIVAL, 1);
+      wait_ingress();
+      idle(300);
+      reg_write(ADDR_HEADROOM, 0);
+      idle(20);
+      reg_check(counter_address(ADDR_PUSHOUTS, WALKED), 28);
+      reg_check(counter_address(ADDR_PUSHOUTS, UNLINKED), 40);
     endtask
 
     task run_random();
