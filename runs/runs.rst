@@ -152,6 +152,13 @@ V11  2422d27   victim_select  sign-off      +32.6               +7.4            
 T17  2422d27   mmu_top        sign-off      +16.0               +9.1
 F18  2422d27   all            flat, routed  +16.8               +8.9
 C3   d08e4d8   all            CI trial
+RS5  a5cf708   all            sign-off                                                                Bank mutant cases and the top's sign-off
+L15  a5cf708   link_bank      sign-off      +35.1               +10.0                0    15,852
+V12  a5cf708   victim_select  sign-off      +32.6               +7.4                 0    4,399
+T18  a5cf708   mmu_top        sign-off      +16.0               +9.1                 0    5,219
+F19  a5cf708   all            flat, routed  +16.8               +8.9
+D5   a5cf708   all            drop sum
+M1   75cfeb7   link_bank      mutants
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -22,20 +22,20 @@ mmu_top,bench_dequeue_rate,2
 mmu_top,bench_dequeued_cell_rate,1
 mmu_top,bench_enqueue_rate,2
 mmu_top,bench_free_list_enqueue_rate,2
-mmu_top,bench_pushout_rate,1
-mmu_top,cell_area_um2,5303.15
+mmu_top,bench_pushout_rate,0.266
+mmu_top,cell_area_um2,5219.06
 mmu_top,core_area_um2,210377
 mmu_top,die_area_um2,214470
 mmu_top,excepted_endpoints,8
 mmu_top,exceptions,6
-mmu_top,hold_slack_ns,0.009833
+mmu_top,hold_slack_ns,0.009056
 mmu_top,max_delays_ns,10.851
 mmu_top,period_ns,0.851
-mmu_top,power_mw,202.76
-mmu_top,setup_slack_ns,0.02272
-mmu_top,synth_cells,33431
-mmu_top,timed_endpoints,20896
-mmu_top,wire_length_um,435237
+mmu_top,power_mw,208.392
+mmu_top,setup_slack_ns,0.015972
+mmu_top,synth_cells,33433
+mmu_top,timed_endpoints,20900
+mmu_top,wire_length_um,437311
 victim_select,bench_dequeue_latency_cycles,9
 victim_select,bench_dequeue_rate,2
 victim_select,bench_dequeued_cell_rate,1

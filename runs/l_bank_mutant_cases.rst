@@ -1,0 +1,105 @@
+Bank mutant cases and the top's sign-off
+========================================
+
+Run L14 left 7 of the bank's 30 mutants and 8 of its 20 control mutants
+alive. The bank is tested inside the top's testbench, and every mutant sits
+in ``u_bank0``. A build of the testbench with the sign-off command's mutated
+bank netlist and a build with counters on the bank's write queues and
+forwarding paths showed that no run put more than 3 writes into one write
+queue outside the free list run's macro 7 stream, that the write egress
+level (6 entries) was never reached, and that no tail or walk read ever took
+its prev or flags field from a queued write.
+
+Cases added
+-----------
+
+The free list run now streams single links into bank 0 for macros 2, 3,
+4, 5 and 0 after the macro 7 stream. For each macro the queues that own its
+entries give up cells, so bank 0's only free entries lie in that macro, and
+20 queues brought round to bank 0 take one cell each, two a cycle, until
+bank 0 is within 4 entries of full, while the owners go on dequeuing in the
+first two passes (commit a5cf708). Write queues reach 11 entries in macros
+0 and 2 to 5 and 12 in macro 7, and the write egress level is set for 224
+cycles. Control mutant 103 (write slot placement in macro 3) fails the run:
+
+::
+
+  BENCH FAIL cycle 21735: egress 0 queue 11 cell 123: expected cell 267
+
+The walks run now ends with a walk in bank 0 that another victim's unlinks
+reach while it runs: queue 24 loses its 4-cell tail packet and walks the
+24-cell packet before it, whose start cell is five steps deep in bank 0,
+while the 40 unlinks of queue 32 pass through bank 0. Both pushout counts
+are checked (commit 75cfeb7). Control mutant 102, which takes every
+pushout operation as a walk limit, fails it:
+
+::
+
+  BENCH FAIL cycle 4226: read of 0x1860 gave 0x00000004, expected 0x0000001c
+
+A third victim with its start cell in the upper half of macro 5 in bank 0
+was tried in the walks run against survivor 4 and caught nothing. The
+mutated netlist shows that survivor 4 holds the mask of bit 63, the unused
+top bit of the upper half, which is always written 0 and never read, and
+the trial was not kept.
+
+Run RS5
+-------
+
+One ``make signoff SIGNOFF_ARGS=--record`` on commit a5cf708 (the free list
+streams, not the walks case). No input of the layouts had changed, so the
+layouts of RS4 were used as they were. Every step passed (0 of 16 failed).
+
+=============  ============================  ===========================================
+Level          Verdict                       Open or notable
+=============  ============================  ===========================================
+link_bank      SIGNOFF OPEN (L15, 99 min)    mutants 23 of 30 and 13 of 20, listed
+victim_select  SIGNOFF PASS (V12, 58 min)    mutants 26 of 30 and 14 of 20
+mmu_top        SIGNOFF OPEN (T18, 144 min)   levels (the bank's run is OPEN), goals
+                                             (pushout rate, listed); 27 checks passed
+=============  ============================  ===========================================
+
+The top's run is the first complete one on the layouts of the repaired RTL.
+Its DRC on 437 windows, LVS, routing and IR checks passed, with setup
++16.0 ps, hold +9.1 ps, a drop of 1.23% and 208.4 mW, and mutants 26 of 30
+and 16 of 20. From the log:
+
+::
+
+  PASS  drc          3 of 3 items passed, 7361 s
+  PASS  routing      6 of 6 items passed, 8579 s
+  OPEN  levels       1 of 2 items passed, 0 s
+          fail link_bank: build/signoff_work/release/link_bank/report.json says OPEN
+  SIGNOFF OPEN mmu_top (not signed off): 27 passed; open: levels, goals
+
+The summed drop (D5) is at most 1.78% at bank 0 and 0.64% at the selector,
+against 3%. Flat timing (F19) gives the figures of F18, +16.8 ps setup and
++8.9 ps hold.
+
+===============================  =================  =================
+Figure                           Before (RS4)       After (RS5)
+===============================  =================  =================
+bank mutants, all                23 of 30           23 of 30
+bank mutants, control            12 of 20           13 of 20
+top mutants, control             15 of 20           16 of 20
+top power                        not recorded       208.4 mW
+top drop, summed drop            not run            1.23%, 1.78%
+testbench runs together          51 to 55 s         50 s
+===============================  =================  =================
+
+Not done
+--------
+
+The walks case (commit 75cfeb7) came after RS5, and its catch of mutant 102
+was seen on the mutant testbench build, not in a sign-off run; run M1 is
+the bank's mutant check alone on that commit. Survivors 11 and 15 (a
+refill's epoch in the second enqueue slot's row and lane), 22 and 27 (prev
+and start forwarded from a queued write to a tail or walk read) and 97, 99,
+104 and 108 have no case. A tail read forwarded from a queued write needs
+an unlink of a cell within about as many cycles of its link as its write
+queue holds entries, which no run makes. Survivors 0 and 4 have no effect that a run can see, and 3
+needs two queued own-field writes to one entry and a read of it, so 11, 15,
+22 and 27 must all be caught to reach 26 of 30. Survivor 94 needs a parity
+fault in a free chain's next field, which no legal write makes, and 106
+writes a queue slot beyond its fill. With mutant 102 the control draw
+reaches 14 of 20, the bar, if run M1 shows it.

@@ -19,27 +19,25 @@ failing testbench cases (runs B9 and B10, record of the reset and write
 queue repairs). Every level was laid out again from that RTL, in one new
 layout run each, and no ECO script or patch serves the current layouts.
 
-The design is not signed off. Run RS4 (`make signoff SIGNOFF_ARGS=--record`
-on commit 2422d27, layouts built from that commit) gave SIGNOFF PASS at
-`victim_select` (V11) and SIGNOFF FAIL at `link_bank` (L14) on its mutant
-check alone: 23 of 30 mutants and 12 of 20 in control were caught, against
-85% and 70%, on the changed bank RTL's new draw, and no better testbench
-case has been written for the survivors. Both misses stand in
-`signoff/pending` with their figures. The top's sign-off run of RS4 (T17)
-was stopped before its DRC, drop, LVS, routing, levels, goals and record
-checks finished (80 of its 437 DRC windows were done), so it has no verdict.
-Its finished checks passed, among them timing at every corner in both modes
+The design is not signed off. Run RS5 (`make signoff SIGNOFF_ARGS=--record`
+on commit a5cf708, with the layouts of commit 2422d27, whose inputs had not
+changed) gave SIGNOFF PASS at `victim_select` (V12) and SIGNOFF OPEN at
+`link_bank` (L15) and `mmu_top` (T18). The bank's one open check is its
+mutant check: 23 of 30 mutants and 13 of 20 in control were caught, against
+85% and 70%. The top's open checks are its levels check, which needs the
+bank's run to pass, and the pushout rate goal: with victims whose lengths
+come from length walks the sustained workload pushes out 0.266 cells a cycle
+against at least 1.0 (run W1). Both misses stand in `signoff/pending` with
+their figures. Every other check of the top passed, among them DRC, LVS,
+routing, the static drop (1.23%), timing at every corner in both modes
 (setup +16.0 ps at SS, hold +9.1 ps at FF), the testbench on RTL and
-netlists, coverage and mutants (26 of 30 and 15 of 20 caught), and power.
-Its levels check cannot pass while the bank's run fails. The pushout rate
-goal misses: with victims whose lengths come from length walks the sustained
-workload pushes out 0.266 cells a cycle against at least 1.0 (run W1). The
-project's own steps of RS4 that ran passed: flat timing with the dequeue
-round trip stage by stage (F18), the scan shift and four-state runs of every
-level, and the floorplan, scan, utilization and SLVT check. The static drop
-summed across levels waits for the top's drop analysis and has not run on
-these layouts. Equivalence of every level's final netlist with its RTL and
-the early constraint checks of every level passed on the same layouts.
+netlists, coverage and mutants (26 of 30 and 16 of 20 caught). Every project
+step of RS5 passed: flat timing with the dequeue round trip stage by stage
+(F19), the static drop summed across levels (D5), the scan shift and
+four-state runs of every level, and the floorplan, scan, utilization and
+SLVT check. A later testbench case (commit 75cfeb7) catches one more
+control mutant of the bank on the mutant testbench build; run M1 is the
+bank's mutant check on that commit (record of the bank mutant cases).
 
 ## Targets and results
 
@@ -51,25 +49,25 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +35.1 ps, victim_select +32.6 ps, mmu_top +16.0 ps | L14, V11, T17 (2422d27) |
-| Hold at FF | slack >= 0 | link_bank +10.0 ps, victim_select +7.4 ps, mmu_top +9.1 ps | L14, V11, T17 (2422d27) |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +16.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F18 (2422d27) |
-| Clock skew across levels | reported | 69.0 ps at SS, 36.1 ps at FF; `clk` arrival 484 to 553 ps at SS | F18 (2422d27) |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +59.9 to +596.2 ps at SS | L14, T17, F18 (2422d27) |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 at every level | L14, V11, T17 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +35.1 ps, victim_select +32.6 ps, mmu_top +16.0 ps | L15, V12, T18 (a5cf708) |
+| Hold at FF | slack >= 0 | link_bank +10.0 ps, victim_select +7.4 ps, mmu_top +9.1 ps | L15, V12, T18 (a5cf708) |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +16.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F19 (a5cf708) |
+| Clock skew across levels | reported | 69.0 ps at SS, 36.1 ps at FF; `clk` arrival 484 to 553 ps at SS | F18 (2422d27), F19 |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +59.9 to +596.2 ps at SS | L15, T18, F19 (a5cf708) |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 at every level | L15, V12, T18 |
 | Pushout rate alongside | at least 1.0 cell a cycle | not met: 0.266 with 8-cell victim packets whose lengths come from walks, 0.538 with 32-cell ones; 1.0000 while victims' lengths are known from their end cells (32-cell packets, T16) | W1, W2 (067a21b), T16 |
 | Utilization | 62% banks, 60% selector at the floorplan | 64.3% and 59.4% in the frozen outline; 69.7% and 64.0% placed | RS4 (2422d27) |
 | SLVT share | at most 35% of cells | 5.7% bank, 12.8% selector, 7.1% top (routed) | RS4 (2422d27) |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T17 |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T18 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 410,807 synthesized at QUEUES = 64 (4 x 87,298 per bank, 28,182 selector, 33,433 top) | L14, V11, R32 |
+| Cells | about 310,000 | 410,807 synthesized at QUEUES = 64 (4 x 87,298 per bank, 28,182 selector, 33,433 top) | L15, V12, T18 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC (0 violations at the partitions; the top's sign-off DRC and LVS unfinished in T17, which was stopped) and LVS passed at every level | L14, V11, T17 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%; the top's and the summed drop not finished in RS4, whose top run was stopped (1.20% and at most 1.74% on the layouts of release 1.0, T16, D3) | L14, V11 |
-| Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW; the top's figure is not recorded (202.8 mW on the layouts of release 1.0, T16) | L14, V11 |
-| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top passed (figure not recorded) | L14, V11, T17 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 23 and 12 (not met), selector 26 and 14, top 26 and 15 | L14, V11, T17 |
-| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, FAIL at link_bank (mutants), no verdict at mmu_top (T17 stopped before its last checks) | RS4: L14, V11, T17 (2422d27) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at every level | L15, V12, T18 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%, mmu_top 1.23%; summed for each partition instance at most 1.78% (bank 0) | L15, V12, T18, D5 |
+| Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW, mmu_top 208.4 mW with the partitions at their own figures | L15, V12, T18 |
+| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top 97.7/96.3% | L15, V12, T18 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 23 and 13 (not met), selector 26 and 14, top 26 and 16 | L15, V12, T18 |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants) and at mmu_top (levels, pushout rate goal) | RS5: L15, V12, T18 (a5cf708) |
 
 ## Building and testing
 
@@ -115,12 +113,17 @@ and the files that call them are listed in `tools/README.rst`.
   which run one at a time, the sustained workload pushes out 0.266 cells a
   cycle with 8-cell victim packets and 0.538 with 32-cell ones (runs W1 and
   W2, record of the pushout rate). The goal stands in `signoff/pending`.
-- The bank's mutant draw on the changed RTL leaves 7 of 30 and 8 of 20 in
-  control alive (L14), mostly in the forwarding of queued own-field writes,
-  the write slot selection, the write mask and the hold levels. No better
-  testbench case has been written, and the check stands in
-  `signoff/pending`. The selector's draw leaves 4 of 30 and 6 of 20 in
-  control alive (V11), within its limits, also without new cases.
+- The bank's mutant draw on the changed RTL leaves 7 of 30 and 7 of 20 in
+  control alive (L15). Cases for single-macro streams in five more macros
+  and for a walk that another victim's unlinks cross caught two control
+  mutants (103 in L15, 102 on the mutant testbench build). Three survivors
+  of the 30 have no effect that a run can see or need two queued writes to
+  one entry, so all four others (a refill's epoch in the second enqueue
+  slot's row and lane, and prev and start forwarded from a queued write)
+  must be caught, and no case yet reaches them (record of the bank mutant
+  cases). The check stands in `signoff/pending`. The selector's draw leaves
+  4 of 30 and 6 of 20 in control alive (V12), within its limits, without
+  new cases.
 - The bank's recycle FIFO level (36 of 64) is not derived. A bank driven
   alone with unlinks of one macro's entries at one a cycle and no links
   overflows it, and whether the top can send such a run was not shown
@@ -131,16 +134,16 @@ and the files that call them are listed in `tools/README.rst`.
   the landings behind it wait too. A directed stress reached 33 cycles
   (run N1, interface description, Egress links).
 - The write queue's bound of 16 entries holds with no margin (design
-  review, case K2), and the testbench never brings a queue near it.
-- The 12 testbench runs take 51 to 55 s together in the sign-off runs,
-  above the sign-off command's guidance of 40 s.
+  review, case K2). The testbench brings write queues to 12 entries
+  (record of the bank mutant cases).
+- The 12 testbench runs take about 50 s together in the sign-off runs
+  (L15, T18), above the sign-off command's guidance of 40 s.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
 - The top's sign-off DRC runs its deck on 437 of the die's 2,183 windows,
   the sample the command draws; the other windows were not checked by the
-  deck (T16). T17 draws the same 437 windows and was stopped after 80. The
-  router reported 0 violations over the whole die.
+  deck (T16, T18). The router reported 0 violations over the whole die.
 - Every figure at the slow corner and every power and drop figure rests on
   the abstract register file models and is an estimate.
 - The protocol models are cut down to run within five minutes: the bank
