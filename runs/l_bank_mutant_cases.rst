@@ -80,7 +80,7 @@ against 3%. Flat timing (F19) gives the figures of F18, +16.8 ps setup and
 Figure                           Before (RS4)       After (RS5)
 ===============================  =================  =================
 bank mutants, all                23 of 30           23 of 30
-bank mutants, control            12 of 20           13 of 20
+bank mutants, control            12 of 20           13 of 20 (14 in M1)
 top mutants, control             15 of 20           16 of 20
 top power                        not recorded       208.4 mW
 top drop, summed drop            not run            1.23%, 1.78%
@@ -90,9 +90,18 @@ testbench runs together          51 to 55 s         50 s
 Not done
 --------
 
-The walks case (commit 75cfeb7) came after RS5, and its catch of mutant 102
-was seen on the mutant testbench build, not in a sign-off run; run M1 is
-the bank's mutant check alone on that commit. Survivors 11 and 15 (a
+The walks case (commit 75cfeb7) came after RS5. Run M1, the sign-off
+command's mutant check of the bank alone on that commit (699 s at 12
+threads), caught 23 of 30 and 14 of 20 in control, so the control draw now
+passes and the draw over all modules still misses:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 699 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+No other check ran in M1, and no whole sign-off run of any level has been
+made on commit 75cfeb7. Survivors 11 and 15 (a
 refill's epoch in the second enqueue slot's row and lane), 22 and 27 (prev
 and start forwarded from a queued write to a tail or walk read) and 97, 99,
 104 and 108 have no case. A tail read forwarded from a queued write needs
@@ -101,5 +110,4 @@ queue holds entries, which no run makes. Survivors 0 and 4 have no effect that a
 needs two queued own-field writes to one entry and a read of it, so 11, 15,
 22 and 27 must all be caught to reach 26 of 30. Survivor 94 needs a parity
 fault in a free chain's next field, which no legal write makes, and 106
-writes a queue slot beyond its fill. With mutant 102 the control draw
-reaches 14 of 20, the bar, if run M1 shows it.
+writes a queue slot beyond its fill.

@@ -36,8 +36,9 @@ step of RS5 passed: flat timing with the dequeue round trip stage by stage
 (F19), the static drop summed across levels (D5), the scan shift and
 four-state runs of every level, and the floorplan, scan, utilization and
 SLVT check. A later testbench case (commit 75cfeb7) catches one more
-control mutant of the bank on the mutant testbench build; run M1 is the
-bank's mutant check on that commit (record of the bank mutant cases).
+control mutant of the bank: the bank's mutant check alone on that commit
+(run M1) caught 23 of 30 and 14 of 20, so only the draw over all modules
+still misses (record of the bank mutant cases).
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ and are estimates in that respect.
 | Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%, mmu_top 1.23%; summed for each partition instance at most 1.78% (bank 0) | L15, V12, T18, D5 |
 | Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW, mmu_top 208.4 mW with the partitions at their own figures | L15, V12, T18 |
 | Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top 97.7/96.3% | L15, V12, T18 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 23 and 13 (not met), selector 26 and 14, top 26 and 16 | L15, V12, T18 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 23 (not met) and 13, 14 in M1 (75cfeb7); selector 26 and 14, top 26 and 16 | L15, M1, V12, T18 |
 | Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants) and at mmu_top (levels, pushout rate goal) | RS5: L15, V12, T18 (a5cf708) |
 
 ## Building and testing
@@ -113,10 +114,10 @@ and the files that call them are listed in `tools/README.rst`.
   which run one at a time, the sustained workload pushes out 0.266 cells a
   cycle with 8-cell victim packets and 0.538 with 32-cell ones (runs W1 and
   W2, record of the pushout rate). The goal stands in `signoff/pending`.
-- The bank's mutant draw on the changed RTL leaves 7 of 30 and 7 of 20 in
-  control alive (L15). Cases for single-macro streams in five more macros
-  and for a walk that another victim's unlinks cross caught two control
-  mutants (103 in L15, 102 on the mutant testbench build). Three survivors
+- The bank's mutant draw on the changed RTL leaves 7 of 30 alive (M1),
+  against at most 4. Cases for single-macro streams in five more macros and
+  for a walk that another victim's unlinks cross caught two control mutants
+  (103 in L15, 102 in M1), and the control draw passes with 14 of 20 (M1). Three survivors
   of the 30 have no effect that a run can see or need two queued writes to
   one entry, so all four others (a refill's epoch in the second enqueue
   slot's row and lane, and prev and start forwarded from a queued write)
