@@ -159,6 +159,7 @@ T18  a5cf708   mmu_top        sign-off      +16.0               +9.1            
 F19  a5cf708   all            flat, routed  +16.8               +8.9
 D5   a5cf708   all            drop sum
 M1   75cfeb7   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
+C4   7fa7070   all            CI trial
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -83,8 +83,8 @@ floorplan and scan check, and equivalence of the last netlist against the
 RTL. A step passes only if it passes, or if `signoff/pending` lists it with
 its reason. `.ci/run` calls it from a clean checkout, with three steps side
 by side at five threads each. A trial of `.ci/run`
-from a clean clone of commit d08e4d8 with an empty `HOME`, beside no other
-run, passed all 16 steps in 49 minutes (run C3).
+from a clean clone of commit 7fa7070 with an empty `HOME`, beside no other
+run, passed all 16 steps in 51 minutes (run C4).
 
 | Command | What it does |
 |---|---|
