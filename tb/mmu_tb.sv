@@ -1107,6 +1107,125 @@ module mmu_tb;
       return left;
     endfunction
 
+    // Dequeues and links in stretches of eight cycles to one bank: both sides go round robin over the
+    // queues in the order 0, 4, ..., 60, 1, 5, ..., 63, link 0 taking one queue and link 1 the next,
+    // each request held until it is accepted. Every queue has 24 one-cell packets first, and is
+    // dequeued and linked once every 32 cycles, so none runs dry. Both sides must take two a cycle.
+    task bank_stretches();
+      localparam int ROUNDS = 130;
+      int order[QUEUES];
+      int cycles;
+      int stretch_low;
+      real dequeue_rate;
+      real enqueue_rate;
+
+      cycle_limit = now + 8000;
+      main_reset(10);
+      idle(CLEAR_CYCLES + 4);
+      wait_ready();
+      reg_write(ADDR_CONTROL, 0);
+      reg_write(ADDR_ALPHA, 32'h9999_9999);
+      idle(4);
+      model.expect_admit = 1;
+      for (int k = 0; k < 24; k++) begin
+        for (int q = 0; q < QUEUES; q++) send_packet(q % 2, q, 1);
+      end
+      wait_ingress();
+      idle(32);
+      for (int k = 0; k < QUEUES; k++) order[k] = BANKS * (k % (QUEUES / BANKS)) + k / (QUEUES / BANKS);
+      egress_list();
+      for (int r = 0; r < ROUNDS; r++) begin
+        for (int j = 0; j < QUEUES / 2; j++) begin
+          send_packet(0, order[2 * j], 1);
+          send_packet(1, order[2 * j + 1], 1);
+          dequeue(0, order[2 * j]);
+          dequeue(1, order[2 * j + 1]);
+        end
+      end
+      idle(500);
+      open_window();
+      stretch_low = 0;
+      while (now - window_start < 3500) begin
+        @(posedge clk);
+        if (egr0_req_ready !== 1'b1 || egr1_req_ready !== 1'b1) stretch_low++;
+      end
+      close_window(cycles);
+      enqueue_rate = rate(window_ingress, cycles);
+      dequeue_rate = rate(window_egress, cycles);
+      $display("stretches of eight cycles to one bank: %0d cycles from cycle %0d, enqueue rate %.3f, dequeue rate %.3f, egress readies low in %0d cycles",
+               cycles, window_start, enqueue_rate, dequeue_rate, stretch_low);
+      $display("FIGURE stretch_dequeue_rate %.3f", dequeue_rate);
+      if (ingress_fifo0.size() == 0 || egress_fifo0.size() == 0) begin
+        fail("the stretches ran out of requests inside the window");
+      end
+      if (window_ingress != 2 * cycles || window_egress != 2 * cycles) begin
+        fail($sformatf("stretches to one bank: %.3f enqueues and %.3f dequeues a cycle, not 2.000",
+                       enqueue_rate, dequeue_rate));
+      end
+      wait_ingress();
+      wait_egress();
+      model.expect_admit = 0;
+      drain('1);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
+    // Every dequeue of a stretch of 32 cycles to one bank: 64 one-cell packets a queue, the dequeue
+    // pointers of all queues brought to bank 3, then both egress links round robin over the queues with
+    // no ingress. The rate is reported against the floor that the specification gives.
+    task one_bank_stretches(real floor);
+      localparam int ROUNDS = 60;
+      int cycles;
+      real dequeue_rate;
+
+      cycle_limit = now + 10000;
+      reg_write(ADDR_CONTROL, 0);
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, 32'h9999_9999);
+      idle(4);
+      model.expect_admit = 1;
+      for (int k = 0; k < 64; k++) begin
+        for (int q = 0; q < QUEUES; q++) send_packet(q % 2, q, 1);
+      end
+      wait_ingress();
+      model.expect_admit = 0;
+      idle(32);
+      egress_list();
+      for (int step = 0; step < BANKS - 1; step++) begin
+        int link = 0;
+        for (int q = 0; q < QUEUES; q++) begin
+          if (q % BANKS <= step) begin
+            dequeue(link, q);
+            link = 1 - link;
+          end
+        end
+      end
+      wait_egress();
+      idle(32);
+      for (int r = 0; r < ROUNDS; r++) begin
+        for (int j = 0; j < QUEUES / 2; j++) begin
+          dequeue(0, 2 * j);
+          dequeue(1, 2 * j + 1);
+        end
+      end
+      idle(200);
+      open_window();
+      while (now - window_start < 1500 && egress_fifo0.size() > 0) @(posedge clk);
+      close_window(cycles);
+      dequeue_rate = rate(window_egress, cycles);
+      $display("stretches of 32 cycles to one bank: %0d cycles from cycle %0d, dequeue rate %.3f", cycles,
+               window_start, dequeue_rate);
+      $display("FIGURE one_bank_dequeue_rate %.3f", dequeue_rate);
+      if (cycles < 1500) fail("the one-bank stretches ran out of dequeues inside the window");
+      if (dequeue_rate < floor) begin
+        fail($sformatf("stretches of 32 cycles to one bank: %.3f dequeues a cycle, below %.2f", dequeue_rate, floor));
+      end
+      wait_egress();
+      drain('1);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
+    endtask
+
     task run_workload();
       localparam int VICTIM_CELLS = 8;
       localparam int VICTIM_DEPTH = 128;
@@ -1260,6 +1379,9 @@ module mmu_tb;
       if (window_ready_low != 0) begin
         fail($sformatf("a link ready was low in %0d cycles of the workload window", window_ready_low));
       end
+
+      bank_stretches();
+      one_bank_stretches(1.0);
     endtask
 
     // heads of many queues in one bank macro, then one of them hammered by both links. A lane of 0 or 1
