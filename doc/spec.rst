@@ -136,7 +136,15 @@ dequeue bank holds a credit. Otherwise a dequeue is answered with
 ``rsp_empty`` and ``egr_nonempty`` for the queue is low. Refills are serial
 within a sub-list, so a single queue dequeued back to back by both links may
 see ``rsp_empty`` while refills are in flight. Throughput over many queues is
-two dequeues a cycle.
+two dequeues a cycle while each half of a bank's macros (macros 0 to 3 and 4
+to 7) gets at most one refill read a cycle on average: dequeues spread over
+the banks, or stretches to one bank whose next entries fall in both halves
+alike. Stretches of 8 cycles to one bank, 16 dequeues each, and the next
+stretch to the next bank, run at two a cycle with the egress readies high.
+A stretch of dequeues that all go to one bank gets one refill read a cycle
+from each half that holds their next entries, and with no links its freed
+entries leave the recycle FIFO only by chain appends, so the bank's egress
+hold paces it at one to two a cycle (Throughput).
 
 Dequeueable count and held cells
 --------------------------------
@@ -311,7 +319,7 @@ count then rises until it reaches 24 or the chains are empty, so the hold
 falls without any allocation, and a chain with a full prefetch cannot hold
 ingress for ever. Entries are appended to the chains only while at least 26
 are ready, so an append never raises the hold again just after a spill has
-lowered it. It raises ``hold_egress`` when 7 or more refill reads are in
+lowered it. It raises ``hold_egress`` when 15 or more refill reads are in
 flight, when a write queue passes its egress level, or when the recycle FIFO
 holds 36 of its 64 entries. The top lowers the matching ready outputs. Reads
 and writes always drain, so neither hold can deadlock. The write queue and
@@ -329,12 +337,15 @@ most 5 + 10 x (2 - 1) + 1 = 16 in all.
 
 Refill reads are counted from their issue to their landing, stale reads
 (whose refill an unlink dropped) included, and every queued refill read is
-counted, so the count bounds each half's 24-deep refill read queue. Only
+counted, so the count bounds each half's 32-deep refill read queue. Only
 dequeues raise it. A landing that reads on for the next slot replaces
 itself, and unlinks, walks and free-list pops issue no refill, so stalls of a
 queue head (a tail read on its macro, a full landing buffer) cannot raise
 it. The hold compares the next count, so 8 dequeue batches follow the cycle
-in which it reaches 7, and it stays within 6 + 2 + 8 x 2 = 24.
+in which it reaches 15, and it stays within 14 + 2 + 8 x 2 = 32. A read that
+waits for nothing is counted for the length of the read pipeline, so two
+dequeues a cycle into one bank whose halves each serve one read a cycle keep
+the count at 13 or below, under the level.
 
 The recycle FIFO's level is not derived. After it is passed, frees can still
 come from 9 dequeue batches, from unlinks, which are never held, and from
@@ -442,7 +453,15 @@ accepted per cycle on both links (target 2.0), and cells pushed out per cycle
 victim's length comes from a length walk. Cells are conserved, so while
 pushout frees one cell a cycle and both ingress links are admitted, only about
 one egress request a cycle can return a cell. The run also reports the
-dequeued cells per cycle.
+dequeued cells per cycle. After the sustained workload, the same run measures
+dequeues in stretches to one bank after a main reset: every queue holds 24
+one-cell packets and both links enqueue and dequeue two a cycle, round robin
+over the queues in the order 0, 4, ..., 60, 1, 5, ..., 63, so that each
+stretch of 8 cycles goes to one bank (``stretch_dequeue_rate``, target 2.0);
+then every queue holds 64 cells with its dequeue pointer on bank 3, and both
+egress links go round robin over the queues with no ingress, so that each
+stretch of 32 cycles goes to one bank (``one_bank_dequeue_rate``, at least
+1.0).
 
 RTL freeze
 ----------

@@ -281,7 +281,7 @@ module link_bank
   logic [MACROS-1:0]                 pop_land_error;
 
   logic [MACROS-1:0][4:0]            write_queue_count;
-  logic [1:0][4:0]                   read_queue_count;
+  logic [1:0][5:0]                   read_queue_count;
   logic                              allocation_low;
   logic [6:0]                        recycle_count;
 
@@ -693,7 +693,7 @@ module link_bank
   logic write_ingress_level;
   logic write_egress_level;
 
-  assign read_backlog = refill_flight_next >= 6'd7;
+  assign read_backlog = refill_flight_next >= 6'd15;
 
   always_comb begin
     write_ingress_level = 1'b0;
@@ -717,13 +717,15 @@ module link_bank
   // the level (3 + 2 + 1 append - 1 drained), and gains 10 x (2 - 1) from the batches still
   // to come and one append decided while it was empty, 16 in all.
   //
-  // Refill reads in flight, egress level 7. A refill read is counted from its issue to its
-  // landing, stale ones included, so the count bounds the fill of either refill queue of 24.
+  // Refill reads in flight, egress level 15. A refill read is counted from its issue to its
+  // landing, stale ones included, so the count bounds the fill of either refill queue of 32.
   // Only a dequeue adds to it: a landing that reads on for the next slot replaces itself, and
   // unlinks, walks and pops issue no refill. Stalls of a queue head (a tail read on its macro,
   // a full landing buffer) therefore cannot raise it. The next count is a stage ahead of the
   // read queue counts, so 8 dequeue batches follow the cycle it passes the level, and it
-  // stays within 6 + 2 + 8 x 2 = 24.
+  // stays within 14 + 2 + 8 x 2 = 32. Reads that wait for nothing are counted for the read
+  // pipeline's latency too, so the level sits above the count that two dequeues a cycle keep
+  // while both halves serve one read a cycle each.
   //
   // Recycle fifo, 64 deep, egress level 36. This level is not derived. Up to 6 entries come
   // in the crossing cycle, 2 with each of the 9 dequeue batches, one with each unlink and one

@@ -56,12 +56,12 @@ module link_scheduler
   output logic [MACROS-1:0]                    pop_land_error,
 
   output logic [MACROS-1:0][4:0]               write_queue_count,
-  output logic [1:0][4:0]                      read_queue_count,
+  output logic [1:0][5:0]                      read_queue_count,
   output logic                                 overflow
 );
 
   localparam int WRITE_DEPTH = 16;
-  localparam int READ_DEPTH = 24;
+  localparam int READ_DEPTH = 32;
   localparam int WRITES = 3;
   localparam int ISSUES = 4;
   localparam int WORD_BITS = 7;
@@ -180,14 +180,14 @@ module link_scheduler
 
   read_t                       read_slot [2][READ_DEPTH];
   logic [1:0][4:0]             read_head;
-  logic [1:0][4:0]             read_fill;
+  logic [1:0][5:0]             read_fill;
   read_t [1:0]                 read_first;
   logic [1:0][2:0]             read_macro;
   logic [1:0]                  read_grant;
   logic [1:0]                  refill_room;
 
-  function automatic logic [4:0] read_wrap(input logic [5:0] place);
-    return place >= 6'(READ_DEPTH) ? 5'(place - 6'(READ_DEPTH)) : 5'(place);
+  function automatic logic [4:0] read_wrap(input logic [6:0] place);
+    return place >= 7'(READ_DEPTH) ? 5'(place - 7'(READ_DEPTH)) : 5'(place);
   endfunction
 
   always_comb begin
@@ -225,7 +225,7 @@ module link_scheduler
       end
     end
 
-    assign read_overflow[t] = 6'(read_fill[t]) - 6'(read_grant[t]) + 6'(read_total) > 6'(READ_DEPTH);
+    assign read_overflow[t] = 7'(read_fill[t]) - 7'(read_grant[t]) + 7'(read_total) > 7'(READ_DEPTH);
     assign read_queue_count[t] = read_fill[t];
 
     always_ff @(posedge clk) begin
@@ -233,19 +233,19 @@ module link_scheduler
         read_head[t] <= '0;
         read_fill[t] <= '0;
       end else begin
-        read_head[t] <= read_wrap(6'(read_head[t]) + 6'(read_grant[t]));
+        read_head[t] <= read_wrap(7'(read_head[t]) + 7'(read_grant[t]));
         if (read_overflow[t]) begin
-          read_fill[t] <= 5'(READ_DEPTH);
+          read_fill[t] <= 6'(READ_DEPTH);
         end else begin
-          read_fill[t] <= read_fill[t] - 5'(read_grant[t]) + 5'(read_total);
+          read_fill[t] <= read_fill[t] - 6'(read_grant[t]) + 6'(read_total);
         end
       end
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < ISSUES; i++) begin
-        if (read_select[i] && 6'(read_fill[t]) + 6'(read_rank[i]) < 6'(READ_DEPTH) + 6'(read_grant[t])) begin
-          read_slot[t][read_wrap(6'(read_head[t]) + 6'(read_fill[t]) + 6'(read_rank[i]))] <= '{
+        if (read_select[i] && 7'(read_fill[t]) + 7'(read_rank[i]) < 7'(READ_DEPTH) + 7'(read_grant[t])) begin
+          read_slot[t][read_wrap(7'(read_head[t]) + 7'(read_fill[t]) + 7'(read_rank[i]))] <= '{
             tag: '{
               queue: refill_issue_queue[i],
               source: refill_issue_source[i][ENTRY_BITS-1:3],
