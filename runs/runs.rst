@@ -160,6 +160,16 @@ F19  a5cf708   all            flat, routed  +16.8               +8.9
 D5   a5cf708   all            drop sum
 M1   75cfeb7   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 C4   7fa7070   all            CI trial
+B12  d4ea465   mmu_top        testbench                                                               Refill hold for stretches to one bank
+B13  d4ea465   mmu_top        testbench
+B14  dae10ed   mmu_top        testbench
+R33  dae10ed   link_bank      final         +20.9     0.0       +11.2      0         0    18,637
+R34  dae10ed   mmu_top        final         +17.1     0.0       +10.0      0         0    126,774
+RS6  dae10ed   all            sign-off
+L16  dae10ed   link_bank      sign-off      +23.6               +10.8                0    16,269
+V13  dae10ed   victim_select  sign-off      +32.6               +7.4                 0    4,399
+F20  dae10ed   all            flat, routed  +19.4               +8.9
+C5   841a873   all            CI trial
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
