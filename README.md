@@ -16,29 +16,30 @@ allocation hold of the bank was changed after the freeze for a failing
 testbench case (run B7), and after release 1.0 the reset timing of every
 level, the bank's link writes and its refill read hold were changed for
 failing testbench cases (runs B9 and B10, record of the reset and write
-queue repairs). Every level was laid out again from that RTL, in one new
-layout run each, and no ECO script or patch serves the current layouts.
+queue repairs). The refill read hold was then changed again, with refill
+read queues of 32 entries, for a failing case of dequeues in stretches to
+one bank (run B12, record of the refill hold for stretches to one bank).
+The bank and the top were laid out again from that RTL, in one new layout
+run each (R33, R34); the selector's sources have not changed since its
+layout of commit 2422d27. No ECO script or patch serves the current
+layouts.
 
-The design is not signed off. Run RS5 (`make signoff SIGNOFF_ARGS=--record`
-on commit a5cf708, with the layouts of commit 2422d27, whose inputs had not
-changed) gave SIGNOFF PASS at `victim_select` (V12) and SIGNOFF OPEN at
-`link_bank` (L15) and `mmu_top` (T18). The bank's one open check is its
-mutant check: 23 of 30 mutants and 13 of 20 in control were caught, against
-85% and 70%. The top's open checks are its levels check, which needs the
-bank's run to pass, and the pushout rate goal: with victims whose lengths
-come from length walks the sustained workload pushes out 0.266 cells a cycle
-against at least 1.0 (run W1). Both misses stand in `signoff/pending` with
-their figures. Every other check of the top passed, among them DRC, LVS,
-routing, the static drop (1.23%), timing at every corner in both modes
-(setup +16.0 ps at SS, hold +9.1 ps at FF), the testbench on RTL and
-netlists, coverage and mutants (26 of 30 and 16 of 20 caught). Every project
-step of RS5 passed: flat timing with the dequeue round trip stage by stage
-(F19), the static drop summed across levels (D5), the scan shift and
-four-state runs of every level, and the floorplan, scan, utilization and
-SLVT check. A later testbench case (commit 75cfeb7) catches one more
-control mutant of the bank: the bank's mutant check alone on that commit
-(run M1) caught 23 of 30 and 14 of 20, so only the draw over all modules
-still misses (record of the bank mutant cases).
+The design is not signed off. Run RS6 (`make signoff SIGNOFF_ARGS=--record`
+on commit dae10ed) gave SIGNOFF PASS at `victim_select` (V13) and SIGNOFF
+OPEN at `link_bank` (L16), whose one open check is its mutant check: 23 of
+30 mutants were caught against 85%, while the control draw passes with 14 of
+20. The top's sign-off step of RS6 was killed for lack of memory 45 minutes
+in, while a CI trial ran beside it, after its bench, coverage, netlist
+simulation, crossings, placement and mutant checks had passed; it has no
+verdict on the current layouts yet. The top's figures below marked T18 are
+those of run RS5 on the previous layouts. Of the project steps of RS6, flat
+timing with the dequeue round trip stage by stage (F20), the scan shift and
+four-state runs of every level and the floorplan check of the selector and
+the top passed. The bank's floorplan check fails on its utilization: 66.1%
+in the frozen outline, against 62% within 3 points, since the deeper refill
+read queues added cells. The static drop summed across levels (D6) needs
+the top's run and did not run. The misses stand in `signoff/pending` with
+their figures.
 
 ## Targets and results
 
@@ -50,25 +51,25 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +35.1 ps, victim_select +32.6 ps, mmu_top +16.0 ps | L15, V12, T18 (a5cf708) |
-| Hold at FF | slack >= 0 | link_bank +10.0 ps, victim_select +7.4 ps, mmu_top +9.1 ps | L15, V12, T18 (a5cf708) |
-| Flat timing across the hierarchy | closes with extracted parasitics | setup +16.8 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F19 (a5cf708) |
-| Clock skew across levels | reported | 69.0 ps at SS, 36.1 ps at FF; `clk` arrival 484 to 553 ps at SS | F18 (2422d27), F19 |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +59.9 to +596.2 ps at SS | L15, T18, F19 (a5cf708) |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 at every level | L15, V12, T18 |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +23.6 ps, victim_select +32.6 ps; mmu_top not signed off on the current layouts (+16.0 ps on the previous ones) | L16, V13 (dae10ed), T18 (a5cf708) |
+| Hold at FF | slack >= 0 | link_bank +10.8 ps, victim_select +7.4 ps; mmu_top not signed off on the current layouts (+9.1 ps on the previous ones) | L16, V13 (dae10ed), T18 (a5cf708) |
+| Flat timing across the hierarchy | closes with extracted parasitics | setup +19.4 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F20 (dae10ed) |
+| Clock skew across levels | reported | 64.8 ps at SS, 36.1 ps at FF; `clk` arrival 491 to 556 ps at SS | F20 (dae10ed) |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +65.9 to +599.6 ps at SS | L16, V13, F20 (dae10ed) |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 in the sustained workload; 2.000 dequeues a cycle in stretches of 8 cycles to one bank, 1.147 in stretches of 32 cycles to one bank with no links (specification, Dequeue credits) | L16, V13 (dae10ed) |
 | Pushout rate alongside | at least 1.0 cell a cycle | not met: 0.266 with 8-cell victim packets whose lengths come from walks, 0.538 with 32-cell ones; 1.0000 while victims' lengths are known from their end cells (32-cell packets, T16) | W1, W2 (067a21b), T16 |
-| Utilization | 62% banks, 60% selector at the floorplan | 64.3% and 59.4% in the frozen outline; 69.7% and 64.0% placed | RS4 (2422d27) |
-| SLVT share | at most 35% of cells | 5.7% bank, 12.8% selector, 7.1% top (routed) | RS4 (2422d27) |
-| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | T18 |
+| Utilization | 62% banks, 60% selector at the floorplan | bank 66.1% in the frozen outline (not met, 3 points allowed), selector 59.4%; 71.5% and 64.0% placed | RS6 (dae10ed) |
+| SLVT share | at most 35% of cells | 7.0% bank, 12.8% selector, 10.8% top (routed) | RS6 (dae10ed) |
+| Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | R34 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 410,807 synthesized at QUEUES = 64 (4 x 87,298 per bank, 28,182 selector, 33,433 top) | L15, V12, T18 |
+| Cells | about 310,000 | 4 x 90,687 per bank and 28,182 selector synthesized at QUEUES = 64; 33,433 top on the previous RTL | L16, V13 (dae10ed), T18 |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at every level | L15, V12, T18 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.55%, victim_select 0.38%, mmu_top 1.23%; summed for each partition instance at most 1.78% (bank 0) | L15, V12, T18, D5 |
-| Power on the workload | reported | link_bank 47.2 mW, victim_select 5.78 mW, mmu_top 208.4 mW with the partitions at their own figures | L15, V12, T18 |
-| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top 97.7/96.3% | L15, V12, T18 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 23 (not met) and 13, 14 in M1 (75cfeb7); selector 26 and 14, top 26 and 16 | L15, M1, V12, T18 |
-| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants) and at mmu_top (levels, pushout rate goal) | RS5: L15, V12, T18 (a5cf708) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at the bank and the selector, not run at the top on the current layouts | R33, R34, L16, V13 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.59%, victim_select 0.37%; mmu_top not run on the current layouts (1.23% on the previous ones, summed at most 1.78%) | L16, V13, T18, D5 |
+| Power on the workload | reported | link_bank 47.3 mW, victim_select 5.65 mW; mmu_top 208.4 mW on the previous layouts | L16, V13, T18 |
+| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%; top passed in the stopped run, 97.7/96.3% in T18 | L16, V13, T18 |
+| Mutants | 85% of 30, 70% of 20 in control | bank 23 (not met) and 14, selector 26 and 14; top passed in the stopped run, 26 and 16 in T18 | L16, V13, T18 |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants); mmu_top has no verdict on the current layouts | RS6: L16, V13 (dae10ed) |
 
 ## Building and testing
 
@@ -83,8 +84,9 @@ floorplan and scan check, and equivalence of the last netlist against the
 RTL. A step passes only if it passes, or if `signoff/pending` lists it with
 its reason. `.ci/run` calls it from a clean checkout, with three steps side
 by side at five threads each. A trial of `.ci/run`
-from a clean clone of commit 7fa7070 with an empty `HOME`, beside no other
-run, passed all 16 steps in 51 minutes (run C4).
+from a clean clone of commit 841a873 with an empty `HOME`, beside a sign-off
+run of the top, passed 15 of 16 steps and the bank's floorplan step as
+listed in `signoff/pending`, in 69 minutes (run C5).
 
 | Command | What it does |
 |---|---|
@@ -114,21 +116,27 @@ and the files that call them are listed in `tools/README.rst`.
   which run one at a time, the sustained workload pushes out 0.266 cells a
   cycle with 8-cell victim packets and 0.538 with 32-cell ones (runs W1 and
   W2, record of the pushout rate). The goal stands in `signoff/pending`.
-- The bank's mutant draw on the changed RTL leaves 7 of 30 alive (M1),
-  against at most 4. Cases for single-macro streams in five more macros and
-  for a walk that another victim's unlinks cross caught two control mutants
-  (103 in L15, 102 in M1), and the control draw passes with 14 of 20 (M1). Three survivors
-  of the 30 have no effect that a run can see or need two queued writes to
-  one entry, so all four others (a refill's epoch in the second enqueue
-  slot's row and lane, and prev and start forwarded from a queued write)
-  must be caught, and no case yet reaches them (record of the bank mutant
-  cases). The check stands in `signoff/pending`. The selector's draw leaves
-  4 of 30 and 6 of 20 in control alive (V12), within its limits, without
-  new cases.
+- The bank's mutant draw leaves 7 of 30 alive (L16, the same draw as in
+  L15 and M1), against at most 4; the control draw passes with 14 of 20.
+  Three survivors of the 30 have no effect that a run can see or need two
+  queued writes to one entry, so all four others (a refill's epoch in the
+  second enqueue slot's row and lane, and prev and start forwarded from a
+  queued write) must be caught, and no case yet reaches them (record of the
+  bank mutant cases). The check stands in `signoff/pending`. The selector's
+  draw leaves 4 of 30 and 6 of 20 in control alive (V13), within its limits,
+  without new cases.
+- The bank's floorplan utilization is 66.1% in the frozen outline, against
+  the starting utilization of 62% within the floorplan check's 3 points: the
+  outline was sized at the RTL freeze, and the refill read queues of 32
+  entries added cells (RS6). Placed utilization is 71.5%. The check stands
+  in `signoff/pending`.
 - The bank's recycle FIFO level (36 of 64) is not derived. A bank driven
   alone with unlinks of one macro's entries at one a cycle and no links
   overflows it, and whether the top can send such a run was not shown
-  (specification, Bank; design review, case K3).
+  (specification, Bank; design review, case K3). Dequeues in stretches of
+  32 cycles to one bank with no links brought it to 50 of 64 in a scratch
+  build of the testbench with counters (run B14, record of the refill hold
+  for stretches to one bank).
 - No upper bound is derived for how long `egr_nonempty` can be low while a
   queue holds a cell that may leave: the landing of a cancelled refill can
   be held back for as long as operations on its queue reach the bank, and
@@ -137,8 +145,9 @@ and the files that call them are listed in `tools/README.rst`.
 - The write queue's bound of 16 entries holds with no margin (design
   review, case K2). The testbench brings write queues to 12 entries
   (record of the bank mutant cases).
-- The 12 testbench runs take about 50 s together in the sign-off runs
-  (L15, T18), above the sign-off command's guidance of 40 s.
+- The 12 testbench runs take 61 s together in the bank's sign-off run
+  (L16) and more on a loaded machine, above the sign-off command's guidance
+  of 40 s.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
@@ -172,5 +181,8 @@ the bank's link writes and its refill read hold), after testbench cases in
 which release 1.0 fails: a one-cycle AXI reset left a read and a write
 unanswered, a one-cycle main reset in traffic raised the free count above
 the banks' and handed out a linked cell again, and a bank write queue
-overflowed on legal enqueues (runs B9 and B10). They are not a release.
+overflowed on legal enqueues (runs B9 and B10). A later commit changes the
+refill read hold again, after a case of dequeues in stretches to one bank
+that the first repair held to 1.17 a cycle (run B12). They are not a
+release.
 The figures above and the open items are those of the current commit.
