@@ -111,3 +111,21 @@ needs two queued own-field writes to one entry and a read of it, so 11, 15,
 22 and 27 must all be caught to reach 26 of 30. Survivor 94 needs a parity
 fault in a free chain's next field, which no legal write makes, and 106
 writes a queue slot beyond its fill.
+
+Run L16 (record of the refill hold for stretches to one bank) drew the same
+30 and 20 mutants on the deeper refill queues, with the same survivors.
+
+Run M6 tried a case for 22 and 27 that was not added to the testbench. In a
+scratch copy of the walks run, after a reset, 28 open packets and victim V
+(class 1) each had their last cell in bank 0 in macro 2 (then 4), class 7
+arrivals left pushout requests waiting, and one middle cell of each open
+packet went into bank 0 two a cycle with V's end cell among them. A counter
+module bound into a Verilator build of the bench (not part of the project)
+showed the tail read of V's unlink in macro 2 (and 4) with its entry's own
+write still in the write queue (4 queued writes, one of them that entry's).
+The pushout counts, the drain and every other check passed, and with the
+command's mutated bank netlist built into the same bench mutants 22 and 27
+(and 0, 3, 4, 11, 15) still passed it: the forwarded start or prev reached
+the sub-list row, but neither the walk that followed nor two later arrivals
+turned it into a result the bench sees. The case stays out, and the four
+survivors still have no case that catches them.

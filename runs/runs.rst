@@ -170,6 +170,7 @@ L16  dae10ed   link_bank      sign-off      +23.6               +10.8           
 V13  dae10ed   victim_select  sign-off      +32.6               +7.4                 0    4,399
 F20  dae10ed   all            flat, routed  +19.4               +8.9
 C5   841a873   all            CI trial
+M6   c984098   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
