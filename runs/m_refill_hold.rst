@@ -125,3 +125,11 @@ to ``u_bank0`` at +65.9 to +599.6 ps a stage.
 Run C5 is ``.ci/run`` from a clean clone of commit 841a873 with an empty
 ``HOME``, started beside RS6's top run: 15 steps passed and the bank's
 floorplan step failed as listed in ``signoff/pending``, in 69 minutes.
+
+The top's sign-off step was started again alone at 14 threads, with the
+same command and output folder. At 8,213 s it had passed its bench,
+coverage, netlist simulation, crossings, mutant, LVS, placement, grid and
+power checks (each bank counted at the 47.29 mW of L16 and the selector at
+5.646 mW of V13); its drop, timing, DRC, routing, levels and goals checks
+had not finished at the time of this record, so the top still has no
+verdict on its current layout, and the summed drop (D6) has not run.
