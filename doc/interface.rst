@@ -81,10 +81,8 @@ Port                        Dir   Bits     Description
 A dequeued cell is free from that moment and may be handed to an ingress link
 in a later cycle than the egress response that returned it.
 ``egrN_req_ready`` is low during a main reset, during the counter clear, and
-while a bank holds egress. Dequeues spread over the banks, or in stretches to
-one bank whose next entries fall in both halves of its macros, keep two a
-cycle; a stretch that goes to one bank alone gets one to two a cycle
-(specification, Dequeue credits).
+while a bank holds egress. The specification (Dequeue credits) gives the
+dequeue rate for each spread of the dequeues over the banks.
 
 Queue q is dequeueable when it holds a cell that may leave (the newest cell
 of an unfinished packet may not) and its bank has that cell's pointer ready.

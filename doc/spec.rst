@@ -136,15 +136,16 @@ dequeue bank holds a credit. Otherwise a dequeue is answered with
 ``rsp_empty`` and ``egr_nonempty`` for the queue is low. Refills are serial
 within a sub-list, so a single queue dequeued back to back by both links may
 see ``rsp_empty`` while refills are in flight. Throughput over many queues is
-two dequeues a cycle while each half of a bank's macros (macros 0 to 3 and 4
-to 7) gets at most one refill read a cycle on average: dequeues spread over
-the banks, or stretches to one bank whose next entries fall in both halves
-alike. Stretches of 8 cycles to one bank, 16 dequeues each, and the next
-stretch to the next bank, run at two a cycle with the egress readies high.
-A stretch of dequeues that all go to one bank gets one refill read a cycle
-from each half that holds their next entries, and with no links its freed
-entries leave the recycle FIFO only by chain appends, so the bank's egress
-hold paces it at one to two a cycle (Throughput).
+two dequeues a cycle for dequeues spread over the banks, and for stretches of
+8 cycles to one bank, 16 dequeues and 16 links each, the next stretch to the
+next bank (Throughput). A stretch of dequeues to one bank gets at most one
+refill read a cycle from each half of its macros (macros 0 to 3 and 4 to 7).
+With no links into that bank, its freed entries leave the recycle FIFO only
+by chain appends, at most one a cycle and one every two cycles for entries of
+one macro, and the FIFO's hold (Bank) lowers both egress readies. Once the
+FIFO has filled to that hold, a stretch to one bank with no links is paced
+by the append rate: at least one dequeue every two cycles for every
+placement of its entries, the rate of appends of one macro's entries.
 
 Dequeueable count and held cells
 --------------------------------

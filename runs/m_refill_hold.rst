@@ -72,6 +72,52 @@ to 1.21 with 120 cells a queue, in builds like run B14's. The recycle FIFO's lev
 (specification, Bank; design review, case K3), and its peak of 50 of 64 in
 these stretches is above the 30 that release 1.0 reached there.
 
+Rate of a stretch to one bank with no links
+-------------------------------------------
+
+Run B15 is a Verilator build of the bench of commit fdabeae (RTL of commit
+dae10ed) with two scratch cases added to a copy of the testbench; they are
+not part of the project. Both start after a reset with CONTROL = 0 and
+ALPHA = 0x99999999, queue q on ingress link q mod 2, and bring every
+dequeue pointer to bank 3 by dequeuing the queues with q mod 4 of 0, then 0
+to 1, then 0 to 2, once each.
+
+In the first case every queue gets 120 one-cell packets round robin over
+queues 0 to 63, so that every entry of queue q lies in macro (q / 4) mod 8
+and the next entries of a stretch fall in both halves of the bank's macros.
+Both egress links then serve the 64 queues round robin with no ingress, so
+that each stretch of 32 cycles goes to one bank::
+
+  SCRATCH case 1, stretches of 32 cycles to bank 3, entries of queue q in macro (q/4) mod 8: 3912 dequeues in 3000 cycles from cycle 4155, rate 1.304, egress readies low in 1044 cycles
+
+In the second case 128 rounds of one one-cell packet to every queue fill the
+buffer (8,061 cells linked, at the reset HEADROOM of 32). The eight queues
+whose entries lie in macro 0 (0 to 3 and 32 to 35) are drained, the other
+56 get 16 one-cell packets each, which take the freed entries of macro 0,
+and then their older cells are dequeued until 16 are left in each. Of the
+next 11 cells of the 56 queues, 585 of 616 lay in macro 0. Both egress
+links then serve the 56 queues round robin with no ingress, 11 rounds, so
+that each stretch of 56 dequeues goes to one bank and its entries lie in
+one macro::
+
+  SCRATCH case 2, stretches of 56 dequeues to bank 3, entries in macro 0: 616 dequeues in 695 cycles from cycle 10887, rate 0.886, egress readies low in 387 cycles
+
+With HEADROOM = 0 the same case linked 8,186 cells, put 615 of the 616 in
+macro 0 and ran at 0.883. Both
+cases passed the bench's checks, the free count and STATUS included. A first
+version of the second case queued each queue's older dequeues back to back,
+so that many were answered empty and the stretches ran on cells of macros 1
+to 7 (1.345); it was discarded.
+
+In both cases the recycle FIFO's hold paces the stretches: its freed entries
+leave only by chain appends, one a cycle at most and one every two cycles
+for entries of one macro, and a stretch to one bank holds at most one
+dequeue of each queue, since each dequeue moves the queue's pointer to the
+next bank. The specification (Dequeue credits) gives two a cycle for
+dequeues spread over the banks and for the stretches of 8 cycles with links,
+and at least one dequeue every two cycles, the append rate of one macro's
+entries, for a stretch to one bank with no links.
+
 Layout and sign-off
 -------------------
 

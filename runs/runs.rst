@@ -171,6 +171,7 @@ V13  dae10ed   victim_select  sign-off      +32.6               +7.4            
 F20  dae10ed   all            flat, routed  +19.4               +8.9
 C5   841a873   all            CI trial
 M6   c984098   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
+B15  fdabeae   mmu_top        testbench                                                               Refill hold for stretches to one bank
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
