@@ -1685,6 +1685,7 @@ module mmu_tb;
       leftover_requests();
       mark_behind_tail();
       mark_during_refill();
+      mark_patches_refill();
     endtask
 
     function int last_cell_in(int queue, int bank);
@@ -1824,6 +1825,70 @@ module mmu_tb;
       drain(lower);
       check_counters(patched);
       check_free_cells();
+    endtask
+
+    // A mark on a sub-list whose only entry outside the ready slots is the one that a refill in flight
+    // will deliver must have that refill land the entry marked as a truncated end. After a main reset,
+    // four queues whose bank pointers start at bank 2 get 8 one-cell packets each from link 0, and then
+    // the start cell of an open packet from the link of their case, so that each sub-list in bank 2 holds
+    // two ready cells and that start cell. Bank 3 is then filled. For each queue a dequeue puts in flight
+    // the refill that delivers the start cell, and the end cell that bank 3 drops marks it while the
+    // refill is in flight. Two queues take the mark through enqueue slot 1 and two through slot 0, one of
+    // each pair with the end cell sent with the dequeue and one a cycle later, which moves the mark a
+    // cycle against the refill.
+    task mark_patches_refill();
+      localparam int PATCHED_BANK = 2;
+      localparam int CASES = 4;
+      localparam int PATCHED[CASES] = '{46, 42, 38, 34};
+      localparam int LINK[CASES] = '{1, 1, 0, 0};
+      localparam int DELAY[CASES] = '{0, 1, 0, 1};
+      logic [QUEUES-1:0] lower = class_mask(0, CLASSES - 2);
+      logic [QUEUES-1:0] patched = '0;
+      int full = (PATCHED_BANK + 1) % BANKS;
+      int truncations;
+
+      cycle_limit = now + 12000;
+      main_reset(10);
+      idle(CLEAR_CYCLES + 4);
+      wait_ready();
+      reg_write(ADDR_HEADROOM, 0);
+      reg_write(ADDR_ALPHA, alpha_word(9, 9, 0));
+      idle(4);
+      for (int c = 0; c < CASES; c++) begin
+        patched[PATCHED[c]] = 1;
+        for (int k = 0; k < 2 * BANKS; k++) send_packet(0, PATCHED[c], 1);
+      end
+      wait_ingress();
+      for (int c = 0; c < CASES; c++) send_cell(LINK[c], PATCHED[c], 1, 0);
+      wait_ingress();
+      idle(20);
+      for (int c = 0; c < CASES; c++) begin
+        if (model.cells_held(PATCHED[c]) != 2 * BANKS + 1 || model.next_cell(PATCHED[c]) >> ENTRY_BITS != PATCHED_BANK
+            || enqueue_pointer(PATCHED[c]) != full) begin
+          fail($sformatf("queue %0d: %0d cells, head in bank %0d, enqueue pointer %0d", PATCHED[c],
+                         model.cells_held(PATCHED[c]), model.next_cell(PATCHED[c]) >> ENTRY_BITS,
+                         enqueue_pointer(PATCHED[c])));
+        end
+      end
+
+      fill_bank(full, lower & ~patched);
+
+      for (int c = 0; c < CASES; c++) begin
+        truncations = model.truncations;
+        dequeue(LINK[c], PATCHED[c]);
+        if (DELAY[c] > 0) send_gap(LINK[c], DELAY[c]);
+        send_cell(LINK[c], PATCHED[c], 0, 1);
+        wait_ingress();
+        wait_egress();
+        if (model.truncations != truncations + 1) begin
+          fail($sformatf("queue %0d: the end cell at full bank %0d truncated no packet", PATCHED[c], full));
+        end
+        idle(20);
+      end
+      drain(lower | patched);
+      check_counters(patched);
+      check_free_cells();
+      reg_check(ADDR_STATUS, 0, 32'h3);
     endtask
 
     // Requests left when pushout is disabled. Queue 0 is the only victim while the arrivals come, and the
