@@ -129,3 +129,55 @@ command's mutated bank netlist built into the same bench mutants 22 and 27
 the sub-list row, but neither the walk that followed nor two later arrivals
 turned it into a result the bench sees. The case stays out, and the four
 survivors still have no case that catches them.
+
+Patch marks (run M7)
+--------------------
+
+A counter module bound into a Verilator build of the bench (not part of the
+project) counted, in every bank and enqueue slot, the marks that set a
+sub-list's patch, that is marks on a sub-list whose only entry outside the
+ready slots is the one that a refill in flight will deliver. No run of the
+testbench of commit d4ea465 made one. In the mutated bank netlist, survivor 11 inverts
+bit 1 of the epoch in the row read of enqueue slot 1, and survivor 15 holds
+the same bit at 1 in slot 1's lane register, which feeds only the row
+writes. A patch mark through slot 1 writes the control fields, so with
+either mutant the refill in flight no longer matches the row's epoch and is
+dropped as stale, and its entry never reaches a ready slot.
+
+The victims run now ends with such marks (commit 3701d84). After a main
+reset, queues 46, 42, 38 and 34, whose bank pointers start at bank 2, get 8
+one-cell packets each from link 0 and then the start cell of an open packet,
+from link 1 for the first two and link 0 for the others, and bank 3 is
+filled. For each queue a dequeue puts in flight the refill of its start
+cell, and the end cell, sent with the dequeue or a cycle later, is dropped
+at bank 3 and marks the start cell. The one-cell packets come from link 0 so
+that no link through slot 1 writes those rows first: in scratch trials on
+queue 45 after its earlier traffic, slot 1's earlier links had already set
+the epoch bit in the mutant's rows, so the refill's epoch matched and
+survivor 15 lived. In a build of the final case with the counter module,
+the four patch marks came in bank 2, twice through each slot, all at
+epoch 0.
+
+In scratch builds of the bench with the bank's mutated netlist, the victims
+run passed with no mutant and failed with mutant 11 and with mutant 15:
+
+::
+
+  BENCH FAIL cycle 26356: read of 0x18a8 gave 0x00000000, expected 0x00000001 (mask 0xffffffff)
+  BENCH FAIL cycle 26432: read of 0x18a8 gave 0x00000000, expected 0x00000001 (mask 0xffffffff)
+
+The pushout count of queue 42 reads 0: the truncated end cell never came
+back, so the drain counted it as pushed out. Run M7 is the sign-off
+command's mutant check of the bank alone on commit 3701d84 (1,380 s at 4
+threads, beside the top's sign-off run). It caught 25 of 30, against 85%,
+and 14 of 20 in control:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 1380 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Survivors 0, 3, 4, 22 and 27 remain, so one of 22 and 27 (prev and start
+forwarded from a queued write to a tail or walk read) still needs a case.
+No other check ran in M7; the bank's and the top's sign-off runs L16 and
+T19 ran on the testbench of commit d4ea465, without this case.

@@ -172,6 +172,7 @@ F20  dae10ed   all            flat, routed  +19.4               +8.9
 C5   841a873   all            CI trial
 M6   c984098   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 B15  fdabeae   mmu_top        testbench                                                               Refill hold for stretches to one bank
+M7   3701d84   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
