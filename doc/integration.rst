@@ -236,27 +236,27 @@ each partition's current from the middle of its M6 supply pins.
 =============  =====  =======  ====  ============================================
 Level          Share  Worst    Run   Note
 =============  =====  =======  ====  ============================================
-mmu_top        2%     1.23%    T18   at bank 0's supply pins, partitions at their power
-link_bank      1%     0.55%    L15   at a macro clock buffer
-victim_select  1%     0.38%    V12
+mmu_top        2%     1.24%    T19   at bank 0's supply pins, partitions at their power
+link_bank      1%     0.59%    L16   on VDD, at a filler cell near the west edge
+victim_select  1%     0.37%    V13
 =============  =====  =======  ====  ============================================
 
 The worst figure is the larger of the VDD and VSS drops. All three runs
-were made on the final layouts by ``make signoff`` (run RS5). Summed for
-each partition instance, the top's drop at its supply pins and the
-partition's own worst drop reach at most 1.78% (bank 0) and 0.64% at the
-selector, against the 3% of the supply (run D5).
+were made on the final layouts by ``make signoff`` (run RS6, with the top's
+step run again alone). Summed for each partition instance, the top's drop at
+its supply pins and the partition's own worst drop reach at most 1.83%
+(bank 0) and 0.62% at the selector, against the 3% of the supply (run D6).
 
 =============  ==========  ====  ==========================================================
 Level          Power (TT)  Run   Basis
 =============  ==========  ====  ==========================================================
-link_bank      47.2 mW     L15   the workload of the testbench, 21.0 mW of it the eight
+link_bank      47.3 mW     L16   the workload of the testbench, 21.0 mW of it the eight
                                  register file macros at 2.5 mW each
-victim_select  5.78 mW     V12   the workload of the testbench
-mmu_top        208.4 mW    T18   the workload of the testbench, with each bank and the
+victim_select  5.65 mW     V13   the workload of the testbench
+mmu_top        208.7 mW    T19   the workload of the testbench, with each bank and the
                                  selector at the figures above; the top's own cells draw
-                                 5.9 mW, and the partitions and the three register file
-                                 macros the other 202.5 mW
+                                 6.0 mW, and the partitions and the three register file
+                                 macros the other 202.7 mW
 =============  ==========  ====  ==========================================================
 
 Process monitor site

@@ -173,9 +173,22 @@ Run C5 is ``.ci/run`` from a clean clone of commit 841a873 with an empty
 floorplan step failed as listed in ``signoff/pending``, in 69 minutes.
 
 The top's sign-off step was started again alone at 14 threads, with the
-same command and output folder. At 8,213 s it had passed its bench,
-coverage, netlist simulation, crossings, mutant, LVS, placement, grid and
-power checks (each bank counted at the 47.29 mW of L16 and the selector at
-5.646 mW of V13); its drop, timing, DRC, routing, levels and goals checks
-had not finished at the time of this record, so the top still has no
-verdict on its current layout, and the summed drop (D6) has not run.
+same command and output folder, and ran 11,894 s (run T19). Every check
+passed but ``levels``, since the bank's run is OPEN, and ``goals``, on the
+listed pushout rate (0.266 against 1.0): setup +15.2 ps (SS), hold +9.0 ps
+(FF), DRC on 437 windows and LVS clean, a static drop of 1.24% at bank 0's
+supply pins, 208.7 mW with each bank at the 47.29 mW of L16 and the
+selector at the 5.646 mW of V13, coverage 97.7% of lines and 96.3% of
+branches, and mutants 26 of 30 and 16 of 20. The top synthesized to 32,618
+cells. From the log::
+
+  PASS  drc          3 of 3 items passed, 10347 s
+  PASS  ir           2 of 2 items passed, 11330 s
+  PASS  routing      6 of 6 items passed, 11894 s
+  OPEN  levels       1 of 2 items passed, 0 s
+  OPEN  goals        3 of 4 items passed, 0 s
+  SIGNOFF OPEN mmu_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The summed drop (D6) then read at most 1.83% at bank 0 and 0.62% at the
+selector, against 3%. The check lines of L16, V13 and T19 and the drop sum
+are in the excerpts of run RS6 in the run records.

@@ -169,6 +169,8 @@ RS6  dae10ed   all            sign-off
 L16  dae10ed   link_bank      sign-off      +23.6               +10.8                0    16,269
 V13  dae10ed   victim_select  sign-off      +32.6               +7.4                 0    4,399
 F20  dae10ed   all            flat, routed  +19.4               +8.9
+T19  dae10ed   mmu_top        sign-off      +15.2               +9.0                 0    5,180
+D6   dae10ed   all            drop sum
 C5   841a873   all            CI trial
 M6   c984098   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 B15  fdabeae   mmu_top        testbench                                                               Refill hold for stretches to one bank

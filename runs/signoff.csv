@@ -24,20 +24,22 @@ mmu_top,bench_dequeue_rate,2
 mmu_top,bench_dequeued_cell_rate,1
 mmu_top,bench_enqueue_rate,2
 mmu_top,bench_free_list_enqueue_rate,2
+mmu_top,bench_one_bank_dequeue_rate,1.147
 mmu_top,bench_pushout_rate,0.266
-mmu_top,cell_area_um2,5219.06
+mmu_top,bench_stretch_dequeue_rate,2
+mmu_top,cell_area_um2,5179.56
 mmu_top,core_area_um2,210377
 mmu_top,die_area_um2,214470
 mmu_top,excepted_endpoints,8
 mmu_top,exceptions,6
-mmu_top,hold_slack_ns,0.009056
+mmu_top,hold_slack_ns,0.008979
 mmu_top,max_delays_ns,10.851
 mmu_top,period_ns,0.851
-mmu_top,power_mw,208.392
-mmu_top,setup_slack_ns,0.015972
-mmu_top,synth_cells,33433
+mmu_top,power_mw,208.737
+mmu_top,setup_slack_ns,0.015237
+mmu_top,synth_cells,32618
 mmu_top,timed_endpoints,20900
-mmu_top,wire_length_um,437311
+mmu_top,wire_length_um,432313
 victim_select,bench_dequeue_latency_cycles,9
 victim_select,bench_dequeue_rate,2
 victim_select,bench_dequeued_cell_rate,1

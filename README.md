@@ -25,21 +25,21 @@ layout of commit 2422d27. No ECO script or patch serves the current
 layouts.
 
 The design is not signed off. Run RS6 (`make signoff SIGNOFF_ARGS=--record`
-on commit dae10ed) gave SIGNOFF PASS at `victim_select` (V13) and SIGNOFF
-OPEN at `link_bank` (L16), whose one open check is its mutant check: 23 of
-30 mutants were caught against 85%, while the control draw passes with 14 of
-20. The top's sign-off step of RS6 was killed for lack of memory 45 minutes
-in, while a CI trial ran beside it, after its bench, coverage, netlist
-simulation, crossings, placement and mutant checks had passed; it has no
-verdict on the current layouts yet. The top's figures below marked T18 are
-those of run RS5 on the previous layouts. Of the project steps of RS6, flat
-timing with the dequeue round trip stage by stage (F20), the scan shift and
-four-state runs of every level and the floorplan check of the selector and
-the top passed. The bank's floorplan check fails on its utilization: 66.1%
-in the frozen outline, against 62% within 3 points, since the deeper refill
-read queues added cells. The static drop summed across levels (D6) needs
-the top's run and did not run. The misses stand in `signoff/pending` with
-their figures.
+on commit dae10ed, with the top's sign-off step run again alone after the
+first was killed for lack of memory) gave SIGNOFF PASS at `victim_select`
+(V13) and SIGNOFF OPEN at `link_bank` (L16) and `mmu_top` (T19). The bank's
+one open check is its mutant check: 23 of 30 mutants were caught against
+85%, while the control draw passes with 14 of 20; a testbench case added
+after RS6 raises the same draw to 25 of 30 in the command's mutant check of
+the bank alone (run M7, commit 3701d84), still short of 26. The top passed
+every check but `levels`, which is open while the bank's run is, and
+`goals`, on the listed pushout rate. Of the project steps of RS6, flat
+timing with the dequeue round trip stage by stage (F20), the static drop
+summed across levels (D6), the scan shift and four-state runs of every
+level and the floorplan check of the selector and the top passed. The
+bank's floorplan check fails on its utilization: 66.1% in the frozen
+outline, against 62% within 3 points, since the deeper refill read queues
+added cells. The misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -51,8 +51,8 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +23.6 ps, victim_select +32.6 ps; mmu_top not signed off on the current layouts (+16.0 ps on the previous ones) | L16, V13 (dae10ed), T18 (a5cf708) |
-| Hold at FF | slack >= 0 | link_bank +10.8 ps, victim_select +7.4 ps; mmu_top not signed off on the current layouts (+9.1 ps on the previous ones) | L16, V13 (dae10ed), T18 (a5cf708) |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +23.6 ps, victim_select +32.6 ps, mmu_top +15.2 ps | L16, V13, T19 (dae10ed) |
+| Hold at FF | slack >= 0 | link_bank +10.8 ps, victim_select +7.4 ps, mmu_top +9.0 ps | L16, V13, T19 (dae10ed) |
 | Flat timing across the hierarchy | closes with extracted parasitics | setup +19.4 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F20 (dae10ed) |
 | Clock skew across levels | reported | 64.8 ps at SS, 36.1 ps at FF; `clk` arrival 491 to 556 ps at SS | F20 (dae10ed) |
 | Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +65.9 to +599.6 ps at SS | L16, V13, F20 (dae10ed) |
@@ -62,14 +62,14 @@ and are estimates in that respect.
 | SLVT share | at most 35% of cells | 7.0% bank, 12.8% selector, 10.8% top (routed) | RS6 (dae10ed) |
 | Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | R34 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 4 x 90,687 per bank and 28,182 selector synthesized at QUEUES = 64; 33,433 top on the previous RTL | L16, V13 (dae10ed), T18 |
+| Cells | about 310,000 | 4 x 90,687 per bank, 28,182 selector and 32,618 top synthesized at QUEUES = 64 | L16, V13, T19 (dae10ed) |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at the bank and the selector, not run at the top on the current layouts | R33, R34, L16, V13 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.59%, victim_select 0.37%; mmu_top not run on the current layouts (1.23% on the previous ones, summed at most 1.78%) | L16, V13, T18, D5 |
-| Power on the workload | reported | link_bank 47.3 mW, victim_select 5.65 mW; mmu_top 208.4 mW on the previous layouts | L16, V13, T18 |
-| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%; top passed in the stopped run, 97.7/96.3% in T18 | L16, V13, T18 |
-| Mutants | 85% of 30, 70% of 20 in control | bank 23 (not met) and 14, selector 26 and 14; top passed in the stopped run, 26 and 16 in T18 | L16, V13, T18 |
-| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants); mmu_top has no verdict on the current layouts | RS6: L16, V13 (dae10ed) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at every level (the top's DRC on 437 of 2,183 windows) | R33, R34, L16, V13, T19 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.59%, victim_select 0.37%, mmu_top 1.24%; summed at most 1.83% (bank 0) | L16, V13, T19, D6 (dae10ed) |
+| Power on the workload | reported | link_bank 47.3 mW, victim_select 5.65 mW, mmu_top 208.7 mW with the partitions | L16, V13, T19 (dae10ed) |
+| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top 97.7/96.3% | L16, V13, T19 (dae10ed) |
+| Mutants | 85% of 30, 70% of 20 in control | bank 23 (not met) and 14, 25 (not met) and 14 with the patch-mark case; selector 26 and 14; top 26 and 16 | L16, V13, T19 (dae10ed), M7 (3701d84) |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants) and at mmu_top (levels, and the listed pushout rate) | RS6: L16, V13, T19 (dae10ed) |
 
 ## Building and testing
 
@@ -116,13 +116,14 @@ and the files that call them are listed in `tools/README.rst`.
   which run one at a time, the sustained workload pushes out 0.266 cells a
   cycle with 8-cell victim packets and 0.538 with 32-cell ones (runs W1 and
   W2, record of the pushout rate). The goal stands in `signoff/pending`.
-- The bank's mutant draw leaves 7 of 30 alive (L16, the same draw as in
-  L15 and M1), against at most 4; the control draw passes with 14 of 20.
-  Three survivors of the 30 have no effect that a run can see or need two
-  queued writes to one entry, so all four others (a refill's epoch in the
-  second enqueue slot's row and lane, and prev and start forwarded from a
-  queued write) must be caught, and no case yet reaches them (record of the
-  bank mutant cases). The check stands in `signoff/pending`. The selector's
+- The bank's mutant draw leaves 5 of 30 alive with the patch-mark case of
+  the victims run (M7, the same draw as in L16, L15 and M1), against at
+  most 4; the control draw passes with 14 of 20. Three survivors of the 30
+  have no effect that a run can see or need two queued writes to one entry,
+  so one of the other two (prev and start forwarded from a queued write to
+  a tail or walk read) must be caught, and no case yet reaches them (record
+  of the bank mutant cases). The sign-off runs L16 and T19 ran on the
+  testbench before that case. The check stands in `signoff/pending`. The selector's
   draw leaves 4 of 30 and 6 of 20 in control alive (V13), within its limits,
   without new cases.
 - The bank's floorplan utilization is 66.1% in the frozen outline, against
@@ -146,14 +147,14 @@ and the files that call them are listed in `tools/README.rst`.
   review, case K2). The testbench brings write queues to 12 entries
   (record of the bank mutant cases).
 - The 12 testbench runs take 61 s together in the bank's sign-off run
-  (L16) and more on a loaded machine, above the sign-off command's guidance
+  (L16) and 72 s in the top's (T19), above the sign-off command's guidance
   of 40 s.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
 - The top's sign-off DRC runs its deck on 437 of the die's 2,183 windows,
   the sample the command draws; the other windows were not checked by the
-  deck (T16, T18). The router reported 0 violations over the whole die.
+  deck (T16, T18, T19). The router reported 0 violations over the whole die.
 - Every figure at the slow corner and every power and drop figure rests on
   the abstract register file models and is an estimate.
 - The protocol models are cut down to run within five minutes: the bank
