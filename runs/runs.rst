@@ -175,6 +175,7 @@ C5   841a873   all            CI trial
 M6   c984098   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 B15  fdabeae   mmu_top        testbench                                                               Refill hold for stretches to one bank
 M7   3701d84   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
+C6   e655390   all            CI trial
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -84,9 +84,9 @@ floorplan and scan check, and equivalence of the last netlist against the
 RTL. A step passes only if it passes, or if `signoff/pending` lists it with
 its reason. `.ci/run` calls it from a clean checkout, with three steps side
 by side at five threads each. A trial of `.ci/run`
-from a clean clone of commit 841a873 with an empty `HOME`, beside a sign-off
-run of the top, passed 15 of 16 steps and the bank's floorplan step as
-listed in `signoff/pending`, in 69 minutes (run C5).
+from a clean clone of commit e655390 with an empty `HOME` passed 15 of 16
+steps and the bank's floorplan step as listed in `signoff/pending`, in 40
+minutes (run C6).
 
 | Command | What it does |
 |---|---|
