@@ -116,7 +116,11 @@ dequeue of each queue, since each dequeue moves the queue's pointer to the
 next bank. The specification (Dequeue credits) gives two a cycle for
 dequeues spread over the banks and for the stretches of 8 cycles with links,
 and at least one dequeue every two cycles, the append rate of one macro's
-entries, for a stretch to one bank with no links.
+entries, for a stretch to one bank with no links. That bound is read from
+the RTL, since the stretch's bank appends whenever its FIFO holds more than
+16 entries and its hold stands at 36; it was not proved by a model, and the
+holds that other banks' FIFOs leave at the start of a stretch are not
+counted in it. No scratch case went below 0.88.
 
 Layout and sign-off
 -------------------
