@@ -1,6 +1,12 @@
 include = "signoff/link_bank.limits.toml"
 design = "designs/link_bank.json"
 
+# the bank alone at its own ports, for operation sequences that the top never sends
+[[extra_bench]]
+top = "bank_port_tb"
+files = ["tb/bank_port_tb.sv"]
+plusargs = ["+test=forwarded_tail"]
+
 [files]
 synth = "build/link_bank/synth/link_bank.v"
 def = "build/link_bank/final.def"
