@@ -225,8 +225,8 @@ module bank_port_tb;
   // macro's write queue. Queue V's tail and the tails of the burst queues lie in one macro, so each link
   // of the burst queues two writes a cycle there and the queue grows by one a cycle. V's next link comes
   // in burst cycle position, as the newer write of its cycle, and V's tail is unlinked gap cycles later
-  // and again five cycles after that. The burst stops six cycles after the ingress hold, within the ten
-  // batches the bank leaves room for. V must then hold its first entries in link order.
+  // and again after the burst. The burst stops six cycles after the ingress hold, within the ten batches
+  // the bank leaves room for. V must then hold its first entries in link order.
   task automatic forwarded_tail(int macro, int position, int gap);
     localparam int V = 1;
     localparam int FIRST = 8;
