@@ -125,10 +125,9 @@ showed the tail read of V's unlink in macro 2 (and 4) with its entry's own
 write still in the write queue (4 queued writes, one of them that entry's).
 The pushout counts, the drain and every other check passed, and with the
 command's mutated bank netlist built into the same bench mutants 22 and 27
-(and 0, 3, 4, 11, 15) still passed it: the forwarded start or prev reached
-the sub-list row, but neither the walk that followed nor two later arrivals
-turned it into a result the bench sees. The case stays out, and the four
-survivors still have no case that catches them.
+(and 0, 3, 4, 11, 15) still passed it. The case stays out. The reason it
+missed 22 and 27 was found in run B16 (below): each of them sits in one slot
+of its macro's write queue, and the forwarded write was in slot 0.
 
 Patch marks (run M7)
 --------------------
@@ -181,3 +180,133 @@ Survivors 0, 3, 4, 22 and 27 remain, so one of 22 and 27 (prev and start
 forwarded from a queued write to a tail or walk read) still needs a case.
 No other check ran in M7; the bank's and the top's sign-off runs L16 and
 T19 ran on the testbench of commit d4ea465, without this case.
+
+Forwarded own fields (run B16)
+------------------------------
+
+Run B16 is a set of scratch builds of the bench of commit ea237d2, none of
+them part of the project. A counter module bound into a Verilator build
+looked, at every tail or walk read in every bank and macro, for a write to
+the same entry with own fields, queued or in the port register. None of the
+12 runs made one; the nearest own-field write had reached its macro 10
+cycles before the read (pushout run).
+
+The mutated bank netlist shows where the three forwarding survivors sit.
+Survivor 27 inverts one copy of the start bit for queue slot 5 of macro 2
+only, and survivor 22 holds prev bit 4 of queue slot 13 of macro 4 at 0.
+Either one shows only in a tail or walk read that takes its fields from that
+slot, as a parity error (PARITY_ERRS) and, for 22, a wrong prev. Survivor 3
+changes the newest-first choice for one slot of macro 0, which matters only
+when two queued writes with own fields name the same entry.
+
+The M6 case was built again with a check of PARITY_ERRS at its end. With
+the counter module, the write read by V's first unlink was traced in bank 0
+cycles:
+
+=====  ===========================================================
+Cycle  Event
+=====  ===========================================================
+8,107  macro 2's write queue at 4 entries, the ingress hold level
+8,108  V's end cell accepted at ingress link 0
+8,112  the selector's row shows V's tail packet complete
+8,114  the link reaches bank 0's sub-list table
+8,115  the tree names V and the claim is decided
+8,116  the link's write of its old tail is in macro 2's queue, slot 11
+8,117  macro 2's queue at its peak, 14 entries
+8,120  the claim is answered
+8,125  the unlink reaches bank 0's sub-list table
+8,127  the tail read reads macro 2, with the write in slot 0
+=====  ===========================================================
+
+A scratch copy of the RTL that inverts one copy of the start bit in every
+queued slot of macro 2 failed that case on the new check, and passed it
+without the check:
+
+::
+
+  BENCH FAIL cycle 10426: read of 0x0018 gave 0x00000001, expected 0x00000000 (mask 0xffffffff)
+
+With the command's mutated netlist, mutants 22 and 27 passed the case with
+the check.
+
+A queued write moves down one slot each cycle. The tail read followed the
+link by 13 cycles. The claim could be decided at the earliest in the cycle
+in which the selector's row shows the packet complete, three cycles before
+it was here, and only if the tree, which lags the rows by three cycles,
+named the queue in that cycle; the read would then follow the link by 10
+cycles. With the queue at its peak of 14, the newest write enters at slot
+13, so such a read would find it at slot 5, survivor 27's slot. That needs
+V's row to change from a complete tail packet to a complete longer one
+within the three cycles the tree lags, with V's end cell written last in
+the peak cycle; no case was built for it. Slot 13, survivor 22's, cannot be
+reached by a tail read: the read would have to come within two cycles of
+the link, while a queue under pushout takes no link and a claim needs the tail
+packet complete in the row. A walk reads entries older than the tail, whose
+own fields were written earlier still. For survivor 3, an entry's own
+fields are written once for each link after it, so a second queued write
+needs the entry freed, allocated and linked again while the first is still
+queued, and then a read at least 10 cycles after the second link; no such
+sequence was built.
+
+The case is not added to the testbench: it catches none of the drawn
+mutants, and it makes the walks run four times as long (2 s to 8 s), while
+the runs already take 72 s together against the guidance of 40 s. The top's
+testbench therefore still has no tail or walk read that takes own fields
+from a queued write.
+
+Bank port testbench (run M8)
+----------------------------
+
+The bank's specification (Bank) lets the next unlink of a sub-list follow a
+link at once, and forwards queued writes to later reads of the same field.
+The bank port testbench (``tb/bank_port_tb.sv``, commit bec5f58) drives the
+bank alone at its ports and is an extra bench of the bank's sign-off. After
+a reset, queue 1 gets four or more entries with its tail in macro 2, and 24
+other queues one or more with their tails in macro 2, one link at a time.
+The 24 queues are then linked two a cycle, so that macro 2's write queue
+grows by one a cycle, and queue 1 is linked in burst cycle P as the second
+link of that cycle. Queue 1's tail is unlinked G cycles later and once more
+after the burst, and the burst stops six cycles after
+``hold_ingress`` rises, within the ten batches the bank leaves room for.
+Queue 1 must then return its first entries in link order, and the bank
+must never raise ``parity_error`` or ``overflow_error``. The run makes nine
+such trials, G from 1 to 3 and P from G + 3 to G + 5, in 0.8 s.
+
+In run B17, scratch Verilator builds of this testbench (not part of the
+project), the counter module showed that the first unlink's tail read took
+the old tail's own fields from queue slot 4, 5 or 6, slot 5 in three
+trials, with 7 to 13 writes queued. With the command's mutated bank netlist
+built in, the run passed with no mutant on and failed with mutants 5, 25,
+27 and 28 of the 30 and 105, 107 and 109 of the control draw. Survivor 27
+fails it on the parity check:
+
+::
+
+  BENCH FAIL cycle 1826: parity error
+
+Run M8 is the command's bench and mutant checks of the bank alone on commit
+bec5f58 (1,677 s at 4 threads, beside the selector's and the top's sign-off
+runs). Both benches passed, and the same draw of 30 and 20 mutants gave 26
+of 30 and 14 of 20:
+
+::
+
+  pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+  note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+The command counts an extra bench in both draws of an ordinary run but not
+in a release run, where only the top's testbench counts and the same draw
+gives 25 of 30 (83.3%), under the bar. No release run was made. The only
+item M8 failed was the pending
+row of the check, which it asked to remove (commit dff27e6). Survivors 0, 3,
+4 and 22 remain.
+
+Survivor 22 stays out of reach at the bank's ports too. A write queue that
+passes its ingress level takes at most ten more batches and reached 14
+entries, so the newest write is first seen in slot 13, and the tail read
+after an unlink in the next cycle finds it one slot lower. Survivor 3 sits
+at slot 10 of macro 0, and a second own-field write to one entry needs an
+unlink, the next unlink of that sub-list four cycles later, a new
+allocation and two links before its read, by which time the first write
+has left slot 10.

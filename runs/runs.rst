@@ -176,6 +176,10 @@ M6   c984098   link_bank      mutants                                           
 B15  fdabeae   mmu_top        testbench                                                               Refill hold for stretches to one bank
 M7   3701d84   link_bank      mutants                                                                 Bank mutant cases and the top's sign-off
 C6   e655390   all            CI trial
+B16  ea237d2   mmu_top        testbench                                                               Bank mutant cases and the top's sign-off
+V14  ea237d2   victim_select  sign-off      +32.6               +7.4                 0    4,399
+B17  bec5f58   link_bank      testbench
+M8   bec5f58   link_bank      mutants
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer
