@@ -237,22 +237,24 @@ each partition's current from the middle of its M6 supply pins.
 Level          Share  Worst    Run   Note
 =============  =====  =======  ====  ============================================
 mmu_top        2%     1.24%    T19   at bank 0's supply pins, partitions at their power
-link_bank      1%     0.59%    L16   on VDD, at a filler cell near the west edge
-victim_select  1%     0.37%    V13
+link_bank      1%     0.59%    L18   on VDD, at a clock buffer near the west edge
+victim_select  1%     0.37%    V14
 =============  =====  =======  ====  ============================================
 
 The worst figure is the larger of the VDD and VSS drops. All three runs
-were made on the final layouts by ``make signoff`` (run RS6, with the top's
-step run again alone). Summed for each partition instance, the top's drop at
-its supply pins and the partition's own worst drop reach at most 1.83%
-(bank 0) and 0.62% at the selector, against the 3% of the supply (run D6).
+were made on the final layouts, the top's by ``make signoff`` (run RS6) and
+the partitions' again in sign-off runs of their own. Summed for each
+partition instance, the top's drop at its supply pins and the partition's
+own worst drop reach at most 1.83% (bank 0) and 0.62% at the selector,
+against the 3% of the supply (run D6, on the partitions' runs of RS6, whose
+drops L18 and V14 repeat).
 
 =============  ==========  ====  ==========================================================
 Level          Power (TT)  Run   Basis
 =============  ==========  ====  ==========================================================
-link_bank      47.3 mW     L16   the workload of the testbench, 21.0 mW of it the eight
+link_bank      47.3 mW     L18   the workload of the testbench, 21.0 mW of it the eight
                                  register file macros at 2.5 mW each
-victim_select  5.65 mW     V13   the workload of the testbench
+victim_select  5.65 mW     V14   the workload of the testbench
 mmu_top        208.7 mW    T19   the workload of the testbench, with each bank and the
                                  selector at the figures above; the top's own cells draw
                                  6.0 mW, and the partitions and the three register file

@@ -310,3 +310,35 @@ at slot 10 of macro 0, and a second own-field write to one entry needs an
 unlink, the next unlink of that sub-list four cycles later, a new
 allocation and two links before its read, by which time the first write
 has left slot 10.
+
+Sign-off runs V14 and L18
+-------------------------
+
+No input of the layouts had changed since RS6, so both runs used its
+layouts. The selector's run V14 (commit ea237d2, 77 minutes at 3 threads)
+and the bank's run L18 (commit dff27e6, 121 minutes at 5 threads) each
+ran every check:
+
+=============  ==============  =============================================
+Level          Verdict         Notable
+=============  ==============  =============================================
+link_bank      SIGNOFF PASS    mutants 26 of 30 and 14 of 20, coverage
+                               95.7% of lines and 94.2% of branches, the
+                               testbench runs 68 s in all
+victim_select  SIGNOFF PASS    mutants 26 of 30 and 14 of 20, coverage
+                               100% and 99.5%, as in V13
+=============  ==============  =============================================
+
+::
+
+  PASS  mutants      2 of 2 items passed, 7156 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS link_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Timing, drop and power are those of L16 (+23.6 ps setup, +10.8 ps hold,
+0.59% drop, 47.29 mW). An earlier bank run on commit ea237d2 (L17) was
+stopped after 47 minutes, when the bank port testbench was added. The top's
+run on commit bec5f58 (T20), started beside the selector's and the bank's
+runs, was killed for lack of memory after 46 minutes, with its Python
+process at 25.8 GB. The top therefore has no run on the current testbench,
+and its last run, T19, read the bank's run L16 in its ``levels`` check.

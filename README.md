@@ -24,16 +24,18 @@ run each (R33, R34); the selector's sources have not changed since its
 layout of commit 2422d27. No ECO script or patch serves the current
 layouts.
 
-The design is not signed off. Run RS6 (`make signoff SIGNOFF_ARGS=--record`
-on commit dae10ed, with the top's sign-off step run again alone after the
-first was killed for lack of memory) gave SIGNOFF PASS at `victim_select`
-(V13) and SIGNOFF OPEN at `link_bank` (L16) and `mmu_top` (T19). The bank's
-one open check is its mutant check: 23 of 30 mutants were caught against
-85%, while the control draw passes with 14 of 20; a testbench case added
-after RS6 raises the same draw to 25 of 30 in the command's mutant check of
-the bank alone (run M7, commit 3701d84), still short of 26. The top passed
-every check but `levels`, which is open while the bank's run is, and
-`goals`, on the listed pushout rate. Of the project steps of RS6, flat
+The design is not signed off. The sign-off command gives SIGNOFF PASS at
+`link_bank` (run L18, commit dff27e6) and at `victim_select` (V14, commit
+ea237d2), and SIGNOFF OPEN at `mmu_top` (T19, commit dae10ed, in run RS6,
+`make signoff SIGNOFF_ARGS=--record`). The bank's mutant check passes with
+the bank port testbench, which drives the bank alone at its ports and is an
+extra bench of the bank's sign-off: 26 of 30 mutants and 14 of 20 in control
+are caught. The command leaves an extra bench out of a release run, and the
+top's testbench alone catches 25 of 30 (run M8). The top passed every check
+but `levels`, open because the bank's run in RS6 (L16) was open on its
+mutant check, and `goals`, on the listed pushout rate. The top's sign-off
+has not run since: a run beside the bank's (T20) was killed for lack of
+memory. No input of the layouts has changed since RS6. Of its project steps, flat
 timing with the dequeue round trip stage by stage (F20), the static drop
 summed across levels (D6), the scan shift and four-state runs of every
 level and the floorplan check of the selector and the top passed. The
@@ -51,25 +53,25 @@ and are estimates in that respect.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +23.6 ps, victim_select +32.6 ps, mmu_top +15.2 ps | L16, V13, T19 (dae10ed) |
-| Hold at FF | slack >= 0 | link_bank +10.8 ps, victim_select +7.4 ps, mmu_top +9.0 ps | L16, V13, T19 (dae10ed) |
+| Main clock at SS, 0.63 V, 100 C | 851 ps, setup slack >= 0 | link_bank +23.6 ps, victim_select +32.6 ps, mmu_top +15.2 ps | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
+| Hold at FF | slack >= 0 | link_bank +10.8 ps, victim_select +7.4 ps, mmu_top +9.0 ps | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
 | Flat timing across the hierarchy | closes with extracted parasitics | setup +19.4 ps (SS), hold +8.9 ps (FF), every partition pin within its budget | F20 (dae10ed) |
 | Clock skew across levels | reported | 64.8 ps at SS, 36.1 ps at FF; `clk` arrival 491 to 556 ps at SS | F20 (dae10ed) |
-| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +65.9 to +599.6 ps at SS | L16, V13, F20 (dae10ed) |
-| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 in the sustained workload; 2.000 dequeues a cycle in stretches of 8 cycles to one bank, 1.147 in stretches of 32 cycles to one bank with no links (specification, Dequeue credits) | L16, V13 (dae10ed) |
+| Dequeue round trip | 9 cycles to the farthest bank | 9 cycles to every bank in every testbench run; routed stage slacks to `u_bank0` from +65.9 to +599.6 ps at SS | L18 (dff27e6), V14 (ea237d2), F20 (dae10ed) |
+| Enqueue and dequeue rate | 2 a cycle each | 2.000 and 2.000 in the sustained workload; 2.000 dequeues a cycle in stretches of 8 cycles to one bank, 1.147 in stretches of 32 cycles to one bank with no links (specification, Dequeue credits) | L18 (dff27e6), V14 (ea237d2) |
 | Pushout rate alongside | at least 1.0 cell a cycle | not met: 0.266 with 8-cell victim packets whose lengths come from walks, 0.538 with 32-cell ones; 1.0000 while victims' lengths are known from their end cells (32-cell packets, T16) | W1, W2 (067a21b), T16 |
 | Utilization | 62% banks, 60% selector at the floorplan | bank 66.1% in the frozen outline (not met, 3 points allowed), selector 59.4%; 71.5% and 64.0% placed | RS6 (dae10ed) |
 | SLVT share | at most 35% of cells | 7.0% bank, 12.8% selector, 10.8% top (routed) | RS6 (dae10ed) |
 | Outline | rectangle, 1.6:1 | 585.792 x 366.12 um, aspect 1.600 (the RTL freeze's) | R34 |
 | Channels between partitions | at most 12 um | 10.368 um | R26 |
-| Cells | about 310,000 | 4 x 90,687 per bank, 28,182 selector and 32,618 top synthesized at QUEUES = 64 | L16, V13, T19 (dae10ed) |
+| Cells | about 310,000 | 4 x 90,687 per bank, 28,182 selector and 32,618 top synthesized at QUEUES = 64 | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
 | SRAM macros | 35 | 35 (8 per bank, 3 at the top) | R26 |
-| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at every level (the top's DRC on 437 of 2,183 windows) | R33, R34, L16, V13, T19 |
-| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.59%, victim_select 0.37%, mmu_top 1.24%; summed at most 1.83% (bank 0) | L16, V13, T19, D6 (dae10ed) |
-| Power on the workload | reported | link_bank 47.3 mW, victim_select 5.65 mW, mmu_top 208.7 mW with the partitions | L16, V13, T19 (dae10ed) |
-| Coverage | 90% lines and branches | bank 95.3/93.4%, selector 100/99.5%, top 97.7/96.3% | L16, V13, T19 (dae10ed) |
-| Mutants | 85% of 30, 70% of 20 in control | bank 23 (not met) and 14, 25 (not met) and 14 with the patch-mark case; selector 26 and 14; top 26 and 16 | L16, V13, T19 (dae10ed), M7 (3701d84) |
-| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at victim_select, OPEN at link_bank (mutants) and at mmu_top (levels, and the listed pushout rate) | RS6: L16, V13, T19 (dae10ed) |
+| DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at every level, DRC on the windows the command samples (61 of 304 bank, 36 of 80 selector, 437 of 2,183 top) | R33, R34, L18, V14, T19 |
+| Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.59%, victim_select 0.37%, mmu_top 1.24%; summed at most 1.83% (bank 0) | L18 (dff27e6), V14 (ea237d2), T19, D6 (dae10ed) |
+| Power on the workload | reported | link_bank 47.3 mW, victim_select 5.65 mW, mmu_top 208.7 mW with the partitions | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
+| Coverage | 90% lines and branches | bank 95.7/94.2%, selector 100/99.5%, top 97.7/96.3% | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
+| Mutants | 85% of 30, 70% of 20 in control | bank 26 and 14 with the bank port testbench, 25 (not met) and 14 with the top's testbench alone, which is the release bar; selector 26 and 14; top 26 and 16 | L18 (dff27e6), M8 (bec5f58), V14 (ea237d2), T19 (dae10ed) |
+| Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at link_bank and victim_select, OPEN at mmu_top (levels, on the bank's earlier run, and the listed pushout rate) | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
 
 ## Building and testing
 
@@ -81,8 +83,9 @@ It runs, for every level, the sign-off command's source, design, testbench,
 coverage and mutant checks, the flow at full size through detailed routing
 and stream-out, the early constraint checks on the routed layout, the
 floorplan and scan check, and equivalence of the last netlist against the
-RTL. A step passes only if it passes, or if `signoff/pending` lists it with
-its reason. `.ci/run` calls it from a clean checkout, with three steps side
+RTL. The bank's testbench checks run the bank port testbench
+(`tb/bank_port_tb.sv`) beside the top's testbench. A step passes only if it
+passes, or if `signoff/pending` lists it with its reason. `.ci/run` calls it from a clean checkout, with three steps side
 by side at five threads each. A trial of `.ci/run`
 from a clean clone of commit e655390 with an empty `HOME` passed 15 of 16
 steps and the bank's floorplan step as listed in `signoff/pending`, in 40
@@ -116,16 +119,18 @@ and the files that call them are listed in `tools/README.rst`.
   which run one at a time, the sustained workload pushes out 0.266 cells a
   cycle with 8-cell victim packets and 0.538 with 32-cell ones (runs W1 and
   W2, record of the pushout rate). The goal stands in `signoff/pending`.
-- The bank's mutant draw leaves 5 of 30 alive with the patch-mark case of
-  the victims run (M7, the same draw as in L16, L15 and M1), against at
-  most 4; the control draw passes with 14 of 20. Three survivors of the 30
-  have no effect that a run can see or need two queued writes to one entry,
-  so one of the other two (prev and start forwarded from a queued write to
-  a tail or walk read) must be caught, and no case yet reaches them (record
-  of the bank mutant cases). The sign-off runs L16 and T19 ran on the
-  testbench before that case. The check stands in `signoff/pending`. The selector's
-  draw leaves 4 of 30 and 6 of 20 in control alive (V13), within its limits,
-  without new cases.
+- The bank's mutant check passes only with the bank port testbench, which
+  the sign-off command leaves out of a release run. The top's testbench
+  alone catches 25 of 30, against 26 (M8). Of the four survivors, 0 and 4
+  change nothing that a run can see, and 3 and 22 need a tail read that
+  takes own fields from deep write queue slots, which neither the top nor
+  the bank's ports can make within the bank's hold levels (record of the
+  bank mutant cases). The selector's draw leaves 4 of 30 and 6 of 20 in
+  control alive (V14), within its limits.
+- The top's sign-off has not run on the current testbench. T19 ran before
+  the patch-mark case of the victims run (commit 3701d84), and its `levels`
+  check read the bank's run L16, which was open on its mutant check. A new
+  run (T20) beside the bank's was killed for lack of memory.
 - The bank's floorplan utilization is 66.1% in the frozen outline, against
   the starting utilization of 62% within the floorplan check's 3 points: the
   outline was sized at the RTL freeze, and the refill read queues of 32
@@ -144,17 +149,19 @@ and the files that call them are listed in `tools/README.rst`.
   the landings behind it wait too. A directed stress reached 33 cycles
   (run N1, interface description, Egress links).
 - The write queue's bound of 16 entries holds with no margin (design
-  review, case K2). The testbench brings write queues to 12 entries
-  (record of the bank mutant cases).
-- The 12 testbench runs take 61 s together in the bank's sign-off run
-  (L16) and 72 s in the top's (T19), above the sign-off command's guidance
-  of 40 s.
+  review, case K2). The top's testbench brings write queues to 12 entries
+  and the bank port testbench to 13 (run B17, record of the bank mutant
+  cases).
+- The testbench runs take 68 s together in the bank's sign-off run (L18,
+  the top's 12 runs and the bank port testbench's one) and 72 s in the
+  top's (T19), above the sign-off command's guidance of 40 s.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
-- The top's sign-off DRC runs its deck on 437 of the die's 2,183 windows,
-  the sample the command draws; the other windows were not checked by the
-  deck (T16, T18, T19). The router reported 0 violations over the whole die.
+- Each level's sign-off DRC runs its deck on the windows the command
+  samples: 61 of the bank's 304 (L18), 36 of the selector's 80 (V14) and
+  437 of the top's 2,183 (T19). The other windows were not checked by the
+  deck. The router reported 0 violations over every die.
 - Every figure at the slow corner and every power and drop figure rests on
   the abstract register file models and is an estimate.
 - The protocol models are cut down to run within five minutes: the bank
