@@ -260,7 +260,8 @@ Bank port testbench (run M8)
 The bank's specification (Bank) lets the next unlink of a sub-list follow a
 link at once, and forwards queued writes to later reads of the same field.
 The bank port testbench (``tb/bank_port_tb.sv``, commit bec5f58) drives the
-bank alone at its ports and is an extra bench of the bank's sign-off. After
+bank alone at its ports and is an extra bench of the bank's sign-off, which
+the command runs in its coverage and mutant checks only. After
 a reset, queue 1 gets four or more entries with its tail in macro 2, and 24
 other queues one or more with their tails in macro 2, one link at a time.
 The 24 queues are then linked two a cycle, so that macro 2's write queue
@@ -286,8 +287,9 @@ fails it on the parity check:
 
 Run M8 is the command's bench and mutant checks of the bank alone on commit
 bec5f58 (1,677 s at 4 threads, beside the selector's and the top's sign-off
-runs). Both benches passed, and the same draw of 30 and 20 mutants gave 26
-of 30 and 14 of 20:
+runs). The top's testbench passed the bench check, every run of both
+testbenches passed with no mutant on, and the same draw of 30 and 20
+mutants gave 26 of 30 and 14 of 20:
 
 ::
 
@@ -323,7 +325,8 @@ ran every check:
 Level          Verdict         Notable
 =============  ==============  =============================================
 link_bank      SIGNOFF PASS    mutants 26 of 30 and 14 of 20, coverage
-                               95.7% of lines and 94.2% of branches, the
+                               95.7% of lines and 94.2% of branches (93.7%
+                               with the top's testbench alone), the top's
                                testbench runs 68 s in all
 victim_select  SIGNOFF PASS    mutants 26 of 30 and 14 of 20, coverage
                                100% and 99.5%, as in V13

@@ -69,7 +69,7 @@ and are estimates in that respect.
 | DRC and LVS | clean | 0 router violations at every level; sign-off DRC and LVS passed at every level, DRC on the windows the command samples (61 of 304 bank, 36 of 80 selector, 437 of 2,183 top) | R33, R34, L18, V14, T19 |
 | Static IR drop | 3% per rail (2% top, 1% per partition) | link_bank 0.59%, victim_select 0.37%, mmu_top 1.24%; summed at most 1.83% (bank 0) | L18 (dff27e6), V14 (ea237d2), T19, D6 (dae10ed) |
 | Power on the workload | reported | link_bank 47.3 mW, victim_select 5.65 mW, mmu_top 208.7 mW with the partitions | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
-| Coverage | 90% lines and branches | bank 95.7/94.2%, selector 100/99.5%, top 97.7/96.3% | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
+| Coverage | 90% lines and branches | bank 95.7/94.2% (95.7/93.7% with the top's testbench alone), selector 100/99.5%, top 97.7/96.3% | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
 | Mutants | 85% of 30, 70% of 20 in control | bank 26 and 14 with the bank port testbench, 25 (not met) and 14 with the top's testbench alone, which is the release bar; selector 26 and 14; top 26 and 16 | L18 (dff27e6), M8 (bec5f58), V14 (ea237d2), T19 (dae10ed) |
 | Sign-off | SIGNOFF PASS at every level | not met: SIGNOFF PASS at link_bank and victim_select, OPEN at mmu_top (levels, on the bank's earlier run, and the listed pushout rate) | L18 (dff27e6), V14 (ea237d2), T19 (dae10ed) |
 
@@ -83,8 +83,8 @@ It runs, for every level, the sign-off command's source, design, testbench,
 coverage and mutant checks, the flow at full size through detailed routing
 and stream-out, the early constraint checks on the routed layout, the
 floorplan and scan check, and equivalence of the last netlist against the
-RTL. The bank's testbench checks run the bank port testbench
-(`tb/bank_port_tb.sv`) beside the top's testbench. A step passes only if it
+RTL. The bank's coverage and mutant checks also run the bank port
+testbench (`tb/bank_port_tb.sv`). A step passes only if it
 passes, or if `signoff/pending` lists it with its reason. `.ci/run` calls it from a clean checkout, with three steps side
 by side at five threads each. A trial of `.ci/run`
 from a clean clone of commit e655390 with an empty `HOME` passed 15 of 16
@@ -152,9 +152,9 @@ and the files that call them are listed in `tools/README.rst`.
   review, case K2). The top's testbench brings write queues to 12 entries
   and the bank port testbench to 13 (run B17, record of the bank mutant
   cases).
-- The testbench runs take 68 s together in the bank's sign-off run (L18,
-  the top's 12 runs and the bank port testbench's one) and 72 s in the
-  top's (T19), above the sign-off command's guidance of 40 s.
+- The 12 testbench runs take 68 s together in the bank's sign-off run
+  (L18) and 72 s in the top's (T19), above the sign-off command's guidance
+  of 40 s.
 - `QUEUES` is 64, below the range of 128 to 256, because the bank at 128 has
   120,440 cells, over the sign-off command's size per level (specification,
   Sizing).
