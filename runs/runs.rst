@@ -181,6 +181,7 @@ V14  ea237d2   victim_select  sign-off      +32.6               +7.4            
 B17  bec5f58   link_bank      testbench
 M8   bec5f58   link_bank      mutants
 L18  dff27e6   link_bank      sign-off      +23.6               +10.8                0    16,269
+C7   8df1b84   all            CI trial
 ===  ========  =============  ============  ========  ========  =========  ========  ===  ==========  ===================================
 
 The area column is the placed standard-cell and macro area as the placer

@@ -87,9 +87,9 @@ RTL. The bank's coverage and mutant checks also run the bank port
 testbench (`tb/bank_port_tb.sv`). A step passes only if it
 passes, or if `signoff/pending` lists it with its reason. `.ci/run` calls it from a clean checkout, with three steps side
 by side at five threads each. A trial of `.ci/run`
-from a clean clone of commit e655390 with an empty `HOME` passed 15 of 16
-steps and the bank's floorplan step as listed in `signoff/pending`, in 40
-minutes (run C6).
+from a clean clone of commit 8df1b84 with an empty `HOME` passed 15 of 16
+steps and the bank's floorplan step as listed in `signoff/pending`, in 44
+minutes (run C7).
 
 | Command | What it does |
 |---|---|
